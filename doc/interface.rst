@@ -191,7 +191,10 @@ The hit latency is then at most 7 cycles while ``ldN_rsp_ready`` stays 1 from th
    * - the other port's request of the previous transfer was for the same bank and this port's request is held
      - the held port
      - one cycle
-   * - a fill has waited 8 cycles for its bank's arrays, or a miss response has waited 16 cycles for a return cycle
+   * - a fill has waited 8 cycles for its bank's arrays
+     - both
+     - three cycles
+   * - a miss response has waited 16 cycles for a return cycle
      - both
      - two cycles
    * - some bank has 8 or fewer free in-flight entries
@@ -210,8 +213,8 @@ A request is held at most once, so the hit latency is 6 or 7 cycles.
 A hit response that would meet a full response register (``ldN_rsp_valid`` 1 and ``ldN_rsp_ready`` 0) is not lost.
 The unit replays its request, looking it up again, and answers it later, as a hit or a miss.
 Replayed responses are left out of the hit latency.
-A miss response is never discarded.
-At most one miss response is on its way to each port at a time, so miss responses are answered at no more than one in 5 cycles on each port.
+A miss response that would meet a full response register is kept in its bank and sent again later, so it is never lost.
+Miss responses can be answered at one a cycle on each port.
 
 Descriptors
 -----------
@@ -457,7 +460,7 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized in its own domain, so both clocks must run while a reset is asserted.
-Each reset must be held for at least 4 cycles of its own clock.
+``presetn`` must be held low for at least 4 ``pclk`` cycles, and ``rst_n`` for at least 40 ``clk`` cycles, which is more than 3 ``pclk`` cycles, so that the APB side sees the ``clk`` reset.
 
 A reset of ``rst_n`` alone clears the ``clk`` domain: every buffered sector, every outstanding request and pending response, every stream, the counters and the limits, which return to their reset values.
 Requests accepted before it get no response.

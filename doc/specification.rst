@@ -164,3 +164,272 @@ Prefetch loop
      - ``chN_req_valid`` sampled 1 by the channel
 
 The loop, from the lookup at edge 2 to the queue at edge 8, is 6 cycles against the bound of 8.
+
+Stage budgets
+-------------
+
+Every register-to-register stage must close at the slow corner.
+A stage whose path delay is ``D`` after the clock-to-output of its launching flip-flop meets setup when 1.05 x (93 + D) <= 909 - 27 - 40, so ``D`` may be about 710 ps.
+
+.. list-table:: Inputs
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - clock-to-output of SDFHx1 into 3 fF
+     - 93 ps
+     - kit Liberty, RVT, SS
+   * - setup of SDFHx1
+     - 40 ps
+     - kit Liberty, RVT, SS
+   * - SRAM clock to data, setup and hold
+     - 218 ps (240 ps with the 10% derate), 50 ps, 50 ps
+     - kit SRAM views, typical only
+   * - one gate level
+     - about 28 ps
+     - estimate
+   * - repeated wire on M7, BUFx8 every 300 um
+     - about 50 ps per 100 um
+     - estimate from Liberty and the kit's RC table
+   * - repeated wire on M5 or M6, BUFx4f every 150 um
+     - about 70 ps per 100 um
+     - estimate from Liberty and the kit's RC table
+   * - hold buffers on an SRAM input
+     - up to 5 x 25 ps at the slow corner
+     - Floorplan, section Bank partition
+
+Distances are Manhattan lengths in the placement of the Floorplan, section Block outline and channels, to the farthest bank of each stage.
+The estimates are replaced by the slack of the first placed and routed databases.
+
+.. list-table:: Hit pipeline
+   :header-rows: 1
+
+   * - Edges
+     - Crossing
+     - Distance
+     - Wire
+     - Logic
+     - Path
+   * - 0 to 1
+     - port request register (north edge) to bank request register of bank 6 or 7
+     - 490 + 55 = 545 um
+     - 275 ps
+     - bank compare of both ports, held-request select, per-bank mux, 6 levels, 170 ps
+     - 445 ps
+   * - 1 to 2
+     - bank request register to the tag and data macro inputs
+     - 150 um
+     - 105 ps
+     - slot hash, half select, enables, 4 levels, 110 ps, hold buffers 125 ps, SRAM setup 10 ps over a flip-flop's
+     - 350 ps
+   * - 2 to 3
+     - SRAM outputs to the return register at the inner edge
+     - 130 um
+     - 90 ps
+     - SRAM 240 ps, tag compare and valid for the hit flag, 6 levels, 170 ps
+     - 500 ps
+   * - 3 to 4
+     - return register to the row return register
+     - 55 + 30 = 85 um
+     - 60 ps
+     - port select of the two banks, clock gate enable, 2 levels, 55 ps
+     - 115 ps
+   * - 4 to 5
+     - row return register of row 3 to the port response register
+     - 490 + 30 = 520 um
+     - 260 ps
+     - merge of four rows, discard or skid decision, input select, 6 levels, 170 ps
+     - 430 ps
+
+The two long crossings (0 to 1 and 4 to 5) each use about 60% of the stage.
+The return register and the row return register split the path from the arrays to the north edge into a short crossing out of the bank and one long crossing of the spine, each within one stage.
+
+.. list-table:: Prefetch loop
+   :header-rows: 1
+
+   * - Edges
+     - Crossing
+     - Distance
+     - Wire
+     - Logic
+     - Path
+   * - 2 to 3
+     - tag macro to the bank report register
+     - 40 um
+     - 30 ps
+     - SRAM 240 ps, used and prefetch bits, hit, report select, 5 levels, 140 ps
+     - 410 ps
+   * - 3 to 4
+     - bank report register of row 0 or 3 to the spine report register beside the stream engine
+     - 215 + 55 = 270 um
+     - 135 ps
+     - sequence window for each report (stream select, 16-bit subtract, compare), 16 levels, 450 ps
+     - 585 ps
+   * - 4 to 5
+     - credit update and eligibility compare, inside the engine
+     - 50 um
+     - 35 ps
+     - per stream, match 8 reports, count, add to credit, compare with distance, 17 levels, 475 ps
+     - 510 ps
+   * - 5 to 6
+     - stream select and address generation, inside the engine
+     - 50 um
+     - 35 ps
+     - two eligible streams to different banks with ``pf_ready``, bus select, 10 levels, 280 ps
+     - 315 ps
+   * - 6 to 7
+     - stream select register to the router register in row 0 or 3
+     - 235 + 35 = 270 um
+     - 135 ps
+     - bank decode, strided-first bus select, 3 levels, 85 ps
+     - 220 ps
+   * - 7 to 8
+     - router register to the bank prefetch queue
+     - 80 um
+     - 55 ps
+     - queue write select, 2 levels, 55 ps
+     - 110 ps
+   * - 8 to 9
+     - queue head to the tag macro address
+     - 40 um
+     - 30 ps
+     - tag port priority, 4 levels, 110 ps, hold buffers 125 ps, SRAM setup 10 ps
+     - 275 ps
+   * - 9 to 10
+     - tag macro to the channel request register at the outer edge
+     - 120 um
+     - 85 ps
+     - SRAM 240 ps, tag compare, drop on a valid slot or in-flight match, demand-first select, 9 levels, 255 ps
+     - 580 ps
+
+The sequence-window compare must sit in the crossing stage from the bank report register, because the credit update stage has no room for it.
+The next address of each stream is added in the select stage for the following prefetch, in parallel with the select.
+The in-flight match for a prefetch lookup starts from the queue head at edge 9, in parallel with the tag read.
+
+The port registers take the remaining part of the period after the outside delay.
+
+.. list-table:: Port stages
+   :header-rows: 1
+
+   * - Port
+     - Outside delay
+     - Inside, input
+     - Inside, output
+   * - load ports
+     - 364 ps
+     - 909 - 364 - 27 - 40 = 478 ps
+     - 909 - 364 - 27 - 93 = 425 ps
+   * - descriptor port
+     - 409 ps
+     - 433 ps
+     - 380 ps
+   * - channel ports
+     - 318 ps
+     - 524 ps
+     - 471 ps
+
+Each port register is placed beside its pin, within about 60 um, so that the rest of the stage is left for its logic.
+``ldN_rsp_ready`` must reach the load enables of 530 response bits and the discard decision in 478 ps, of which a four-level buffer tree and its wire take about 120 ps.
+
+In-flight table size
+--------------------
+
+A bank's in-flight table must hold every prefetch and demand that is on its way through the channel.
+The table is sized by the number in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - Value
+   * - sectors in flight at 2 a cycle and a 100-cycle round trip
+     - 2 x 100
+     - 200
+   * - per bank, spread evenly
+     - 200 / 8
+     - 25
+   * - life of a prefetch entry (request register, round trip, fill read and write)
+     - 1 + 100 + 2
+     - 103 cycles
+   * - per bank over that life
+     - 2 x 103 / 8
+     - 25.75
+   * - prefetch entries, ``ENTRIES`` less ``PF_STOP_FREE``
+     - 40 - 12
+     - 28
+   * - rate that 28 prefetch entries a bank sustain
+     - 8 x 28 / 103
+     - 2.17 sectors a cycle
+
+The demand reserve follows from the time it takes the ports to stop after a bank runs low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - demand A is transferred at its load port
+   * - 1
+     - A is in the bank request register
+   * - 2
+     - A misses in the arrays
+   * - 3
+     - A takes an entry, which leaves 8 free
+   * - 4
+     - the bank's ``evt_reserve_low`` register is set
+   * - 5
+     - both ports' ``ldN_req_ready`` registers are cleared at the north edge
+
+Transfers at edges 1 to 5 took place with ``ldN_req_ready`` at 1.
+They reach the bank request register at edges 2 to 6, or one edge later when held, and a bank takes at most one demand a cycle.
+At most 6 more demands (edges 2 to 7) can therefore take entries, one each, whether they miss, wait on a sector in flight or meet a fill.
+The reserve of 8 (``DEMAND_STOP_FREE``) covers them with 2 to spare, so at most two register stages may be added between ``evt_reserve_low`` and the ready registers.
+Replays are demands too, and a port starts no replay while any bank reports ``evt_reserve_low``, because the 16 requests of the two histories could otherwise all miss in one bank.
+
+The other 4 entries lie between the two stops.
+A bank whose prefetches are at their cap of 28 has 12 free and can take 3 demand entries before the ports stall, so prefetches alone never stall the load ports.
+In all the table holds 28 + 4 + 8 = 40 entries.
+
+Scan chains
+-----------
+
+The top's 48 scan inputs and outputs carry the chains in this order: four for each bank (bank ``b`` on bits ``4b`` to ``4b + 3``), then 15 ``clk`` chains of the spine, then one ``pclk`` chain.
+``pclk`` registers are on no ``clk`` chain.
+Each chain holds flip-flops of one clock only, and no chain ends on the first stage of a synchronizer.
+
+.. list-table:: Flip-flops (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Main groups
+     - Flip-flops
+     - Chains
+     - Per chain
+   * - ``vpf_bank``, each
+     - in-flight table 40 x 76 = 3,040, return register 531, fill intake 521, prefetch queue 8 x 59 = 472, valid and used bits 256, gather queue 118, request, channel and report registers 205, control 300
+     - 5,443
+     - 4
+     - about 1,360
+   * - spine, ``clk``
+     - row return registers 4 x 2 x 530 = 4,240, port response and skid registers 4 x 530 = 2,120, replay histories 2 x 8 x 64 = 1,024, streams 12 x 180 = 2,160, gather 800, prefetch router registers 480, port and descriptor registers 512, counters 384, reports, limits, grants and timers 584
+     - 12,304
+     - 15
+     - about 820
+   * - spine, ``pclk``
+     - APB registers, hold registers and handshake
+     - about 120
+     - 1
+     - about 120
+
+The spine's chains stay under about 1,100 flip-flops with room for about 4,000 more, which covers ``STREAMS`` up to 16 (4 x 180 = 720).
+The bank's four chains are the longest and set the shift time, about 1,360 x 10 ns = 13.6 us a load.
+
+Threshold voltage mix
+---------------------
+
+At most 25% of the cells of each level are SLVT, so the placed design meets the limit as a whole.
+At the estimates that is 5,500 cells in a bank and 7,500 in the spine.
+The stages above with the least margin (0 to 1 and 4 to 5 in the spine, 2 to 3 and 9 to 10 in the bank) are the first to receive them.

@@ -17,7 +17,7 @@ package vpf_pkg;
   localparam int BANK_ADDR_W = 39;
   localparam int TAG_W = 8;
   localparam int STREAM_W = 4;
-  localparam int SEQ_W = 16;
+  localparam int SEQ_W = 24;
   localparam int ENTRY_W = 6;
   localparam int DATA_W = 512;
   localparam int DIST_W = 8;

@@ -40,4 +40,227 @@ module vpf_stream_engine
   output logic [BANKS-1:0]                      count_gather_dropped
 );
 
+  logic                                         reset_n;
+  logic [STREAMS-1:0][BANKS-1:0]                report_match;
+  logic [BANKS-1:0]                             report_unused;
+  logic [BANKS-1:0]                             report_late;
+  logic [STREAMS-1:0]                           kill;
+  logic [STREAMS-1:0]                           start;
+  logic                                         start_gather;
+  logic                                         start_big;
+  logic [ADDR_W-1:0]                            start_base;
+  logic [31:0]                                  start_stride;
+  logic [1:0]                                   start_size;
+  logic [SEQ_W-1:0]                             start_count;
+  logic [DIST_W-1:0]                            start_distance;
+  logic [1:0]                                   start_confidence;
+  logic                                         history_read;
+  logic [STREAM_W-1:0]                          history_stream;
+  logic [31:0]                                  history_stride;
+  logic                                         history_claim;
+  logic                                         entry_valid;
+  logic [STREAM_W-1:0]                          entry_stream;
+  logic [ADDR_W-1:0]                            entry_next;
+  logic [31:0]                                  entry_stride;
+  logic [1:0]                                   entry_confidence;
+  logic [DIST_W-1:0]                            entry_distance;
+  logic [STREAMS-1:0]                           history_pending;
+  logic [STREAMS-1:0]                           history_ready;
+  logic [STREAMS-1:0]                           history_taken;
+  logic [STREAMS-1:0]                           active;
+  logic [STREAMS-1:0]                           gather;
+  logic [STREAMS-1:0][ADDR_W-1:0]               addr;
+  logic [STREAMS-1:0][31:0]                     stride;
+  logic [STREAMS-1:0][1:0]                      size;
+  logic [STREAMS-1:0][SEQ_W-1:0]                remaining;
+  logic [STREAMS-1:0][SEQ_W-1:0]                next_seq;
+  logic [STREAMS-1:0][SEQ_W-1:0]                start_seq;
+  logic [STREAMS-1:0][DIST_W-1:0]               distance;
+  logic [STREAMS-1:0][1:0]                      confidence;
+  logic [STREAMS-1:0][2:0]                      bank_now;
+  logic [STREAMS-1:0][2:0]                      bank_next;
+  logic [STREAMS-1:0]                           eligible;
+  logic [STREAMS-1:0]                           eligible_again;
+  logic [STREAMS-1:0]                           pick_first;
+  logic [STREAMS-1:0]                           pick_second;
+  logic [STREAMS-1:0]                           issue;
+  logic [STREAMS-1:0][5:0]                      gather_take;
+  logic [STREAMS-1:0][2:0]                      gather_issued;
+  logic [BANKS-1:0]                             push_valid;
+  logic [BANKS-1:0][BANK_ADDR_W-1:0]            push_addr;
+  logic [BANKS-1:0][STREAM_W-1:0]               push_stream;
+  logic [BANKS-1:0][SEQ_W-1:0]                  push_seq;
+  logic [PORTS-1:0]                             index_dropped;
+
+  // local copy of the spine reset for fanout
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  vpf_engine_intake u_intake (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .desc_valid       (desc_valid),
+    .desc_ready       (desc_ready),
+    .desc_data        (desc_data),
+    .cfg_dist_start   (cfg_dist_start),
+    .read             (history_read),
+    .read_stream      (history_stream),
+    .read_stride      (history_stride),
+    .claim            (history_claim),
+    .entry_valid      (entry_valid),
+    .entry_stream     (entry_stream),
+    .entry_next       (entry_next),
+    .entry_stride     (entry_stride),
+    .entry_confidence (entry_confidence),
+    .entry_distance   (entry_distance),
+    .kill             (kill),
+    .start            (start),
+    .start_gather     (start_gather),
+    .start_big        (start_big),
+    .start_base       (start_base),
+    .start_stride     (start_stride),
+    .start_size       (start_size),
+    .start_count      (start_count),
+    .start_distance   (start_distance),
+    .start_confidence (start_confidence),
+    .count_descriptor (count_descriptor)
+  );
+
+  vpf_engine_history u_history (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .read             (history_read),
+    .read_stream      (history_stream),
+    .read_stride      (history_stride),
+    .claim            (history_claim),
+    .claim_stream     (history_stream),
+    .entry_valid      (entry_valid),
+    .entry_stream     (entry_stream),
+    .entry_next       (entry_next),
+    .entry_stride     (entry_stride),
+    .entry_confidence (entry_confidence),
+    .entry_distance   (entry_distance),
+    .history_pending  (history_pending),
+    .history_ready    (history_ready),
+    .addr             (addr),
+    .stride           (stride),
+    .confidence       (confidence),
+    .distance         (distance),
+    .history_taken    (history_taken)
+  );
+
+  vpf_engine_report u_report (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .evt_valid     (evt_valid),
+    .evt_kind      (evt_kind),
+    .evt_stream    (evt_stream),
+    .evt_seq       (evt_seq),
+    .start_seq     (start_seq),
+    .next_seq      (next_seq),
+    .report_match  (report_match),
+    .report_unused (report_unused),
+    .report_late   (report_late)
+  );
+
+  vpf_engine_streams u_streams (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .cfg_pf_enable    (cfg_pf_enable),
+    .cfg_dist_min     (cfg_dist_min),
+    .cfg_dist_max     (cfg_dist_max),
+    .report_match     (report_match),
+    .report_unused    (report_unused),
+    .report_late      (report_late),
+    .issue            (issue),
+    .kill             (kill),
+    .start            (start),
+    .start_gather     (start_gather),
+    .start_big        (start_big),
+    .start_base       (start_base),
+    .start_stride     (start_stride),
+    .start_size       (start_size),
+    .start_count      (start_count),
+    .start_distance   (start_distance),
+    .start_confidence (start_confidence),
+    .gather_take      (gather_take),
+    .gather_issued    (gather_issued),
+    .history_taken    (history_taken),
+    .history_pending  (history_pending),
+    .history_ready    (history_ready),
+    .active           (active),
+    .gather           (gather),
+    .addr             (addr),
+    .stride           (stride),
+    .size             (size),
+    .remaining        (remaining),
+    .next_seq         (next_seq),
+    .start_seq        (start_seq),
+    .distance         (distance),
+    .confidence       (confidence),
+    .bank_now         (bank_now),
+    .bank_next        (bank_next),
+    .eligible         (eligible),
+    .eligible_again   (eligible_again)
+  );
+
+  vpf_engine_select u_select (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .eligible       (eligible),
+    .eligible_again (eligible_again),
+    .kill           (kill),
+    .bank_now       (bank_now),
+    .bank_next      (bank_next),
+    .pf_ready       (pf_ready),
+    .pick_first     (pick_first),
+    .pick_second    (pick_second),
+    .issue          (issue)
+  );
+
+  vpf_engine_gather u_gather (
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .cfg_gather_enable (cfg_gather_enable),
+    .snoop_valid       (snoop_valid),
+    .snoop_index       (snoop_index),
+    .snoop_stream      (snoop_stream),
+    .snoop_data        (snoop_data),
+    .active            (active),
+    .gather            (gather),
+    .kill              (kill),
+    .remaining         (remaining),
+    .addr              (addr),
+    .size              (size),
+    .next_seq          (next_seq),
+    .gather_take       (gather_take),
+    .gather_issued     (gather_issued),
+    .push_valid        (push_valid),
+    .push_addr         (push_addr),
+    .push_stream       (push_stream),
+    .push_seq          (push_seq),
+    .index_dropped     (index_dropped)
+  );
+
+  vpf_engine_router u_router (
+    .clk                  (clk),
+    .rst_n                (reset_n),
+    .pick_first           (pick_first),
+    .pick_second          (pick_second),
+    .addr                 (addr),
+    .next_seq             (next_seq),
+    .push_valid           (push_valid),
+    .push_addr            (push_addr),
+    .push_stream          (push_stream),
+    .push_seq             (push_seq),
+    .index_dropped        (index_dropped),
+    .pf_valid             (pf_valid),
+    .pf_addr              (pf_addr),
+    .pf_stream            (pf_stream),
+    .pf_seq               (pf_seq),
+    .pf_ready             (pf_ready),
+    .count_gather_dropped (count_gather_dropped)
+  );
+
 endmodule

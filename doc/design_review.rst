@@ -1,0 +1,170 @@
+Design review
+=============
+
+The architecture of Kirkcaldy-VPF was reviewed twice before design work, each time by reviewers who had no part in it and had only the requirements and the architecture.
+They worked concrete cases through it and reported only faults that they could show.
+Each case below held for the architecture as it then stood and was fixed there.
+The covering runs are testbench runs (``+test=NAME``), the bank pipeline model run by ``make model``, and flow runs recorded in runs/.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A miss response leaves bank 3 for port 0 in a cycle that port 0 leaves free, while a hit of port 1 reaches the same return register.
+     - serious
+     - A miss-return cycle is granted only when neither its port nor its bank has a demand in that pipeline slot.
+     - ``+test=collide``, ``+test=overdue``
+   * - O2
+     - Both ports stream into bank 0 at a 512-byte stride while a fill waits. Ranked above demand, the fill turns a held request into an 8-cycle hit. Ranked below, it never wins.
+     - serious
+     - Fills rank below demand. After a fill has waited 8 cycles both ports stop for two cycles, the first serving any held request and the second leaving the bank to the fill. An accepted request is delayed at most once.
+     - ``+test=collide`` with the hit latency assertion
+   * - O3
+     - A demand reads the tag one cycle before the fill of its sector writes the slot and frees the entry, then attaches to the freed entry and is never answered.
+     - serious
+     - A lookup that misses is compared with the fill one stage behind it. A matching demand is answered from the fill and a matching prefetch is dropped.
+     - bank pipeline model, ``+test=merge``
+   * - O4
+     - A unit-stride stream whose loads all merge with prefetches in flight gets only late reports, no credit back, and stops.
+     - serious
+     - Each issued prefetch returns one report (used, late, unused or dropped), and each report returns one credit.
+     - ``+test=outrun``
+   * - O5
+     - A gather down a column at a 512-byte pitch sends four prefetches a cycle to bank 2, and a strided prefetch to bank 2 waits behind them past the loop bound.
+     - serious
+     - Strided prefetches take a bank's bus first. Gather addresses in one sector are merged, and gather prefetches wait in a 2-entry queue per bank and are dropped and counted when it is full.
+     - ``+test=gather`` with the prefetch loop figure
+   * - O6
+     - Two arrays 64 KB apart map sector by sector onto the same bank and slot, so at most one of each pair hits.
+     - moderate
+     - The slot is ``addr[15:9] ^ addr[22:16]`` and the tag ``addr[47:16]``.
+     - ``+test=workload``, with its arrays 64 KB apart
+   * - L1
+     - Seventeen back-to-back misses to bank 0 over a 100-cycle channel fill a 16-entry table, and the pipeline cannot stall the seventeenth.
+     - serious
+     - 32 entries with the last 8 kept for demand, and both ports stopped while a bank has 8 or fewer free. The table was enlarged again for C4.
+     - ``+test=storm``
+   * - L2
+     - Prefetches that a bank drops as buffered or in flight never return their credit.
+     - serious
+     - Merged into O4 by the dropped report.
+     - ``+test=outrun``
+   * - L3
+     - A fill cycle breaks the hit bound or never comes.
+     - serious
+     - Merged into O2.
+     - ``+test=collide``
+   * - L4
+     - ``ldN_rsp_ready`` falls with seven responses on their way, and the response register is overwritten while valid is high.
+     - serious
+     - ``ldN_rsp_ready`` is a handshake and the response register holds. Later hits for that port are discarded and replayed from an 8-request history, and a replayed hit on a used sector returns no second credit. A response FIFO of 8 x 522 bits a port (about 16,000 cells) was rejected.
+     - ``+test=backpressure``
+   * - L5
+     - After ``rst_n`` alone, a fill for a request from before the reset arrives after a new miss has taken the same entry, and is returned as the new sector.
+     - serious
+     - The channel controllers share ``clk`` and ``rst_n``, so no fill crosses a reset. A bank discards a fill whose entry is not in flight, and ``chN_fill_ready`` is 0 in reset.
+     - ``+test=reset_clk``
+   * - B1
+     - With each row's return register halfway to the north edge, three return stages overlap at a height of 400 um, about 3,130 wires, and M5 and M7 run out near 1,200.
+     - serious
+     - Each row's return is registered beside its row, and the rows merge onto one bus per port on the way north, which leaves one return bus per port at each height.
+     - top global route congestion map
+   * - B2
+     - A fill and two colliding requests give an 8-cycle hit.
+     - serious
+     - Merged into O2.
+     - ``+test=collide``
+   * - B3
+     - A bank's farthest sink is 192 um from its clock pin and needs at least 260 ps with an ICGx4, against 200 ps budgeted.
+     - moderate
+     - 270 ps at the top on a double-width M7 trunk, at most 300 ps in a bank with ICGx4 or larger gates, and the bank clock pin at the middle of the inner edge.
+     - clock tree insertion script, bank placement
+   * - B4
+     - The return crossbar alone is about 5,200 flip-flops and 5,000 select cells, so the spine lands near 30,000 cells, and the range of ``STREAMS`` moves it by about 2,000.
+     - moderate
+     - The crossbar is budgeted on its own line, the spine's size is corrected at the first synthesis, and ``STREAMS`` is set to bring the placed design nearest 196,000 cells.
+     - cell count per unit at the first synthesis
+
+The first review did not recompute the IR-drop split.
+It is derived in the Floorplan, section Power grid.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Bank 6 is granted a return cycle for miss response D while ``ld0_rsp_ready`` is high. The hit one cycle ahead fills the port response register, ready falls, and D arrives at a full register. D's request may have left the history, so it cannot be replayed.
+     - serious
+     - Each port has one miss-response skid register in the spine. A port gets no new miss-return grant until its last miss response has reached the response register or the skid and the skid is empty. A miss response is never discarded.
+     - ``+test=backpressure``, with ready falling after a grant
+   * - C2
+     - Forty loads with different tags for one sector in flight all wait on one entry. ``ldN_req_ready`` stays high while the waiter storage overflows, and the extra loads are lost.
+     - serious
+     - Each merged demand takes an in-flight entry of its own as a waiter, counted against the reserve, and only the first sends a channel request. At the fill every waiter becomes response-pending, and the slot is not replaced while responses remain.
+     - ``+test=merge``
+   * - C3
+     - A stream ends with 16 sectors unread and its number is reused. The old used reports give the new stream 16 credits that it never spent. Waiting for the old credits instead can hold ``desc_ready`` low indefinitely.
+     - serious
+     - Each stream has a 16-bit sequence counter that only ``rst_n`` resets. A stream counts a report only if its sequence lies in the window of its current descriptor, and an ended stream ignores all reports. A stream ends without waiting for its credits.
+     - ``+test=reuse``
+   * - C4
+     - With 24 prefetches in a 32-entry table, 8 entries are free and both ports stall. A bank can then hold only 23 prefetches, 184 in all, which sustains 1.84 sectors a cycle at a 100-cycle round trip, below the hit-rate target.
+     - serious
+     - 40 entries a bank, with prefetches stopped at 12 free and demand at 8, so 224 prefetches can be in flight while the ports run.
+     - ``+test=workload`` with a 100-cycle channel, ``+test=storm``, bank placement
+   * - C5
+     - Port 1 hits bank 3 every cycle while bank 3 holds a miss response for port 0. Stopping port 0 alone frees its slot but not bank 3's return register, so the response waits without bound.
+     - serious
+     - An overdue miss response stops both ports for two cycles, as an overdue fill does. The second cycle leaves every bank and port free, and its miss-return grant goes to the overdue response.
+     - ``+test=overdue``
+
+Every later change to the architecture gets the same review before it is built, by reviewers who had no part in it.
+The changes made for the second review are covered by a third review, whose findings are entered below.
+
+.. list-table:: Changes after the second review
+   :header-rows: 1
+
+   * - Change
+     - Made for
+     - Review
+   * - 40 in-flight entries, stops at 12 and 8 free
+     - C4
+     - third
+   * - miss-response skid register, one miss response in flight per port
+     - C1
+     - third
+   * - waiter entries for merged demands
+     - C2
+     - third
+   * - sequence windows on reports
+     - C3
+     - third
+   * - two-cycle rule for an overdue miss response
+     - C5
+     - third
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - pending
+     - pending
+     - pending
+     - pending
+     - pending

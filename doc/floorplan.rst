@@ -1,0 +1,382 @@
+Floorplan
+=========
+
+Kirkcaldy-VPF is placed as a block of 358 um by 610 um.
+Four rows of two ``vpf_bank`` partitions flank a spine of top-level logic that runs the full height of the block.
+Right-column banks (1, 3, 5, 7) are placed R0 with their inner edge to the west.
+Left-column banks (0, 2, 4, 6) are mirrored about the vertical axis (MY, DEF ``FN``), so one pin plan serves both columns and the two banks of a row present their spine-side pins at the same heights.
+The sizes below are first estimates from the kit's macro outlines and an average cell area, and are replaced by the figures of the first synthesis and placement.
+
+::
+
+                     north: clk rst_n ld0_* ld1_* desc_*
+            +---------+-----------------------+---------+
+     ch0_*  | bank 0  | port front ends,      | bank 1  |  ch1_*
+            |  (MY)   | replay, distribution  |  (R0)   |
+            +---------+-----------------------+---------+
+     ch2_*  | bank 2  | stream engine, stride | bank 3  |  ch3_*
+            +---------+ history, gather,      +---------+
+     ch4_*  | bank 4  | prefetch router       | bank 5  |  ch5_*
+            +---------+-----------------------+---------+
+     ch6_*  | bank 6  | counters, APB, reset  | bank 7  |  ch7_*
+            |         | synchronizers         |         |
+            +---------+-----------------------+---------+
+                     south: pclk presetn apb_* scan_*
+
+The return path has a row return register beside each row, and the port response registers, skid registers and replay histories sit at the north edge.
+
+Bank partition
+--------------
+
+A bank holds four ``fakeram7_64x256`` data macros, one ``fakeregfile_128x64`` tag macro and about 22,000 placed cells.
+Utilization is counted as cells and macros over the core area.
+
+.. list-table:: Bank area
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area (um²)
+   * - data macros
+     - 4 x 33.25 x 46.8
+     - 6,224
+   * - tag macro
+     - 8.36 x 33.6
+     - 281
+   * - cells (estimate)
+     - 22,000 x 0.12
+     - 2,640
+   * - total placed
+     -
+     - 9,145
+   * - core at 53%
+     - 9,145 / 0.53
+     - 17,255
+   * - outline at aspect 1.2
+     - width sqrt(17,255 / 1.2) = 119.9, height 143.9
+     -
+   * - outline as placed
+     - 120 x 145
+     - 17,400 (52.6%)
+
+Inside a bank the data macros stand in two columns of two, each column 33.25 um wide and 93.6 um tall, with their pin edges facing a central datapath channel.
+The inner column is MY and the outer column R0.
+From the inner edge outwards the bank holds a control strip (tag macro, valid and used bits, in-flight table, lookup control), the inner column, the datapath channel and the outer column, which leaves about 53 um of the 120 um width for the strip and the channel.
+Fill data enters at the outer edge and crosses the outer column on M5 and M6, and read data crosses the inner column on M6 to the return register at the inner edge.
+A 512-bit bus on M6 at a 0.064 um pitch needs 33 um of the 93.6 um column height, which leaves room beside it for the bank's M6 power straps.
+
+The macros have a typical view only, with a 50 ps hold constraint on every input.
+With the 8 ps hold uncertainty, a local clock skew of about 20 ps and a fast-corner clock-to-output of about 40 ps, each input needs about 40 to 70 ps of added delay, which is three to five hold buffers of about 14 ps each.
+The channel must hold up to five buffers for each of the 1,136 switching macro inputs (264 on each data macro, 80 on the tag macro with its write mask tied), about 5,700 cells in all.
+They are counted within the 22,000 placed cells, which leaves about 16,000 for the logic.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - block north (spine)
+     - ``clk``, ``rst_n``, ``ld0_*``, ``ld1_*``, ``desc_*``
+     - 2 + 2 x 588 + 130 = 1,308
+     - M5, M7
+   * - block south (spine)
+     - ``pclk``, ``presetn``, ``apb_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 2 + 88 + 97 = 187
+     - M5, M7
+   * - block west and east
+     - ``chN_*`` of the bank beside them, within that bank's span
+     - 584 per bank
+     - M4, M6
+   * - bank inner edge
+     - ``dmd_``, ``slot_``, ``pf_``, ``ret_``, ``evt_``, ``cfg_``, clock, reset and scan
+     - 702
+     - M4, M6
+   * - bank outer edge
+     - ``ch_*``
+     - 584
+     - M4, M6
+
+The bank's demand and return groups are placed in the upper half of its inner edge and its clock pin at the middle.
+This shortens the two crossings between the north edge and the bottom row (Specification, section Stage budgets) by about 35 um each.
+The channel pins at the block edge face the matching bank pins, and the top's buffer for each port lies within a few microns of both.
+A strip of 4 um (14 rows) between each bank's outer edge and the block edge holds these 584 buffers at about 0.073 um² each, 7% of the strip.
+
+Spine
+-----
+
+The spine is 110 um wide, set by its north-edge pins.
+With pins on every third track of M5 (0.144 um) and M7 (0.192 um) the edge takes 6.9 + 5.2 = 12.1 pins per micron, so 1,308 pins need 108 um.
+The top's power straps stop 5 um short of the north and south edges so that they take no pin tracks.
+
+The same width must carry the vertical trunk.
+The table counts every bus at every height, which is an upper bound.
+At the busiest real height, between rows 0 and 1 or between rows 1 and 2, only the prefetch buses and reports of the rows on one side pass, and the count is about 1,750.
+
+.. list-table:: Vertical trunk, upper bound
+   :header-rows: 1
+
+   * - Group
+     - Arithmetic
+     - Wires
+   * - return, one bus per port
+     - 2 x 530 (valid, hit, tag 8, rid 3, stream 4, index 1, data 512)
+     - 1,060
+   * - demand, one bus per port
+     - 2 x 59 + 8 x 2 (bank valid and port)
+     - 134
+   * - miss-return grants and ``ret_pending``
+     - 8 x 4
+     - 32
+   * - descriptor to the stream engine
+     - 128 + 2
+     - 130
+   * - gather indices from the north edge
+     - 4 x 32 + 8
+     - 136
+   * - prefetch buses
+     - 8 x 61
+     - 488
+   * - reports
+     - 8 x 23
+     - 184
+   * - counter pulses, reserve and overdue flags
+     - 8 x 7
+     - 56
+   * - limits, resets, scan
+     -
+     - 40
+   * - total
+     -
+     - 2,260
+
+The index sector of a gather stream is captured beside the port response registers and sent south four indices a cycle.
+Carrying both ports' responses to the stream engine instead would add 1,060 wires and fill the trunk.
+
+.. list-table:: Vertical tracks in 110 um
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks
+     - Power and clock
+     - Free
+   * - M5
+     - 0.048
+     - 2,291
+     - 7% (0.12 um straps at 5.4 um per rail)
+     - 2,128
+   * - M7
+     - 0.064
+     - 1,718
+     - 12% (0.544 um straps at 10 um per rail), 10 clock tracks
+     - 1,500
+   * - total
+     -
+     - 4,009
+     -
+     - 3,628
+
+The upper bound uses 62% of the free tracks and the busiest real height 48%.
+The top may also route on M7 over the banks, which route only up to M6.
+
+The spine's 30,000 cells (about 3,600 um²) and two stride history macros (2 x 16.72 x 21.6 = 722 um²) fill only 6% of its 67,100 um², and its size is set by wires alone.
+Units are placed at the height of the buses they serve: port front ends, replay histories, request distribution, port response and skid registers at the north edge, each row's return register and prefetch router register beside its row, the stream engine, stride history table and gather expander between rows 1 and 2, and the counters, APB registers and reset synchronizers in the south.
+
+Block outline and channels
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Arithmetic
+     - um
+   * - width
+     - 4 + 120 + 110 + 120 + 4
+     - 358
+   * - height
+     - 4 x 145 + 3 x 10
+     - 610
+
+.. list-table:: Placement
+   :header-rows: 1
+
+   * - Object
+     - x (um)
+     - y (um)
+   * - left banks 0, 2, 4, 6
+     - 4 to 124
+     - 465 to 610, 310 to 455, 155 to 300, 0 to 145
+   * - spine
+     - 124 to 234
+     - 0 to 610
+   * - right banks 1, 3, 5, 7
+     - 234 to 354
+     - as the left bank of the row
+
+No signal crosses a channel between rows, because the top reaches every bank pin from the spine or from the block edge and routes over the banks on M7.
+The channels hold the top's rows with taps, fill and decap, and give the bank outlines room to sit on the top's 0.27 um row grid.
+They are 10 um, the most that the specification allows.
+Narrower channels would shorten the longest crossing by up to 30 um (about 15 ps) and can be taken if the first top-level timing needs it.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - ``vpf_bank``
+     - M1 to M6
+     - M1, M2 rails, M5 and M6 straps, M6 as block pins
+   * - ``vpf_top``
+     - M1 to M7
+     - as the bank in the spine, with M7, M8 and M9 straps over the whole block
+
+Power grid
+----------
+
+The static IR-drop limit of 2% of the supply is shared as 0.5% inside a bank and 1.5% at the top.
+Power and IR drop are judged at the typical corner (0.7 V), where the shares are 3.5 mV and 10.5 mV.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - mW
+   * - data macros
+     - 32 x 3
+     - 96
+   * - tag macros
+     - 8 x 2
+     - 16
+   * - stride history macros
+     - 2 x 1.5
+     - 3
+   * - bank logic (estimate)
+     - 176,000 x 0.45 uW
+     - 79
+   * - spine logic (estimate)
+     - 30,000 x 0.45 uW
+     - 14
+   * - total
+     -
+     - 208, or 297 mA at 0.7 V
+
+The logic figure assumes about 0.8 fF switched per cell each cycle at 1.1 GHz and 0.7 V (0.8 fF x 0.49 V² x 1.1 GHz = 0.45 uW), which covers the flip-flop clock pins and data activity near 0.15.
+It is replaced by the power of the sustained workload once that run exists.
+A bank then draws 12 + 2 + 9.9 = 23.9 mW (34 mA) over 17,400 um², or 1.96 uA/um², against 1.36 uA/um² over the whole block.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Sheet resistance (ohm/sq)
+   * - M1, M2 rails
+     - horizontal
+     - 0.018
+     - 0.54
+     - 1.27, 0.83
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 0.46
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.38
+   * - M7
+     - vertical
+     - 0.544
+     - 10
+     - 0.40
+   * - M8
+     - horizontal
+     - 1.6
+     - 10
+     - 0.40
+   * - M9
+     - vertical
+     - 1.6
+     - 10
+     - 0.40
+
+The technology LEF carries no resistance.
+The sheet resistances for M1 to M7 come from the kit's RC table at minimum width, and M8 and M9 are taken as 0.4 ohm/sq.
+All of them are estimates.
+Via resistances are 17.2 ohm a cut for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8.
+VDD and VSS bumps each stand on a 50 um square array, the finest that the specification allows, with VSS offset by 25 um in both directions.
+That is 7 x 12 = 84 bumps a rail, each placed on a crossing of M8 and M9 straps of its rail.
+
+The top's drop is worked for one bump cell at the bank's current density, which gives 1.96 x 2,500 = 4.9 mA a bump against 3.5 mA on average.
+Over distances longer than the strap pitch, the M8 and M9 straps act as a sheet of 0.4 x 10 / 1.6 = 2.5 ohm/sq in each direction.
+The bump cell is taken as a disc of radius 50 / sqrt(pi) = 28.2 um fed from a contact of 5 um radius, whose drop is I R / (2 pi) x (ln(28.2 / 5) - 0.5).
+
+.. list-table:: Static drop at the top (estimate)
+   :header-rows: 1
+
+   * - Term
+     - Arithmetic
+     - mV
+   * - M8 and M9 between bumps
+     - 4.9 mA x 2.5 / (2 pi) x 1.23
+     - 2.4
+   * - four strap branches within 5 um of a bump
+     - 1.23 mA x (0.4 x 5 / 1.6)
+     - 1.5
+   * - V8 under a bump (about 196 cuts)
+     - 2.45 mA x 0.032
+     - 0.1
+   * - M7 between M8 straps
+     - 0.196 mA x 7.35 / 8
+     - 0.2
+   * - V7 and V6 arrays
+     - 0.196 mA x 0.17 + 0.106 mA x 0.46
+     - 0.1
+   * - bank M6 strap between M7 straps
+     - 0.106 mA x 13.2 / 8
+     - 0.2
+   * - total
+     -
+     - 4.5 (0.64%)
+
+.. list-table:: Static drop in a bank, fed at its M6 pins (estimate)
+   :header-rows: 1
+
+   * - Term
+     - Arithmetic
+     - mV
+   * - V4 from a data macro's 61 M4 rails into 6 M5 straps
+     - 4.29 mA / 366 x 11.8
+     - 0.14
+   * - M5 over the macro between M6 straps
+     - 89 uA x 20.8 / 8
+     - 0.23
+   * - V5 at the 48 M5 and M6 crossings over the macro
+     - 89 uA x 5.9
+     - 0.53
+   * - total over a data macro
+     -
+     - 0.9 (0.13%)
+   * - total over logic (rails, M2 to M5 stack, M5, V5)
+     - 0.07 + 0.17 + 0.10 + 0.22
+     - 0.56 (0.08%)
+
+A resistor network of the M8 and M9 straps of one bump cell gives 4.5 mV for the first three terms together, against 4.0 mV above, so the top's drop is taken as 5.0 mV (0.71%).
+Together the two levels drop about 5.9 mV (0.84%), within 2%.
+The bank uses a quarter of its share and the top less than half of its own, most of it in the spreading from each bump.
+The drop along a bank's M6 straps between the top's M7 straps falls in neither level's check, because the bank is checked as fed at its M6 pins and the top draws the bank's current at those pins.
+It is 0.2 mV, counted here in the top's column.

@@ -1,0 +1,47 @@
+module vpf_bank_slot_bits
+  import vpf_pkg::*;
+(
+  input  logic       clk,
+  input  logic       reset,
+
+  // updates
+  input  logic       fill_write,
+  input  logic [6:0] fill_slot,
+  input  logic       fill_used,
+  input  logic       hit_set,
+  input  logic [6:0] hit_slot,
+
+  // reads
+  input  logic [6:0] lookup_slot,
+  output logic       lookup_valid,
+  input  logic [6:0] check_slot,
+  output logic       check_used,
+  input  logic [6:0] replace_slot,
+  output logic       replace_valid,
+  output logic       replace_used
+);
+
+  logic [SLOTS-1:0] valid;
+  logic [SLOTS-1:0] used;
+
+  // a fill decides the used bit of its own slot, ahead of a hit on the sector it replaces
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (reset) begin
+        valid[slot] <= 1'b0;
+        used[slot] <= 1'b0;
+      end else if (fill_write && fill_slot == 7'(slot)) begin
+        valid[slot] <= 1'b1;
+        used[slot] <= fill_used;
+      end else if (hit_set && hit_slot == 7'(slot)) begin
+        used[slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign lookup_valid = valid[lookup_slot];
+  assign check_used = used[check_slot];
+  assign replace_valid = valid[replace_slot];
+  assign replace_used = used[replace_slot];
+
+endmodule

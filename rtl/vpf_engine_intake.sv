@@ -1,0 +1,172 @@
+module vpf_engine_intake
+  import vpf_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // descriptors
+  input  logic                                desc_valid,
+  output logic                                desc_ready,
+  input  logic [127:0]                        desc_data,
+  input  logic [DIST_W-1:0]                   cfg_dist_start,
+
+  // stride history lookup
+  output logic                                read,
+  output logic [STREAM_W-1:0]                 read_stream,
+  output logic [31:0]                         read_stride,
+  output logic                                claim,
+  input  logic                                entry_valid,
+  input  logic [STREAM_W-1:0]                 entry_stream,
+  input  logic [ADDR_W-1:0]                   entry_next,
+  input  logic [31:0]                         entry_stride,
+  input  logic [1:0]                          entry_confidence,
+  input  logic [DIST_W-1:0]                   entry_distance,
+
+  // stream setup
+  output logic [STREAMS-1:0]                  kill,
+  output logic [STREAMS-1:0]                  start,
+  output logic                                start_gather,
+  output logic                                start_big,
+  output logic [ADDR_W-1:0]                   start_base,
+  output logic [31:0]                         start_stride,
+  output logic [1:0]                          start_size,
+  output logic [SEQ_W-1:0]                    start_count,
+  output logic [DIST_W-1:0]                   start_distance,
+  output logic [1:0]                          start_confidence,
+
+  output logic                                count_descriptor
+);
+
+  logic [3:0]                                 phase;
+  logic [ADDR_W-1:0]                          base;
+  logic [31:0]                                stride;
+  logic [1:0]                                 size;
+  logic [15:0]                                length;
+  logic                                       gather;
+  logic [STREAM_W-1:0]                        stream;
+
+  logic                                       known;
+  logic                                       negative;
+  logic                                       big;
+  logic [5:0]                                 small_stride;
+  logic [31:0]                                magnitude;
+  logic [15:0]                                last_element;
+  logic [5:0]                                 offset;
+  logic [21:0]                                span;
+  logic [SEQ_W-1:0]                           sector_count;
+  logic                                       key_match;
+  logic [ADDR_W-1:0]                          ahead;
+  logic [1:0]                                 learned_confidence;
+  logic [DIST_W-1:0]                          learned_distance;
+
+  logic [ADDR_W-1:0]                          minuend;
+  logic [ADDR_W-1:0]                          subtrahend;
+  logic                                       continues;
+  logic                                       history_hit;
+
+  assign known = stream < STREAM_W'(STREAMS);
+
+  // handshake and setup phases
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_ready <= 1'b0;
+      phase <= '0;
+    end else begin
+      desc_ready <= !(desc_valid && desc_ready) && phase[2:0] == '0;
+      phase <= {phase[2:0], desc_valid && desc_ready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_valid && desc_ready) begin
+      base <= desc_data[47:0];
+      stride <= desc_data[79:48];
+      size <= desc_data[81:80];
+      length <= desc_data[97:82];
+      gather <= desc_data[98];
+      stream <= desc_data[102:99];
+    end
+  end
+
+  // phase 0: end the old stream, read the history, decode the stride
+  assign read = phase[0];
+  assign read_stream = stream;
+  assign read_stride = stride;
+  assign count_descriptor = phase[0];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++)
+      kill[s] = phase[0] && stream == STREAM_W'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase[0]) begin
+      negative <= stride[31];
+      if (stride[31])
+        big <= stride[31:6] != '1 || stride[5:0] == '0;
+      else
+        big <= stride[31:6] != '0;
+      small_stride <= stride[31] ? ~stride[5:0] + 6'd1 : stride[5:0];
+      magnitude <= stride[31] ? ~stride + 32'd1 : stride;
+      last_element <= length - 16'd1;
+      offset <= stride[31] ? ~base[5:0] : base[5:0];
+    end
+  end
+
+  // phase 1: span of a sector walk in bytes; the history's own stream state is claimed
+  assign claim = phase[1] && known;
+
+  always_ff @(posedge clk) begin
+    if (phase[1])
+      span <= 22'(last_element) * 22'(small_stride);
+  end
+
+  // phase 2: sector count and history key, distance to the recorded address
+  always_comb begin
+    minuend = negative ? base : entry_next;
+    subtrahend = negative ? entry_next : base;
+    if (!big) begin
+      minuend[5:0] = '0;
+      subtrahend[5:0] = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase[2]) begin
+      sector_count <= SEQ_W'((22'(offset) + span) >> 6) + SEQ_W'(1);
+      key_match <= entry_valid && !gather && entry_stream == stream && entry_stride == stride;
+      ahead <= minuend - subtrahend;
+      learned_confidence <= entry_confidence;
+      learned_distance <= entry_distance;
+    end
+  end
+
+  // phase 3: the new base continues the recorded stream within one element
+  always_comb begin
+    if (big)
+      continues = ahead[ADDR_W-1:32] == '0 && ahead[31:0] < magnitude;
+    else
+      continues = ahead[ADDR_W-1:7] == '0;
+    history_hit = key_match && continues;
+    for (int s = 0; s < STREAMS; s++)
+      start[s] = phase[3] && length != '0 && stream == STREAM_W'(s);
+    start_gather = gather;
+    start_big = big;
+    start_base = base;
+    start_stride = stride;
+    start_size = size;
+    start_count = gather || big ? length : sector_count;
+    start_distance = history_hit ? learned_distance : cfg_dist_start;
+    if (!history_hit)
+      start_confidence = '0;
+    else if (learned_confidence == 2'd3)
+      start_confidence = 2'd3;
+    else
+      start_confidence = learned_confidence + 2'd1;
+  end
+
+  // invariants
+  ready_check: assert property (@(posedge clk) disable iff (!rst_n) phase == '0 || !desc_ready);
+  phase_check: assert property (@(posedge clk) disable iff (!rst_n) (phase & (phase - 1'b1)) == '0);
+
+endmodule

@@ -1,0 +1,185 @@
+module vpf_top_grant
+  import vpf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          ready_release,
+
+  // bank status
+  input  logic [BANKS-1:0][PORTS-1:0]   ret_pending,
+  input  logic [BANKS-1:0]              fill_overdue,
+  input  logic [BANKS-1:0]              reserve_low,
+
+  // demand of this cycle and port state
+  input  logic [PORTS-1:0]              port_go,
+  input  logic [BANKS-1:0]              dmd_valid,
+  input  logic [PORTS-1:0]              stalled,
+
+  // miss responses met at the port response registers
+  input  logic [PORTS-1:0]              ack_valid,
+  input  logic [PORTS-1:0][2:0]         ack_bank,
+  input  logic [PORTS-1:0][ENTRY_W-1:0] ack_entry,
+  input  logic [PORTS-1:0]              ack_taken,
+
+  // miss-return grants and acknowledges
+  output logic [BANKS-1:0]              slot_valid,
+  output logic [BANKS-1:0]              slot_port,
+  output logic [BANKS-1:0]              slot_ack_valid,
+  output logic [BANKS-1:0][ENTRY_W-1:0] slot_ack_entry,
+  output logic [BANKS-1:0]              slot_ack_taken,
+
+  // both ports may take requests
+  output logic                          go,
+  output logic                          go_next
+);
+
+  localparam logic [2:0] QUIET_START = 3'd7;
+  localparam logic [2:0] QUIET_FORCE = 3'd6;
+
+  logic [BANKS-1:0][PORTS-1:0]      pending_q;
+  logic                             fill_overdue_q;
+  logic [BANKS-1:0]                 grant_valid_q;
+  logic [BANKS-1:0]                 grant_port_q;
+  logic [PORTS-1:0][2:0]            pointer_q;
+  logic [BANKS-1:0][PORTS-1:0][1:0] recent_q;
+  logic [BANKS-1:0][PORTS-1:0][4:0] wait_q;
+  logic [2:0]                       quiet_q;
+  logic                             go_q;
+
+  logic [BANKS-1:0][PORTS-1:0]      sent;
+  logic [PORTS-1:0][BANKS-1:0]      blocked;
+  logic [PORTS-1:0][BANKS-1:0]      overdue;
+  logic [PORTS-1:0][BANKS-1:0]      candidate;
+  logic [PORTS-1:0][BANKS-1:0]      normal_pick;
+  logic [PORTS-1:0][BANKS-1:0]      forced_pick;
+  logic [PORTS-1:0][BANKS-1:0]      pick;
+  logic [PORTS-1:0]                 force_port;
+  logic                             force_cycle;
+  logic                             trigger;
+
+  function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] request);
+    lowest = request & (~request + BANKS'(1));
+  endfunction
+
+  function automatic logic [BANKS-1:0] round_robin(input logic [BANKS-1:0] request, input logic [2:0] pointer);
+    logic [BANKS-1:0] upper;
+    upper = request & ~((BANKS'(1) << pointer) - BANKS'(1));
+    round_robin = (upper != '0) ? lowest(upper) : lowest(request);
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [BANKS-1:0] onehot);
+    encode = 3'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (onehot[b])
+        encode = encode | 3'(b);
+    end
+  endfunction
+
+  // bank status registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+      fill_overdue_q <= 1'b0;
+    end else begin
+      pending_q <= ret_pending;
+      fill_overdue_q <= |fill_overdue;
+    end
+  end
+
+  // a grant is dropped when its cycle carries a demand from its port or to its bank, or its port is stalled
+  for (genvar b = 0; b < BANKS; b++) begin : g_slot
+    assign slot_port[b] = grant_port_q[b];
+    assign slot_valid[b] = grant_valid_q[b] && !dmd_valid[b] && !port_go[grant_port_q[b]] && !stalled[grant_port_q[b]];
+
+    for (genvar n = 0; n < PORTS; n++) begin : g_port
+      assign sent[b][n] = slot_valid[b] && (slot_port[b] == 1'(n));
+
+      // ret_pending shows a grant two edges after it is sent, so the pair waits that long
+      assign blocked[n][b] = (grant_valid_q[b] && (grant_port_q[b] == 1'(n))) || (recent_q[b][n] != 2'd0);
+      assign overdue[n][b] = wait_q[b][n][4];
+      assign candidate[n][b] = pending_q[b][n] && !blocked[n][b] && !stalled[n] && !force_cycle;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          recent_q[b][n] <= 2'd0;
+        else
+          recent_q[b][n] <= {recent_q[b][n][0], sent[b][n]};
+      end
+
+      // cycles a response has waited while its port could take it
+      always_ff @(posedge clk) begin
+        if (!rst_n || !pending_q[b][n] || sent[b][n])
+          wait_q[b][n] <= 5'd0;
+        else if (!stalled[n] && !wait_q[b][n][4])
+          wait_q[b][n] <= wait_q[b][n] + 5'd1;
+      end
+    end
+  end
+
+  // overdue windows: two cycles without new requests, then a free cycle for the overdue response
+  assign force_port[0] = (overdue[0] != '0) && !stalled[0];
+  assign force_port[1] = (overdue[1] != '0) && !stalled[1];
+  assign force_cycle = (quiet_q == QUIET_FORCE);
+  assign trigger = ready_release && (quiet_q == 3'd0) && (fill_overdue_q || (force_port != '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      quiet_q <= 3'd0;
+    else if (trigger)
+      quiet_q <= QUIET_START;
+    else if (quiet_q != 3'd0)
+      quiet_q <= quiet_q - 3'd1;
+  end
+
+  assign go_next = ready_release && !trigger && (quiet_q != QUIET_START) && !(|reserve_low);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      go_q <= 1'b0;
+    else
+      go_q <= go_next;
+  end
+
+  assign go = go_q;
+
+  // round robin per port over banks with a waiting response, forced picks in the free cycle
+  assign normal_pick[0] = round_robin(candidate[0], pointer_q[0]);
+  assign normal_pick[1] = round_robin(candidate[1], pointer_q[1]) & ~normal_pick[0];
+  assign forced_pick[0] = force_port[0] ? lowest(overdue[0] & ~blocked[0]) : '0;
+  assign forced_pick[1] = force_port[1] ? lowest(overdue[1] & ~blocked[1] & ~forced_pick[0]) : '0;
+  assign pick[0] = force_cycle ? forced_pick[0] : normal_pick[0];
+  assign pick[1] = force_cycle ? forced_pick[1] : normal_pick[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid_q <= '0;
+      grant_port_q <= '0;
+      pointer_q <= '0;
+    end else begin
+      grant_valid_q <= pick[0] | pick[1];
+      grant_port_q <= pick[1];
+      if (!force_cycle && (pick[0] != '0))
+        pointer_q[0] <= encode(pick[0]) + 3'd1;
+      if (!force_cycle && (pick[1] != '0))
+        pointer_q[1] <= encode(pick[1]) + 3'd1;
+    end
+  end
+
+  // acknowledges, registered here and again in the bank; a bank answers one port a cycle
+  for (genvar b = 0; b < BANKS; b++) begin : g_ack
+    logic from_port0;
+    logic from_port1;
+
+    assign from_port0 = ack_valid[0] && (ack_bank[0] == 3'(b));
+    assign from_port1 = ack_valid[1] && (ack_bank[1] == 3'(b));
+
+    always_ff @(posedge clk) begin
+      slot_ack_valid[b] <= rst_n && (from_port0 || from_port1);
+      slot_ack_entry[b] <= from_port1 ? ack_entry[1] : ack_entry[0];
+      slot_ack_taken[b] <= from_port1 ? ack_taken[1] : ack_taken[0];
+    end
+  end
+
+  one_ack_per_bank: assert property (@(posedge clk) disable iff (!rst_n) !(ack_valid[0] && ack_valid[1]) || (ack_bank[0] != ack_bank[1]));
+
+endmodule
