@@ -242,14 +242,14 @@ Descriptors
      - 1 for a gather stream
    * - 102:99
      - ``stream``
-     - stream number, 0 to 11
+     - stream number, 0 to 7
    * - 127:103
      -
      - ignored
 
 A descriptor starts stream ``stream``.
 If that stream number is active, its stream ends when the descriptor is accepted and the new one takes the number.
-A descriptor with a stream number of 12 or more is accepted and ignored.
+A descriptor with a stream number of 8 or more is accepted and ignored.
 ``desc_ready`` is 0 while a descriptor is being set up, for at most 4 cycles after each accepted descriptor, and during reset.
 
 A strided stream covers the elements ``base + i * stride`` for ``i`` from 0 to ``length - 1``.
@@ -263,12 +263,14 @@ A stream keeps at most ``distance`` prefetches outstanding.
 A prefetch stops being outstanding when the bank reports what became of it: used (the first demand hit on its sector), late (a demand for it arrived before its fill), unused (its sector was replaced before any demand) or dropped.
 An unused report shortens the stream's distance by one sector and a late report lengthens it by one, within ``DIST_MIN`` and ``DIST_MAX``.
 A new stream starts at ``DIST_START`` unless the stride history table holds a distance learnt by an earlier stream with the same stream number and stride, whose last address the new base continues.
-Reports that belong to an ended stream are ignored, even after its number has been given to a new stream.
+Reports that belong to an ended stream are ignored, even after its number has been given to a new stream, as long as fewer than 256 descriptors have used that number since.
 
 A gather stream (``gather`` 1) takes its indices from index loads: load requests with ``index`` 1 and ``stream`` equal to the gather stream's number.
 When the response of such a load is transferred while the gather stream is active, its sector is read as sixteen 32-bit unsigned indices, index ``j`` in bits ``32j+31:32j``.
 The stream takes the first ``min(16, remaining)`` of them, in order, and prefetches the sector of ``base + index * (1 << size)`` for each.
 It handles four indices a cycle and sends one prefetch for indices of one group of four that fall in one sector.
+It sends at most one gather prefetch a cycle to each bank, so a group whose sectors differ but share a bank takes a cycle for each.
+When index sectors arrive faster than they can be expanded, an index sector that finds the expander's buffer full is dropped and counted once in ``GATHER_DROPPED``, and the stream still takes its indices.
 A gather prefetch that finds its bank's 2-entry gather queue full is dropped and counted in ``GATHER_DROPPED``.
 A gather stream ends when it has taken ``length`` indices.
 Index loads for a stream number that is not an active gather stream are ordinary loads.
@@ -404,7 +406,7 @@ Writes take ``apb_pstrb`` into account byte by byte, and bits that a register do
      - ``GATHER_DROPPED``
      - R
      - 0
-     - gather prefetches dropped at a full gather queue
+     - gather prefetches dropped at a full gather queue, and index sectors dropped at a full expander buffer
    * - 0x064
      - ``STALE_FILLS``
      - R

@@ -94,15 +94,20 @@ module vpf_bank
   logic                   demand_index;
   logic                   grant_request;
   logic                   grant_port;
+  logic                   ack_valid;
+  logic [ENTRY_W-1:0]     ack_entry;
+  logic                   ack_taken;
   logic                   qlevel_ok;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       demand_valid <= 1'b0;
       grant_request <= 1'b0;
+      ack_valid <= 1'b0;
     end else begin
       demand_valid <= dmd_valid;
       grant_request <= slot_valid;
+      ack_valid <= slot_ack_valid;
     end
     demand_port <= dmd_port;
     demand_key <= key_of(dmd_addr);
@@ -111,6 +116,8 @@ module vpf_bank
     demand_stream <= dmd_stream;
     demand_index <= dmd_index;
     grant_port <= slot_port;
+    ack_entry <= slot_ack_entry;
+    ack_taken <= slot_ack_taken;
     qlevel_ok <= ch_qlevel <= cfg_qlevel_limit;
   end
 
@@ -145,7 +152,6 @@ module vpf_bank
   logic                                 alloc_wait;
   logic                                 alloc_pend;
   logic [BANK_ADDR_W-1:0]               check_key;
-  logic [BANK_ADDR_W-1:0]               alloc_key;
   logic [STREAM_W-1:0]                  check_stream;
   logic [SEQ_W-1:0]                     check_payload;
   logic                                 check_prefetch;
@@ -159,11 +165,19 @@ module vpf_bank
   logic [ENTRY_W-1:0]                   fill_entry;
   logic [ENTRIES-1:0]                   fill_onehot;
   logic [6:0]                           fill_slot;
-  logic                                 fill_slot_busy;
-  logic [ENTRIES-1:0]                   response_free;
+  logic [ENTRIES-1:0]                   response_grant;
   logic [PORTS-1:0]                     response_valid;
   logic [PORTS-1:0][ENTRIES-1:0]        response_onehot;
+  logic [PORTS-1:0][ENTRY_W-1:0]        response_index;
   logic [PORTS-1:0][6:0]                response_slot;
+  logic                                 rejoin_valid;
+  logic [ENTRIES-1:0]                   rejoin_onehot;
+  logic [BANK_ADDR_W-1:0]               rejoin_key;
+  logic                                 rejoin_issue;
+  logic [ENTRIES-1:0]                   check_rejoin_onehot;
+  logic                                 rejoin_need;
+  logic                                 rejoin_wait;
+  logic                                 rejoin_pend;
   logic [ENTRIES-1:0]                   entry_need;
   logic [ENTRIES-1:0]                   entry_sent;
   logic [ENTRIES-1:0]                   entry_prefetch;
@@ -185,7 +199,8 @@ module vpf_bank
     .alloc_wait      (alloc_wait),
     .alloc_pend      (alloc_pend),
     .alloc_prefetch  (check_prefetch),
-    .alloc_key       (alloc_key),
+    .alloc_key       (check_key),
+    .alloc_leader    (leader_index),
     .alloc_stream    (check_stream),
     .alloc_payload   (check_payload),
     .alloc_any       (alloc_any),
@@ -197,11 +212,23 @@ module vpf_bank
     .fill_entry      (fill_entry),
     .fill_onehot     (fill_onehot),
     .fill_slot       (fill_slot),
-    .fill_slot_busy  (fill_slot_busy),
-    .response_free   (response_free),
+    .response_grant  (response_grant),
     .response_valid  (response_valid),
     .response_onehot (response_onehot),
+    .response_index  (response_index),
     .response_slot   (response_slot),
+    .ack_valid       (ack_valid),
+    .ack_entry       (ack_entry),
+    .ack_taken       (ack_taken),
+    .rejoin_valid    (rejoin_valid),
+    .rejoin_onehot   (rejoin_onehot),
+    .rejoin_key      (rejoin_key),
+    .rejoin_issue    (rejoin_issue),
+    .rejoin_check    (check_rejoin_onehot),
+    .rejoin_need     (rejoin_need),
+    .rejoin_wait     (rejoin_wait),
+    .rejoin_pend     (rejoin_pend),
+    .rejoin_leader   (leader_index),
     .need            (entry_need),
     .sent            (entry_sent),
     .prefetch        (entry_prefetch),
@@ -223,6 +250,7 @@ module vpf_bank
   logic                   free_room;
   logic [2:0]             report_count;
   logic                   fill_report_room;
+  logic                   report_pop_sure;
   logic                   prefetch_report_room;
   logic                   lookup_valid_bit;
 
@@ -230,6 +258,8 @@ module vpf_bank
   logic                   check_demand;
   logic                   check_prefetch_lookup;
   logic                   check_grant;
+  logic                   check_rejoin;
+  logic [ENTRY_W-1:0]     grant_index_q;
   logic                   check_valid_bit;
   logic [ENTRIES-1:0]     check_match;
   logic                   check_half;
@@ -240,19 +270,24 @@ module vpf_bank
   logic [STREAM_W-1:0]    grant_stream_q;
   logic                   leader_new;
 
-  // a grant shares the data arrays with the demand, which the spine never sends in the same cycle
+  // a grant shares the data arrays with the demand, which the spine never sends in the same cycle. A grant
+  // whose response was withdrawn by a fill since ret_pending was sampled finds no choice and sends nothing.
   assign grant = grant_request && response_valid[grant_port] && !demand_valid;
   assign grant_slot = response_slot[grant_port];
-  assign response_free = grant ? grant_onehot : '0;
-  assign lookup_key = demand_valid ? demand_key : queue_key;
+  assign response_grant = grant ? grant_onehot : '0;
+  assign lookup_key = demand_valid ? demand_key : (rejoin_valid ? rejoin_key : queue_key);
   assign read_slot = demand_valid ? demand_key[6:0] : grant_slot;
 
-  // tag port: demand, then fill old-tag read, then prefetch lookup
+  // tag port: demand, then a displaced entry looking up again, then fill old-tag read, then prefetch lookup.
+  // The lookup again waits while a fill is held for the arrays, so no fill is written in its lookup or
+  // check cycle, and it yields to an overdue fill so that the spine's free cycles complete that fill.
   // a prefetch lookup keeps room for its own report and one from the fill, and one more entry than it may take
   assign free_room = free_count > ENTRY_W'(PF_STOP_FREE) + ENTRY_W'(check_demand || check_prefetch_lookup);
-  assign fill_report_room = report_count + 3'(check_prefetch_lookup) < 3'd4;
+  assign report_pop_sure = !check_demand && !check_rejoin && report_count != 3'd0;
+  assign fill_report_room = report_count + 3'(check_prefetch_lookup) < 3'd4 + 3'(report_pop_sure);
   assign prefetch_report_room = report_count + 3'(check_prefetch_lookup) + 3'(fill_holding) < 3'd4;
-  assign prefetch_issue = queue_valid && !demand_valid && !fill_read && free_room && prefetch_report_room;
+  assign rejoin_issue = rejoin_valid && !demand_valid && !fill_holding && !evt_fill_overdue;
+  assign prefetch_issue = queue_valid && !demand_valid && !fill_read && !rejoin_valid && free_room && prefetch_report_room;
 
   assign grant_onehot = response_onehot[grant_port];
 
@@ -272,24 +307,32 @@ module vpf_bank
       check_demand <= 1'b0;
       check_prefetch_lookup <= 1'b0;
       check_grant <= 1'b0;
+      check_rejoin <= 1'b0;
     end else begin
       check_demand <= demand_valid;
       check_prefetch_lookup <= prefetch_issue;
       check_grant <= grant;
+      check_rejoin <= rejoin_issue;
     end
+    check_rejoin_onehot <= rejoin_issue ? rejoin_onehot : '0;
     check_key <= lookup_key;
     check_stream <= demand_valid ? demand_stream : queue_stream;
-    check_payload <= demand_valid ? {3'd0, demand_index, demand_port, demand_rid, demand_tag} : queue_seq;
+    check_payload <= demand_valid ? SEQ_W'({demand_index, demand_port, demand_rid, demand_tag}) : queue_seq;
     check_prefetch <= !demand_valid;
     check_valid_bit <= lookup_valid_bit;
     check_half <= read_slot[6];
     grant_payload_q <= grant_payload[12:0];
     grant_stream_q <= grant_stream;
+    grant_index_q <= response_index[grant_port];
   end
 
-  // in-flight match, with the leader allocated at this edge
+  // in-flight match, with the leader made at this edge
+  logic [ENTRIES-1:0] leader_onehot;
+
+  assign leader_onehot = check_rejoin ? check_rejoin_onehot : alloc_onehot;
+
   always_ff @(posedge clk) begin
-    check_match <= match | (alloc_onehot & {ENTRIES{leader_new && lookup_key == check_key}});
+    check_match <= match | (leader_onehot & {ENTRIES{(leader_new || rejoin_need) && lookup_key == check_key}});
   end
 
   // tag and data arrays
@@ -302,7 +345,7 @@ module vpf_bank
 
   vpf_regfile_128x64 u_tags (
     .clk        (clk),
-    .read       (demand_valid || fill_read || prefetch_issue),
+    .read       (demand_valid || fill_read || rejoin_issue || prefetch_issue),
     .read_addr  (fill_read ? fill_read_slot : lookup_key[6:0]),
     .read_data  (tag_word),
     .write      (fill_write),
@@ -344,6 +387,9 @@ module vpf_bank
   logic               late_report;
   logic               demand_report;
   logic               request_bypass;
+  logic               rejoin_hit;
+  logic               rejoin_merge;
+  logic               merging;
 
   assign hit = check_valid_bit && tag_word[31:0] == check_key[38:7];
   assign match_any = |check_match;
@@ -355,6 +401,15 @@ module vpf_bank
   assign prefetch_new = check_prefetch_lookup && !hit && !match_any;
   assign leader_new = demand_new || prefetch_new;
 
+  // a displaced entry looked up again is answered later from the slot, waits on the sector's leader or
+  // requests the sector itself
+  assign rejoin_hit = check_rejoin && hit;
+  assign rejoin_merge = check_rejoin && match_any;
+  assign rejoin_pend = rejoin_hit;
+  assign rejoin_wait = rejoin_merge;
+  assign rejoin_need = check_rejoin && !hit && !match_any;
+  assign merging = demand_merge || rejoin_merge;
+
   // a demand on a leader filled at this edge takes its response from the slot
   assign leader_filled = fill_write && |(check_match & fill_onehot);
   assign alloc_write = check_demand || check_prefetch_lookup;
@@ -362,8 +417,7 @@ module vpf_bank
   assign alloc_pend = demand_merge && leader_filled;
   assign alloc_sent = leader_new && request_bypass;
   assign alloc_need = leader_new && !request_bypass;
-  assign merge_set = demand_merge ? check_match : '0;
-  assign alloc_key = check_demand && match_any ? {check_key[38:13], leader_index, check_key[6:0]} : check_key;
+  assign merge_set = merging ? check_match : '0;
 
   always_comb begin
     leader_index = '0;
@@ -380,8 +434,8 @@ module vpf_bank
 
   assign leader_prefetch = |(check_match & entry_prefetch);
   assign leader_merged = |(check_match & entry_merged);
-  assign late_report = demand_merge && leader_prefetch && !leader_merged;
-  assign used_report = demand_hit && tag_word[52] && !check_used;
+  assign late_report = merging && leader_prefetch && !leader_merged;
+  assign used_report = (demand_hit || rejoin_hit) && tag_word[60] && !check_used;
   assign demand_report = used_report || late_report;
 
   // valid and used bits
@@ -397,7 +451,7 @@ module vpf_bank
     .fill_write    (fill_write),
     .fill_slot     (fill_slot),
     .fill_used     (fill_used),
-    .hit_set       (demand_hit),
+    .hit_set       (demand_hit || rejoin_hit),
     .hit_slot      (check_key[6:0]),
     .lookup_slot   (lookup_key[6:0]),
     .lookup_valid  (lookup_valid_bit),
@@ -427,13 +481,12 @@ module vpf_bank
     .key           (entry_key),
     .stream        (entry_stream),
     .payload       (entry_payload),
-    .slot_busy     (fill_slot_busy),
     .request_valid (ch_req_valid),
     .request_entry (ch_req_data[53:48]),
-    .tag_port_busy (demand_valid),
+    .tag_port_busy (demand_valid || rejoin_issue),
     .array_busy    (demand_valid || grant),
     .report_room   (fill_report_room),
-    .old_word      (tag_word[52:32]),
+    .old_word      (tag_word[60:32]),
     .old_valid     (replace_valid),
     .old_used      (replace_used),
     .old_hit       (demand_hit && check_key[6:0] == fill_slot),
@@ -487,6 +540,7 @@ module vpf_bank
   vpf_bank_report_queue u_report_queue (
     .clk           (clk),
     .reset         (reset),
+    .pop_sure      (report_pop_sure),
     .drop_early    (check_prefetch_lookup),
     .drop_push     (prefetch_drop),
     .drop_stream   (check_stream),
@@ -528,6 +582,7 @@ module vpf_bank
       ret_port <= (check_grant && grant_payload_q[11]) || (check_demand && check_payload[11]);
     end
     {ret_index, ret_rid, ret_tag} <= check_grant ? {grant_payload_q[12], grant_payload_q[10:0]} : {check_payload[12], check_payload[10:0]};
+    ret_entry <= grant_index_q;
     ret_stream <= check_grant ? grant_stream_q : check_stream;
   end
 
@@ -547,7 +602,7 @@ module vpf_bank
       evt_miss <= check_demand && !hit;
     end
     evt_stream <= used_report ? tag_word[35:32] : (late_report ? leader_stream : report_stream);
-    evt_seq <= used_report ? tag_word[51:36] : (late_report ? leader_seq : report_seq);
+    evt_seq <= used_report ? tag_word[59:36] : (late_report ? leader_seq : report_seq);
   end
 
   // invariants, checked once a reset has been applied
@@ -563,10 +618,10 @@ module vpf_bank
 
   one_report_per_prefetch: assert property (@(posedge clk) disable iff (!checking) !check_prefetch_lookup || prefetch_drop != prefetch_new);
   grant_without_demand: assert property (@(posedge clk) disable iff (!checking) !(grant_request && demand_valid));
-  grant_finds_response: assert property (@(posedge clk) disable iff (!checking) !grant_request || response_valid[grant_port]);
   demand_finds_entry: assert property (@(posedge clk) disable iff (!checking) !(demand_new || demand_merge) || alloc_any);
   prefetch_within_limit: assert property (@(posedge clk) disable iff (!checking) !prefetch_new || free_count > ENTRY_W'(PF_STOP_FREE));
-  lookups_exclusive: assert property (@(posedge clk) disable iff (!checking) $onehot0({demand_valid, fill_read, prefetch_issue}));
+  lookups_exclusive: assert property (@(posedge clk) disable iff (!checking) $onehot0({demand_valid, fill_read, rejoin_issue, prefetch_issue}));
+  rejoin_apart_from_fill: assert property (@(posedge clk) disable iff (!checking) !(check_rejoin && fill_write));
   merge_never_hits: assert property (@(posedge clk) disable iff (!checking) !(check_demand && match_any) || !hit);
   arrays_exclusive: assert property (@(posedge clk) disable iff (!checking) $onehot0({demand_valid, grant, fill_write}));
 

@@ -17,7 +17,6 @@ module vpf_bank_fill
   input  logic [ENTRIES-1:0][BANK_ADDR_W-1:0]  key,
   input  logic [ENTRIES-1:0][STREAM_W-1:0]     stream,
   input  logic [ENTRIES-1:0][SEQ_W-1:0]        payload,
-  input  logic                                 slot_busy,
 
   // request still in the channel request register
   input  logic                                 request_valid,
@@ -29,7 +28,7 @@ module vpf_bank_fill
   input  logic                                 report_room,
 
   // old tag word and bits of the slot being replaced
-  input  logic [20:0]                          old_word,
+  input  logic [28:0]                          old_word,
   input  logic                                 old_valid,
   input  logic                                 old_used,
   input  logic                                 old_hit,
@@ -129,12 +128,12 @@ module vpf_bank_fill
   logic                   hold_prefetch;
   logic [STREAM_W-1:0]    hold_stream;
   logic [SEQ_W-1:0]       hold_seq;
-  logic [20:0]            old_saved;
-  logic [20:0]            old_fields;
+  logic [28:0]            old_saved;
+  logic [28:0]            old_fields;
   logic                   hold_clk;
 
   // the tag read waits until the write ahead of it is done, so it never returns a word being replaced
-  assign write = hold_valid && !array_busy && !slot_busy && report_room;
+  assign write = hold_valid && !array_busy && report_room;
   assign read = intake_valid && intake_live && !tag_port_busy && !hold_valid;
   assign read_slot = intake_key[6:0];
 
@@ -188,26 +187,26 @@ module vpf_bank_fill
 
   assign holding = hold_valid;
   assign write_slot = hold_key[6:0];
-  assign write_word = {11'd0, hold_prefetch, hold_prefetch ? hold_seq : 16'd0, hold_prefetch ? hold_stream : 4'd0, hold_key[38:7]};
+  assign write_word = {3'd0, hold_prefetch, hold_prefetch ? hold_seq : SEQ_W'(0), hold_prefetch ? hold_stream : 4'd0, hold_key[38:7]};
 
   // unused report for the sector being replaced
   assign old_fields = hold_fresh ? old_word : old_saved;
-  assign unused_early = write && old_fields[20] && old_valid && !old_used;
+  assign unused_early = write && old_fields[28] && old_valid && !old_used;
   assign unused = unused_early && !old_hit;
-  assign unused_seq = old_fields[19:4];
+  assign unused_seq = old_fields[27:4];
   assign unused_stream = old_fields[3:0];
 
-  // overdue: cycles lost to demand and grants
+  // overdue: cycles of the oldest fill lost to demand and grants, from intake to write
   logic [3:0] wait_count;
   logic       blocked;
-  logic       progress;
+  logic       waiting;
   logic [3:0] wait_next;
 
   assign blocked = (intake_valid && intake_live && !read && tag_port_busy) || (hold_valid && !write && array_busy);
-  assign progress = read || write || intake_stale;
+  assign waiting = hold_valid || (intake_valid && intake_live);
 
   always_comb begin
-    if (progress || !(intake_valid || hold_valid))
+    if (write || !waiting)
       wait_next = '0;
     else if (blocked && wait_count != 4'd8)
       wait_next = wait_count + 4'd1;
@@ -238,6 +237,6 @@ module vpf_bank_fill
 
   accept_when_empty: assert property (@(posedge clk) disable iff (!checking) !accept || !intake_valid);
   live_fill_of_sent: assert property (@(posedge clk) disable iff (!checking) !(intake_valid && intake_taken) || |(intake_onehot & sent));
-  no_write_over_pending: assert property (@(posedge clk) disable iff (!checking) !write || !slot_busy);
+  read_after_write: assert property (@(posedge clk) disable iff (!checking) !(read && hold_valid));
 
 endmodule

@@ -17,6 +17,7 @@ module vpf_bank_table
   input  logic                                 alloc_pend,
   input  logic                                 alloc_prefetch,
   input  logic [BANK_ADDR_W-1:0]               alloc_key,
+  input  logic [ENTRY_W-1:0]                   alloc_leader,
   input  logic [STREAM_W-1:0]                  alloc_stream,
   input  logic [SEQ_W-1:0]                     alloc_payload,
   output logic                                 alloc_any,
@@ -30,13 +31,29 @@ module vpf_bank_table
   input  logic [ENTRY_W-1:0]                   fill_entry,
   output logic [ENTRIES-1:0]                   fill_onehot,
   input  logic [6:0]                           fill_slot,
-  output logic                                 fill_slot_busy,
-  input  logic [ENTRIES-1:0]                   response_free,
+  input  logic [ENTRIES-1:0]                   response_grant,
 
   // response choice per port
   output logic [PORTS-1:0]                     response_valid,
   output logic [PORTS-1:0][ENTRIES-1:0]        response_onehot,
+  output logic [PORTS-1:0][ENTRY_W-1:0]        response_index,
   output logic [PORTS-1:0][6:0]                response_slot,
+
+  // acknowledge of a miss response, registered
+  input  logic                                 ack_valid,
+  input  logic [ENTRY_W-1:0]                   ack_entry,
+  input  logic                                 ack_taken,
+
+  // lookup again of a displaced entry whose response was not taken
+  output logic                                 rejoin_valid,
+  output logic [ENTRIES-1:0]                   rejoin_onehot,
+  output logic [BANK_ADDR_W-1:0]               rejoin_key,
+  input  logic                                 rejoin_issue,
+  input  logic [ENTRIES-1:0]                   rejoin_check,
+  input  logic                                 rejoin_need,
+  input  logic                                 rejoin_wait,
+  input  logic                                 rejoin_pend,
+  input  logic [ENTRY_W-1:0]                   rejoin_leader,
 
   // entry state
   output logic [ENTRIES-1:0]                   need,
@@ -50,19 +67,24 @@ module vpf_bank_table
   output logic                                 reserve_low
 );
 
-  // a waiter is woken by its leader's fill and keeps the leader's number in key bits 12:7, which only leaders compare
   logic [ENTRIES-1:0]              waiting;
   logic [ENTRIES-1:0]              pending;
+  logic [ENTRIES-1:0]              acking;
+  logic [ENTRIES-1:0]              displaced;
+  logic [ENTRIES-1:0]              rejoin;
   logic [ENTRIES-1:0][6:0]         slot;
   logic [ENTRIES-1:0][ENTRY_W-1:0] leader;
   logic [ENTRIES-1:0]              port_of;
   logic [ENTRIES-1:0]              free;
   logic [ENTRIES-1:0]              wake;
+  logic [ENTRIES-1:0]              on_fill_slot;
+  logic [ENTRIES-1:0]              replaced;
+  logic [ENTRIES-1:0]              ack_onehot;
   logic                            allocating;
   logic                            fill_frees;
   logic [ENTRY_W-1:0]              free_base;
 
-  assign free = ~(need | sent | waiting | pending);
+  assign free = ~(need | sent | waiting | pending | acking | rejoin);
 
   vpf_bank_first u_alloc_first (
     .request (free),
@@ -71,23 +93,32 @@ module vpf_bank_table
     .index   (alloc_index)
   );
 
-  // lookup match and fill decode
+  // lookup match, fill and acknowledge decode
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       match[entry] = (need[entry] || sent[entry]) && key[entry] == match_key;
       fill_onehot[entry] = fill_entry == ENTRY_W'(entry);
       wake[entry] = fill_write && waiting[entry] && leader[entry] == fill_entry;
+      on_fill_slot[entry] = slot[entry] == fill_slot;
+      ack_onehot[entry] = ack_valid && ack_entry == ENTRY_W'(entry);
     end
   end
 
-  // slot still owes responses
-  always_comb begin
-    fill_slot_busy = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (pending[entry] && slot[entry] == fill_slot)
-        fill_slot_busy = 1'b1;
-    end
-  end
+  // sector displaced by the fill: its pending entries wait for a new fill, the lowest one requests it
+  logic [ENTRIES-1:0] requeue;
+  logic               requeue_any;
+  logic [ENTRIES-1:0] requeue_first;
+  logic [ENTRY_W-1:0] requeue_index;
+
+  assign requeue = pending & on_fill_slot;
+  assign replaced = fill_write ? on_fill_slot : '0;
+
+  vpf_bank_first u_requeue_first (
+    .request (requeue),
+    .any     (requeue_any),
+    .onehot  (requeue_first),
+    .index   (requeue_index)
+  );
 
   // entry state
   always_ff @(posedge clk) begin
@@ -96,13 +127,45 @@ module vpf_bank_table
       sent <= '0;
       waiting <= '0;
       pending <= '0;
+      acking <= '0;
+      displaced <= '0;
+      rejoin <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        need[entry] <= (need[entry] && !request_take[entry]) || (alloc_onehot[entry] && alloc_need);
-        sent[entry] <= (sent[entry] && !(fill_write && fill_onehot[entry])) || request_take[entry] || (alloc_onehot[entry] && alloc_sent);
-        waiting[entry] <= (waiting[entry] && !wake[entry]) || (alloc_onehot[entry] && alloc_wait);
-        pending[entry] <= (pending[entry] && !response_free[entry]) || wake[entry] || (fill_write && fill_onehot[entry] && !prefetch[entry]) || (alloc_onehot[entry] && alloc_pend);
+        need[entry] <= (need[entry] && !request_take[entry])
+                       || (alloc_onehot[entry] && alloc_need)
+                       || (replaced[entry] && requeue_first[entry])
+                       || (rejoin_check[entry] && rejoin_need);
+        sent[entry] <= (sent[entry] && !(fill_write && fill_onehot[entry]))
+                       || request_take[entry]
+                       || (alloc_onehot[entry] && alloc_sent);
+        waiting[entry] <= (waiting[entry] && !wake[entry])
+                          || (alloc_onehot[entry] && alloc_wait)
+                          || (replaced[entry] && requeue[entry] && !requeue_first[entry])
+                          || (rejoin_check[entry] && rejoin_wait);
+        pending[entry] <= (pending[entry] && !response_grant[entry] && !replaced[entry])
+                          || wake[entry]
+                          || (fill_write && fill_onehot[entry] && !prefetch[entry])
+                          || (alloc_onehot[entry] && alloc_pend)
+                          || (ack_onehot[entry] && !ack_taken && !displaced[entry] && !replaced[entry])
+                          || (rejoin_check[entry] && rejoin_pend);
+        acking[entry] <= (acking[entry] && !ack_onehot[entry]) || response_grant[entry];
+        displaced[entry] <= (displaced[entry] || (acking[entry] && replaced[entry])) && !ack_onehot[entry];
+        rejoin[entry] <= (rejoin[entry] && !rejoin_check[entry])
+                         || (ack_onehot[entry] && !ack_taken && (displaced[entry] || replaced[entry]));
       end
+    end
+  end
+
+  // leader of each waiter
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (alloc_write && alloc_onehot[entry])
+        leader[entry] <= alloc_leader;
+      else if (replaced[entry] && requeue[entry])
+        leader[entry] <= requeue_index;
+      else if (rejoin_check[entry])
+        leader[entry] <= rejoin_leader;
     end
   end
 
@@ -133,7 +196,6 @@ module vpf_bank_table
     assign stream[entry] = entry_stream;
     assign payload[entry] = entry_payload;
     assign slot[entry] = entry_key[6:0];
-    assign leader[entry] = entry_key[12:7];
     assign port_of[entry] = entry_payload[11];
 
     always_ff @(posedge clk) begin
@@ -147,7 +209,7 @@ module vpf_bank_table
   // free count and reserve
   assign allocating = alloc_need || alloc_sent || alloc_wait || alloc_pend;
   assign fill_frees = fill_write && |(fill_onehot & prefetch);
-  assign free_base = free_count + ENTRY_W'(|response_free) + ENTRY_W'(fill_frees);
+  assign free_base = free_count + ENTRY_W'(ack_valid && ack_taken) + ENTRY_W'(fill_frees);
 
   // allocation is decided late in the cycle, so both outcomes are prepared
   always_ff @(posedge clk) begin
@@ -163,25 +225,26 @@ module vpf_bank_table
     end
   end
 
-  // response choice, one cycle ahead of the grant. A choice stays until it is granted and the search leaves
-  // it out, so the grant only selects between the two at the registers.
+  // response choice, one cycle ahead of the grant. A choice stays until it is granted or its sector is
+  // replaced, and the search leaves it out, so the grant only selects between the two at the registers.
   for (genvar port = 0; port < PORTS; port++) begin : g_response
     logic [ENTRIES-1:0] candidate;
     logic               candidate_any;
     logic [ENTRIES-1:0] candidate_onehot;
+    logic [ENTRY_W-1:0] candidate_index;
     logic [6:0]         candidate_slot;
     logic               hold;
 
     always_comb begin
       for (int entry = 0; entry < ENTRIES; entry++)
-        candidate[entry] = pending[entry] && !response_onehot[port][entry] && port_of[entry] == 1'(port);
+        candidate[entry] = pending[entry] && !response_onehot[port][entry] && !replaced[entry] && port_of[entry] == 1'(port);
     end
 
     vpf_bank_first u_response_first (
       .request (candidate),
       .any     (candidate_any),
       .onehot  (candidate_onehot),
-      .index   ()
+      .index   (candidate_index)
     );
 
     always_comb begin
@@ -192,7 +255,7 @@ module vpf_bank_table
       end
     end
 
-    assign hold = response_valid[port] && !(|(response_free & response_onehot[port]));
+    assign hold = response_valid[port] && !(|((response_grant | replaced) & response_onehot[port]));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -202,9 +265,46 @@ module vpf_bank_table
         response_valid[port] <= candidate_any;
         response_onehot[port] <= candidate_onehot;
       end
-      if (!hold)
+      if (!hold) begin
         response_slot[port] <= candidate_slot;
+        response_index[port] <= candidate_index;
+      end
     end
+  end
+
+  // entry to look up again, picked one cycle ahead like a response
+  logic [ENTRIES-1:0]     rejoin_candidate;
+  logic                   rejoin_found;
+  logic [ENTRIES-1:0]     rejoin_found_onehot;
+  logic [BANK_ADDR_W-1:0] rejoin_found_key;
+
+  assign rejoin_candidate = rejoin & ~rejoin_check & ~(rejoin_valid ? rejoin_onehot : '0);
+
+  vpf_bank_first u_rejoin_first (
+    .request (rejoin_candidate),
+    .any     (rejoin_found),
+    .onehot  (rejoin_found_onehot),
+    .index   ()
+  );
+
+  always_comb begin
+    rejoin_found_key = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (rejoin_found_onehot[entry])
+        rejoin_found_key = rejoin_found_key | key[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rejoin_valid <= 1'b0;
+      rejoin_onehot <= '0;
+    end else if (!rejoin_valid || rejoin_issue) begin
+      rejoin_valid <= rejoin_found;
+      rejoin_onehot <= rejoin_found_onehot;
+    end
+    if (!rejoin_valid || rejoin_issue)
+      rejoin_key <= rejoin_found_key;
   end
 
   // free entries counted, for the count check
@@ -230,19 +330,34 @@ module vpf_bank_table
   free_count_matches: assert property (@(posedge clk) disable iff (!checking) free_total == (ENTRIES+1)'(free_count));
   table_never_full: assert property (@(posedge clk) disable iff (!checking) !allocating || alloc_any);
   one_allocation: assert property (@(posedge clk) disable iff (!checking) $onehot0({alloc_need, alloc_sent, alloc_wait, alloc_pend}));
+  one_rejoin_outcome: assert property (@(posedge clk) disable iff (!checking) $onehot0({rejoin_need, rejoin_wait, rejoin_pend}));
   request_from_need: assert property (@(posedge clk) disable iff (!checking) (request_take & ~need) == '0);
   fill_of_sent: assert property (@(posedge clk) disable iff (!checking) !fill_write || |(fill_onehot & sent));
-  response_of_pending: assert property (@(posedge clk) disable iff (!checking) (response_free & ~pending) == '0);
+  grant_of_pending: assert property (@(posedge clk) disable iff (!checking) (response_grant & ~pending) == '0);
+  ack_of_acking: assert property (@(posedge clk) disable iff (!checking) (ack_onehot & ~acking) == '0);
+  rejoin_of_rejoin: assert property (@(posedge clk) disable iff (!checking) (rejoin_check & ~rejoin) == '0);
+  choices_of_pending: assert property (@(posedge clk) disable iff (!checking) (!response_valid[0] || |(response_onehot[0] & pending)) && (!response_valid[1] || |(response_onehot[1] & pending)));
+  states_exclusive: assert property (@(posedge clk) disable iff (!checking) states_onehot0());
 
-  // a new leader matches no other leader, so one request at most goes out for each sector
-  function automatic logic leader_elsewhere(input logic [BANK_ADDR_W-1:0] sector_key, input logic [ENTRIES-1:0] own);
-    leader_elsewhere = 1'b0;
+  function automatic logic states_onehot0();
+    states_onehot0 = 1'b1;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!own[entry] && (need[entry] || sent[entry]) && key[entry] == sector_key)
-        leader_elsewhere = 1'b1;
+      if (!$onehot0({need[entry], sent[entry], waiting[entry], pending[entry], acking[entry], rejoin[entry]}))
+        states_onehot0 = 1'b0;
     end
   endfunction
 
-  one_request_per_sector: assert property (@(posedge clk) disable iff (!checking) !(alloc_need || alloc_sent) || !leader_elsewhere(alloc_key, alloc_onehot));
+  // one channel request at most for each sector, from allocation to fill
+  function automatic logic leaders_distinct();
+    leaders_distinct = 1'b1;
+    for (int first = 0; first < ENTRIES; first++) begin
+      for (int second = first + 1; second < ENTRIES; second++) begin
+        if ((need[first] || sent[first]) && (need[second] || sent[second]) && key[first] == key[second])
+          leaders_distinct = 1'b0;
+      end
+    end
+  endfunction
+
+  one_request_per_sector: assert property (@(posedge clk) disable iff (!checking) leaders_distinct());
 
 endmodule

@@ -15,7 +15,7 @@ module vpf_engine_gather
   input  logic [STREAMS-1:0]                  active,
   input  logic [STREAMS-1:0]                  gather,
   input  logic [STREAMS-1:0]                  kill,
-  input  logic [STREAMS-1:0][SEQ_W-1:0]       remaining,
+  input  logic [STREAMS-1:0][15:0]            remaining,
   input  logic [STREAMS-1:0][ADDR_W-1:0]      addr,
   input  logic [STREAMS-1:0][1:0]             size,
   input  logic [STREAMS-1:0][SEQ_W-1:0]       next_seq,
@@ -57,7 +57,7 @@ module vpf_engine_gather
   logic [PORTS-1:0]                           event_captured;
   logic [PORTS-1:0]                           event_slot;
   logic [PORTS-1:0][STREAM_W-1:0]             event_stream;
-  logic [PORTS-1:0][SEQ_W-1:0]                event_remaining;
+  logic [PORTS-1:0][15:0]                     event_remaining;
   logic [PORTS-1:0][4:0]                      event_count;
   logic [PORTS-1:0]                           event_ok;
 
@@ -115,15 +115,15 @@ module vpf_engine_gather
       event_ok[p] = event_valid[p] && usable[event_stream[p]];
     event_remaining[0] = remaining[event_stream[0]];
     if (event_valid[0] && event_stream[1] == event_stream[0])
-      event_remaining[1] = event_remaining[0] - SEQ_W'(event_count[0]);
+      event_remaining[1] = event_remaining[0] - 16'(event_count[0]);
     else
       event_remaining[1] = remaining[event_stream[1]];
   end
 
   // written as two steps so that port 1 sees port 0's count
   always_comb begin
-    event_count[0] = !event_ok[0] ? 5'd0 : remaining[event_stream[0]] >= SEQ_W'(16) ? 5'd16 : remaining[event_stream[0]][4:0];
-    event_count[1] = !event_ok[1] ? 5'd0 : event_remaining[1] >= SEQ_W'(16) ? 5'd16 : event_remaining[1][4:0];
+    event_count[0] = !event_ok[0] ? 5'd0 : remaining[event_stream[0]] >= 16'd16 ? 5'd16 : remaining[event_stream[0]][4:0];
+    event_count[1] = !event_ok[1] ? 5'd0 : event_remaining[1] >= 16'd16 ? 5'd16 : event_remaining[1][4:0];
     for (int s = 0; s < STREAMS; s++) begin
       gather_take[s] = '0;
       for (int p = 0; p < PORTS; p++)

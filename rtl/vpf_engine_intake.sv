@@ -30,7 +30,7 @@ module vpf_engine_intake
   output logic [ADDR_W-1:0]                   start_base,
   output logic [31:0]                         start_stride,
   output logic [1:0]                          start_size,
-  output logic [SEQ_W-1:0]                    start_count,
+  output logic [15:0]                         start_count,
   output logic [DIST_W-1:0]                   start_distance,
   output logic [1:0]                          start_confidence,
 
@@ -53,7 +53,8 @@ module vpf_engine_intake
   logic [15:0]                                last_element;
   logic [5:0]                                 offset;
   logic [21:0]                                span;
-  logic [SEQ_W-1:0]                           sector_count;
+  logic                                       span_carry;
+  logic [15:0]                                sector_count;
   logic                                       key_match;
   logic [ADDR_W-1:0]                          ahead;
   logic [1:0]                                 learned_confidence;
@@ -123,6 +124,7 @@ module vpf_engine_intake
 
   // phase 2: sector count and history key, distance to the recorded address
   always_comb begin
+    span_carry = offset > ~span[5:0];
     minuend = negative ? base : entry_next;
     subtrahend = negative ? entry_next : base;
     if (!big) begin
@@ -133,7 +135,7 @@ module vpf_engine_intake
 
   always_ff @(posedge clk) begin
     if (phase[2]) begin
-      sector_count <= SEQ_W'((22'(offset) + span) >> 6) + SEQ_W'(1);
+      sector_count <= span[21:6] + 16'(span_carry) + 16'd1;
       key_match <= entry_valid && !gather && entry_stream == stream && entry_stride == stride;
       ahead <= minuend - subtrahend;
       learned_confidence <= entry_confidence;

@@ -28,7 +28,7 @@ module vpf_engine_report
   logic [BANKS-1:0]                           in_window;
   logic [STREAMS-1:0][BANKS-1:0]              match_next;
 
-  // each report is compared with its own stream's window [start_seq, next_seq), modulo 2^16
+  // each report is compared with its own stream's window [start_seq, next_seq), modulo the counter width
   always_comb begin
     forward = '0;
     window_start = '0;

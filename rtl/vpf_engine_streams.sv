@@ -25,7 +25,7 @@ module vpf_engine_streams
   input  logic [ADDR_W-1:0]                   start_base,
   input  logic [31:0]                         start_stride,
   input  logic [1:0]                          start_size,
-  input  logic [SEQ_W-1:0]                    start_count,
+  input  logic [15:0]                         start_count,
   input  logic [DIST_W-1:0]                   start_distance,
   input  logic [1:0]                          start_confidence,
 
@@ -44,7 +44,7 @@ module vpf_engine_streams
   output logic [STREAMS-1:0][ADDR_W-1:0]      addr,
   output logic [STREAMS-1:0][31:0]            stride,
   output logic [STREAMS-1:0][1:0]             size,
-  output logic [STREAMS-1:0][SEQ_W-1:0]       remaining,
+  output logic [STREAMS-1:0][15:0]            remaining,
   output logic [STREAMS-1:0][SEQ_W-1:0]       next_seq,
   output logic [STREAMS-1:0][SEQ_W-1:0]       start_seq,
   output logic [STREAMS-1:0][DIST_W-1:0]      distance,
@@ -58,7 +58,8 @@ module vpf_engine_streams
 );
 
   logic [STREAMS-1:0]                         big;
-  logic [STREAMS-1:0][DIST_W-1:0]             outstanding;
+  logic [STREAMS-1:0][DIST_W:0]               outstanding;
+  logic [STREAMS-1:0][DIST_W-1:0]             outstanding_now;
   logic [STREAMS-1:0][4:0]                    delta;
   logic [STREAMS-1:0]                         delta_valid;
   logic [STREAMS-1:0]                         settled;
@@ -67,7 +68,7 @@ module vpf_engine_streams
   logic [STREAMS-1:0][ADDR_W-1:0]             addr_step;
   logic [STREAMS-1:0][SEQ_W-1:0]              seq_step;
   logic [STREAMS-1:0][SEQ_W-1:0]              next_seq_next;
-  logic [STREAMS-1:0][SEQ_W-1:0]              remaining_next;
+  logic [STREAMS-1:0][15:0]                   remaining_next;
   logic [STREAMS-1:0]                         ending;
   logic [STREAMS-1:0][3:0]                    returned;
   logic [STREAMS-1:0][3:0]                    unused_count;
@@ -76,7 +77,6 @@ module vpf_engine_streams
   logic [STREAMS-1:0][9:0]                    slack;
   logic [STREAMS-1:0][9:0]                    slack_again;
   logic [STREAMS-1:0][9:0]                    credit_after;
-  logic [STREAMS-1:0][DIST_W-1:0]             outstanding_next;
   logic [STREAMS-1:0]                         room;
   logic [STREAMS-1:0]                         room_again;
   logic [STREAMS-1:0]                         left_one;
@@ -122,7 +122,7 @@ module vpf_engine_streams
     for (int s = 0; s < STREAMS; s++) begin
       seq_step[s] = gather[s] ? SEQ_W'(gather_issued[s]) : SEQ_W'(issue[s]);
       next_seq_next[s] = next_seq[s] + seq_step[s];
-      remaining_next[s] = remaining[s] - (gather[s] ? SEQ_W'(gather_take[s]) : SEQ_W'(issue[s]));
+      remaining_next[s] = remaining[s] - (gather[s] ? 16'(gather_take[s]) : 16'(issue[s]));
       ending[s] = active[s] && remaining_next[s] == '0;
     end
   end
@@ -136,20 +136,22 @@ module vpf_engine_streams
   // credit update and eligibility compare
   // outstanding + issue - returned < distance is evaluated as returned > outstanding + issue - distance,
   // so the subtraction runs beside the population count rather than after it
+  // the count is kept signed and a negative value is read as 0 at the start of the next cycle,
+  // which keeps the clamp off the path from the reports
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
+      outstanding_now[s] = outstanding[s][DIST_W] ? '0 : outstanding[s][DIST_W-1:0];
       returned[s] = population(report_match[s]);
       unused_count[s] = population(report_match[s] & report_unused);
       late_count[s] = population(report_match[s] & report_late);
-      owed[s] = {2'b00, outstanding[s]} + 10'(issue[s]);
-      slack[s] = {2'b00, outstanding[s]} - {2'b00, distance[s]} + 10'(issue[s]);
-      slack_again[s] = {2'b00, outstanding[s]} - {2'b00, distance[s]} + (issue[s] ? 10'd2 : 10'd1);
+      owed[s] = {2'b00, outstanding_now[s]} + 10'(issue[s]);
+      slack[s] = {2'b00, outstanding_now[s]} - {2'b00, distance[s]} + 10'(issue[s]);
+      slack_again[s] = {2'b00, outstanding_now[s]} - {2'b00, distance[s]} + (issue[s] ? 10'd2 : 10'd1);
       room[s] = $signed({6'b0, returned[s]}) > $signed(slack[s]);
       room_again[s] = $signed({6'b0, returned[s]}) > $signed(slack_again[s]);
       credit_after[s] = owed[s] - {6'b0, returned[s]};
-      outstanding_next[s] = returned[s] > owed[s][3:0] && owed[s][9:4] == '0 ? '0 : credit_after[s][DIST_W-1:0];
-      left_one[s] = issue[s] ? remaining[s] > SEQ_W'(1) : remaining[s] != '0;
-      left_two[s] = issue[s] ? remaining[s] > SEQ_W'(2) : remaining[s] > SEQ_W'(1);
+      left_one[s] = issue[s] ? remaining[s] > 16'd1 : remaining[s] != '0;
+      left_two[s] = issue[s] ? remaining[s] > 16'd2 : remaining[s] > 16'd1;
       strided_ok[s] = active[s] && !gather[s] && cfg_pf_enable && !kill[s];
     end
   end
@@ -190,7 +192,7 @@ module vpf_engine_streams
         eligible_again[s] <= strided_ok[s] && left_two[s] && room_again[s];
         delta[s] <= 5'(late_count[s]) - 5'(unused_count[s]);
         delta_valid[s] <= late_count[s] != '0 || unused_count[s] != '0;
-        outstanding[s] <= outstanding_next[s];
+        outstanding[s] <= credit_after[s][DIST_W:0];
         if (delta_valid[s])
           distance[s] <= distance_next[s];
         if (issue[s])
@@ -229,7 +231,7 @@ module vpf_engine_streams
 
   // invariants
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
-    underflow_check: assert property (@(posedge clk) disable iff (!rst_n) !active[s] || gather[s] || !credit_after[s][9]);
+    underflow_check: assert property (@(posedge clk) disable iff (!rst_n) !active[s] || gather[s] || !outstanding[s][DIST_W]);
     overflow_check: assert property (@(posedge clk) disable iff (!rst_n) credit_after[s][9:DIST_W] == '0 || credit_after[s][9]);
     window_check: assert property (@(posedge clk) disable iff (!rst_n) active[s] || gather[s] || start_seq[s] == next_seq[s]);
     issue_check: assert property (@(posedge clk) disable iff (!rst_n) !issue[s] || !gather[s] && remaining[s] != '0);

@@ -3,7 +3,7 @@ package vpf_pkg;
   // unit sizes
   localparam int BANKS = 8;
   localparam int PORTS = 2;
-  localparam int STREAMS = 12;
+  localparam int STREAMS = 8;
   localparam int SLOTS = 128;
   localparam int ENTRIES = 40;
 

@@ -3,6 +3,7 @@ module vpf_stream_engine
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // descriptors
   input  logic                                  desc_valid,
@@ -51,7 +52,7 @@ module vpf_stream_engine
   logic [ADDR_W-1:0]                            start_base;
   logic [31:0]                                  start_stride;
   logic [1:0]                                   start_size;
-  logic [SEQ_W-1:0]                             start_count;
+  logic [15:0]                                  start_count;
   logic [DIST_W-1:0]                            start_distance;
   logic [1:0]                                   start_confidence;
   logic                                         history_read;
@@ -72,7 +73,7 @@ module vpf_stream_engine
   logic [STREAMS-1:0][ADDR_W-1:0]               addr;
   logic [STREAMS-1:0][31:0]                     stride;
   logic [STREAMS-1:0][1:0]                      size;
-  logic [STREAMS-1:0][SEQ_W-1:0]                remaining;
+  logic [STREAMS-1:0][15:0]                     remaining;
   logic [STREAMS-1:0][SEQ_W-1:0]                next_seq;
   logic [STREAMS-1:0][SEQ_W-1:0]                start_seq;
   logic [STREAMS-1:0][DIST_W-1:0]               distance;

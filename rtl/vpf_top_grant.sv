@@ -35,9 +35,12 @@ module vpf_top_grant
 
   localparam logic [2:0] QUIET_START = 3'd7;
   localparam logic [2:0] QUIET_FORCE = 3'd6;
+  localparam logic [2:0] QUIET_FORCE_LAST = 3'd5;
 
   logic [BANKS-1:0][PORTS-1:0]      pending_q;
-  logic                             fill_overdue_q;
+  logic [BANKS-1:0]                 fill_overdue_q;
+  logic [BANKS-1:0]                 fill_bank_q;
+  logic                             long_q;
   logic [BANKS-1:0]                 grant_valid_q;
   logic [BANKS-1:0]                 grant_port_q;
   logic [PORTS-1:0][2:0]            pointer_q;
@@ -55,6 +58,7 @@ module vpf_top_grant
   logic [PORTS-1:0][BANKS-1:0]      pick;
   logic [PORTS-1:0]                 force_port;
   logic                             force_cycle;
+  logic                             quiet_hold;
   logic                             trigger;
 
   function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] request);
@@ -79,10 +83,10 @@ module vpf_top_grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= '0;
-      fill_overdue_q <= 1'b0;
+      fill_overdue_q <= '0;
     end else begin
       pending_q <= ret_pending;
-      fill_overdue_q <= |fill_overdue;
+      fill_overdue_q <= fill_overdue;
     end
   end
 
@@ -116,22 +120,28 @@ module vpf_top_grant
     end
   end
 
-  // overdue windows: two cycles without new requests, then a free cycle for the overdue response
+  // overdue windows: req_ready low two cycles for a response, three for a fill, then one or two free cycles
   assign force_port[0] = (overdue[0] != '0) && !stalled[0];
   assign force_port[1] = (overdue[1] != '0) && !stalled[1];
-  assign force_cycle = (quiet_q == QUIET_FORCE);
-  assign trigger = ready_release && (quiet_q == 3'd0) && (fill_overdue_q || (force_port != '0));
+  assign force_cycle = (quiet_q == QUIET_FORCE) || (long_q && (quiet_q == QUIET_FORCE_LAST));
+  assign quiet_hold = (quiet_q == QUIET_START) || (long_q && (quiet_q == QUIET_FORCE));
+  assign trigger = ready_release && (quiet_q == 3'd0) && ((fill_overdue_q != '0) || (force_port != '0));
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       quiet_q <= 3'd0;
-    else if (trigger)
+      long_q <= 1'b0;
+      fill_bank_q <= '0;
+    end else if (trigger) begin
       quiet_q <= QUIET_START;
-    else if (quiet_q != 3'd0)
+      long_q <= fill_overdue_q != '0;
+      fill_bank_q <= fill_overdue_q;
+    end else if (quiet_q != 3'd0) begin
       quiet_q <= quiet_q - 3'd1;
+    end
   end
 
-  assign go_next = ready_release && !trigger && (quiet_q != QUIET_START) && !(|reserve_low);
+  assign go_next = ready_release && !trigger && !quiet_hold && !(|reserve_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -142,11 +152,11 @@ module vpf_top_grant
 
   assign go = go_q;
 
-  // round robin per port over banks with a waiting response, forced picks in the free cycle
+  // round robin per port over banks with a waiting response; in free cycles only forced picks, none to a bank writing its overdue fill
   assign normal_pick[0] = round_robin(candidate[0], pointer_q[0]);
   assign normal_pick[1] = round_robin(candidate[1], pointer_q[1]) & ~normal_pick[0];
-  assign forced_pick[0] = force_port[0] ? lowest(overdue[0] & ~blocked[0]) : '0;
-  assign forced_pick[1] = force_port[1] ? lowest(overdue[1] & ~blocked[1] & ~forced_pick[0]) : '0;
+  assign forced_pick[0] = force_port[0] ? lowest(overdue[0] & ~blocked[0] & ~fill_bank_q) : '0;
+  assign forced_pick[1] = force_port[1] ? lowest(overdue[1] & ~blocked[1] & ~fill_bank_q & ~forced_pick[0]) : '0;
   assign pick[0] = force_cycle ? forced_pick[0] : normal_pick[0];
   assign pick[1] = force_cycle ? forced_pick[1] : normal_pick[1];
 

@@ -18,7 +18,8 @@ module vpf_top_reset
 
   logic clk_sync_n;
   logic clk_stage_n;
-  logic [3:0] release_chain;
+  logic clk_late_n;
+  logic [4:0] release_chain;
   logic pclk_sync_n;
 
   // clk domain
@@ -30,20 +31,22 @@ module vpf_top_reset
 
   always_ff @(posedge clk) begin
     clk_stage_n <= clk_sync_n;
+    clk_late_n <= clk_stage_n;
   end
 
+  // the banks enter reset one stage early and leave it one stage late, which keeps their outputs a cycle inside the reset timing at the ports
   always_ff @(posedge clk) begin
     unit_rst_n <= {UNITS{clk_stage_n}};
-    bank_rst_n <= {BANKS{clk_stage_n}};
+    bank_rst_n <= {BANKS{clk_sync_n && clk_late_n}};
   end
 
   // ready outputs rise one stage after the banks leave reset, and fall with the spine
   always_ff @(posedge clk) begin
-    release_chain <= {release_chain[2:0], 1'b1} & {4{clk_stage_n}};
+    release_chain <= {release_chain[3:0], 1'b1} & {5{clk_stage_n}};
   end
 
-  assign ready_release = release_chain[2];
-  assign desc_release = release_chain[3];
+  assign ready_release = release_chain[3];
+  assign desc_release = release_chain[4];
   assign clk_in_reset = !clk_stage_n;
 
   // pclk domain
