@@ -3,14 +3,37 @@
   "files": [
     "rtl/vpf_pkg.sv",
     "rtl/vpf_bank.sv",
+    "rtl/vpf_bank_fill.sv",
+    "rtl/vpf_bank_first.sv",
+    "rtl/vpf_bank_prefetch_queue.sv",
+    "rtl/vpf_bank_report_queue.sv",
+    "rtl/vpf_bank_request.sv",
+    "rtl/vpf_bank_slot_bits.sv",
+    "rtl/vpf_bank_table.sv",
     "rtl/vpf_clock_gate.sv",
+    "rtl/vpf_engine_gather.sv",
+    "rtl/vpf_engine_history.sv",
+    "rtl/vpf_engine_intake.sv",
+    "rtl/vpf_engine_report.sv",
+    "rtl/vpf_engine_router.sv",
+    "rtl/vpf_engine_select.sv",
+    "rtl/vpf_engine_streams.sv",
     "rtl/vpf_regfile_128x64.sv",
     "rtl/vpf_reset_sync.sv",
     "rtl/vpf_sram_128x64.sv",
     "rtl/vpf_sram_64x256.sv",
     "rtl/vpf_stream_engine.sv",
     "rtl/vpf_sync.sv",
-    "rtl/vpf_top.sv"
+    "rtl/vpf_top.sv",
+    "rtl/vpf_top_apb.sv",
+    "rtl/vpf_top_counters.sv",
+    "rtl/vpf_top_distribute.sv",
+    "rtl/vpf_top_grant.sv",
+    "rtl/vpf_top_port.sv",
+    "rtl/vpf_top_registers.sv",
+    "rtl/vpf_top_reset.sv",
+    "rtl/vpf_top_response.sv",
+    "rtl/vpf_top_row.sv"
   ],
   "inc": [],
   "clocks": [
@@ -37,9 +60,39 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vpf_tb",
+    "files": [
+      "tb/vpf_tb_pkg.sv",
+      "tb/vpf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/list.txt",
+      "tests/cases/demand_at_fill.txt",
+      "tests/cases/miss_ready_drop.txt",
+      "tests/cases/stale_fill.txt",
+      "tests/cases/bank_collision_fill.txt",
+      "tests/cases/fill_behind_pending.txt"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=collide",
+      "+test=miss",
+      "+test=storm",
+      "+test=outrun",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=apb",
+      "+test=gather",
+      "+test=reuse",
+      "+test=random +seed=1",
+      "+test=cases"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/vpf_tb.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeregfile_128x64",
@@ -48,9 +101,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/vpf_top/config.mk",
+    "config": "flow/vpf_top.mk",
     "sdc": [
-      "flow/vpf_top.func.sdc"
+      "flow/vpf_top.sdc"
     ]
   },
   "goal": {

@@ -14,7 +14,8 @@ Addresses and banks
 Addresses are 48-bit byte addresses.
 A sector is 64 aligned bytes, and its sector address is ``addr[47:6]``.
 Bank ``b`` owns every sector with ``addr[8:6] == b`` and fetches it on channel ``b``.
-Within a bank each sector has one place, its slot ``addr[15:9] ^ addr[22:16]``, so two sectors of one bank with the same slot replace each other.
+Within a bank each sector has one place, its slot ``addr[15:9] ^ {addr[16], addr[22:17]}``, so two sectors of one bank with the same slot replace each other.
+Two arrays 64 KB apart therefore use slots half the buffer apart, and can stream together without replacing each other's sectors.
 The buffer holds read-only copies of memory: nothing in the unit writes memory, and the content of a sector is whatever its channel delivers.
 
 Ports
@@ -298,7 +299,8 @@ Channels
      - ``rtag``
      - request tag, below 40
 
-A bank sends at most one request for each sector that it does not hold.
+A bank sends at most one request at a time for each sector that it does not hold.
+A sector can be requested again after its fill: when a fill replaces a sector whose miss responses could not yet be sent, because their port's response register was full, the bank requests that sector again as a demand and answers those requests after the new fill.
 The channel must answer every request with exactly one fill, carrying the request's ``rtag`` on ``chN_fill_tag``.
 Fills may come in any order and at any time after their request.
 A request tag is not reused until its fill has been transferred.
@@ -376,7 +378,7 @@ Writes take ``apb_pstrb`` into account byte by byte, and bits that a register do
      - ``DEMAND_SENT``
      - R
      - 0
-     - demand requests sent on the channels
+     - demand requests sent on the channels, including prefetch requests that a demand merged with before they were sent, and sectors requested again
    * - 0x04C
      - ``PF_SENT``
      - R

@@ -28,8 +28,9 @@ Bank organisation
 -----------------
 
 A bank holds 128 sector slots.
-The slot of a sector is ``addr[15:9] ^ addr[22:16]`` and its tag is ``addr[47:16]``.
-The hash keeps two arrays 64 KB apart from replacing each other's sectors.
+The slot of a sector is ``addr[15:9] ^ {addr[16], addr[22:17]}`` and its tag is ``addr[47:16]``.
+Address bit 16 flips the top slot bit, so two arrays 64 KB apart, streamed together, use slots half the buffer apart, and each can hold a window of up to 63 blocks of 512 bytes without replacing the other's sectors.
+With ``addr[15:9] ^ addr[22:16]`` such an array moves by one slot only, and two streams in step replace each other's sectors.
 Each data macro holds one 256-bit half of 64 slots: slot bit 6 selects the macro pair and slot bits 5:0 the word, so a hit or a fill uses the two macros of one half.
 The tag macro holds one word per slot, and the valid and used bits are flip-flops beside it.
 
@@ -42,11 +43,11 @@ The tag macro holds one word per slot, and the valid and used bits are flip-flop
      - tag, ``addr[47:16]``
    * - 35:32
      - stream of the prefetch that filled the slot
-   * - 51:36
+   * - 59:36
      - sequence number of that prefetch
-   * - 52
+   * - 60
      - 1 if a prefetch filled the slot
-   * - 63:53
+   * - 63:61
      - 0
 
 Bank interface
@@ -433,3 +434,123 @@ Threshold voltage mix
 At most 25% of the cells of each level are SLVT, so the placed design meets the limit as a whole.
 At the estimates that is 5,500 cells in a bank and 7,500 in the spine.
 The stages above with the least margin (0 to 1 and 4 to 5 in the spine, 2 to 3 and 9 to 10 in the bank) are the first to receive them.
+
+Stream engine
+-------------
+
+The stream engine holds ``STREAMS`` (8) streams in flip-flops beside the stride history table.
+It takes one descriptor every 5 cycles at most, counts the reports of the banks, sends up to two strided prefetches a cycle to different banks, and expands index sectors into gather prefetches.
+Every prefetch carries ``pf_seq = {generation, count}``.
+Each stream number has an 8-bit generation, cleared by ``rst_n`` and incremented by every descriptor accepted on that number, and ``count`` is the number of prefetches that the descriptor has issued before this one.
+
+Descriptor intake
+^^^^^^^^^^^^^^^^^
+
+Cycles are counted from the descriptor's transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - the stream on the number ends and its generation moves on; the stride history table is read at the descriptor's index
+   * - 2
+     - table data registered; byte span of a sector walk, ``(length - 1) x |stride|``
+   * - 3
+     - the ended stream's record is written to the table; sector count; key compare; distance from the recorded address to the new base, in two 24-bit halves
+   * - 4
+     - continuation test; the new stream starts with its distance
+
+A strided stream with ``|stride|`` of 64 or more issues ``length`` prefetches, and one with a smaller stride issues one for each sector from the first element's to the last element's.
+A descriptor with ``length`` 0 ends the stream on its number and starts none.
+
+Credit and select
+^^^^^^^^^^^^^^^^^
+
+A report counts for stream ``s`` when ``s`` is a strided stream that is reporting and the report's generation equals the current generation of ``s``.
+A strided stream reports from its start until the next descriptor on its number, so the reports of its last prefetches still arrive after it has issued them all.
+The compare is made for every report and stream at edge 4, and the match bits are registered.
+
+At edge 5 each stream counts its matching reports with a carry-save tree (8 bits to 4) and takes ``outstanding + issued - returned``, which saturates at 0.
+The stream is eligible while that value is below its distance and it has prefetches left.
+So that the count does not lie on the compare's path, the compare is made as ``returned > outstanding + issued - distance``, with the right-hand side formed from registers beside the count.
+A second flag gives the same answer for a stream that is in the select register, judged at its following sector.
+Late reports raise the distance by one and unused reports lower it by one, one cycle later, within ``DIST_MIN`` and ``DIST_MAX``.
+
+At edge 6 the select register takes two eligible streams, the second in a bank other than the first's, each only if it samples its bank's ``pf_ready`` at 1.
+Streams that had a used report in the update at edge 5 are taken first, round robin among them, then the others, round robin.
+The picked streams' registers are placed on two buses.
+Each bus forms the prefetch's address and sequence number for the router and the stream's next address, count and remaining count, which are written back at edge 7.
+The next address is added in two halves: the low 24 bits are added with the step (the stride, or 64 toward the stride for a sector walk) and their carry is kept, to be added to the high 24 bits at the stream's next pick, so the router adds a pending carry to the high half.
+
+At edge 7 each bank's router register takes the strided prefetch for its bank, or else, when that bank's ``pf_ready`` is 1, the head of its 2-entry gather queue.
+
+Gather expansion
+^^^^^^^^^^^^^^^^
+
+An index sector is loaded into one 512-bit capture register, port 0 first, at the edge of its response transfer.
+The transfer enables only the register's clock gate and selects the port; the stream number and valid bits are registered, and in the next cycle the stream's state gives the number of indices taken, ``min(16, remaining)``.
+An index sector for an active gather stream that finds the capture register busy, and the second of two in one cycle, is dropped and counted once, and its stream still takes its indices.
+
+The capture register is then read in groups of four indices, in order, by a 2-bit group counter.
+In the cycle that reads a group, each index is shifted by the element size and its low 24 bits are added to the base.
+The issue stage registers these sums with their carries and the offsets' high bits, adds the base's high half, and treats lanes whose high bits and low sums agree as one sector.
+It sends the first remaining sector of each bank to that bank's gather queue and keeps the others for the next cycle.
+A gather prefetch carries its stream's generation and a count of 0, and the reports of gather streams change no credit or distance.
+A descriptor on the number of a gather stream discards the index sector and the group that it is expanding.
+
+Stride history table
+^^^^^^^^^^^^^^^^^^^^
+
+The table has 128 entries in two ``fakeram7_128x64`` macros that share one address.
+The key is the stream number and the 32-bit stride, and the index is ``{stream, 3'b000} ^ stride[6:0] ^ stride[13:7] ^ stride[20:14] ^ stride[27:21] ^ stride[31:28]``.
+A stream's record is written when the next descriptor takes its number, and if that descriptor has the same stride its live state stands in for the table entry that the read returned.
+After ``rst_n`` the table is cleared one entry a cycle while no descriptor needs its port, and an entry not yet cleared reads as empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Field
+   * - address
+     - 47:0
+     - byte address after the stream's last prefetch
+   * - address
+     - 51:48
+     - stream number
+   * - address
+     - 63
+     - valid
+   * - stride
+     - 31:0
+     - stride
+   * - stride
+     - 33:32
+     - confidence, the number of continuations in a row, up to 3
+   * - stride
+     - 41:34
+     - distance
+
+A descriptor continues a record when the key matches and its base lies in the recorded stream's direction within one element of the recorded address (``|stride|`` of 64 or more), or in the recorded sector or the sector before it (smaller strides).
+It then starts at the recorded distance.
+
+Limits
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - prefetches of one strided descriptor
+     - 65,535
+   * - indices taken from one index sector
+     - 16
+   * - gather prefetches a cycle
+     - one a bank, at most four
+   * - index sectors being expanded
+     - one
+
+A report from a descriptor that lies exactly a multiple of 256 descriptors back on the same stream number carries the current generation and is counted.
