@@ -196,8 +196,8 @@ The hit latency is then at most 7 cycles while ``ldN_rsp_ready`` stays 1 from th
      - both
      - three cycles
    * - a miss response has waited 16 cycles for a return cycle
-     - both
-     - two cycles
+     - its port, then both
+     - its port until every earlier response for that port has left its response register, then both for two cycles
    * - some bank has 8 or fewer free in-flight entries
      - both
      - until every bank has more

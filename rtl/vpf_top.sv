@@ -164,6 +164,8 @@ module vpf_top
   logic [PORTS-1:0]                      port_go;
   logic                                  go;
   logic                                  go_next;
+  logic [PORTS-1:0]                      stop;
+  logic [PORTS-1:0]                      stop_next;
 
   // demand and grants to the banks
   logic [BANKS-1:0]                      dmd_valid;
@@ -289,6 +291,8 @@ module vpf_top
     .go          (go),
     .go_next     (go_next),
     .hold        (hold[0]),
+    .stop        (stop[0]),
+    .stop_next   (stop_next[0]),
     .discard     (discard[0]),
     .discard_rid (discard_rid[0]),
     .replayed    (replayed[0]),
@@ -311,6 +315,8 @@ module vpf_top
     .go          (go),
     .go_next     (go_next),
     .hold        (hold[1]),
+    .stop        (stop[1]),
+    .stop_next   (stop_next[1]),
     .discard     (discard[1]),
     .discard_rid (discard_rid[1]),
     .replayed    (replayed[1]),
@@ -355,8 +361,10 @@ module vpf_top
     .ret_pending    (ret_pending),
     .fill_overdue   (evt_fill_overdue),
     .reserve_low    (evt_reserve_low),
+    .port_valid     (port_valid),
     .port_go        (port_go),
     .dmd_valid      (dmd_valid),
+    .rsp_valid      ({ld1_rsp_valid, ld0_rsp_valid}),
     .stalled        (stalled),
     .ack_valid      (ack_valid),
     .ack_bank       (ack_bank),
@@ -368,7 +376,9 @@ module vpf_top
     .slot_ack_entry (slot_ack_entry),
     .slot_ack_taken (slot_ack_taken),
     .go             (go),
-    .go_next        (go_next)
+    .go_next        (go_next),
+    .stop           (stop),
+    .stop_next      (stop_next)
   );
 
   // row return registers
@@ -469,6 +479,7 @@ module vpf_top
   vpf_stream_engine u_engine (
     .clk                  (clk),
     .rst_n                (unit_rst_n[UNIT_ENGINE]),
+    .scan_en              (scan_en),
     .desc_valid           (desc_valid && desc_release),
     .desc_ready           (engine_desc_ready),
     .desc_data            (desc_data),

@@ -11,8 +11,10 @@ module vpf_top_grant
   input  logic [BANKS-1:0]              reserve_low,
 
   // demand of this cycle and port state
+  input  logic [PORTS-1:0]              port_valid,
   input  logic [PORTS-1:0]              port_go,
   input  logic [BANKS-1:0]              dmd_valid,
+  input  logic [PORTS-1:0]              rsp_valid,
   input  logic [PORTS-1:0]              stalled,
 
   // miss responses met at the port response registers
@@ -30,7 +32,11 @@ module vpf_top_grant
 
   // both ports may take requests
   output logic                          go,
-  output logic                          go_next
+  output logic                          go_next,
+
+  // a port held while it drains for an overdue response
+  output logic [PORTS-1:0]              stop,
+  output logic [PORTS-1:0]              stop_next
 );
 
   localparam logic [2:0] QUIET_START = 3'd7;
@@ -48,15 +54,23 @@ module vpf_top_grant
   logic [BANKS-1:0][PORTS-1:0][4:0] wait_q;
   logic [2:0]                       quiet_q;
   logic                             go_q;
+  logic [PORTS-1:0][3:0]            flight_q;
+  logic [PORTS-1:0]                 stop_q;
+  logic [PORTS-1:0]                 armed_q;
 
   logic [BANKS-1:0][PORTS-1:0]      sent;
+  logic [PORTS-1:0][BANKS-1:0]      sent_to;
+  logic [PORTS-1:0][BANKS-1:0]      granted_to;
+  logic [PORTS-1:0][BANKS-1:0]      forceable;
+  logic [PORTS-1:0]                 waiting;
+  logic [PORTS-1:0]                 served;
+  logic [PORTS-1:0]                 drained;
   logic [PORTS-1:0][BANKS-1:0]      blocked;
   logic [PORTS-1:0][BANKS-1:0]      overdue;
   logic [PORTS-1:0][BANKS-1:0]      candidate;
   logic [PORTS-1:0][BANKS-1:0]      normal_pick;
   logic [PORTS-1:0][BANKS-1:0]      forced_pick;
   logic [PORTS-1:0][BANKS-1:0]      pick;
-  logic [PORTS-1:0]                 force_port;
   logic                             force_cycle;
   logic                             quiet_hold;
   logic                             trigger;
@@ -97,11 +111,14 @@ module vpf_top_grant
 
     for (genvar n = 0; n < PORTS; n++) begin : g_port
       assign sent[b][n] = slot_valid[b] && (slot_port[b] == 1'(n));
+      assign sent_to[n][b] = sent[b][n];
+      assign granted_to[n][b] = grant_valid_q[b] && (grant_port_q[b] == 1'(n));
 
       // ret_pending shows a grant two edges after it is sent, so the pair waits that long
-      assign blocked[n][b] = (grant_valid_q[b] && (grant_port_q[b] == 1'(n))) || (recent_q[b][n] != 2'd0);
+      assign blocked[n][b] = granted_to[n][b] || (recent_q[b][n] != 2'd0);
       assign overdue[n][b] = wait_q[b][n][4];
-      assign candidate[n][b] = pending_q[b][n] && !blocked[n][b] && !stalled[n] && !force_cycle;
+      assign candidate[n][b] = pending_q[b][n] && !blocked[n][b] && !stalled[n] && !stop_q[n] && !force_cycle;
+      assign forceable[n][b] = overdue[n][b] && !blocked[n][b] && !fill_bank_q[b];
 
       always_ff @(posedge clk) begin
         if (!rst_n)
@@ -120,12 +137,32 @@ module vpf_top_grant
     end
   end
 
-  // overdue windows: req_ready low two cycles for a response, three for a fill, then one or two free cycles
-  assign force_port[0] = (overdue[0] != '0) && !stalled[0];
-  assign force_port[1] = (overdue[1] != '0) && !stalled[1];
+  // overdue response: its port takes nothing new until every earlier response for it has left the response register
+  for (genvar n = 0; n < PORTS; n++) begin : g_drain
+    assign waiting[n] = |(overdue[n] & ~blocked[n]);
+    assign served[n] = force_cycle && (forced_pick[n] != '0);
+    assign stop_next[n] = ready_release && !served[n] && (waiting[n] || (stop_q[n] && (overdue[n] != '0)));
+    // the register must be empty, not just being read, so ldN_rsp_ready stays off the trigger path
+    assign drained[n] = stop_q[n] && !port_valid[n] && (granted_to[n] == '0) && (flight_q[n] == 4'd0) && !rsp_valid[n];
+
+    // demands and grants of the last four cycles, still on their way to the response register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stop_q[n] <= 1'b0;
+        flight_q[n] <= 4'd0;
+      end else begin
+        stop_q[n] <= stop_next[n];
+        flight_q[n] <= {flight_q[n][2:0], port_go[n] || (sent_to[n] != '0)};
+      end
+    end
+  end
+
+  assign stop = stop_q;
+
+  // overdue windows hold req_ready low two cycles for a response and three for a fill
   assign force_cycle = (quiet_q == QUIET_FORCE) || (long_q && (quiet_q == QUIET_FORCE_LAST));
   assign quiet_hold = (quiet_q == QUIET_START) || (long_q && (quiet_q == QUIET_FORCE));
-  assign trigger = ready_release && (quiet_q == 3'd0) && ((fill_overdue_q != '0) || (force_port != '0));
+  assign trigger = ready_release && (quiet_q == 3'd0) && ((fill_overdue_q != '0) || (drained != '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,6 +178,18 @@ module vpf_top_grant
     end
   end
 
+  // only a port drained at the trigger gets a forced grant, one per window
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      armed_q <= '0;
+    else if (trigger)
+      armed_q <= drained;
+    else if (quiet_q == QUIET_FORCE_LAST)
+      armed_q <= '0;
+    else
+      armed_q <= armed_q & ~served;
+  end
+
   assign go_next = ready_release && !trigger && !quiet_hold && !(|reserve_low);
 
   always_ff @(posedge clk) begin
@@ -152,11 +201,12 @@ module vpf_top_grant
 
   assign go = go_q;
 
-  // round robin per port over banks with a waiting response; in free cycles only forced picks, none to a bank writing its overdue fill
+  // round robin per port over banks with a waiting response, forced picks in the free cycles
   assign normal_pick[0] = round_robin(candidate[0], pointer_q[0]);
   assign normal_pick[1] = round_robin(candidate[1], pointer_q[1]) & ~normal_pick[0];
-  assign forced_pick[0] = force_port[0] ? lowest(overdue[0] & ~blocked[0] & ~fill_bank_q) : '0;
-  assign forced_pick[1] = force_port[1] ? lowest(overdue[1] & ~blocked[1] & ~fill_bank_q & ~forced_pick[0]) : '0;
+  // the bank of an overdue fill gets no grant in the free cycles, since it needs both for its tag read and write
+  assign forced_pick[0] = armed_q[0] ? lowest(forceable[0]) : '0;
+  assign forced_pick[1] = armed_q[1] ? lowest(forceable[1] & ~forced_pick[0]) : '0;
   assign pick[0] = force_cycle ? forced_pick[0] : normal_pick[0];
   assign pick[1] = force_cycle ? forced_pick[1] : normal_pick[1];
 

@@ -13,6 +13,8 @@ module vpf_top_port
   input  logic                   go,
   input  logic                   go_next,
   input  logic                   hold,
+  input  logic                   stop,
+  input  logic                   stop_next,
 
   // hit responses discarded at the port response register
   input  logic                   discard,
@@ -57,7 +59,7 @@ module vpf_top_port
   // replays go first and keep req_ready low until sent
   assign req_ready = ready_q && !hold;
   assign accept = req_valid && req_ready;
-  assign replay_load = go && (fifo_count != 4'd0) && !hold;
+  assign replay_load = go && !stop && (fifo_count != 4'd0) && !hold;
   assign load_data = replay_load ? fifo[fifo_read_ptr] : request_in;
 
   assign next_valid = rst_n && (hold ? port_valid : (accept || replay_load));
@@ -128,7 +130,7 @@ module vpf_top_port
     if (!rst_n)
       ready_q <= 1'b0;
     else
-      ready_q <= go_next && (fifo_count_next == 4'd0) && !discard;
+      ready_q <= go_next && !stop_next && (fifo_count_next == 4'd0) && !discard;
   end
 
   // the port holds at most eight requests on their way, so the queue cannot overflow

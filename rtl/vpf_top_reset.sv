@@ -34,7 +34,7 @@ module vpf_top_reset
     clk_late_n <= clk_stage_n;
   end
 
-  // the banks enter reset one stage early and leave it one stage late, which keeps their outputs a cycle inside the reset timing at the ports
+  // banks enter reset a stage early and leave it a stage late, for a cycle of margin on the reset timing at the ports
   always_ff @(posedge clk) begin
     unit_rst_n <= {UNITS{clk_stage_n}};
     bank_rst_n <= {BANKS{clk_sync_n && clk_late_n}};
