@@ -448,7 +448,7 @@ Where requests meet
    * - a demand and a prefetch for one sector
      - one channel request in all; the prefetch is reported late if the demand reached the bank while it was in flight, used if the demand hit, dropped if the demand's own request was already in flight
    * - a demand and a fill on one slot
-     - the demand is answered with its own sector; a sector with responses still to send is not replaced until they are sent
+     - the demand is answered with its own sector; a fill may replace a sector whose miss responses are still to send, and that sector is then fetched again for them
    * - a fill for a tag that is not outstanding
      - accepted and discarded
    * - ``ldN_rsp_ready`` 0 with responses on their way

@@ -480,9 +480,10 @@ Late reports raise the distance by one and unused reports lower it by one, one c
 
 At edge 6 the select register takes two eligible streams, the second in a bank other than the first's, each only if it samples its bank's ``pf_ready`` at 1.
 Streams that had a used report in the update at edge 5 are taken first, round robin among them, then the others, round robin.
-The picked streams' registers are placed on two buses.
-Each bus forms the prefetch's address and sequence number for the router and the stream's next address, count and remaining count, which are written back at edge 7.
-The next address is added in two halves: the low 24 bits are added with the step (the stride, or 64 toward the stride for a sector walk) and their carry is kept, to be added to the high 24 bits at the stream's next pick, so the router adds a pending carry to the high half.
+The picked streams' registers are placed on two buses, which carry each prefetch's address, stream and sequence number to the router.
+A picked stream takes its next address, count and remaining count at edge 7.
+Its next address is added in two halves, so that no cycle holds a 48-bit carry chain: the low 24 bits are added with the step (the stride, or 64 toward the stride for a sector walk), and their carry is added to the high 24 bits in the following cycle.
+A bus adds a carry that is still pending to the high half of the address that it carries.
 
 At edge 7 each bank's router register takes the strided prefetch for its bank, or else, when that bank's ``pf_ready`` is 1, the head of its 2-entry gather queue.
 
@@ -493,10 +494,10 @@ An index sector is loaded into one 512-bit capture register, port 0 first, at th
 The transfer enables only the register's clock gate and selects the port; the stream number and valid bits are registered, and in the next cycle the stream's state gives the number of indices taken, ``min(16, remaining)``.
 An index sector for an active gather stream that finds the capture register busy, and the second of two in one cycle, is dropped and counted once, and its stream still takes its indices.
 
-The capture register is then read in groups of four indices, in order, by a 2-bit group counter.
-In the cycle that reads a group, each index is shifted by the element size and its low 24 bits are added to the base.
-The issue stage registers these sums with their carries and the offsets' high bits, adds the base's high half, and treats lanes whose high bits and low sums agree as one sector.
-It sends the first remaining sector of each bank to that bank's gather queue and keeps the others for the next cycle.
+The capture register is then read in groups of four indices, in order, by a 2-bit group counter, and each index is shifted by the element size into the offset stage.
+From the offset stage the low 24 bits of each offset are added to the base, and lanes whose offsets, each plus the base's byte offset, agree above bit 5 are treated as one sector.
+The issue stage registers the sums with their carries and the offsets' high bits and adds the base's high half.
+It sends the first remaining sector of each bank to that bank's gather queue and keeps the others for the next cycle, and the stages behind it wait meanwhile.
 A gather prefetch carries its stream's generation and a count of 0, and the reports of gather streams change no credit or distance.
 A descriptor on the number of a gather stream discards the index sector and the group that it is expanding.
 

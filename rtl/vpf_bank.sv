@@ -165,6 +165,7 @@ module vpf_bank
   logic [ENTRY_W-1:0]                   fill_entry;
   logic [ENTRIES-1:0]                   fill_onehot;
   logic [6:0]                           fill_slot;
+  logic [6:0]                           fill_slot_next;
   logic [ENTRIES-1:0]                   response_grant;
   logic [PORTS-1:0]                     response_valid;
   logic [PORTS-1:0][ENTRIES-1:0]        response_onehot;
@@ -212,6 +213,7 @@ module vpf_bank
     .fill_entry      (fill_entry),
     .fill_onehot     (fill_onehot),
     .fill_slot       (fill_slot),
+    .fill_slot_next  (fill_slot_next),
     .response_grant  (response_grant),
     .response_valid  (response_valid),
     .response_onehot (response_onehot),
@@ -220,6 +222,7 @@ module vpf_bank
     .ack_valid       (ack_valid),
     .ack_entry       (ack_entry),
     .ack_taken       (ack_taken),
+    .asking          (ret_pending),
     .rejoin_valid    (rejoin_valid),
     .rejoin_onehot   (rejoin_onehot),
     .rejoin_key      (rejoin_key),
@@ -250,7 +253,6 @@ module vpf_bank
   logic                   free_room;
   logic [2:0]             report_count;
   logic                   fill_report_room;
-  logic                   report_pop_sure;
   logic                   prefetch_report_room;
   logic                   lookup_valid_bit;
 
@@ -271,7 +273,8 @@ module vpf_bank
   logic                   leader_new;
 
   // a grant shares the data arrays with the demand, which the spine never sends in the same cycle. A grant
-  // whose response was withdrawn by a fill since ret_pending was sampled finds no choice and sends nothing.
+  // finds no choice when a fill has withdrawn its response or when it was asked for by an entry that looks
+  // up again, and then nothing is sent.
   assign grant = grant_request && response_valid[grant_port] && !demand_valid;
   assign grant_slot = response_slot[grant_port];
   assign response_grant = grant ? grant_onehot : '0;
@@ -283,8 +286,7 @@ module vpf_bank
   // check cycle, and it yields to an overdue fill so that the spine's free cycles complete that fill.
   // a prefetch lookup keeps room for its own report and one from the fill, and one more entry than it may take
   assign free_room = free_count > ENTRY_W'(PF_STOP_FREE) + ENTRY_W'(check_demand || check_prefetch_lookup);
-  assign report_pop_sure = !check_demand && !check_rejoin && report_count != 3'd0;
-  assign fill_report_room = report_count + 3'(check_prefetch_lookup) < 3'd4 + 3'(report_pop_sure);
+  assign fill_report_room = report_count + 3'(check_prefetch_lookup) < 3'd4;
   assign prefetch_report_room = report_count + 3'(check_prefetch_lookup) + 3'(fill_holding) < 3'd4;
   assign rejoin_issue = rejoin_valid && !demand_valid && !fill_holding && !evt_fill_overdue;
   assign prefetch_issue = queue_valid && !demand_valid && !fill_read && !rejoin_valid && free_room && prefetch_report_room;
@@ -327,12 +329,12 @@ module vpf_bank
   end
 
   // in-flight match, with the leader made at this edge
-  logic [ENTRIES-1:0] leader_onehot;
+  logic same_key;
 
-  assign leader_onehot = check_rejoin ? check_rejoin_onehot : alloc_onehot;
+  assign same_key = lookup_key == check_key;
 
   always_ff @(posedge clk) begin
-    check_match <= match | (leader_onehot & {ENTRIES{(leader_new || rejoin_need) && lookup_key == check_key}});
+    check_match <= match | (alloc_onehot & {ENTRIES{leader_new && same_key}}) | (check_rejoin_onehot & {ENTRIES{rejoin_need && same_key}});
   end
 
   // tag and data arrays
@@ -451,7 +453,7 @@ module vpf_bank
     .fill_write    (fill_write),
     .fill_slot     (fill_slot),
     .fill_used     (fill_used),
-    .hit_set       (demand_hit || rejoin_hit),
+    .hit_set       ((check_demand || check_rejoin) && hit),
     .hit_slot      (check_key[6:0]),
     .lookup_slot   (lookup_key[6:0]),
     .lookup_valid  (lookup_valid_bit),
@@ -496,6 +498,7 @@ module vpf_bank
     .holding       (fill_holding),
     .write_entry   (fill_entry),
     .write_slot    (fill_slot),
+    .write_slot_next (fill_slot_next),
     .write_word    (fill_word),
     .write_data    (fill_data),
     .unused_early  (unused_early),
@@ -540,7 +543,6 @@ module vpf_bank
   vpf_bank_report_queue u_report_queue (
     .clk           (clk),
     .reset         (reset),
-    .pop_sure      (report_pop_sure),
     .drop_early    (check_prefetch_lookup),
     .drop_push     (prefetch_drop),
     .drop_stream   (check_stream),
@@ -586,7 +588,6 @@ module vpf_bank
     ret_stream <= check_grant ? grant_stream_q : check_stream;
   end
 
-  assign ret_pending = response_valid;
 
   // report register (edge 3)
   always_ff @(posedge clk) begin
@@ -616,13 +617,17 @@ module vpf_bank
 
   assign checking = reset_seen && !reset;
 
+  function automatic logic at_most_one(input logic [7:0] bits);
+    at_most_one = (bits & (bits - 8'd1)) == 8'd0;
+  endfunction
+
   one_report_per_prefetch: assert property (@(posedge clk) disable iff (!checking) !check_prefetch_lookup || prefetch_drop != prefetch_new);
   grant_without_demand: assert property (@(posedge clk) disable iff (!checking) !(grant_request && demand_valid));
   demand_finds_entry: assert property (@(posedge clk) disable iff (!checking) !(demand_new || demand_merge) || alloc_any);
   prefetch_within_limit: assert property (@(posedge clk) disable iff (!checking) !prefetch_new || free_count > ENTRY_W'(PF_STOP_FREE));
-  lookups_exclusive: assert property (@(posedge clk) disable iff (!checking) $onehot0({demand_valid, fill_read, rejoin_issue, prefetch_issue}));
+  lookups_exclusive: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({demand_valid, fill_read, rejoin_issue, prefetch_issue})));
   rejoin_apart_from_fill: assert property (@(posedge clk) disable iff (!checking) !(check_rejoin && fill_write));
   merge_never_hits: assert property (@(posedge clk) disable iff (!checking) !(check_demand && match_any) || !hit);
-  arrays_exclusive: assert property (@(posedge clk) disable iff (!checking) $onehot0({demand_valid, grant, fill_write}));
+  arrays_exclusive: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({demand_valid, grant, fill_write})));
 
 endmodule

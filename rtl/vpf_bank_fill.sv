@@ -42,6 +42,7 @@ module vpf_bank_fill
   output logic                                 holding,
   output logic [ENTRY_W-1:0]                   write_entry,
   output logic [6:0]                           write_slot,
+  output logic [6:0]                           write_slot_next,
   output logic [63:0]                          write_word,
   output logic [DATA_W-1:0]                    write_data,
 
@@ -187,6 +188,7 @@ module vpf_bank_fill
 
   assign holding = hold_valid;
   assign write_slot = hold_key[6:0];
+  assign write_slot_next = read ? read_slot : write_slot;
   assign write_word = {3'd0, hold_prefetch, hold_prefetch ? hold_seq : SEQ_W'(0), hold_prefetch ? hold_stream : 4'd0, hold_key[38:7]};
 
   // unused report for the sector being replaced

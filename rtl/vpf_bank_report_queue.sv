@@ -3,7 +3,6 @@ module vpf_bank_report_queue
 (
   input  logic                clk,
   input  logic                reset,
-  input  logic                pop_sure,
 
   // dropped prefetch, with drop_early set in every cycle that can push
   input  logic                drop_early,
@@ -35,27 +34,23 @@ module vpf_bank_report_queue
   logic [1:0]                      second_pointer;
   logic [1:0]                      read_pointer;
 
-  // entries are written from early selects and only the pointer waits for the late push decisions. When
-  // the head is sure to leave at this edge its entry may be written again.
-  logic [2:0] room;
-
+  // entries are written from early selects and only the pointer waits for the late push decisions
   assign second_pointer = write_pointer + 2'd1;
-  assign room = 3'(DEPTH) - count + 3'(pop_sure);
 
   always_ff @(posedge clk) begin
     if (reset)
       kind_unused <= '0;
-    if (unused_early && room >= 3'd1) begin
+    if (unused_early && count < 3'd4) begin
       kind_unused[write_pointer] <= 1'b1;
       stream[write_pointer] <= unused_stream;
       seq[write_pointer] <= unused_seq;
     end
-    if (drop_early && unused_early && room >= 3'd2) begin
+    if (drop_early && unused_early && count < 3'd3) begin
       kind_unused[second_pointer] <= 1'b0;
       stream[second_pointer] <= drop_stream;
       seq[second_pointer] <= drop_seq;
     end
-    if (drop_early && !unused_early && room >= 3'd1) begin
+    if (drop_early && !unused_early && count < 3'd4) begin
       kind_unused[write_pointer] <= 1'b0;
       stream[write_pointer] <= drop_stream;
       seq[write_pointer] <= drop_seq;
@@ -93,7 +88,6 @@ module vpf_bank_report_queue
 
   drop_expected: assert property (@(posedge clk) disable iff (!checking) !drop_push || drop_early);
   unused_expected: assert property (@(posedge clk) disable iff (!checking) !unused_push || unused_early);
-  pop_when_sure: assert property (@(posedge clk) disable iff (!checking) !pop_sure || pop);
   no_overflow: assert property (@(posedge clk) disable iff (!checking) count + 3'(drop_push) + 3'(unused_push) - 3'(pop) <= 3'(DEPTH));
 
 endmodule

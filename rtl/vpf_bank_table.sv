@@ -31,6 +31,7 @@ module vpf_bank_table
   input  logic [ENTRY_W-1:0]                   fill_entry,
   output logic [ENTRIES-1:0]                   fill_onehot,
   input  logic [6:0]                           fill_slot,
+  input  logic [6:0]                           fill_slot_next,
   input  logic [ENTRIES-1:0]                   response_grant,
 
   // response choice per port
@@ -45,6 +46,7 @@ module vpf_bank_table
   input  logic                                 ack_taken,
 
   // lookup again of a displaced entry whose response was not taken
+  output logic [PORTS-1:0]                     asking,
   output logic                                 rejoin_valid,
   output logic [ENTRIES-1:0]                   rejoin_onehot,
   output logic [BANK_ADDR_W-1:0]               rejoin_key,
@@ -99,14 +101,22 @@ module vpf_bank_table
       match[entry] = (need[entry] || sent[entry]) && key[entry] == match_key;
       fill_onehot[entry] = fill_entry == ENTRY_W'(entry);
       wake[entry] = fill_write && waiting[entry] && leader[entry] == fill_entry;
-      on_fill_slot[entry] = slot[entry] == fill_slot;
       ack_onehot[entry] = ack_valid && ack_entry == ENTRY_W'(entry);
+    end
+  end
+
+  // entries on the slot of the fill, compared a cycle ahead from the next keys and the next fill slot
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (alloc_write && alloc_onehot[entry])
+        on_fill_slot[entry] <= alloc_key[6:0] == fill_slot_next;
+      else
+        on_fill_slot[entry] <= slot[entry] == fill_slot_next;
     end
   end
 
   // sector displaced by the fill: its pending entries wait for a new fill, the lowest one requests it
   logic [ENTRIES-1:0] requeue;
-  logic               requeue_any;
   logic [ENTRIES-1:0] requeue_first;
   logic [ENTRY_W-1:0] requeue_index;
 
@@ -115,7 +125,7 @@ module vpf_bank_table
 
   vpf_bank_first u_requeue_first (
     .request (requeue),
-    .any     (requeue_any),
+    .any     (),
     .onehot  (requeue_first),
     .index   (requeue_index)
   );
@@ -233,12 +243,24 @@ module vpf_bank_table
     logic [ENTRIES-1:0] candidate_onehot;
     logic [ENTRY_W-1:0] candidate_index;
     logic [6:0]         candidate_slot;
+    logic [ENTRIES-1:0] kept;
+    logic               kept_any;
+    logic [ENTRIES-1:0] kept_onehot;
+    logic [ENTRY_W-1:0] kept_index;
+    logic [6:0]         kept_slot;
+    logic               next_any;
+    logic [ENTRIES-1:0] next_onehot;
+    logic [ENTRY_W-1:0] next_index;
+    logic [6:0]         next_slot;
     logic               hold;
 
+    // both searches run from registers, and the late fill write only picks one of them
     always_comb begin
       for (int entry = 0; entry < ENTRIES; entry++)
-        candidate[entry] = pending[entry] && !response_onehot[port][entry] && !replaced[entry] && port_of[entry] == 1'(port);
+        candidate[entry] = pending[entry] && !response_onehot[port][entry] && port_of[entry] == 1'(port);
     end
+
+    assign kept = candidate & ~on_fill_slot;
 
     vpf_bank_first u_response_first (
       .request (candidate),
@@ -247,38 +269,68 @@ module vpf_bank_table
       .index   (candidate_index)
     );
 
+    vpf_bank_first u_kept_first (
+      .request (kept),
+      .any     (kept_any),
+      .onehot  (kept_onehot),
+      .index   (kept_index)
+    );
+
     always_comb begin
       candidate_slot = '0;
+      kept_slot = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (candidate_onehot[entry])
           candidate_slot = candidate_slot | slot[entry];
+        if (kept_onehot[entry])
+          kept_slot = kept_slot | slot[entry];
       end
     end
 
+    assign next_any = fill_write ? kept_any : candidate_any;
+    assign next_onehot = fill_write ? kept_onehot : candidate_onehot;
+    assign next_index = fill_write ? kept_index : candidate_index;
+    assign next_slot = fill_write ? kept_slot : candidate_slot;
+
     assign hold = response_valid[port] && !(|((response_grant | replaced) & response_onehot[port]));
+
+    // grants asked for: a response to send, or an entry to look up again, which needs a cycle without demand
+    logic rejoin_next;
+
+    assign rejoin_next = |(((rejoin & ~rejoin_check) | (ack_onehot & ~{ENTRIES{ack_taken}} & (displaced | replaced))) & (port == 0 ? ~port_of : port_of));
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        asking[port] <= 1'b0;
+      else
+        asking[port] <= (hold || next_any) || rejoin_next;
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         response_valid[port] <= 1'b0;
         response_onehot[port] <= '0;
       end else if (!hold) begin
-        response_valid[port] <= candidate_any;
-        response_onehot[port] <= candidate_onehot;
+        response_valid[port] <= next_any;
+        response_onehot[port] <= next_onehot;
       end
       if (!hold) begin
-        response_slot[port] <= candidate_slot;
-        response_index[port] <= candidate_index;
+        response_slot[port] <= next_slot;
+        response_index[port] <= next_index;
       end
     end
   end
 
-  // entry to look up again, picked one cycle ahead like a response
+  // entry to look up again: picked, then its key is fetched in the next cycle, so neither step is deep
   logic [ENTRIES-1:0]     rejoin_candidate;
   logic                   rejoin_found;
   logic [ENTRIES-1:0]     rejoin_found_onehot;
-  logic [BANK_ADDR_W-1:0] rejoin_found_key;
+  logic                   pick_valid;
+  logic [ENTRIES-1:0]     pick_onehot;
+  logic                   pick_take;
+  logic [BANK_ADDR_W-1:0] pick_key;
 
-  assign rejoin_candidate = rejoin & ~rejoin_check & ~(rejoin_valid ? rejoin_onehot : '0);
+  assign rejoin_candidate = rejoin & ~rejoin_check & ~pick_onehot & ~rejoin_onehot;
 
   vpf_bank_first u_rejoin_first (
     .request (rejoin_candidate),
@@ -287,11 +339,23 @@ module vpf_bank_table
     .index   ()
   );
 
+  assign pick_take = pick_valid && (!rejoin_valid || rejoin_issue);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pick_onehot <= '0;
+    end else if (!pick_valid || pick_take) begin
+      pick_valid <= rejoin_found;
+      pick_onehot <= rejoin_found_onehot;
+    end
+  end
+
   always_comb begin
-    rejoin_found_key = '0;
+    pick_key = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (rejoin_found_onehot[entry])
-        rejoin_found_key = rejoin_found_key | key[entry];
+      if (pick_onehot[entry])
+        pick_key = pick_key | key[entry];
     end
   end
 
@@ -299,12 +363,15 @@ module vpf_bank_table
     if (reset) begin
       rejoin_valid <= 1'b0;
       rejoin_onehot <= '0;
-    end else if (!rejoin_valid || rejoin_issue) begin
-      rejoin_valid <= rejoin_found;
-      rejoin_onehot <= rejoin_found_onehot;
+    end else if (pick_take) begin
+      rejoin_valid <= 1'b1;
+      rejoin_onehot <= pick_onehot;
+    end else if (rejoin_issue) begin
+      rejoin_valid <= 1'b0;
+      rejoin_onehot <= '0;
     end
-    if (!rejoin_valid || rejoin_issue)
-      rejoin_key <= rejoin_found_key;
+    if (pick_take)
+      rejoin_key <= pick_key;
   end
 
   // free entries counted, for the count check
@@ -327,10 +394,15 @@ module vpf_bank_table
 
   assign checking = reset_seen && !reset;
 
+  function automatic logic at_most_one(input logic [7:0] bits);
+    at_most_one = (bits & (bits - 8'd1)) == 8'd0;
+  endfunction
+
+  slot_compare_current: assert property (@(posedge clk) disable iff (!checking) !fill_write || slot_compare_holds());
   free_count_matches: assert property (@(posedge clk) disable iff (!checking) free_total == (ENTRIES+1)'(free_count));
   table_never_full: assert property (@(posedge clk) disable iff (!checking) !allocating || alloc_any);
-  one_allocation: assert property (@(posedge clk) disable iff (!checking) $onehot0({alloc_need, alloc_sent, alloc_wait, alloc_pend}));
-  one_rejoin_outcome: assert property (@(posedge clk) disable iff (!checking) $onehot0({rejoin_need, rejoin_wait, rejoin_pend}));
+  one_allocation: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({alloc_need, alloc_sent, alloc_wait, alloc_pend})));
+  one_rejoin_outcome: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({rejoin_need, rejoin_wait, rejoin_pend})));
   request_from_need: assert property (@(posedge clk) disable iff (!checking) (request_take & ~need) == '0);
   fill_of_sent: assert property (@(posedge clk) disable iff (!checking) !fill_write || |(fill_onehot & sent));
   grant_of_pending: assert property (@(posedge clk) disable iff (!checking) (response_grant & ~pending) == '0);
@@ -339,10 +411,18 @@ module vpf_bank_table
   choices_of_pending: assert property (@(posedge clk) disable iff (!checking) (!response_valid[0] || |(response_onehot[0] & pending)) && (!response_valid[1] || |(response_onehot[1] & pending)));
   states_exclusive: assert property (@(posedge clk) disable iff (!checking) states_onehot0());
 
+  function automatic logic slot_compare_holds();
+    slot_compare_holds = 1'b1;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (on_fill_slot[entry] != (slot[entry] == fill_slot))
+        slot_compare_holds = 1'b0;
+    end
+  endfunction
+
   function automatic logic states_onehot0();
     states_onehot0 = 1'b1;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!$onehot0({need[entry], sent[entry], waiting[entry], pending[entry], acking[entry], rejoin[entry]}))
+      if (!at_most_one(8'({need[entry], sent[entry], waiting[entry], pending[entry], acking[entry], rejoin[entry]})))
         states_onehot0 = 1'b0;
     end
   endfunction
