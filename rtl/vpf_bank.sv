@@ -81,7 +81,7 @@ module vpf_bank
   assign scan_out = '0;
 
   function automatic logic [BANK_ADDR_W-1:0] key_of(input logic [BANK_ADDR_W-1:0] sector);
-    key_of = {sector[38:7], sector[6:0] ^ sector[13:7]};
+    key_of = {sector[38:7], sector[6:0] ^ {sector[7], sector[13:8]}};
   endfunction
 
   // inner edge registers (edge 1), addresses held as tag and slot

@@ -137,8 +137,8 @@ module vpf_bank_request
   assign next_index = select_new ? new_index : table_index;
   assign next_prefetch = select_new ? !new_lookup_demand : !demand_any;
 
-  // key back to address: addr[15:9] is the slot xor addr[22:16]
-  assign next_addr = {next_key[38:7], next_key[6:0] ^ next_key[13:7]};
+  // key back to address: addr[15:9] is the slot xor {addr[16], addr[22:17]}
+  assign next_addr = {next_key[38:7], next_key[6:0] ^ {next_key[7], next_key[13:8]}};
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -4,12 +4,11 @@ module vpf_engine_history
   input  logic                                clk,
   input  logic                                rst_n,
 
-  // descriptor lookup
+  // descriptor lookup, then the record of the stream it replaces
   input  logic                                read,
+  input  logic                                write,
   input  logic [STREAM_W-1:0]                 read_stream,
   input  logic [31:0]                         read_stride,
-  input  logic                                claim,
-  input  logic [STREAM_W-1:0]                 claim_stream,
   output logic                                entry_valid,
   output logic [STREAM_W-1:0]                 entry_stream,
   output logic [ADDR_W-1:0]                   entry_next,
@@ -17,14 +16,14 @@ module vpf_engine_history
   output logic [1:0]                          entry_confidence,
   output logic [DIST_W-1:0]                   entry_distance,
 
-  // final state of ended streams
-  input  logic [STREAMS-1:0]                  history_pending,
-  input  logic [STREAMS-1:0]                  history_ready,
-  input  logic [STREAMS-1:0][ADDR_W-1:0]      addr,
+  // stream state
+  input  logic [STREAMS-1:0]                  reporting,
+  input  logic [STREAMS-1:0][23:0]            addr_low,
+  input  logic [STREAMS-1:0][ADDR_W-25:0]     addr_high,
+  input  logic [STREAMS-1:0]                  addr_carry,
   input  logic [STREAMS-1:0][31:0]            stride,
   input  logic [STREAMS-1:0][1:0]             confidence,
-  input  logic [STREAMS-1:0][DIST_W-1:0]      distance,
-  output logic [STREAMS-1:0]                  history_taken
+  input  logic [STREAMS-1:0][DIST_W-1:0]      distance
 );
 
   // entry: stream number and 32-bit stride are the key, the index is the stream number
@@ -35,20 +34,25 @@ module vpf_engine_history
     return {number, 3'b000} ^ bytes[6:0] ^ bytes[13:7] ^ bytes[20:14] ^ bytes[27:21] ^ {3'b000, bytes[31:28]};
   endfunction
 
-  logic                                       stage_valid;
-  logic [6:0]                                 stage_index;
-  logic [63:0]                                stage_address_word;
-  logic [63:0]                                stage_stride_word;
+  logic [(1<<STREAM_W)-1:0]                   record_valid;
+  logic [23:0]                                own_low;
+  logic [ADDR_W-25:0]                         own_high;
+  logic                                       own_carry;
+  logic [ADDR_W-1:0]                          own_next;
+  logic [31:0]                                own_stride;
+  logic [1:0]                                 own_confidence;
+  logic [DIST_W-1:0]                          own_distance;
+  logic                                       claimed;
+  logic                                       own_same;
   logic [6:0]                                 clear_index;
   logic                                       cleared;
   logic                                       read_seen;
-  logic [6:0]                                 read_index;
   logic                                       read_fresh;
   logic                                       entry_fresh;
   logic [52:0]                                entry_address_word;
   logic [41:0]                                entry_stride_word;
 
-  logic                                       write_stage;
+  logic                                       write_own;
   logic                                       write_clear;
   logic                                       enable;
   logic [6:0]                                 index;
@@ -56,30 +60,42 @@ module vpf_engine_history
   logic [63:0]                                stride_wdata;
   logic [63:0]                                address_rdata;
   logic [63:0]                                stride_rdata;
-  logic                                       capture;
-  logic [STREAMS-1:0]                         claimed;
-  logic [STREAMS-1:0]                         chosen;
-  logic [6:0]                                 capture_index;
-  logic [63:0]                                capture_address_word;
-  logic [63:0]                                capture_stride_word;
-  logic                                       bypass_write;
-  logic                                       bypass_stage;
-  logic                                       stage_valid_next;
-  logic [6:0]                                 stage_index_next;
 
-  // port: descriptor read, then staged write, then the clearing sweep after reset
+  // record of the stream on the descriptor's number, final from the cycle after the descriptor ends it
   always_comb begin
-    write_stage = stage_valid && !read;
-    write_clear = !read && !stage_valid && !cleared;
-    enable = read || write_stage || write_clear;
+    record_valid = '0;
+    own_low = '0;
+    own_high = '0;
+    own_carry = '0;
+    own_stride = '0;
+    own_confidence = '0;
+    own_distance = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      record_valid[s] = reporting[s];
+      if (read_stream == STREAM_W'(s)) begin
+        own_low = addr_low[s];
+        own_high = addr_high[s];
+        own_carry = addr_carry[s];
+        own_stride = stride[s];
+        own_confidence = confidence[s];
+        own_distance = distance[s];
+      end
+    end
+  end
+
+  // port: descriptor read, then the replaced stream's record, then the clearing sweep after reset
+  always_comb begin
+    write_own = write && claimed;
+    write_clear = !read && !write_own && !cleared;
+    enable = read || write_own || write_clear;
     if (read)
       index = history_index(read_stream, read_stride);
-    else if (stage_valid)
-      index = stage_index;
+    else if (write_own)
+      index = history_index(read_stream, own_stride);
     else
       index = clear_index;
-    address_wdata = stage_valid ? stage_address_word : '0;
-    stride_wdata = stage_valid ? stage_stride_word : '0;
+    address_wdata = write_own ? {1'b1, 11'b0, read_stream, own_next} : '0;
+    stride_wdata = write_own ? {22'b0, own_distance, own_confidence, own_stride} : '0;
   end
 
   vpf_sram_128x64 u_address (
@@ -100,40 +116,12 @@ module vpf_engine_history
     .rdata (stride_rdata)
   );
 
-  // staging: the intake's own stream first, so its old state is saved before the new one starts
-  always_comb begin
-    claimed = '0;
-    for (int s = 0; s < STREAMS; s++)
-      claimed[s] = claim && claim_stream == STREAM_W'(s) && history_pending[s];
-    if (claimed != '0)
-      chosen = claimed;
-    else
-      chosen = history_ready & (~history_ready + 1'b1);
-    capture = (!stage_valid || write_stage) && chosen != '0;
-    history_taken = capture ? chosen : '0;
-    capture_address_word = '0;
-    capture_stride_word = '0;
-    capture_index = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      if (chosen[s]) begin
-        capture_address_word = capture_address_word | {1'b1, 11'b0, STREAM_W'(s), addr[s]};
-        capture_stride_word = capture_stride_word | {22'b0, distance[s], confidence[s], stride[s]};
-        capture_index = capture_index | history_index(STREAM_W'(s), stride[s]);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
       clear_index <= '0;
       cleared <= 1'b0;
       read_seen <= 1'b0;
     end else begin
-      if (capture)
-        stage_valid <= 1'b1;
-      else if (write_stage)
-        stage_valid <= 1'b0;
       if (write_clear) begin
         clear_index <= clear_index + 7'd1;
         cleared <= clear_index == 7'd127;
@@ -142,49 +130,36 @@ module vpf_engine_history
     end
   end
 
-  // the stage register overtakes the read data when it holds the same entry; its match is registered
-  always_comb begin
-    stage_valid_next = capture || stage_valid && !write_stage;
-    stage_index_next = capture ? capture_index : stage_index;
+  // the replaced stream is sampled before the descriptor ends it; with the same stride its
+  // live record stands in for the table entry, which it is about to overwrite
+  // the address takes its pending carry; the register is read in the write phase
+  always_ff @(posedge clk) begin
+    own_next <= {own_high + (ADDR_W-24)'(own_carry), own_low};
   end
 
   always_ff @(posedge clk) begin
-    bypass_stage <= stage_valid_next && stage_index_next == read_index;
-    if (capture) begin
-      stage_index <= capture_index;
-      stage_address_word <= capture_address_word;
-      stage_stride_word <= capture_stride_word;
-    end
     if (read) begin
-      read_index <= index;
+      claimed <= record_valid[read_stream];
       read_fresh <= cleared || index < clear_index;
     end
-  end
-
-  // read data, overtaken by a write to the same entry after the read
-  always_comb begin
-    bypass_write = read_seen && write_stage && stage_index == read_index;
-  end
-
-  always_ff @(posedge clk) begin
     if (read_seen) begin
-      entry_fresh <= read_fresh || bypass_write;
-      entry_address_word <= bypass_write ? {stage_address_word[63], stage_address_word[51:0]} : {address_rdata[63], address_rdata[51:0]};
-      entry_stride_word <= bypass_write ? stage_stride_word[41:0] : stride_rdata[41:0];
+      own_same <= claimed && own_stride == read_stride;
+      entry_fresh <= read_fresh;
+      entry_address_word <= {address_rdata[63], address_rdata[51:0]};
+      entry_stride_word <= stride_rdata[41:0];
     end
   end
 
   always_comb begin
-    entry_valid = bypass_stage || entry_fresh && entry_address_word[52];
-    entry_stream = bypass_stage ? stage_address_word[51:48] : entry_address_word[51:48];
-    entry_next = bypass_stage ? stage_address_word[ADDR_W-1:0] : entry_address_word[ADDR_W-1:0];
-    entry_stride = bypass_stage ? stage_stride_word[31:0] : entry_stride_word[31:0];
-    entry_confidence = bypass_stage ? stage_stride_word[33:32] : entry_stride_word[33:32];
-    entry_distance = bypass_stage ? stage_stride_word[41:34] : entry_stride_word[41:34];
+    entry_valid = own_same || entry_fresh && entry_address_word[52];
+    entry_stream = own_same ? read_stream : entry_address_word[51:48];
+    entry_next = own_same ? own_next : entry_address_word[ADDR_W-1:0];
+    entry_stride = own_same ? own_stride : entry_stride_word[31:0];
+    entry_confidence = own_same ? own_confidence : entry_stride_word[33:32];
+    entry_distance = own_same ? own_distance : entry_stride_word[41:34];
   end
 
   // invariants
-  port_check: assert property (@(posedge clk) disable iff (!rst_n) !(read && write_stage));
-  taken_check: assert property (@(posedge clk) disable iff (!rst_n) (history_taken & (history_taken - 1'b1)) == '0);
+  port_check: assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
 
 endmodule

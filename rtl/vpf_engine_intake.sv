@@ -12,9 +12,9 @@ module vpf_engine_intake
 
   // stride history lookup
   output logic                                read,
+  output logic                                write,
   output logic [STREAM_W-1:0]                 read_stream,
   output logic [31:0]                         read_stride,
-  output logic                                claim,
   input  logic                                entry_valid,
   input  logic [STREAM_W-1:0]                 entry_stream,
   input  logic [ADDR_W-1:0]                   entry_next,
@@ -45,7 +45,6 @@ module vpf_engine_intake
   logic                                       gather;
   logic [STREAM_W-1:0]                        stream;
 
-  logic                                       known;
   logic                                       negative;
   logic                                       big;
   logic [5:0]                                 small_stride;
@@ -56,7 +55,13 @@ module vpf_engine_intake
   logic                                       span_carry;
   logic [15:0]                                sector_count;
   logic                                       key_match;
-  logic [ADDR_W-1:0]                          ahead;
+  logic [23:0]                                ahead_low;
+  logic                                       ahead_borrow;
+  logic [24:0]                                difference_low;
+  logic [1:0][ADDR_W-25:0]                    difference_high;
+  logic [1:0]                                 upper_zero;
+  logic [1:0][7:0]                            upper_low;
+  logic [1:0]                                 high_zero;
   logic [1:0]                                 learned_confidence;
   logic [DIST_W-1:0]                          learned_distance;
 
@@ -64,8 +69,6 @@ module vpf_engine_intake
   logic [ADDR_W-1:0]                          subtrahend;
   logic                                       continues;
   logic                                       history_hit;
-
-  assign known = stream < STREAM_W'(STREAMS);
 
   // handshake and setup phases
   always_ff @(posedge clk) begin
@@ -114,15 +117,17 @@ module vpf_engine_intake
     end
   end
 
-  // phase 1: span of a sector walk in bytes; the history's own stream state is claimed
-  assign claim = phase[1] && known;
+  // phase 1: span of a sector walk in bytes
 
   always_ff @(posedge clk) begin
     if (phase[1])
       span <= 22'(last_element) * 22'(small_stride);
   end
 
-  // phase 2: sector count and history key, distance to the recorded address
+  // phase 2: sector count and history key, distance to the recorded address in two halves;
+  // the replaced stream's record is written
+  assign write = phase[2];
+
   always_comb begin
     span_carry = offset > ~span[5:0];
     minuend = negative ? base : entry_next;
@@ -131,24 +136,34 @@ module vpf_engine_intake
       minuend[5:0] = '0;
       subtrahend[5:0] = '0;
     end
+    difference_low = {1'b0, minuend[23:0]} - {1'b0, subtrahend[23:0]};
+    difference_high[0] = minuend[ADDR_W-1:24] - subtrahend[ADDR_W-1:24];
+    difference_high[1] = minuend[ADDR_W-1:24] - subtrahend[ADDR_W-1:24] - (ADDR_W-24)'(1);
   end
 
   always_ff @(posedge clk) begin
     if (phase[2]) begin
       sector_count <= span[21:6] + 16'(span_carry) + 16'd1;
       key_match <= entry_valid && !gather && entry_stream == stream && entry_stride == stride;
-      ahead <= minuend - subtrahend;
+      ahead_low <= difference_low[23:0];
+      ahead_borrow <= difference_low[24];
+      for (int k = 0; k < 2; k++) begin
+        upper_zero[k] <= difference_high[k][ADDR_W-25:8] == '0;
+        upper_low[k] <= difference_high[k][7:0];
+        high_zero[k] <= difference_high[k] == '0;
+      end
       learned_confidence <= entry_confidence;
       learned_distance <= entry_distance;
     end
   end
 
-  // phase 3: the new base continues the recorded stream within one element
+  // phase 3: the new base continues the recorded stream within one element; the high half was
+  // formed for both values of the low half's borrow
   always_comb begin
     if (big)
-      continues = ahead[ADDR_W-1:32] == '0 && ahead[31:0] < magnitude;
+      continues = upper_zero[ahead_borrow] && {upper_low[ahead_borrow], ahead_low} < magnitude;
     else
-      continues = ahead[ADDR_W-1:7] == '0;
+      continues = high_zero[ahead_borrow] && ahead_low[23:7] == '0;
     history_hit = key_match && continues;
     for (int s = 0; s < STREAMS; s++)
       start[s] = phase[3] && length != '0 && stream == STREAM_W'(s);

@@ -7,6 +7,7 @@ module vpf_engine_select
   // credit compare
   input  logic [STREAMS-1:0]                  eligible,
   input  logic [STREAMS-1:0]                  eligible_again,
+  input  logic [STREAMS-1:0]                  hit,
   input  logic [STREAMS-1:0]                  kill,
   input  logic [STREAMS-1:0][2:0]             bank_now,
   input  logic [STREAMS-1:0][2:0]             bank_next,
@@ -14,10 +15,10 @@ module vpf_engine_select
 
   // select register
   output logic [STREAMS-1:0]                  pick_first,
-  output logic [STREAMS-1:0]                  pick_second,
-  output logic [STREAMS-1:0]                  issue
+  output logic [STREAMS-1:0]                  pick_second
 );
 
+  logic [STREAMS-1:0]                         issue;
   logic [STREAMS-1:0]                         priority_mask;
   logic [STREAMS-1:0][2:0]                    bank;
   logic [STREAMS-1:0]                         request;
@@ -26,8 +27,11 @@ module vpf_engine_select
   logic [STREAMS-1:0]                         first_next;
   logic [STREAMS-1:0]                         second_next;
 
-  function automatic logic [STREAMS-1:0] round_robin(input logic [STREAMS-1:0] candidates, input logic [STREAMS-1:0] mask);
+  // streams credited by a used report go first, round robin within each class
+  function automatic logic [STREAMS-1:0] round_robin(input logic [STREAMS-1:0] requests, input logic [STREAMS-1:0] first_class, input logic [STREAMS-1:0] mask);
+    logic [STREAMS-1:0] candidates;
     logic [STREAMS-1:0] upper;
+    candidates = (requests & first_class) != '0 ? requests & first_class : requests;
     upper = candidates & mask;
     if (upper != '0)
       return upper & (~upper + 1'b1);
@@ -49,14 +53,13 @@ module vpf_engine_select
     for (int s = 0; s < STREAMS; s++) begin
       for (int t = 0; t < STREAMS; t++)
         other_bank[s][t] = bank[s] != bank[t];
-      second_for[s] = round_robin(request & other_bank[s], priority_mask);
+      second_for[s] = round_robin(request & other_bank[s], hit, priority_mask);
     end
-    first_next = round_robin(request, priority_mask);
+    first_next = round_robin(request, hit, priority_mask);
     second_next = '0;
-    for (int s = 0; s < STREAMS; s++) begin
+    for (int s = 0; s < STREAMS; s++)
       if (first_next[s])
         second_next = second_next | second_for[s];
-    end
   end
 
   always_ff @(posedge clk) begin

@@ -43,6 +43,7 @@ module vpf_stream_engine
 
   logic                                         reset_n;
   logic [STREAMS-1:0][BANKS-1:0]                report_match;
+  logic [BANKS-1:0]                             report_used;
   logic [BANKS-1:0]                             report_unused;
   logic [BANKS-1:0]                             report_late;
   logic [STREAMS-1:0]                           kill;
@@ -56,41 +57,46 @@ module vpf_stream_engine
   logic [DIST_W-1:0]                            start_distance;
   logic [1:0]                                   start_confidence;
   logic                                         history_read;
+  logic                                         history_write;
   logic [STREAM_W-1:0]                          history_stream;
   logic [31:0]                                  history_stride;
-  logic                                         history_claim;
   logic                                         entry_valid;
   logic [STREAM_W-1:0]                          entry_stream;
   logic [ADDR_W-1:0]                            entry_next;
   logic [31:0]                                  entry_stride;
   logic [1:0]                                   entry_confidence;
   logic [DIST_W-1:0]                            entry_distance;
-  logic [STREAMS-1:0]                           history_pending;
-  logic [STREAMS-1:0]                           history_ready;
-  logic [STREAMS-1:0]                           history_taken;
   logic [STREAMS-1:0]                           active;
   logic [STREAMS-1:0]                           gather;
-  logic [STREAMS-1:0][ADDR_W-1:0]               addr;
+  logic [STREAMS-1:0]                           reporting;
+  logic [STREAMS-1:0][7:0]                      generation;
+  logic [STREAMS-1:0][23:0]                     addr_low;
+  logic [STREAMS-1:0][ADDR_W-25:0]              addr_high;
+  logic [STREAMS-1:0]                           addr_carry;
   logic [STREAMS-1:0][31:0]                     stride;
   logic [STREAMS-1:0][1:0]                      size;
   logic [STREAMS-1:0][15:0]                     remaining;
-  logic [STREAMS-1:0][SEQ_W-1:0]                next_seq;
-  logic [STREAMS-1:0][SEQ_W-1:0]                start_seq;
   logic [STREAMS-1:0][DIST_W-1:0]               distance;
   logic [STREAMS-1:0][1:0]                      confidence;
   logic [STREAMS-1:0][2:0]                      bank_now;
   logic [STREAMS-1:0][2:0]                      bank_next;
   logic [STREAMS-1:0]                           eligible;
   logic [STREAMS-1:0]                           eligible_again;
+  logic [STREAMS-1:0]                           hit;
   logic [STREAMS-1:0]                           pick_first;
   logic [STREAMS-1:0]                           pick_second;
-  logic [STREAMS-1:0]                           issue;
-  logic [STREAMS-1:0][5:0]                      gather_take;
-  logic [STREAMS-1:0][2:0]                      gather_issued;
+  logic [PORTS-1:0]                             take_valid;
+  logic [PORTS-1:0][STREAM_W-1:0]               take_stream;
+  logic [PORTS-1:0][15:0]                       take_left;
+  logic [1:0]                                   bus_valid;
+  logic [1:0][BANK_ADDR_W-1:0]                  bus_addr;
+  logic [1:0][2:0]                              bus_bank;
+  logic [1:0][STREAM_W-1:0]                     bus_stream;
+  logic [1:0][SEQ_W-1:0]                        bus_seq;
   logic [BANKS-1:0]                             push_valid;
   logic [BANKS-1:0][BANK_ADDR_W-1:0]            push_addr;
-  logic [BANKS-1:0][STREAM_W-1:0]               push_stream;
-  logic [BANKS-1:0][SEQ_W-1:0]                  push_seq;
+  logic [STREAM_W-1:0]                          push_stream;
+  logic [7:0]                                   push_generation;
   logic [PORTS-1:0]                             index_dropped;
 
   // local copy of the spine reset for fanout
@@ -106,9 +112,9 @@ module vpf_stream_engine
     .desc_data        (desc_data),
     .cfg_dist_start   (cfg_dist_start),
     .read             (history_read),
+    .write            (history_write),
     .read_stream      (history_stream),
     .read_stride      (history_stride),
-    .claim            (history_claim),
     .entry_valid      (entry_valid),
     .entry_stream     (entry_stream),
     .entry_next       (entry_next),
@@ -132,23 +138,22 @@ module vpf_stream_engine
     .clk              (clk),
     .rst_n            (reset_n),
     .read             (history_read),
+    .write            (history_write),
     .read_stream      (history_stream),
     .read_stride      (history_stride),
-    .claim            (history_claim),
-    .claim_stream     (history_stream),
     .entry_valid      (entry_valid),
     .entry_stream     (entry_stream),
     .entry_next       (entry_next),
     .entry_stride     (entry_stride),
     .entry_confidence (entry_confidence),
     .entry_distance   (entry_distance),
-    .history_pending  (history_pending),
-    .history_ready    (history_ready),
-    .addr             (addr),
+    .reporting        (reporting),
+    .addr_low         (addr_low),
+    .addr_high        (addr_high),
+    .addr_carry       (addr_carry),
     .stride           (stride),
     .confidence       (confidence),
-    .distance         (distance),
-    .history_taken    (history_taken)
+    .distance         (distance)
   );
 
   vpf_engine_report u_report (
@@ -158,9 +163,10 @@ module vpf_stream_engine
     .evt_kind      (evt_kind),
     .evt_stream    (evt_stream),
     .evt_seq       (evt_seq),
-    .start_seq     (start_seq),
-    .next_seq      (next_seq),
+    .reporting     (reporting),
+    .generation    (generation),
     .report_match  (report_match),
+    .report_used   (report_used),
     .report_unused (report_unused),
     .report_late   (report_late)
   );
@@ -172,9 +178,11 @@ module vpf_stream_engine
     .cfg_dist_min     (cfg_dist_min),
     .cfg_dist_max     (cfg_dist_max),
     .report_match     (report_match),
+    .report_used      (report_used),
     .report_unused    (report_unused),
     .report_late      (report_late),
-    .issue            (issue),
+    .pick_first       (pick_first),
+    .pick_second      (pick_second),
     .kill             (kill),
     .start            (start),
     .start_gather     (start_gather),
@@ -185,25 +193,31 @@ module vpf_stream_engine
     .start_count      (start_count),
     .start_distance   (start_distance),
     .start_confidence (start_confidence),
-    .gather_take      (gather_take),
-    .gather_issued    (gather_issued),
-    .history_taken    (history_taken),
-    .history_pending  (history_pending),
-    .history_ready    (history_ready),
+    .take_valid       (take_valid),
+    .take_stream      (take_stream),
+    .take_left        (take_left),
+    .bus_valid        (bus_valid),
+    .bus_addr         (bus_addr),
+    .bus_bank         (bus_bank),
+    .bus_stream       (bus_stream),
+    .bus_seq          (bus_seq),
     .active           (active),
     .gather           (gather),
-    .addr             (addr),
+    .reporting        (reporting),
+    .generation       (generation),
+    .addr_low         (addr_low),
+    .addr_high        (addr_high),
+    .addr_carry       (addr_carry),
     .stride           (stride),
     .size             (size),
     .remaining        (remaining),
-    .next_seq         (next_seq),
-    .start_seq        (start_seq),
     .distance         (distance),
     .confidence       (confidence),
     .bank_now         (bank_now),
     .bank_next        (bank_next),
     .eligible         (eligible),
-    .eligible_again   (eligible_again)
+    .eligible_again   (eligible_again),
+    .hit              (hit)
   );
 
   vpf_engine_select u_select (
@@ -211,18 +225,19 @@ module vpf_stream_engine
     .rst_n          (reset_n),
     .eligible       (eligible),
     .eligible_again (eligible_again),
+    .hit            (hit),
     .kill           (kill),
     .bank_now       (bank_now),
     .bank_next      (bank_next),
     .pf_ready       (pf_ready),
     .pick_first     (pick_first),
-    .pick_second    (pick_second),
-    .issue          (issue)
+    .pick_second    (pick_second)
   );
 
   vpf_engine_gather u_gather (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .cfg_gather_enable (cfg_gather_enable),
     .snoop_valid       (snoop_valid),
     .snoop_index       (snoop_index),
@@ -232,29 +247,32 @@ module vpf_stream_engine
     .gather            (gather),
     .kill              (kill),
     .remaining         (remaining),
-    .addr              (addr),
+    .addr_low          (addr_low),
+    .addr_high         (addr_high),
     .size              (size),
-    .next_seq          (next_seq),
-    .gather_take       (gather_take),
-    .gather_issued     (gather_issued),
+    .generation        (generation),
+    .take_valid        (take_valid),
+    .take_stream       (take_stream),
+    .take_left         (take_left),
     .push_valid        (push_valid),
     .push_addr         (push_addr),
     .push_stream       (push_stream),
-    .push_seq          (push_seq),
+    .push_generation   (push_generation),
     .index_dropped     (index_dropped)
   );
 
   vpf_engine_router u_router (
     .clk                  (clk),
     .rst_n                (reset_n),
-    .pick_first           (pick_first),
-    .pick_second          (pick_second),
-    .addr                 (addr),
-    .next_seq             (next_seq),
+    .bus_valid            (bus_valid),
+    .bus_addr             (bus_addr),
+    .bus_bank             (bus_bank),
+    .bus_stream           (bus_stream),
+    .bus_seq              (bus_seq),
     .push_valid           (push_valid),
     .push_addr            (push_addr),
     .push_stream          (push_stream),
-    .push_seq             (push_seq),
+    .push_generation      (push_generation),
     .index_dropped        (index_dropped),
     .pf_valid             (pf_valid),
     .pf_addr              (pf_addr),
