@@ -555,3 +555,96 @@ Limits
      - one
 
 A report from a descriptor that lies exactly a multiple of 256 descriptors back on the same stream number carries the current generation and is counted.
+
+Protocol models
+---------------
+
+The ordering and replay rules of the bank are checked with two Murphi models in ``model/``, run by ``make model`` with rumur (the verifier is compiled with ``-O2 -mcx16`` and runs on 4 threads), outside CI.
+A run fails on an error, on an unreached coverage point, or after 5 minutes.
+The figures below are from the last run of ``make model`` on this design, and each run also takes about 40 s to compile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - States
+     - Time
+   * - ``vpf_messages``
+     - demand, miss-return grant and acknowledge, prefetch, fill, report and channel request as messages between the spine, one bank and its channel
+     - 12,323,473
+     - 164 s
+   * - ``vpf_messages_liveness``
+     - the same with demands only, checking that every demand is answered
+     - 2,476
+     - under 1 s
+   * - ``vpf_bank_pipeline``
+     - the bank cycle by cycle (edges 1 to 5 and the fill path) with its tag, valid, used and in-flight tables, prefetches to sectors 0 and 1
+     - 2,007,799
+     - 67 s
+   * - ``vpf_bank_pipeline_liveness``
+     - the same with prefetches to one sector, checking that every demand is answered
+     - 428,398
+     - 45 s
+   * - ``vpf_bank_pipeline_overdue``
+     - the same with the overdue inputs, checking that an overdue miss response is never refused and an overdue fill is written by the edge after its window
+     - 1,213,488
+     - 57 s
+
+Both models use the smallest size at which requests collide: 3 sector addresses on 2 direct-mapped slots (sectors 0 and 2 share slot 0), 3 in-flight entries with prefetches stopped at 1 free, one load port with 2 outstanding tags, a report queue of one entry and one stream with 2 sequence values.
+The channel answers in any order and at any time, and idle fields are undefined.
+A run of the pipeline model with prefetches to all three sectors found no error in about 7 million states but did not finish within the limit, so the make target leaves it out.
+
+The models check that a sector has at most one channel request and is never both in flight and in a slot, that every waiter has a requester, that a response-pending sector stays in its slot with its own data, that every outstanding demand has exactly one holder and every response carries its sector, that every prefetch is reported exactly once, that the old tag word held by a fill still matches its slot at the write, and that an acknowledge arrives only for an entry whose response is on its way.
+Liveness is checked as reachability of a state with no demand outstanding, which rules out deadlock and livelock traps but not starvation under an unfair schedule.
+Starvation is covered for the overdue rules by the overdue run.
+
+Left out of the models:
+
+* the second load port, bank collisions, held requests and the edge-0 register (the first cycle of the overdue-fill window is an arbitrary cycle)
+* channel request flow control and ``chN_qlevel``, and with them the promotion of a merged prefetch to a demand request
+* ``pf_ready`` latency, the depth of the replay history, resets, gather queues and more than one bank
+* stale fills in the pipeline model, and bank timing in the message model
+* a second fill waiting behind a held one (the RTL starts a fill's old-tag read only after the fill ahead has been written, which an assertion checks)
+* the RTL's second lookup for a refused response whose sector was displaced (the model rechecks the slot at the acknowledge)
+* overflow of a report queue longer than one entry, and whether ``DEMAND_STOP_FREE`` = 8 is enough with entries held until their acknowledge
+* two sectors of one slot displacing each other's pending entries repeatedly
+
+Decisions taken for the models, which the RTL follows:
+
+* On the tag port a demand comes first, then a fill's old-tag read, then a prefetch lookup.
+* A fill writes in a cycle whose bank request register holds no demand and no grant, only while the report queue has room, and never waits for pending entries.
+* A grant serves any response-pending entry, which is held until its acknowledge.
+* A used-bit set and a fill write on one slot at one edge give the fill's value, and a slot filled by a demand has its used bit set.
+* The fill's unused test takes the old tag word's prefetch flag and sequence number with the used bit's value at the write, including a hit at the same edge.
+* When a fill displaces a sector with pending responses, the lowest-numbered pending entry becomes the sector's requester at demand priority and the others its waiters.
+
+Counterexamples, each of which fails again when its fix is switched off in the model:
+
+C1. A demand that takes the fill bypass leaves the used bit clear.
+A prefetch of sector 1 is written at edge 7 with used 0, while the demand that read slot 1 at edge 6 takes the bypass and reports late.
+A later hit reports used for the same prefetch.
+The bypass demand now sets the used bit.
+
+C2. The used bit was sampled at edge 2.
+Demands A and B for a sector just prefetched enter at edges 6 and 7, A sets used at edge 8 while B has sampled 0, and both report used.
+The used bit is now read at edge 3 with the tag compare, including the set made by the lookup one edge ahead.
+
+C3. A fill into slot 0, which holds a prefetched and unused sector 2, writes at edge 10 while a demand hit on sector 2 resolves at the same edge.
+The hit reports used and the fill reports unused.
+The fill's unused test now uses the next value of the used bit.
+
+C4. Reports alias across descriptors on one stream number.
+A dropped report of an earlier descriptor arrives after the counter has come round and is counted by the new descriptor.
+The outstanding count now saturates at zero, and the stream engine's 8-bit generations leave the limit given in the section Stream engine.
+
+C5. A refused miss response returned to response-pending for a sector that had left its slot.
+The slot was read at the grant, and a fill displaced the sector before the refusal arrived, so the next grant would have sent the new sector's data.
+On a refusal the bank now looks the sector up again: the entry is pending if the sector is still in its slot, a waiter if the sector has a requester, and the requester again otherwise.
+
+C9. The grant for an overdue miss response could be refused.
+Earlier responses for its port, still on their way, reached the port response register first while ``ldN_rsp_ready`` was low, the response met a full register, and its count restarted.
+The spine now first holds that port's ``req_ready`` low until none of its responses is on the way and its response register is empty, and only then opens the two-cycle window.
+
+The report queue's rule was worked out by hand: each edge can add a dropped report from the lookup and an unused report from a fill while a demand report takes ``evt_*``.
+The bank keeps exact count of the queue's room for the reports that each started fill and lookup can still add, holds a fill or a lookup that could overflow it, and asserts that it never overflows.

@@ -4,7 +4,7 @@ THREADS ?= 4
 LIMIT ?= 300
 BUILD ?= ../build/model
 
-runs := vpf_messages vpf_bank_pipeline vpf_bank_pipeline_liveness
+runs := vpf_messages vpf_messages_liveness vpf_bank_pipeline vpf_bank_pipeline_liveness vpf_bank_pipeline_overdue
 
 .PHONY: model clean
 model: $(addprefix $(BUILD)/,$(addsuffix .log,$(runs)))
@@ -18,16 +18,28 @@ $(BUILD)/vpf_messages.m: vpf_messages.m | $(BUILD)
 $(BUILD)/vpf_bank_pipeline.m: vpf_bank_pipeline.m | $(BUILD)
 	cp $< $@
 
-# liveness run: one prefetch address, no coverage points
-$(BUILD)/vpf_bank_pipeline_liveness.m: vpf_bank_pipeline.m | $(BUILD)
-	sed -e 's/^  prefetch_choices: 3;/  prefetch_choices: 1;/' \
+# liveness runs: smaller, no coverage points
+$(BUILD)/vpf_messages_liveness.m: vpf_messages.m | $(BUILD)
+	sed -e 's/^  prefetching: true;/  prefetching: false;/' \
 	    -e 's/^  check_liveness: false;/  check_liveness: true;/' \
 	    -e '/^ *cover "/d' $< > $@
 
-$(BUILD)/vpf_messages.c: $(BUILD)/vpf_messages.m
+$(BUILD)/vpf_bank_pipeline_liveness.m: vpf_bank_pipeline.m | $(BUILD)
+	sed -e 's/^  prefetch_choices: 2;/  prefetch_choices: 1;/' \
+	    -e 's/^  check_liveness: false;/  check_liveness: true;/' \
+	    -e '/^ *cover "/d' $< > $@
+
+# overdue run: the overdue grant must be taken and the overdue fill written in its window
+$(BUILD)/vpf_bank_pipeline_overdue.m: vpf_bank_pipeline.m | $(BUILD)
+	sed -e 's/^  prefetch_choices: 2;/  prefetch_choices: 1;/' \
+	    -e 's/^  check_overdue: false;/  check_overdue: true;/' \
+	    -e 's/^  overdue_choices: 0;/  overdue_choices: 2;/' \
+	    -e '/^ *cover "/d' $< > $@
+
+$(BUILD)/vpf_messages.c $(BUILD)/vpf_messages_liveness.c: $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
-$(BUILD)/vpf_bank_pipeline.c $(BUILD)/vpf_bank_pipeline_liveness.c: $(BUILD)/%.c: $(BUILD)/%.m
+$(BUILD)/vpf_bank_pipeline.c $(BUILD)/vpf_bank_pipeline_liveness.c $(BUILD)/vpf_bank_pipeline_overdue.c: $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c

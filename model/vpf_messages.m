@@ -7,9 +7,12 @@ const
   path_depth: 2;
   length: 2;
   distance: 1;
+  check_liveness: false;
+  prefetching: true;
 
   -- rule that the model found missing, false gives the original behaviour
   stray_reports_tolerated: true;
+  nack_rechecks_slot: true;
 
 type
   sector_t: 0..sectors-1;
@@ -21,7 +24,7 @@ type
   count_t: 0..entries;
   path_t: 0..path_depth-1;
 
-  entry_state_t: enum { e_free, e_out, e_wait, e_pend };
+  entry_state_t: enum { e_free, e_out, e_wait, e_pend, e_ret };
   tag_state_t: enum { t_free, t_busy, t_replay };
   report_t: enum { r_used, r_late, r_unused, r_dropped };
 
@@ -48,6 +51,7 @@ type
     hit: boolean;
     tag: tag_t;
     data: data_t;
+    entry: entry_t;
   end;
 
   report_r: record
@@ -62,7 +66,6 @@ var
   grant: boolean;
   path: array [path_t] of response_r;
   port: response_r;
-  skid: response_r;
   report: array [seq_t] of report_r;
   tag_state: array [tag_t] of tag_state_t;
   tag_sector: array [tag_t] of sector_t;
@@ -93,11 +96,6 @@ begin
   return exists e: entry_t do entry[e].state = e_out & entry[e].sector = s endexists;
 end;
 
-function miss_in_path(): boolean;
-begin
-  return exists p: path_t do path[p].full & !path[p].hit endexists;
-end;
-
 procedure clear_entry(e: entry_t);
 begin
   entry[e].state := e_free;
@@ -114,6 +112,7 @@ begin
   undefine x.hit;
   undefine x.tag;
   undefine x.data;
+  undefine x.entry;
 end;
 
 procedure send_report(k: report_t; s: seq_t);
@@ -129,7 +128,7 @@ begin
   error "no room for a report";
 end;
 
-procedure send_response(h: boolean; t: tag_t; d: data_t);
+procedure send_response(h: boolean; t: tag_t; d: data_t; e: entry_t);
 begin
   for p: path_t do
     if !path[p].full then
@@ -137,6 +136,7 @@ begin
       path[p].hit := h;
       path[p].tag := t;
       path[p].data := d;
+      if !h then path[p].entry := e; endif;
       return;
     endif;
   endfor;
@@ -171,7 +171,7 @@ var sl: slot_t; e: entry_t;
 begin
   sl := slot_of(s);
   if slot[sl].valid & slot[sl].tag = s then
-    send_response(true, t, slot[sl].data);
+    send_response(true, t, slot[sl].data, 0);
     if slot[sl].prefetch & !slot[sl].used then
       send_report(r_used, slot[sl].seq);
     endif;
@@ -213,7 +213,6 @@ startstate "reset"
   grant := false;
   for p: path_t do clear_response(path[p]); endfor;
   clear_response(port);
-  clear_response(skid);
   for q: seq_t do
     report[q].full := false;
     undefine report[q].kind;
@@ -257,28 +256,46 @@ rule "port response transfer"
   assert port.data = tag_sector[port.tag] "response carries the wrong sector";
   tag_state[port.tag] := t_free;
   undefine tag_sector[port.tag];
-  port := skid;
-  clear_response(skid);
+  clear_response(port);
 end;
 
 -- return path is in order, responses meet the port response register at its head
 rule "response reaches the port"
   path[0].full
 ==>
+var e: entry_t; s: sector_t;
+begin
   if !port.full then
     port := path[0];
+    undefine port.entry;
+    if !path[0].hit then
+      assert entry[path[0].entry].state = e_ret "taken response has no entry";
+      clear_entry(path[0].entry);
+    endif;
   elsif path[0].hit then
     tag_state[path[0].tag] := t_replay;
   else
-    assert !skid.full "miss response meets a full skid";
-    skid := path[0];
+    e := path[0].entry;
+    s := entry[e].sector;
+    assert entry[e].state = e_ret "refused response has no entry";
+    if (slot[slot_of(s)].valid & slot[slot_of(s)].tag = s) | !nack_rechecks_slot then
+      entry[e].state := e_pend;
+    elsif requester(s) then
+      cover "refused response waits on a new request" true;
+      entry[e].state := e_wait;
+    else
+      cover "refused response requests its sector again" true;
+      entry[e].state := e_out;
+      entry[e].prefetch := false;
+      entry[e].merged := false;
+    endif;
   endif;
   for p: 0..path_depth-2 do path[p] := path[p + 1]; endfor;
   clear_response(path[path_depth-1]);
 end;
 
 rule "spine grants a return cycle"
-  !grant & !miss_in_path() & !skid.full
+  !grant & !port.full
   & (exists e: entry_t do entry[e].state = e_pend endexists)
 ==>
   grant := true;
@@ -289,33 +306,51 @@ end;
 
 ruleset e: entry_t do
 rule "bank takes a grant"
-  grant & (entry[e].state = e_pend | !(exists x: entry_t do entry[x].state = e_pend endexists))
+  grant & entry[e].state = e_pend
 ==>
 var sl: slot_t;
 begin
-  assert entry[e].state = e_pend "grant with no pending response";
   grant := false;
   sl := slot_of(entry[e].sector);
   assert slot[sl].valid & slot[sl].tag = entry[e].sector "pending sector left its slot";
-  send_response(false, entry[e].tag, slot[sl].data);
-  clear_entry(e);
+  send_response(false, entry[e].tag, slot[sl].data, e);
+  entry[e].state := e_ret;
 end;
 end;
 
+rule "grant finds no pending response"
+  grant & !(exists x: entry_t do entry[x].state = e_pend endexists)
+==>
+  cover "grant wasted" true;
+  grant := false;
+end;
 
 -- channel answers any outstanding request, in any order
 ruleset e: entry_t do
 rule "channel fill"
   entry[e].state = e_out
-  & !(slot[slot_of(entry[e].sector)].valid
-      & exists x: entry_t do
-          entry[x].state = e_pend & entry[x].sector = slot[slot_of(entry[e].sector)].tag
-        endexists)
 ==>
-var s: sector_t; sl: slot_t;
+var s: sector_t; sl: slot_t; old: sector_t; first: boolean;
 begin
   s := entry[e].sector;
   sl := slot_of(s);
+  if slot[sl].valid then
+    old := slot[sl].tag;
+    first := true;
+    for x: entry_t do
+      if entry[x].state = e_pend & entry[x].sector = old then
+        cover "fill displaces a pending sector" true;
+        if first then
+          entry[x].state := e_out;
+          entry[x].prefetch := false;
+          entry[x].merged := false;
+          first := false;
+        else
+          entry[x].state := e_wait;
+        endif;
+      endif;
+    endfor;
+  endif;
   if slot[sl].valid & slot[sl].prefetch & !slot[sl].used then
     send_report(r_unused, slot[sl].seq);
   endif;
@@ -355,7 +390,7 @@ end;
 -- stream engine
 
 rule "descriptor starts the stream"
-  true
+  prefetching
 ==>
   active := true;
   start_seq := next_seq;
@@ -422,4 +457,4 @@ invariant "pending sector stays in its slot"
   endforall;
 
 liveness "every demand is answered"
-  forall t: tag_t do tag_state[t] = t_free endforall;
+  !check_liveness | forall t: tag_t do tag_state[t] = t_free endforall;
