@@ -642,7 +642,7 @@ C5. A refused miss response returned to response-pending for a sector that had l
 The slot was read at the grant, and a fill displaced the sector before the refusal arrived, so the next grant would have sent the new sector's data.
 On a refusal the bank now looks the sector up again: the entry is pending if the sector is still in its slot, a waiter if the sector has a requester, and the requester again otherwise.
 
-C9. The grant for an overdue miss response could be refused.
+C6. The grant for an overdue miss response could be refused.
 Earlier responses for its port, still on their way, reached the port response register first while ``ldN_rsp_ready`` was low, the response met a full register, and its count restarted.
 The spine now first holds that port's ``req_ready`` low until none of its responses is on the way and its response register is empty, and only then opens the two-cycle window.
 
