@@ -30,6 +30,7 @@
   "bench": {
     "top": "vpf_tb",
     "files": [
+      "rtl/vpf_engine_adder.sv",
       "rtl/vpf_engine_gather.sv",
       "rtl/vpf_engine_history.sv",
       "rtl/vpf_engine_intake.sv",

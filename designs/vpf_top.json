@@ -11,6 +11,7 @@
     "rtl/vpf_bank_slot_bits.sv",
     "rtl/vpf_bank_table.sv",
     "rtl/vpf_clock_gate.sv",
+    "rtl/vpf_engine_adder.sv",
     "rtl/vpf_engine_gather.sv",
     "rtl/vpf_engine_history.sv",
     "rtl/vpf_engine_intake.sv",

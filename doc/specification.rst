@@ -456,11 +456,11 @@ Cycles are counted from the descriptor's transfer.
    * - 1
      - the stream on the number ends and its generation moves on; the stride history table is read at the descriptor's index
    * - 2
-     - table data registered; byte span of a sector walk, ``(length - 1) x |stride|``
+     - table data registered; two partial products of the byte span of a sector walk, ``(length - 1) x |stride|``
    * - 3
-     - the ended stream's record is written to the table; sector count; key compare; distance from the recorded address to the new base, in two 24-bit halves
+     - the ended stream's record is written to the table; span; key compare; distance from the recorded address to the new base, in two 24-bit halves
    * - 4
-     - continuation test; the new stream starts with its distance
+     - sector count; continuation test; the new stream starts with its distance
 
 A strided stream with ``|stride|`` of 64 or more issues ``length`` prefetches, and one with a smaller stride issues one for each sector from the first element's to the last element's.
 A descriptor with ``length`` 0 ends the stream on its number and starts none.

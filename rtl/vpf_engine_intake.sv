@@ -51,6 +51,7 @@ module vpf_engine_intake
   logic [31:0]                                magnitude;
   logic [15:0]                                last_element;
   logic [5:0]                                 offset;
+  logic [1:0][18:0]                           partial;
   logic [21:0]                                span;
   logic                                       span_carry;
   logic [15:0]                                sector_count;
@@ -117,19 +118,19 @@ module vpf_engine_intake
     end
   end
 
-  // phase 1: span of a sector walk in bytes
-
+  // phase 1: span of a sector walk in bytes, as two partial products
   always_ff @(posedge clk) begin
-    if (phase[1])
-      span <= 22'(last_element) * 22'(small_stride);
+    if (phase[1]) begin
+      partial[0] <= 19'(last_element) * 19'(small_stride[2:0]);
+      partial[1] <= 19'(last_element) * 19'(small_stride[5:3]);
+    end
   end
 
-  // phase 2: sector count and history key, distance to the recorded address in two halves;
+  // phase 2: span, history key, distance to the recorded address in two halves;
   // the replaced stream's record is written
   assign write = phase[2];
 
   always_comb begin
-    span_carry = offset > ~span[5:0];
     minuend = negative ? base : entry_next;
     subtrahend = negative ? entry_next : base;
     if (!big) begin
@@ -143,7 +144,7 @@ module vpf_engine_intake
 
   always_ff @(posedge clk) begin
     if (phase[2]) begin
-      sector_count <= span[21:6] + 16'(span_carry) + 16'd1;
+      span <= 22'(partial[0]) + {partial[1], 3'b000};
       key_match <= entry_valid && !gather && entry_stream == stream && entry_stride == stride;
       ahead_low <= difference_low[23:0];
       ahead_borrow <= difference_low[24];
@@ -157,9 +158,11 @@ module vpf_engine_intake
     end
   end
 
-  // phase 3: the new base continues the recorded stream within one element; the high half was
+  // phase 3: sector count; the new base continues the recorded stream within one element; the high half was
   // formed for both values of the low half's borrow
   always_comb begin
+    span_carry = offset > ~span[5:0];
+    sector_count = span[21:6] + 16'(span_carry) + 16'd1;
     if (big)
       continues = upper_zero[ahead_borrow] && {upper_low[ahead_borrow], ahead_low} < magnitude;
     else
