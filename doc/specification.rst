@@ -68,13 +68,16 @@ Every bank output is driven from a register, and every bank input is registered 
      - one demand lookup; ``dmd_rid`` is the request's place in its port's replay history
    * - ``slot_valid``, ``slot_port``
      - in
-     - a miss-return grant: in this cycle no demand is sent to this bank and none to that port, so the bank may send one miss response for that port
+     - a miss-return grant: in this cycle no demand is sent to this bank and none to that port, so the bank may send one miss response for that port; the bank sends nothing when no response is ready by then
+   * - ``slot_ack_valid``, ``slot_ack_entry``, ``slot_ack_taken``
+     - in
+     - the port response register took (1) or refused (0) the miss response of that entry; a taken entry is freed, a refused one is granted again
    * - ``pf_valid``, ``pf_addr``, ``pf_stream``, ``pf_seq``, ``pf_ready``
      - in, out
      - one prefetch; strided and gather prefetches share the bus
-   * - ``ret_valid``, ``ret_port``, ``ret_hit``, ``ret_tag``, ``ret_rid``, ``ret_stream``, ``ret_index``, ``ret_data``
+   * - ``ret_valid``, ``ret_port``, ``ret_hit``, ``ret_tag``, ``ret_rid``, ``ret_stream``, ``ret_index``, ``ret_data``, ``ret_entry``
      - out
-     - one response; ``ret_hit`` is 1 for a hit and 0 for a miss response
+     - one response; ``ret_hit`` is 1 for a hit and 0 for a miss response, whose in-flight entry is ``ret_entry``
    * - ``ret_pending``
      - out
      - bit N: a miss response for port N is waiting for a grant
@@ -90,9 +93,9 @@ Every bank output is driven from a register, and every bank input is registered 
    * - ``evt_fill_overdue``
      - out
      - a fill has waited 8 cycles or more for the arrays
-   * - ``cfg_bank_id``, ``cfg_pf_enable``, ``cfg_qlevel_limit``
+   * - ``cfg_bank_id``, ``cfg_qlevel_limit``
      - in
-     - the bank's number (tied at the top) and limits
+     - the bank's number (tied at the top) and its channel's queue limit
    * - ``ch_*``
      - in, out
      - the channel port, as ``chN_*`` at the top

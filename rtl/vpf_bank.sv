@@ -9,7 +9,6 @@ module vpf_bank
 
   // limits
   input  logic [2:0]             cfg_bank_id,
-  input  logic                   cfg_pf_enable,
   input  logic [QLEVEL_W-1:0]    cfg_qlevel_limit,
 
   // demand in

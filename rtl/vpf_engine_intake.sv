@@ -9,6 +9,8 @@ module vpf_engine_intake
   output logic                                desc_ready,
   input  logic [127:0]                        desc_data,
   input  logic [DIST_W-1:0]                   cfg_dist_start,
+  input  logic [DIST_W-1:0]                   cfg_dist_min,
+  input  logic [DIST_W-1:0]                   cfg_dist_max,
 
   // stride history lookup
   output logic                                read,
@@ -154,7 +156,12 @@ module vpf_engine_intake
         high_zero[k] <= difference_high[k] == '0;
       end
       learned_confidence <= entry_confidence;
-      learned_distance <= entry_distance;
+      if (entry_distance > cfg_dist_max)
+        learned_distance <= cfg_dist_max;
+      else if (entry_distance < cfg_dist_min)
+        learned_distance <= cfg_dist_min;
+      else
+        learned_distance <= entry_distance;
     end
   end
 

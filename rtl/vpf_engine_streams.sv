@@ -71,6 +71,8 @@ module vpf_engine_streams
   logic [STREAMS-1:0][DIST_W-1:0]             outstanding_now;
   logic [STREAMS-1:0][4:0]                    delta;
   logic [STREAMS-1:0]                         delta_valid;
+  logic [STREAMS-1:0]                         shrinking;
+  logic [STREAMS-1:0]                         shortening;
 
   logic [STREAMS-1:0]                         issue;
   logic [1:0][STREAMS-1:0]                    pick;
@@ -203,6 +205,7 @@ module vpf_engine_streams
       returned[s] = population(report_match[s]);
       unused_count[s] = population(report_match[s] & report_unused);
       late_count[s] = population(report_match[s] & report_late);
+      shrinking[s] = (report_match[s] & report_unused) != '0;
       owed[s] = {2'b00, outstanding_now[s]} + 10'(issue[s]);
       slack[s] = {2'b00, outstanding_now[s]} - {2'b00, distance[s]};
       for (int k = 0; k < 3; k++)
@@ -217,6 +220,8 @@ module vpf_engine_streams
   end
 
   // distance change, applied one cycle after its reports
+  // the compare still sees the old distance in the cycle of the reports and the next, so a stream
+  // with an unused report is held in both, and it never goes above its shorter distance
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       distance_sum[s] = {2'b00, distance[s]} + {{5{delta[s][4]}}, delta[s]};
@@ -245,9 +250,11 @@ module vpf_engine_streams
         eligible_again[s] <= 1'b0;
         hit[s] <= 1'b0;
         delta_valid[s] <= 1'b0;
+        shortening[s] <= 1'b0;
       end else begin
-        eligible[s] <= strided_ok[s] && left_one[s] && room[s];
-        eligible_again[s] <= strided_ok[s] && left_two[s] && room_again[s];
+        eligible[s] <= strided_ok[s] && left_one[s] && room[s] && !shrinking[s] && !shortening[s];
+        eligible_again[s] <= strided_ok[s] && left_two[s] && room_again[s] && !shrinking[s] && !shortening[s];
+        shortening[s] <= shrinking[s];
         hit[s] <= (report_match[s] & report_used) != '0;
         delta[s] <= 5'(late_count[s]) - 5'(unused_count[s]);
         delta_valid[s] <= late_count[s] != '0 || unused_count[s] != '0;

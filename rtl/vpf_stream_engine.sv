@@ -111,6 +111,8 @@ module vpf_stream_engine
     .desc_ready       (desc_ready),
     .desc_data        (desc_data),
     .cfg_dist_start   (cfg_dist_start),
+    .cfg_dist_min     (cfg_dist_min),
+    .cfg_dist_max     (cfg_dist_max),
     .read             (history_read),
     .write            (history_write),
     .read_stream      (history_stream),

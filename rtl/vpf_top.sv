@@ -213,6 +213,7 @@ module vpf_top
   logic [BANKS-1:0]                      evt_reserve_low;
   logic [BANKS-1:0]                      evt_fill_overdue;
   logic [BANKS-1:0][BANK_CHAINS-1:0]     bank_scan_out;
+  logic [BANKS-1:0][55:0]                bank_req_data;
 
   // row return registers
   logic [ROWS-1:0][PORTS-1:0]            row_valid;
@@ -249,7 +250,6 @@ module vpf_top
   logic [DIST_W-1:0]                     cfg_dist_min;
   logic [DIST_W-1:0]                     cfg_dist_max;
   logic [QLEVEL_W-1:0]                   cfg_qlevel_limit;
-  logic [BANKS-1:0]                      bank_pf_enable;
   logic [BANKS-1:0][QLEVEL_W-1:0]        bank_qlevel_limit;
 
   // apb crossing
@@ -407,9 +407,7 @@ module vpf_top
       .row_stream        (row_stream[r]),
       .row_index         (row_index[r]),
       .row_data          (row_data[r]),
-      .cfg_pf_enable     (cfg_pf_enable),
       .cfg_qlevel_limit  (cfg_qlevel_limit),
-      .bank_pf_enable    (bank_pf_enable[2*r+1:2*r]),
       .bank_qlevel_limit (bank_qlevel_limit[2*r+1:2*r])
     );
   end
@@ -582,7 +580,6 @@ module vpf_top
     .scan_in          (scan_in[0*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out         (bank_scan_out[0]),
     .cfg_bank_id      (3'd0),
-    .cfg_pf_enable    (bank_pf_enable[0]),
     .cfg_qlevel_limit (bank_qlevel_limit[0]),
     .dmd_valid        (dmd_valid[0]),
     .dmd_port         (dmd_port[0]),
@@ -624,7 +621,7 @@ module vpf_top
     .evt_fill_overdue (evt_fill_overdue[0]),
     .ch_req_valid     (ch0_req_valid),
     .ch_req_ready     (ch0_req_ready),
-    .ch_req_data      (ch0_req_data),
+    .ch_req_data      (bank_req_data[0]),
     .ch_fill_valid    (ch0_fill_valid),
     .ch_fill_ready    (ch0_fill_ready),
     .ch_fill_data     (ch0_fill_data),
@@ -639,7 +636,6 @@ module vpf_top
     .scan_in          (scan_in[1*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out         (bank_scan_out[1]),
     .cfg_bank_id      (3'd1),
-    .cfg_pf_enable    (bank_pf_enable[1]),
     .cfg_qlevel_limit (bank_qlevel_limit[1]),
     .dmd_valid        (dmd_valid[1]),
     .dmd_port         (dmd_port[1]),
@@ -681,7 +677,7 @@ module vpf_top
     .evt_fill_overdue (evt_fill_overdue[1]),
     .ch_req_valid     (ch1_req_valid),
     .ch_req_ready     (ch1_req_ready),
-    .ch_req_data      (ch1_req_data),
+    .ch_req_data      (bank_req_data[1]),
     .ch_fill_valid    (ch1_fill_valid),
     .ch_fill_ready    (ch1_fill_ready),
     .ch_fill_data     (ch1_fill_data),
@@ -696,7 +692,6 @@ module vpf_top
     .scan_in          (scan_in[2*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out         (bank_scan_out[2]),
     .cfg_bank_id      (3'd2),
-    .cfg_pf_enable    (bank_pf_enable[2]),
     .cfg_qlevel_limit (bank_qlevel_limit[2]),
     .dmd_valid        (dmd_valid[2]),
     .dmd_port         (dmd_port[2]),
@@ -738,7 +733,7 @@ module vpf_top
     .evt_fill_overdue (evt_fill_overdue[2]),
     .ch_req_valid     (ch2_req_valid),
     .ch_req_ready     (ch2_req_ready),
-    .ch_req_data      (ch2_req_data),
+    .ch_req_data      (bank_req_data[2]),
     .ch_fill_valid    (ch2_fill_valid),
     .ch_fill_ready    (ch2_fill_ready),
     .ch_fill_data     (ch2_fill_data),
@@ -753,7 +748,6 @@ module vpf_top
     .scan_in          (scan_in[3*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out         (bank_scan_out[3]),
     .cfg_bank_id      (3'd3),
-    .cfg_pf_enable    (bank_pf_enable[3]),
     .cfg_qlevel_limit (bank_qlevel_limit[3]),
     .dmd_valid        (dmd_valid[3]),
     .dmd_port         (dmd_port[3]),
@@ -795,7 +789,7 @@ module vpf_top
     .evt_fill_overdue (evt_fill_overdue[3]),
     .ch_req_valid     (ch3_req_valid),
     .ch_req_ready     (ch3_req_ready),
-    .ch_req_data      (ch3_req_data),
+    .ch_req_data      (bank_req_data[3]),
     .ch_fill_valid    (ch3_fill_valid),
     .ch_fill_ready    (ch3_fill_ready),
     .ch_fill_data     (ch3_fill_data),
@@ -810,7 +804,6 @@ module vpf_top
     .scan_in          (scan_in[4*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out         (bank_scan_out[4]),
     .cfg_bank_id      (3'd4),
-    .cfg_pf_enable    (bank_pf_enable[4]),
     .cfg_qlevel_limit (bank_qlevel_limit[4]),
     .dmd_valid        (dmd_valid[4]),
     .dmd_port         (dmd_port[4]),
@@ -852,7 +845,7 @@ module vpf_top
     .evt_fill_overdue (evt_fill_overdue[4]),
     .ch_req_valid     (ch4_req_valid),
     .ch_req_ready     (ch4_req_ready),
-    .ch_req_data      (ch4_req_data),
+    .ch_req_data      (bank_req_data[4]),
     .ch_fill_valid    (ch4_fill_valid),
     .ch_fill_ready    (ch4_fill_ready),
     .ch_fill_data     (ch4_fill_data),
@@ -867,7 +860,6 @@ module vpf_top
     .scan_in          (scan_in[5*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out         (bank_scan_out[5]),
     .cfg_bank_id      (3'd5),
-    .cfg_pf_enable    (bank_pf_enable[5]),
     .cfg_qlevel_limit (bank_qlevel_limit[5]),
     .dmd_valid        (dmd_valid[5]),
     .dmd_port         (dmd_port[5]),
@@ -909,7 +901,7 @@ module vpf_top
     .evt_fill_overdue (evt_fill_overdue[5]),
     .ch_req_valid     (ch5_req_valid),
     .ch_req_ready     (ch5_req_ready),
-    .ch_req_data      (ch5_req_data),
+    .ch_req_data      (bank_req_data[5]),
     .ch_fill_valid    (ch5_fill_valid),
     .ch_fill_ready    (ch5_fill_ready),
     .ch_fill_data     (ch5_fill_data),
@@ -924,7 +916,6 @@ module vpf_top
     .scan_in          (scan_in[6*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out         (bank_scan_out[6]),
     .cfg_bank_id      (3'd6),
-    .cfg_pf_enable    (bank_pf_enable[6]),
     .cfg_qlevel_limit (bank_qlevel_limit[6]),
     .dmd_valid        (dmd_valid[6]),
     .dmd_port         (dmd_port[6]),
@@ -966,7 +957,7 @@ module vpf_top
     .evt_fill_overdue (evt_fill_overdue[6]),
     .ch_req_valid     (ch6_req_valid),
     .ch_req_ready     (ch6_req_ready),
-    .ch_req_data      (ch6_req_data),
+    .ch_req_data      (bank_req_data[6]),
     .ch_fill_valid    (ch6_fill_valid),
     .ch_fill_ready    (ch6_fill_ready),
     .ch_fill_data     (ch6_fill_data),
@@ -981,7 +972,6 @@ module vpf_top
     .scan_in          (scan_in[7*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out         (bank_scan_out[7]),
     .cfg_bank_id      (3'd7),
-    .cfg_pf_enable    (bank_pf_enable[7]),
     .cfg_qlevel_limit (bank_qlevel_limit[7]),
     .dmd_valid        (dmd_valid[7]),
     .dmd_port         (dmd_port[7]),
@@ -1023,7 +1013,7 @@ module vpf_top
     .evt_fill_overdue (evt_fill_overdue[7]),
     .ch_req_valid     (ch7_req_valid),
     .ch_req_ready     (ch7_req_ready),
-    .ch_req_data      (ch7_req_data),
+    .ch_req_data      (bank_req_data[7]),
     .ch_fill_valid    (ch7_fill_valid),
     .ch_fill_ready    (ch7_fill_ready),
     .ch_fill_data     (ch7_fill_data),
@@ -1033,5 +1023,15 @@ module vpf_top
 
   // chains are stitched later
   assign scan_out = '0;
+
+  // channel request format zeros are driven here, so the bank's constant bits leave no untimed port
+  assign ch0_req_data = {2'b00, bank_req_data[0][53:48], 5'b00000, bank_req_data[0][42:0]};
+  assign ch1_req_data = {2'b00, bank_req_data[1][53:48], 5'b00000, bank_req_data[1][42:0]};
+  assign ch2_req_data = {2'b00, bank_req_data[2][53:48], 5'b00000, bank_req_data[2][42:0]};
+  assign ch3_req_data = {2'b00, bank_req_data[3][53:48], 5'b00000, bank_req_data[3][42:0]};
+  assign ch4_req_data = {2'b00, bank_req_data[4][53:48], 5'b00000, bank_req_data[4][42:0]};
+  assign ch5_req_data = {2'b00, bank_req_data[5][53:48], 5'b00000, bank_req_data[5][42:0]};
+  assign ch6_req_data = {2'b00, bank_req_data[6][53:48], 5'b00000, bank_req_data[6][42:0]};
+  assign ch7_req_data = {2'b00, bank_req_data[7][53:48], 5'b00000, bank_req_data[7][42:0]};
 
 endmodule

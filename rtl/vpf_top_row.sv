@@ -30,9 +30,7 @@ module vpf_top_row
   output logic [PORTS-1:0][DATA_W-1:0]      row_data,
 
   // limits for the row's banks
-  input  logic                              cfg_pf_enable,
   input  logic [QLEVEL_W-1:0]               cfg_qlevel_limit,
-  output logic [1:0]                        bank_pf_enable,
   output logic [1:0][QLEVEL_W-1:0]          bank_qlevel_limit
 );
 
@@ -79,7 +77,6 @@ module vpf_top_row
 
   // limit copies beside the banks
   always_ff @(posedge clk) begin
-    bank_pf_enable <= {2{cfg_pf_enable}};
     bank_qlevel_limit <= {2{cfg_qlevel_limit}};
   end
 
