@@ -1,0 +1,86 @@
+# Physical design of vpf_bank and vpf_top with OpenROAD-flow-scripts, included by the project's Makefile.
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+FLOW_RTL ?= rtl
+NUM_CORES ?= 4
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK = $(abspath $(FLOW_BUILD))
+
+# The platform sets its own list, so the flow's is given on make's command line. DFFHQx4 has no scan twin, and the
+# clock gate wrapper maps onto ICGx4, so only the smaller gates stay barred.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* ICGx1_* ICGx2_* ICGx2p67DC_* ICGx3_* ICG*DC_*
+
+flow_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1).mk \
+	WORK_HOME=$(FLOW_WORK)/$(1) \
+	PROJECT_ROOT=$(FLOW_ROOT) \
+	RTL_DIR=$(abspath $(FLOW_RTL)) \
+	BANK_WORK=$(FLOW_WORK)/vpf_bank \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(2)
+flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+
+flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
+
+.PHONY: flow-place bank-synth bank-floorplan bank-place bank-views bank-abstract top-synth top-floorplan top-place place-report ci-place check-floorplan
+
+bank-synth:
+	$(call flow_orfs,vpf_bank,synth)
+
+bank-floorplan:
+	$(call flow_orfs,vpf_bank,floorplan)
+
+bank-place:
+	$(call flow_orfs,vpf_bank,place)
+
+# the bank's views for the top, one session a corner, from its latest placed database
+define flow_bank_views
+	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_slow,ABSTRACT_CORNER=slow)
+	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_fast,ABSTRACT_CORNER=fast)
+	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_typical,ABSTRACT_CORNER=typical)
+endef
+
+bank-views:
+	$(call flow_orfs,vpf_bank,$(call flow_results,vpf_bank)/3_3_place_gp.odb)
+	$(flow_bank_views)
+
+bank-abstract: bank-place
+	$(flow_bank_views)
+
+top-synth: bank-views
+	$(call flow_orfs,vpf_top,synth)
+
+top-floorplan:
+	$(call flow_orfs,vpf_top,floorplan)
+
+top-place:
+	$(call flow_orfs,vpf_top,place)
+
+# both levels through placement, the top on the placed bank's views, with their reports
+flow-place: bank-abstract
+	$(call flow_orfs,vpf_top,place)
+	$(call flow_run,vpf_bank,count_units.tcl,count_units)
+	$(call flow_run,vpf_bank,report_place.tcl,report_place)
+	$(call flow_run,vpf_top,count_units.tcl,count_units)
+	$(call flow_run,vpf_top,report_place.tcl,report_place)
+
+# cells per unit at synthesis, placed timing, utilization and a picture of each level
+place-report:
+	$(call flow_run,vpf_bank,count_units.tcl,count_units)
+	$(call flow_run,vpf_bank,report_place.tcl,report_place)
+	$(call flow_run,vpf_top,count_units.tcl,count_units)
+	$(call flow_run,vpf_top,report_place.tcl,report_place)
+
+# CI: the bank through global placement, then its constraints, macros and supplies, then the floorplan targets
+ci-place:
+	$(call flow_orfs,vpf_bank,$(call flow_results,vpf_bank)/3_3_place_gp.odb)
+	$(call flow_run,vpf_bank,check_place.tcl,check_place,CHECK_ODB=3_3_place_gp.odb)
+	$(call flow_run,vpf_bank,check_floorplan.tcl,check_floorplan,CHECK_ODB=3_3_place_gp.odb)
+
+check-floorplan:
+	$(call flow_run,vpf_bank,check_floorplan.tcl,check_floorplan,CHECK_ODB=$(or $(CHECK_ODB),3_3_place_gp.odb) CHECK_CASE=$(CHECK_CASE))
+
+# any stock target of one level, for instance vpf_bank-clean_floorplan or vpf_top-gui_place
+vpf_bank-% vpf_top-%:
+	$(call flow_orfs,$(firstword $(subst -, ,$@)),$(patsubst $(firstword $(subst -, ,$@))-%,%,$@))

@@ -1,0 +1,86 @@
+# Data macros stand in two columns facing a central datapath channel: the inner column (next to the inner,
+# west edge) is mirrored (MY) and the outer column is not (R0), so the pin edges of both face the channel.
+# The two macros that share the fill data nets (one 256-bit half, both depth halves) form one column.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+set data_macros {}
+set tag_macro ""
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256 { lappend data_macros $inst }
+        fakeregfile_128x64 { set tag_macro $inst }
+    }
+}
+set data_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $data_macros]
+if {[llength $data_macros] != 4 || $tag_macro eq ""} {
+    utl::error FLW 900 "vpf_bank needs four fakeram7_64x256 and one fakeregfile_128x64"
+}
+
+# columns by the fill data net on wd_in[0]
+set columns [dict create]
+foreach inst $data_macros {
+    set net [[$inst findITerm {wd_in[0]}] getNet]
+    set key [expr {$net eq "NULL" ? [$inst getName] : [$net getName]}]
+    dict lappend columns $key $inst
+}
+if {[dict size $columns] == 2} {
+    lassign [dict values $columns] inner_column outer_column
+} else {
+    set inner_column [lrange $data_macros 0 1]
+    set outer_column [lrange $data_macros 2 3]
+}
+
+# channel width
+# Each macro input needs room for about five hold buffers next to its pin, at the placement density,
+# along the macro's height. The channel takes that strip for both facing columns and as much again for
+# the read data select and the fill data registers.
+set data_master [[lindex $data_macros 0] getMaster]
+set macro_width [expr {[$data_master getWidth] / double($dbu)}]
+set macro_height [expr {[$data_master getHeight] / double($dbu)}]
+set macro_inputs 0
+foreach mterm [$data_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr macro_inputs }
+}
+set hold_master [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
+set hold_area [expr {[$hold_master getWidth] * double([$hold_master getHeight]) / ($dbu * $dbu)}]
+set hold_strip [expr {5 * $macro_inputs * $hold_area / ($macro_height * $::env(PLACE_DENSITY))}]
+set channel [expr {4 * $hold_strip}]
+
+# macro origins on a 0.432 um grid, a multiple of the site width and of the M3, M4 and M5 pitches
+proc vpf_snap {value} { expr {0.432 * round($value / 0.432)} }
+
+# the outer column leaves a strip for the channel port buffers at the outer edge
+set outer_strip 4.0
+set column_gap 2.0
+set outer_x [vpf_snap [expr {$core_right - $outer_strip - $macro_width}]]
+set inner_x [vpf_snap [expr {$outer_x - $channel - $macro_width}]]
+set pair_height [expr {2 * $macro_height + $column_gap}]
+set bottom_y [vpf_snap [expr {($core_bottom + $core_top - $pair_height) / 2}]]
+set top_y [vpf_snap [expr {$bottom_y + $macro_height + $column_gap}]]
+if {$inner_x - $core_left < 20.0} {
+    utl::error FLW 901 [format "no room for the tag macro and control: %.1f um west of the inner column" [expr {$inner_x - $core_left}]]
+}
+
+foreach inst $inner_column y [list $bottom_y $top_y] {
+    place_macro -macro_name [$inst getName] -location [list $inner_x $y] -orientation MY
+}
+foreach inst $outer_column y [list $bottom_y $top_y] {
+    place_macro -macro_name [$inst getName] -location [list $outer_x $y] -orientation R0
+}
+
+# The tag macro faces the inner edge (R0 puts its pins west), centred on the clock pin's height, with room
+# for the inner edge registers and its own hold buffers west of it.
+set tag_master [$tag_macro getMaster]
+set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
+set tag_x [vpf_snap [expr {$core_left + 8.0}]]
+set tag_y [vpf_snap [expr {($core_bottom + $core_top - $tag_height) / 2}]]
+place_macro -macro_name [$tag_macro getName] -location [list $tag_x $tag_y] -orientation R0
+
+puts [format "vpf_bank macros: channel %.1f um, inner column at %.3f, outer column at %.3f, tag at %.3f" \
+    $channel $inner_x $outer_x $tag_x]

@@ -1,0 +1,128 @@
+# modes func and shift; the flow reads this file without SIGNOFF_MODE and times func
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# clocks
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 909
+}
+set apb_period 10000
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# scan enable
+if {$mode eq "shift"} {
+    # shift mode runs with the scan enable held high
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # functional mode holds the scan enable low, as the interface requires; it is a static test pin and is
+    # not timed as data in either mode
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sram_cells [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# port budgets in ps; shift gives every port half the period
+if {$mode eq "shift"} {
+    set load_budget [expr {0.5 * $period}]
+    set descriptor_budget [expr {0.5 * $period}]
+    set channel_budget [expr {0.5 * $period}]
+} else {
+    set load_budget 364
+    set descriptor_budget 409
+    set channel_budget 318
+}
+set apb_budget [expr {0.5 * $apb_period}]
+set scan_budget [expr {0.5 * $period}]
+
+# load ports
+set load_inputs [get_ports {ld*_req_valid ld*_req_data* ld*_rsp_ready}]
+set load_outputs [get_ports {ld*_req_ready ld*_rsp_valid ld*_rsp_data* ld*_rsp_tag*}]
+set_input_delay {*}$outside -max $load_budget $load_inputs
+set_input_delay {*}$outside -min 0 $load_inputs
+set_output_delay {*}$outside -max $load_budget $load_outputs
+set_output_delay {*}$outside -min 0 $load_outputs
+
+# descriptor port
+set descriptor_inputs [get_ports {desc_valid desc_data*}]
+set descriptor_outputs [get_ports desc_ready]
+set_input_delay {*}$outside -max $descriptor_budget $descriptor_inputs
+set_input_delay {*}$outside -min 0 $descriptor_inputs
+set_output_delay {*}$outside -max $descriptor_budget $descriptor_outputs
+set_output_delay {*}$outside -min 0 $descriptor_outputs
+
+# channel ports
+set channel_inputs [get_ports {ch*_req_ready ch*_fill_valid ch*_fill_data* ch*_fill_tag* ch*_qlevel*}]
+set channel_outputs [get_ports {ch*_req_valid ch*_req_data* ch*_fill_ready}]
+set_input_delay {*}$outside -max $channel_budget $channel_inputs
+set_input_delay {*}$outside -min 0 $channel_inputs
+set_output_delay {*}$outside -max $channel_budget $channel_outputs
+set_output_delay {*}$outside -min 0 $channel_outputs
+
+# apb port
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb* apb_pprot*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max $apb_budget $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan ports; the last chain holds the pclk registers
+set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set clk_scan_inputs [get_ports scan_en]
+set clk_scan_outputs {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+    lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max $scan_budget $clk_scan_inputs
+set_input_delay {*}$outside -min 0 $clk_scan_inputs
+set_output_delay {*}$outside -max $scan_budget $clk_scan_outputs
+set_output_delay {*}$outside -min 0 $clk_scan_outputs
+set_input_delay {*}$apb_outside -max $apb_budget [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb_outside -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -max $apb_budget [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
+
+# resets
+# rst_n is asynchronous and enters only the clk reset synchronizer: bound it to one clk period
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+# no hold check on an asynchronous reset
+set_false_path -hold -from [get_ports rst_n]
+# presetn is asynchronous and enters only the pclk reset synchronizer: bound it to one pclk period
+set_max_delay -ignore_clock_latency -from [get_ports presetn] $apb_period
+# no hold check on an asynchronous reset
+set_false_path -hold -from [get_ports presetn]
+
+# apb crossing
+# The request level passes vpf_sync into clk while the address, write data and strobes are held stable,
+# so each pclk to clk path is bounded to one clk period to settle before the synchronized request is seen.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 909
+# clk and pclk are asynchronous, so the crossing has no hold relation
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The acknowledge passes vpf_sync into pclk while the read data is held until it falls,
+# so each clk to pclk path is bounded to one clk period as well.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 909
+# clk and pclk are asynchronous, so the crossing has no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
