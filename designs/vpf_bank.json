@@ -62,9 +62,15 @@
       "tests/cases/miss_ready_drop.txt",
       "tests/cases/stale_fill.txt",
       "tests/cases/bank_collision_fill.txt",
-      "tests/cases/fill_behind_pending.txt"
+      "tests/cases/fill_behind_pending.txt",
+      "tests/cases/refused_miss_displaced.txt",
+      "tests/cases/overdue_refused.txt",
+      "tests/cases/fill_replaces_hit.txt",
+      "tests/cases/demand_at_prefetch_fill.txt",
+      "tests/cases/miss_beside_own_hits.txt",
+      "tests/cases/misses_queued_beside_hits.txt"
     ],
-    "seconds": 20,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=collide",
