@@ -30,7 +30,7 @@ ci-signoff:
 
 early: ci-place top-synth
 	signoff run signoff/vpf_bank.toml --early $(call flow_results,vpf_bank)/3_3_place_gp.odb --out build/signoff/vpf_bank.early
-	signoff run signoff/vpf_top.toml --early $(call flow_results,vpf_top)/1_synth.v --out build/signoff/vpf_top.early
+	signoff run signoff/vpf_top.toml --early $(call flow_results,vpf_top)/1_2_yosys.v --out build/signoff/vpf_top.early
 
 clean:
 	rm -rf build/*

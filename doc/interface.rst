@@ -300,7 +300,7 @@ Channels
      - request tag, below 40
 
 A bank sends at most one request at a time for each sector that it does not hold.
-A sector can be requested again after its fill: when a fill replaces a sector whose miss responses could not yet be sent, because their port's response register was full, the bank requests that sector again as a demand and answers those requests after the new fill.
+A sector can be requested again after its fill: when a fill replaces a sector whose miss responses have not all been sent, the bank requests that sector again as a demand and answers those requests after the new fill.
 The channel must answer every request with exactly one fill, carrying the request's ``rtag`` on ``chN_fill_tag``.
 Fills may come in any order and at any time after their request.
 A request tag is not reused until its fill has been transferred.

@@ -461,9 +461,11 @@ Cycles are counted from the descriptor's transfer.
    * - 2
      - table data registered; two partial products of the byte span of a sector walk, ``(length - 1) x |stride|``
    * - 3
-     - the ended stream's record is written to the table; span; key compare; distance from the recorded address to the new base, in two 24-bit halves
+     - the ended stream's record is written to the table; span; key compare; distance from the recorded address to the new base, in two 24-bit halves; recorded distance limited to ``DIST_MIN`` and ``DIST_MAX``
    * - 4
-     - sector count; continuation test; the new stream starts with its distance
+     - sector count; continuation test; start register
+   * - 5
+     - the new stream starts with its distance
 
 A strided stream with ``|stride|`` of 64 or more issues ``length`` prefetches, and one with a smaller stride issues one for each sector from the first element's to the last element's.
 A descriptor with ``length`` 0 ends the stream on its number and starts none.
@@ -479,9 +481,11 @@ At edge 5 each stream counts its matching reports with a carry-save tree (8 bits
 The stream is eligible while that value is below its distance and it has prefetches left.
 So that the count does not lie on the compare's path, the compare is made as ``returned > outstanding + issued - distance``, with the right-hand side formed from registers beside the count.
 A second flag gives the same answer for a stream that is in the select register, judged at its following sector.
-Late reports raise the distance by one and unused reports lower it by one, one cycle later, within ``DIST_MIN`` and ``DIST_MAX``.
+The distance changes by the number of late reports less the number of unused reports of one update, one cycle later, within ``DIST_MIN`` and ``DIST_MAX``.
+Because the compare sees the old distance in the cycle of the reports and in the next one, a stream with an unused report is not eligible in either cycle, so it never issues beyond its shortened distance.
 
 At edge 6 the select register takes two eligible streams, the second in a bank other than the first's, each only if it samples its bank's ``pf_ready`` at 1.
+The bank of each stream's following sector is held in a register beside its address, so the select does not wait for the address add.
 Streams that had a used report in the update at edge 5 are taken first, round robin among them, then the others, round robin.
 The picked streams' registers are placed on two buses, which carry each prefetch's address, stream and sequence number to the router.
 A picked stream takes its next address, count and remaining count at edge 7.
@@ -495,6 +499,7 @@ Gather expansion
 
 An index sector is loaded into one 512-bit capture register, port 0 first, at the edge of its response transfer.
 The transfer enables only the register's clock gate and selects the port; the stream number and valid bits are registered, and in the next cycle the stream's state gives the number of indices taken, ``min(16, remaining)``.
+The remaining count left is formed directly as ``max(remaining - 16, 0)``, or ``max(remaining - 32, 0)`` for a second index sector of one stream in one cycle.
 An index sector for an active gather stream that finds the capture register busy, and the second of two in one cycle, is dropped and counted once, and its stream still takes its indices.
 
 The capture register is then read in groups of four indices, in order, by a 2-bit group counter, and each index is shifted by the element size into the offset stage.
@@ -538,7 +543,7 @@ After ``rst_n`` the table is cleared one entry a cycle while no descriptor needs
      - distance
 
 A descriptor continues a record when the key matches and its base lies in the recorded stream's direction within one element of the recorded address (``|stride|`` of 64 or more), or in the recorded sector or the sector before it (smaller strides).
-It then starts at the recorded distance.
+It then starts at the recorded distance, limited to ``DIST_MIN`` and ``DIST_MAX``.
 
 Limits
 ^^^^^^

@@ -156,8 +156,12 @@ module vpf_engine_gather
       event_count[1] = second_left[15:4] != '0 ? 5'd16 : second_left[4:0];
     take_valid = event_ok;
     take_stream = event_stream;
-    take_left[0] = first_left - 16'(event_count[0]);
-    take_left[1] = same_stream ? first_left - 16'(6'(event_count[0]) + 6'(event_count[1])) : second_left - 16'(event_count[1]);
+    // what is left is max(remaining - 16, 0), or max(remaining - 32, 0) behind port 0, so no count is subtracted
+    take_left[0] = first_left[15:4] != '0 ? {first_left[15:4] - 12'd1, first_left[3:0]} : '0;
+    if (same_stream)
+      take_left[1] = first_left[15:5] != '0 ? {first_left[15:5] - 11'd1, first_left[4:0]} : '0;
+    else
+      take_left[1] = second_left[15:4] != '0 ? {second_left[15:4] - 12'd1, second_left[3:0]} : '0;
     for (int p = 0; p < PORTS; p++)
       index_dropped[p] = !event_captured[p] && event_count[p] != '0;
     fresh = event_captured != '0;

@@ -175,22 +175,37 @@ module vpf_engine_intake
     else
       continues = high_zero[ahead_borrow] && ahead_low[23:7] == '0;
     history_hit = key_match && continues;
-    for (int s = 0; s < STREAMS; s++)
-      start[s] = phase[3] && length != '0 && stream == STREAM_W'(s);
-    start_gather = gather;
-    start_big = big;
-    start_base = base;
-    start_stride = stride;
-    start_size = size;
-    start_count = gather || big ? length : sector_count;
-    start_distance = history_hit ? learned_distance : cfg_dist_start;
-    if (!history_hit)
-      start_confidence = '0;
-    else if (learned_confidence == 2'd3)
-      start_confidence = 2'd3;
-    else
-      start_confidence = learned_confidence + 2'd1;
   end
+
+  // start register: the stream starts at the next edge, before the next descriptor can end it
+  // base, stride and size stay in their registers until that descriptor is accepted
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!rst_n)
+        start[s] <= 1'b0;
+      else
+        start[s] <= phase[3] && length != '0 && stream == STREAM_W'(s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase[3]) begin
+      start_count <= gather || big ? length : sector_count;
+      start_distance <= history_hit ? learned_distance : cfg_dist_start;
+      if (!history_hit)
+        start_confidence <= '0;
+      else if (learned_confidence == 2'd3)
+        start_confidence <= 2'd3;
+      else
+        start_confidence <= learned_confidence + 2'd1;
+    end
+  end
+
+  assign start_gather = gather;
+  assign start_big = big;
+  assign start_base = base;
+  assign start_stride = stride;
+  assign start_size = size;
 
   // invariants
   ready_check: assert property (@(posedge clk) disable iff (!rst_n) phase == '0 || !desc_ready);

@@ -87,6 +87,9 @@ module vpf_engine_streams
   logic [STREAMS-1:0][ADDR_W-25:0]            high_sum;
   logic [STREAMS-1:0][ADDR_W-25:0]            high_step;
   logic [STREAMS-1:0][15:0]                   remaining_next;
+  logic [STREAMS-1:0][8:0]                    bank_after;
+  logic [8:0]                                 start_step;
+  logic [2:0]                                 start_bank;
   logic [PORTS-1:0][STREAMS-1:0]              take_for;
   logic [STREAMS-1:0][3:0]                    returned;
   logic [STREAMS-1:0][3:0]                    unused_count;
@@ -120,6 +123,7 @@ module vpf_engine_streams
     return {carry4 & carry5, carry4 ^ carry5, sum4 ^ weight1_carry, sum0 ^ sum1 ^ sum2};
   endfunction
 
+  // bank of the sector after the next one, registered so that the select does not wait for the address add
   // walk step, split at bit 24: the low sum's carry is added to the high half in the next cycle,
   // and the router adds a carry still pending
   always_comb begin
@@ -134,8 +138,10 @@ module vpf_engine_streams
       high_step[t] = issue[t] ? step_high[t] : '0;
       remaining_next[t] = remaining[t] - 16'd1;
       bank_now[t] = addr_low[t][8:6];
-      bank_next[t] = low_sum[t][8:6];
+      bank_after[t] = addr_low[t][8:0] + {step_low[t][7:0], 1'b0};
     end
+    start_step = start_big ? start_stride[8:0] : {start_stride[31] ? 3'b111 : 3'b001, 6'b0};
+    start_bank = 3'((start_base[8:0] + start_step) >> 6);
   end
 
   for (genvar t = 0; t < STREAMS; t++) begin : g_step
@@ -265,6 +271,7 @@ module vpf_engine_streams
         addr_carry[s] <= issue[s] && low_sum[s][24];
         if (issue[s]) begin
           addr_low[s] <= low_sum[s][23:0];
+          bank_next[s] <= bank_after[s][8:6];
           count[s] <= count[s] + 16'd1;
           remaining[s] <= remaining_next[s];
           if (remaining[s] == 16'd1)
@@ -291,6 +298,7 @@ module vpf_engine_streams
           reporting[s] <= !start_gather;
           big[s] <= start_big;
           addr_low[s] <= start_base[23:0];
+          bank_next[s] <= start_bank;
           addr_high[s] <= start_base[ADDR_W-1:24];
           addr_carry[s] <= 1'b0;
           count[s] <= '0;
