@@ -307,8 +307,8 @@ The return register and the row return register split the path from the arrays t
      - SRAM 240 ps, tag compare, drop on a valid slot or in-flight match, demand-first select, 9 levels, 255 ps
      - 580 ps
 
-The sequence-window compare must sit in the crossing stage from the bank report register, because the credit update stage has no room for it.
-The next address of each stream is added in the select stage for the following prefetch, in parallel with the select.
+The generation compare of each report with each stream sits in the crossing stage from the bank report register, because the credit update stage has no room for it.
+Each stream's next bank is held in a register ahead of the select, and its next address is added over two cycles in split halves, so the select waits for neither.
 The in-flight match for a prefetch lookup starts from the queue head at edge 9, in parallel with the tag read.
 
 The port registers take the remaining part of the period after the outside delay.

@@ -50,7 +50,6 @@ module vpf_top_grant
   logic [BANKS-1:0]                 grant_valid_q;
   logic [BANKS-1:0]                 grant_port_q;
   logic [PORTS-1:0][2:0]            pointer_q;
-  logic [BANKS-1:0][PORTS-1:0][1:0] recent_q;
   logic [BANKS-1:0][PORTS-1:0][4:0] wait_q;
   logic [2:0]                       quiet_q;
   logic                             go_q;
@@ -62,10 +61,9 @@ module vpf_top_grant
   logic [PORTS-1:0][BANKS-1:0]      sent_to;
   logic [PORTS-1:0][BANKS-1:0]      granted_to;
   logic [PORTS-1:0][BANKS-1:0]      forceable;
-  logic [PORTS-1:0]                 waiting;
   logic [PORTS-1:0]                 served;
   logic [PORTS-1:0]                 drained;
-  logic [PORTS-1:0][BANKS-1:0]      blocked;
+  logic [PORTS-1:0]                 hush;
   logic [PORTS-1:0][BANKS-1:0]      overdue;
   logic [PORTS-1:0][BANKS-1:0]      candidate;
   logic [PORTS-1:0][BANKS-1:0]      normal_pick;
@@ -114,22 +112,16 @@ module vpf_top_grant
       assign sent_to[n][b] = sent[b][n];
       assign granted_to[n][b] = grant_valid_q[b] && (grant_port_q[b] == 1'(n));
 
-      // ret_pending shows a grant two edges after it is sent, so the pair waits that long
-      assign blocked[n][b] = granted_to[n][b] || (recent_q[b][n] != 2'd0);
+      // a pair may be granted in consecutive cycles, since ret_pending lags and a bank with nothing left
+      // answers a grant with nothing. A stopped port is granted too, because its own demand has stopped.
       assign overdue[n][b] = wait_q[b][n][4];
-      assign candidate[n][b] = pending_q[b][n] && !blocked[n][b] && !stalled[n] && !stop_q[n] && !force_cycle;
-      assign forceable[n][b] = overdue[n][b] && !blocked[n][b] && !fill_bank_q[b];
+      assign candidate[n][b] = pending_q[b][n] && !stalled[n] && !hush[n] && !force_cycle;
+      assign forceable[n][b] = overdue[n][b] && !fill_bank_q[b];
 
+      // cycles since the bank last sent to the port while the port could take it. An overdue pair stays
+      // overdue until the bank has nothing left for the port, so its queue drains in one stop.
       always_ff @(posedge clk) begin
-        if (!rst_n)
-          recent_q[b][n] <= 2'd0;
-        else
-          recent_q[b][n] <= {recent_q[b][n][0], sent[b][n]};
-      end
-
-      // cycles a response has waited while its port could take it
-      always_ff @(posedge clk) begin
-        if (!rst_n || !pending_q[b][n] || sent[b][n])
+        if (!rst_n || !pending_q[b][n] || (sent[b][n] && !wait_q[b][n][4]))
           wait_q[b][n] <= 5'd0;
         else if (!stalled[n] && !wait_q[b][n][4])
           wait_q[b][n] <= wait_q[b][n] + 5'd1;
@@ -139,11 +131,13 @@ module vpf_top_grant
 
   // overdue response: its port takes nothing new until every earlier response for it has left the response register
   for (genvar n = 0; n < PORTS; n++) begin : g_drain
-    assign waiting[n] = |(overdue[n] & ~blocked[n]);
     assign served[n] = force_cycle && (forced_pick[n] != '0);
-    assign stop_next[n] = ready_release && !served[n] && (waiting[n] || (stop_q[n] && (overdue[n] != '0)));
+    assign stop_next[n] = ready_release && (overdue[n] != '0);
     // the register must be empty, not just being read, so ldN_rsp_ready stays off the trigger path
     assign drained[n] = stop_q[n] && !port_valid[n] && (granted_to[n] == '0) && (flight_q[n] == 4'd0) && !rsp_valid[n];
+    // a stopped port with nothing on its way takes no new grant, so it drains, and an armed one none before
+    // its forced grant, so that grant is never refused
+    assign hush[n] = armed_q[n] || (stop_q[n] && (quiet_q == 3'd0) && !port_valid[n] && (flight_q[n] == 4'd0) && !rsp_valid[n]);
 
     // demands and grants of the last four cycles, still on their way to the response register
     always_ff @(posedge clk) begin
