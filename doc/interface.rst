@@ -197,7 +197,7 @@ The hit latency is then at most 7 cycles while ``ldN_rsp_ready`` stays 1 from th
      - three cycles
    * - a miss response has waited 16 cycles for a return cycle
      - its port, then both
-     - its port until every earlier response for that port has left its response register, then both for two cycles
+     - its port until every earlier response for that port has left its response register, then both for two cycles; the port stays stopped until that bank has no more miss responses waiting for it
    * - some bank has 8 or fewer free in-flight entries
      - both
      - until every bank has more
