@@ -656,3 +656,51 @@ The spine now first holds that port's ``req_ready`` low until none of its respon
 
 The report queue's rule was worked out by hand: each edge can add a dropped report from the lookup and an unused report from a fill while a demand report takes ``evt_*``.
 The bank keeps exact count of the queue's room for the reports that each started fill and lookup can still add, holds a fill or a lookup that could overflow it, and asserts that it never overflows.
+
+Size at synthesis
+-----------------
+
+The cell counts below are from the flow's synthesis (runs B4 and T3 in runs/, RTL of commit c711f23), counted per module with every flip-flop, inverter and buffer that synthesis writes.
+The stream count was set to 8, the least that is accepted, after the first synthesis, because every larger count moves the whole design further from its planned 196,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and unit
+     - Cells
+   * - ``vpf_bank``, in-flight table
+     - 17,361
+   * - ``vpf_bank``, fill intake
+     - 5,150
+   * - ``vpf_bank``, lookup pipeline and return register
+     - 5,022
+   * - ``vpf_bank``, channel requests
+     - 2,989
+   * - ``vpf_bank``, valid and used bits
+     - 2,196
+   * - ``vpf_bank``, prefetch queue
+     - 2,033
+   * - ``vpf_bank``, report queue
+     - 771
+   * - ``vpf_bank`` in all
+     - 35,524
+   * - ``vpf_top``, stream engine
+     - 38,972
+   * - ``vpf_top``, four row return units
+     - 18,691
+   * - ``vpf_top``, two load-port front ends
+     - 9,756
+   * - ``vpf_top``, two port response units
+     - 4,290
+   * - ``vpf_top``, counters
+     - 2,847
+   * - ``vpf_top``, grants, distribution, registers, APB and resets
+     - 3,969
+   * - ``vpf_top`` in all, banks as macros
+     - 78,633
+
+The whole design therefore holds about 362,800 cells at synthesis (8 x 35,524 + 78,633), against the planned 196,000, and more once placed.
+The planned sizes are corrected to these figures: about 35,500 cells a bank and 78,600 in the spine.
+The bank's in-flight table grew with the acknowledged miss returns, the waiter entries and the re-fetch of displaced sectors, and the spine's stream engine with the 24-bit sequence numbers and the gather expander.
+Both exceed the plan's estimates, and the spine exceeds 1.5 times the top level's planned 40,000 cells, which the size check allows.
+No logic was added to reach a size, and the reduction of the engine and the table is open.

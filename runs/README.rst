@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` with ideal clocks, 5% derates (10% on the SRAMs) and 27 ps of setup uncertainty.
+WNS, TNS and hold are in ps.
+Overflow and DRC count stay empty until a run reaches global and detailed routing.
+A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, utilization)
+     - Record
+   * - B1
+     - ``vpf_bank``
+     - snapshot 12:10, after ab7eb0a
+     - placement
+     - -52.7
+     - -2,495
+     - -15.5
+     -
+     -
+     - 10,408, 53%
+     - bank-place.rst
+   * - B2
+     - ``vpf_bank``
+     - snapshot 12:40, after 2fce883
+     - placement
+     - -53.2
+     - -1,083
+     - -15.5
+     -
+     -
+     - 10,426, 53%
+     - bank-place.rst
+   * - B3
+     - ``vpf_bank``
+     - snapshot 13:00, bank of 2de65e2
+     - placement
+     - -47.9
+     - -1,232
+     - -15.4
+     -
+     -
+     - 11,368, 54%
+     - bank-place.rst
+   * - T1
+     - ``vpf_top``
+     - snapshot 12:10, after ab7eb0a
+     - placement
+     - -485.7
+     - -474,749
+     - -7.2
+     -
+     -
+     - 176,401, 72%
+     - top-place.rst
+   * - T2
+     - ``vpf_top``
+     - snapshot 12:40, after 2fce883
+     - placement
+     - -203.9
+     - -10,506
+     - +1.6
+     -
+     -
+     - not recorded, 70%
+     - top-place.rst
+   * - B4
+     - ``vpf_bank``
+     - c711f23
+     - placement
+     - -79.9
+     - -1,885
+     - -15.3
+     -
+     -
+     - 11,436, 55%
+     - bank-place.rst
+   * - T3
+     - ``vpf_top``
+     - c711f23
+     - placement
+     - -50.4
+     - -194
+     - -2.1
+     -
+     -
+     - 184,346, 70%
+     - top-place.rst
