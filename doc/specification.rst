@@ -459,11 +459,11 @@ Cycles are counted from the descriptor's transfer.
    * - 1
      - the stream on the number ends and its generation moves on; the stride history table is read at the descriptor's index
    * - 2
-     - table data registered; two partial products of the byte span of a sector walk, ``(length - 1) x |stride|``
+     - table data, or the live record of the ended stream, registered; two partial products of the byte span of a sector walk, ``(length - 1) x |stride|``; continuation limit
    * - 3
-     - the ended stream's record is written to the table; span; key compare; distance from the recorded address to the new base, in two 24-bit halves; recorded distance limited to ``DIST_MIN`` and ``DIST_MAX``
+     - the ended stream's record is written to the table; sector count; key compare; continuation test in carry-save form; recorded distance limited to ``DIST_MIN`` and ``DIST_MAX``
    * - 4
-     - sector count; continuation test; start register
+     - start register
    * - 5
      - the new stream starts with its distance
 
@@ -485,6 +485,7 @@ The distance changes by the number of late reports less the number of unused rep
 Because the compare sees the old distance in the cycle of the reports and in the next one, a stream with an unused report is not eligible in either cycle, so it never issues beyond its shortened distance.
 
 At edge 6 the select register takes two eligible streams, the second in a bank other than the first's, each only if it samples its bank's ``pf_ready`` at 1.
+The first eligible stream of each bank is found before ``pf_ready`` is known, so ``pf_ready`` only gates these leaders, and the two picks are the first two ready leaders.
 The bank of each stream's following sector is held in a register beside its address, so the select does not wait for the address add.
 Streams that had a used report in the update at edge 5 are taken first, round robin among them, then the others, round robin.
 The picked streams' registers are placed on two buses, which carry each prefetch's address, stream and sequence number to the router.

@@ -42,15 +42,16 @@ module vpf_engine_history
   logic [31:0]                                own_stride;
   logic [1:0]                                 own_confidence;
   logic [DIST_W-1:0]                          own_distance;
+  logic [ADDR_W-1:0]                          own_sum;
   logic                                       claimed;
+  logic                                       claimed_stride;
   logic                                       own_same;
   logic [6:0]                                 clear_index;
   logic                                       cleared;
   logic                                       read_seen;
   logic                                       read_fresh;
-  logic                                       entry_fresh;
-  logic [52:0]                                entry_address_word;
-  logic [41:0]                                entry_stride_word;
+  logic                                       own_now;
+  logic [DIST_W-1:0]                          distance_word;
 
   logic                                       write_own;
   logic                                       write_clear;
@@ -133,31 +134,34 @@ module vpf_engine_history
   // the replaced stream is sampled before the descriptor ends it; with the same stride its
   // live record stands in for the table entry, which it is about to overwrite
   // the address takes its pending carry; the register is read in the write phase
+  // the stride compare is made in the read phase, because a stream's stride changes only at its start
+  assign own_sum = {own_high + (ADDR_W-24)'(own_carry), own_low};
+  assign own_now = claimed && claimed_stride;
+
   always_ff @(posedge clk) begin
-    own_next <= {own_high + (ADDR_W-24)'(own_carry), own_low};
+    own_next <= own_sum;
   end
 
+  // entry registered after the live record's mux; the distance is taken from the stream in the
+  // write phase, because reports before the end can still change it
   always_ff @(posedge clk) begin
     if (read) begin
       claimed <= record_valid[read_stream];
+      claimed_stride <= own_stride == read_stride;
       read_fresh <= cleared || index < clear_index;
     end
     if (read_seen) begin
-      own_same <= claimed && own_stride == read_stride;
-      entry_fresh <= read_fresh;
-      entry_address_word <= {address_rdata[63], address_rdata[51:0]};
-      entry_stride_word <= stride_rdata[41:0];
+      own_same <= own_now;
+      entry_valid <= own_now || read_fresh && address_rdata[63];
+      entry_stream <= own_now ? read_stream : address_rdata[51:48];
+      entry_next <= own_now ? own_sum : address_rdata[ADDR_W-1:0];
+      entry_stride <= own_now ? own_stride : stride_rdata[31:0];
+      entry_confidence <= own_now ? own_confidence : stride_rdata[33:32];
+      distance_word <= stride_rdata[41:34];
     end
   end
 
-  always_comb begin
-    entry_valid = own_same || entry_fresh && entry_address_word[52];
-    entry_stream = own_same ? read_stream : entry_address_word[51:48];
-    entry_next = own_same ? own_next : entry_address_word[ADDR_W-1:0];
-    entry_stride = own_same ? own_stride : entry_stride_word[31:0];
-    entry_confidence = own_same ? own_confidence : entry_stride_word[33:32];
-    entry_distance = own_same ? own_distance : entry_stride_word[41:34];
-  end
+  assign entry_distance = own_same ? own_distance : distance_word;
 
   // invariants
   port_check: assert property (@(posedge clk) disable iff (!rst_n) !(read && write));

@@ -54,17 +54,16 @@ module vpf_engine_intake
   logic [15:0]                                last_element;
   logic [5:0]                                 offset;
   logic [1:0][18:0]                           partial;
-  logic [21:0]                                span;
-  logic                                       span_carry;
+  logic [ADDR_W-1:0]                          limit;
+  logic [2:0][21:0]                           walk;
+  logic [21:0]                                walk_sum;
+  logic [21:0]                                walk_carry;
   logic [15:0]                                sector_count;
   logic                                       key_match;
-  logic [23:0]                                ahead_low;
-  logic                                       ahead_borrow;
-  logic [24:0]                                difference_low;
-  logic [1:0][ADDR_W-25:0]                    difference_high;
-  logic [1:0]                                 upper_zero;
-  logic [1:0][7:0]                            upper_low;
-  logic [1:0]                                 high_zero;
+  logic [ADDR_W-1:0]                          window_sum;
+  logic [ADDR_W-1:0]                          window_carry;
+  logic [1:0]                                 window_top;
+  logic                                       ahead;
   logic [1:0]                                 learned_confidence;
   logic [DIST_W-1:0]                          learned_distance;
 
@@ -120,18 +119,32 @@ module vpf_engine_intake
     end
   end
 
-  // phase 1: span of a sector walk in bytes, as two partial products
+  // phase 1: span of a sector walk in bytes, as two partial products; continuation limit
   always_ff @(posedge clk) begin
     if (phase[1]) begin
       partial[0] <= 19'(last_element) * 19'(small_stride[2:0]);
       partial[1] <= 19'(last_element) * 19'(small_stride[5:3]);
+      limit <= big ? -ADDR_W'(magnitude) : -ADDR_W'(128);
     end
   end
 
-  // phase 2: span, history key, distance to the recorded address in two halves;
+  // phase 2: sector count, history key, the new base against the recorded address;
   // the replaced stream's record is written
   assign write = phase[2];
 
+  // sectors from the first element's to the last element's: (span + offset + 64) / 64, in carry-save form
+  always_comb begin
+    walk[0] = 22'(partial[0]);
+    walk[1] = {partial[1], 3'b000};
+    walk[2] = {15'b0, 1'b1, offset};
+    walk_sum = walk[0] ^ walk[1] ^ walk[2];
+    walk_carry = walk[0] & walk[1] | walk[0] & walk[2] | walk[1] & walk[2];
+    sector_count = 16'(({1'b0, walk_sum} + {walk_carry, 1'b0}) >> 6);
+  end
+
+  // continuation: the distance from the recorded address, modulo the address space, below the limit
+  // (one element, or two sectors for a sector walk); minuend - subtrahend - limit is formed in carry-save
+  // form, and ahead tells a wrapped difference from a short one
   always_comb begin
     minuend = negative ? base : entry_next;
     subtrahend = negative ? entry_next : base;
@@ -139,22 +152,16 @@ module vpf_engine_intake
       minuend[5:0] = '0;
       subtrahend[5:0] = '0;
     end
-    difference_low = {1'b0, minuend[23:0]} - {1'b0, subtrahend[23:0]};
-    difference_high[0] = minuend[ADDR_W-1:24] - subtrahend[ADDR_W-1:24];
-    difference_high[1] = minuend[ADDR_W-1:24] - subtrahend[ADDR_W-1:24] - (ADDR_W-24)'(1);
+    window_sum = minuend ^ ~subtrahend ^ limit;
+    window_carry = minuend & ~subtrahend | minuend & limit | ~subtrahend & limit;
   end
 
   always_ff @(posedge clk) begin
     if (phase[2]) begin
-      span <= 22'(partial[0]) + {partial[1], 3'b000};
+      start_count <= gather || big ? length : sector_count;
       key_match <= entry_valid && !gather && entry_stream == stream && entry_stride == stride;
-      ahead_low <= difference_low[23:0];
-      ahead_borrow <= difference_low[24];
-      for (int k = 0; k < 2; k++) begin
-        upper_zero[k] <= difference_high[k][ADDR_W-25:8] == '0;
-        upper_low[k] <= difference_high[k][7:0];
-        high_zero[k] <= difference_high[k] == '0;
-      end
+      window_top <= 2'(({2'b00, window_sum} + {1'b0, window_carry, 1'b1}) >> ADDR_W);
+      ahead <= minuend >= subtrahend;
       learned_confidence <= entry_confidence;
       if (entry_distance > cfg_dist_max)
         learned_distance <= cfg_dist_max;
@@ -165,15 +172,9 @@ module vpf_engine_intake
     end
   end
 
-  // phase 3: sector count; the new base continues the recorded stream within one element; the high half was
-  // formed for both values of the low half's borrow
+  // phase 3: start values
   always_comb begin
-    span_carry = offset > ~span[5:0];
-    sector_count = span[21:6] + 16'(span_carry) + 16'd1;
-    if (big)
-      continues = upper_zero[ahead_borrow] && {upper_low[ahead_borrow], ahead_low} < magnitude;
-    else
-      continues = high_zero[ahead_borrow] && ahead_low[23:7] == '0;
+    continues = !window_top[1] && (ahead || !window_top[0]);
     history_hit = key_match && continues;
   end
 
@@ -190,7 +191,6 @@ module vpf_engine_intake
 
   always_ff @(posedge clk) begin
     if (phase[3]) begin
-      start_count <= gather || big ? length : sector_count;
       start_distance <= history_hit ? learned_distance : cfg_dist_start;
       if (!history_hit)
         start_confidence <= '0;

@@ -21,45 +21,53 @@ module vpf_engine_select
   logic [STREAMS-1:0]                         issue;
   logic [STREAMS-1:0]                         priority_mask;
   logic [STREAMS-1:0][2:0]                    bank;
+  logic [STREAMS-1:0]                         wanted;
+  logic [STREAMS-1:0][STREAMS-1:0]            ahead;
+  logic [STREAMS-1:0]                         leader;
   logic [STREAMS-1:0]                         request;
-  logic [STREAMS-1:0][STREAMS-1:0]            other_bank;
-  logic [STREAMS-1:0][STREAMS-1:0]            second_for;
   logic [STREAMS-1:0]                         first_next;
   logic [STREAMS-1:0]                         second_next;
 
-  // streams credited by a used report go first, round robin within each class
-  function automatic logic [STREAMS-1:0] round_robin(input logic [STREAMS-1:0] requests, input logic [STREAMS-1:0] first_class, input logic [STREAMS-1:0] mask);
-    logic [STREAMS-1:0] candidates;
-    logic [STREAMS-1:0] upper;
-    candidates = (requests & first_class) != '0 ? requests & first_class : requests;
-    upper = candidates & mask;
-    if (upper != '0)
-      return upper & (~upper + 1'b1);
-    return candidates & (~candidates + 1'b1);
+  // true when two or more bits are set
+  function automatic logic several(input logic [STREAMS-1:0] bits);
+    logic [3:0] one;
+    logic [3:0] two;
+    for (int k = 0; k < 4; k++) begin
+      one[k] = bits[2*k] | bits[2*k+1];
+      two[k] = bits[2*k] & bits[2*k+1];
+    end
+    return two != '0 || one[0] & one[1] || one[2] & one[3] || (one[0] | one[1]) & (one[2] | one[3]);
   endfunction
 
   assign issue = pick_first | pick_second;
 
   // a stream in the select register is judged at its following sector
+  // order: streams credited by a used report first, then those above the last first pick, then by number
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       bank[s] = issue[s] ? bank_next[s] : bank_now[s];
-      request[s] = (issue[s] ? eligible_again[s] : eligible[s]) && !kill[s] && pf_ready[bank[s]];
+      wanted[s] = (issue[s] ? eligible_again[s] : eligible[s]) && !kill[s];
     end
+    for (int s = 0; s < STREAMS; s++)
+      for (int t = 0; t < STREAMS; t++)
+        ahead[s][t] = {!hit[t], !priority_mask[t], 3'(t)} < {!hit[s], !priority_mask[s], 3'(s)};
   end
 
-  // second pick for every possible first pick, so both resolve in parallel
+  // the first wanted stream of each bank leads it, before pf_ready is known; pf_ready then only
+  // gates the leaders, which lie in different banks: the first pick is the first ready leader and
+  // the second pick the ready leader with exactly one ready leader ahead of it
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
+      leader[s] = wanted[s];
       for (int t = 0; t < STREAMS; t++)
-        other_bank[s][t] = bank[s] != bank[t];
-      second_for[s] = round_robin(request & other_bank[s], hit, priority_mask);
+        if (wanted[t] && ahead[s][t] && bank[t] == bank[s])
+          leader[s] = 1'b0;
+      request[s] = leader[s] && pf_ready[bank[s]];
     end
-    first_next = round_robin(request, hit, priority_mask);
-    second_next = '0;
-    for (int s = 0; s < STREAMS; s++)
-      if (first_next[s])
-        second_next = second_next | second_for[s];
+    for (int s = 0; s < STREAMS; s++) begin
+      first_next[s] = request[s] && (request & ahead[s]) == '0;
+      second_next[s] = request[s] && (request & ahead[s]) != '0 && !several(request & ahead[s]);
+    end
   end
 
   always_ff @(posedge clk) begin

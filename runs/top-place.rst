@@ -1,7 +1,7 @@
 Top placement
 =============
 
-Runs T1 to T3 took ``vpf_top`` through placement with the eight banks as macros (abstracts of the placed bank, one corner a session), left column MY, channels of 5.76 um between rows and a spine of 117.5 um.
+Runs T1 to T3 took ``vpf_top`` through placement with the eight banks as macros (abstracts of the placed bank, one corner a session), left column MY, channels of 5.76 um between rows and a spine of 115.8 um (die 395.712 x 669.600 um in T3).
 
 T1 missed by 486 ps on a path from the load port's ``ld0_rsp_ready`` input straight into the gather expander's 512-bit capture register in the spine centre:
 

@@ -1,0 +1,66 @@
+# Kirkcaldy-VPF
+
+Kirkcaldy-VPF is the stream prefetch and buffer unit of one vector core, in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
+It answers 64-byte sector loads on two load ports from a buffer of 1,024 sectors in eight hardened bank partitions (`vpf_bank`, four 64x256 data SRAMs and one 128x64 tag register file each), fetches missing sectors from eight memory channels, and runs up to eight prefetch streams ahead of the core from descriptors, with gathers expanded from index loads.
+The banks stand in two columns around a spine of top-level logic (`vpf_top`) that holds the load ports, the return crossbar, the stream engine with its stride history table (two 128x64 SRAMs), the counters and the APB register file.
+
+![vpf_top placed, run T3](runs/top_place.png)
+
+**The design is not signed off.**
+It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass; no such run has been made yet.
+The figures below come from commit FIGURES_COMMIT and the runs named beside them (runs/README.rst).
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clock period, `func`, slow corner, placed `vpf_bank` | 909 ps, WNS no worse than -45 ps before routing | WNS -79.9 ps, TNS -1,885 ps | B4 |
+| clock period, `func`, slow corner, placed `vpf_top` | 909 ps, WNS no worse than -45 ps before routing | WNS -50.4 ps, TNS -194 ps | T3 |
+| hit latency, testbench | at most 7 cycles | 7 (6 when not held) | `signoff run --only bench`, 8a08883 |
+| prefetch loop, testbench | at most 8 cycles | 6 | `signoff run --only bench`, 8a08883 |
+| hits per cycle, sustained workload, arrays 64 KB apart | at least 1.9 | 2.00 | `signoff run --only bench`, 8a08883 |
+| SLVT share of cells | at most 25% | 16.1% bank, 21.5% spine | B4, T3 |
+| bank starting utilization | 53% | 53.4% at floorplan, 55% placed | B4 |
+| bank outline | aspect 1.2 at 53% | 134.784 x 159.840 um (aspect 1.19) | B4 |
+| top die outline | four rows of two banks around the spine, channels at most 10 um | 395.712 x 669.600 um, spine 115.8 um, channels 5.76 um | T3 |
+| size | about 196,000 cells | about 362,800 at synthesis | B4, T3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 67% and 55% | `signoff run --only mutants`, 8a08883 |
+| clock insertion to every flop and SRAM | at most 595 ps, skew 100 ps | not measured: no clock tree yet | |
+| static IR drop | 2% (0.5% bank, 1.5% top) | not measured: estimate in doc/floorplan.rst | |
+| flat timing with extracted parasitics | every mode and corner | not run | |
+| per-bank table of hit latency and slack | delivered | not built | |
+
+## Using it
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: what `.ci/run` runs on every landing |
+| `make bench` | `signoff run` of the top's testbench on the RTL |
+| `make model` | the Murphi protocol models (needs `rumur`, installed by `apt-get install rumur`); outside CI |
+| `make flow-place` | both levels through placement with OpenROAD-flow-scripts |
+| `make lint` | Verilator lint of the whole RTL |
+
+The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator and Python 3.
+`make ci` runs `signoff run --only lock,design,bench,mutants` on `vpf_top`, `signoff run --only lock,design,bench` on `vpf_bank`, the bank's flow through global placement with the project's placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels.
+
+## Closed and open
+
+Closed: CLOSED
+
+Open, each with its figure in signoff/pending or tb/pending: OPEN
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| models/ | behavioural models of the kit's SRAMs, whose views carry none |
+| tb/ | the self-checking top-level testbench and reference model |
+| tests/cases/ | directed cases that the testbench reads, and the bad input of the floorplan check |
+| model/ | Murphi protocol models |
+| flow/ | constraints by level and mode, ORFS settings and the floorplan, pin, grid and macro scripts |
+| scripts/ | placement, floorplan and report scripts |
+| signoff/ | sign-off configurations and the locked limits |
+| designs/ | the design descriptions that sign-off reads |
+| doc/ | the specification, interface, floorplan, clocking, integration notes and design review |
+| runs/ | the table of runs, their records and the layout pictures |
