@@ -156,7 +156,6 @@ module vpf_bank
   logic                                 check_prefetch;
   logic [ENTRY_W-1:0]                   leader_index;
   logic                                 alloc_any;
-  logic [ENTRIES-1:0]                   alloc_onehot;
   logic [ENTRY_W-1:0]                   alloc_index;
   logic [ENTRIES-1:0]                   merge_set;
   logic [ENTRIES-1:0]                   request_take;
@@ -178,7 +177,9 @@ module vpf_bank
   logic                                 rejoin_need;
   logic                                 rejoin_wait;
   logic                                 rejoin_pend;
-  logic [ENTRIES-1:0]                   entry_need;
+  logic [ENTRIES-1:0]                   entry_need_next;
+  logic [ENTRIES-1:0]                   settling_leader;
+  logic                                 settling_any;
   logic [ENTRIES-1:0]                   entry_sent;
   logic [ENTRIES-1:0]                   entry_prefetch;
   logic [ENTRIES-1:0]                   entry_merged;
@@ -186,6 +187,7 @@ module vpf_bank
   logic [ENTRIES-1:0][STREAM_W-1:0]     entry_stream;
   logic [ENTRIES-1:0][SEQ_W-1:0]        entry_payload;
   logic [ENTRY_W-1:0]                   free_count;
+  logic                                 allocated;
 
   vpf_bank_table u_table (
     .clk             (clk),
@@ -204,7 +206,6 @@ module vpf_bank
     .alloc_stream    (check_stream),
     .alloc_payload   (check_payload),
     .alloc_any       (alloc_any),
-    .alloc_onehot    (alloc_onehot),
     .alloc_index     (alloc_index),
     .merge_set       (merge_set),
     .request_take    (request_take),
@@ -231,7 +232,9 @@ module vpf_bank
     .rejoin_wait     (rejoin_wait),
     .rejoin_pend     (rejoin_pend),
     .rejoin_leader   (leader_index),
-    .need            (entry_need),
+    .need_next       (entry_need_next),
+    .settling_leader (settling_leader),
+    .settling_any    (settling_any),
     .sent            (entry_sent),
     .prefetch        (entry_prefetch),
     .merged          (entry_merged),
@@ -239,6 +242,7 @@ module vpf_bank
     .stream          (entry_stream),
     .payload         (entry_payload),
     .free_count      (free_count),
+    .allocated       (allocated),
     .reserve_low     (evt_reserve_low)
   );
 
@@ -284,7 +288,7 @@ module vpf_bank
   // The lookup again waits while a fill is held for the arrays, so no fill is written in its lookup or
   // check cycle, and it yields to an overdue fill so that the spine's free cycles complete that fill.
   // a prefetch lookup keeps room for its own report and one from the fill, and one more entry than it may take
-  assign free_room = free_count > ENTRY_W'(PF_STOP_FREE) + ENTRY_W'(check_demand || check_prefetch_lookup);
+  assign free_room = free_count > ENTRY_W'(PF_STOP_FREE) + ENTRY_W'(allocated) + ENTRY_W'(check_demand || check_prefetch_lookup);
   assign fill_report_room = report_count + 3'(check_prefetch_lookup) < 3'd4;
   assign prefetch_report_room = report_count + 3'(check_prefetch_lookup) + 3'(fill_holding) < 3'd4;
   assign rejoin_issue = rejoin_valid && !demand_valid && !fill_holding && !evt_fill_overdue;
@@ -327,14 +331,21 @@ module vpf_bank
     grant_index_q <= response_index[grant_port];
   end
 
-  // in-flight match, with the leader made at this edge
-  logic same_key;
+  // in-flight match, with a new leader of the check ahead, which settles in this check cycle
+  logic               same_key;
+  logic [ENTRIES-1:0] check_table_match;
+  logic               check_same_key;
+  logic               check_settling;
 
   assign same_key = lookup_key == check_key;
 
   always_ff @(posedge clk) begin
-    check_match <= match | (alloc_onehot & {ENTRIES{leader_new && same_key}}) | (check_rejoin_onehot & {ENTRIES{rejoin_need && same_key}});
+    check_table_match <= match;
+    check_same_key <= same_key;
   end
+
+  assign check_settling = check_same_key && settling_any;
+  assign check_match = check_table_match | (settling_leader & {ENTRIES{check_same_key}});
 
   // tag and data arrays
   logic [63:0]           tag_word;
@@ -393,7 +404,7 @@ module vpf_bank
   logic               merging;
 
   assign hit = check_valid_bit && tag_word[31:0] == check_key[38:7];
-  assign match_any = |check_match;
+  assign match_any = |check_table_match || check_settling;
   assign demand_hit = check_demand && hit;
   // a sector in flight is never in the arrays, so a merge does not wait for the tag compare
   assign demand_merge = check_demand && match_any;
@@ -411,8 +422,9 @@ module vpf_bank
   assign rejoin_need = check_rejoin && !hit && !match_any;
   assign merging = demand_merge || rejoin_merge;
 
-  // a demand on a leader filled at this edge takes its response from the slot
-  assign leader_filled = fill_write && |(check_match & fill_onehot);
+  // a demand on a leader filled at this edge takes its response from the slot. A leader still settling
+  // has not been sent, so it is left out here.
+  assign leader_filled = fill_write && |(check_table_match & fill_onehot);
   assign alloc_write = check_demand || check_prefetch_lookup;
   assign alloc_wait = demand_merge && !leader_filled;
   assign alloc_pend = demand_merge && leader_filled;
@@ -514,7 +526,7 @@ module vpf_bank
     .reset         (reset),
     .bank_id       (cfg_bank_id),
     .qlevel_ok     (qlevel_ok),
-    .need          (entry_need),
+    .need          (entry_need_next),
     .prefetch      (entry_prefetch),
     .merged        (entry_merged),
     .key           (entry_key),
@@ -623,10 +635,11 @@ module vpf_bank
   one_report_per_prefetch: assert property (@(posedge clk) disable iff (!checking) !check_prefetch_lookup || prefetch_drop != prefetch_new);
   grant_without_demand: assert property (@(posedge clk) disable iff (!checking) !(grant_request && demand_valid));
   demand_finds_entry: assert property (@(posedge clk) disable iff (!checking) !(demand_new || demand_merge) || alloc_any);
-  prefetch_within_limit: assert property (@(posedge clk) disable iff (!checking) !prefetch_new || free_count > ENTRY_W'(PF_STOP_FREE));
+  prefetch_within_limit: assert property (@(posedge clk) disable iff (!checking) !prefetch_new || free_count > ENTRY_W'(PF_STOP_FREE) + ENTRY_W'(allocated));
   lookups_exclusive: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({demand_valid, fill_read, rejoin_issue, prefetch_issue})));
   rejoin_apart_from_fill: assert property (@(posedge clk) disable iff (!checking) !(check_rejoin && fill_write));
   merge_never_hits: assert property (@(posedge clk) disable iff (!checking) !(check_demand && match_any) || !hit);
+  settling_never_filled: assert property (@(posedge clk) disable iff (!checking) !fill_write || !(|(settling_leader & fill_onehot)));
   arrays_exclusive: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({demand_valid, grant, fill_write})));
 
 endmodule

@@ -33,27 +33,54 @@ module vpf_bank_report_queue
   logic [1:0]                      write_pointer;
   logic [1:0]                      second_pointer;
   logic [1:0]                      read_pointer;
+  logic [1:0]                      head_pointer;
+  logic [2:0]                      stored;
 
-  // entries are written from early selects and only the pointer waits for the late push decisions
+  // push and pop decisions come late from the tag compare, so they are registered and applied one edge
+  // later, and count gives the level that includes them
+  logic                            drop_taken;
+  logic                            unused_taken;
+  logic                            popped;
+  logic [STREAM_W-1:0]             drop_stream_held;
+  logic [SEQ_W-1:0]                drop_seq_held;
+  logic [STREAM_W-1:0]             unused_stream_held;
+  logic [SEQ_W-1:0]                unused_seq_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_taken <= 1'b0;
+      unused_taken <= 1'b0;
+      popped <= 1'b0;
+    end else begin
+      drop_taken <= drop_push;
+      unused_taken <= unused_push;
+      popped <= pop;
+    end
+    if (drop_early) begin
+      drop_stream_held <= drop_stream;
+      drop_seq_held <= drop_seq;
+    end
+    if (unused_early) begin
+      unused_stream_held <= unused_stream;
+      unused_seq_held <= unused_seq;
+    end
+  end
+
+  // unused ahead of dropped when both arrive at one edge
   assign second_pointer = write_pointer + 2'd1;
 
   always_ff @(posedge clk) begin
     if (reset)
       kind_unused <= '0;
-    if (unused_early && count < 3'd4) begin
+    if (unused_taken) begin
       kind_unused[write_pointer] <= 1'b1;
-      stream[write_pointer] <= unused_stream;
-      seq[write_pointer] <= unused_seq;
+      stream[write_pointer] <= unused_stream_held;
+      seq[write_pointer] <= unused_seq_held;
     end
-    if (drop_early && unused_early && count < 3'd3) begin
-      kind_unused[second_pointer] <= 1'b0;
-      stream[second_pointer] <= drop_stream;
-      seq[second_pointer] <= drop_seq;
-    end
-    if (drop_early && !unused_early && count < 3'd4) begin
-      kind_unused[write_pointer] <= 1'b0;
-      stream[write_pointer] <= drop_stream;
-      seq[write_pointer] <= drop_seq;
+    if (drop_taken) begin
+      kind_unused[unused_taken ? second_pointer : write_pointer] <= 1'b0;
+      stream[unused_taken ? second_pointer : write_pointer] <= drop_stream_held;
+      seq[unused_taken ? second_pointer : write_pointer] <= drop_seq_held;
     end
   end
 
@@ -61,19 +88,22 @@ module vpf_bank_report_queue
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      stored <= '0;
     end else begin
-      write_pointer <= write_pointer + 2'(drop_push) + 2'(unused_push);
-      if (pop)
-        read_pointer <= read_pointer + 2'd1;
-      count <= count + 3'(drop_push) + 3'(unused_push) - 3'(pop);
+      write_pointer <= write_pointer + 2'(drop_taken) + 2'(unused_taken);
+      read_pointer <= read_pointer + 2'(popped);
+      stored <= stored + 3'(drop_taken) + 3'(unused_taken) - 3'(popped);
     end
   end
 
-  assign head_valid = count != '0;
-  assign head_kind = kind_unused[read_pointer] ? EVT_UNUSED : EVT_DROPPED;
-  assign head_stream = stream[read_pointer];
-  assign head_seq = seq[read_pointer];
+  assign count = stored + 3'(drop_taken) + 3'(unused_taken) - 3'(popped);
+
+  // the report popped at the last edge is already in evt_*
+  assign head_pointer = read_pointer + 2'(popped);
+  assign head_valid = stored != 3'(popped);
+  assign head_kind = kind_unused[head_pointer] ? EVT_UNUSED : EVT_DROPPED;
+  assign head_stream = stream[head_pointer];
+  assign head_seq = seq[head_pointer];
 
   // invariants, checked once a reset has been applied
   logic reset_seen;

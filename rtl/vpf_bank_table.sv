@@ -21,7 +21,6 @@ module vpf_bank_table
   input  logic [STREAM_W-1:0]                  alloc_stream,
   input  logic [SEQ_W-1:0]                     alloc_payload,
   output logic                                 alloc_any,
-  output logic [ENTRIES-1:0]                   alloc_onehot,
   output logic [ENTRY_W-1:0]                   alloc_index,
 
   // merges, requests, fills and responses
@@ -58,7 +57,9 @@ module vpf_bank_table
   input  logic [ENTRY_W-1:0]                   rejoin_leader,
 
   // entry state
-  output logic [ENTRIES-1:0]                   need,
+  output logic [ENTRIES-1:0]                   need_next,
+  output logic [ENTRIES-1:0]                   settling_leader,
+  output logic                                 settling_any,
   output logic [ENTRIES-1:0]                   sent,
   output logic [ENTRIES-1:0]                   prefetch,
   output logic [ENTRIES-1:0]                   merged,
@@ -66,9 +67,12 @@ module vpf_bank_table
   output logic [ENTRIES-1:0][STREAM_W-1:0]     stream,
   output logic [ENTRIES-1:0][SEQ_W-1:0]        payload,
   output logic [ENTRY_W-1:0]                   free_count,
+  output logic                                 allocated,
   output logic                                 reserve_low
 );
 
+  logic [ENTRIES-1:0]              need;
+  logic [ENTRIES-1:0]              alloc_onehot;
   logic [ENTRIES-1:0]              waiting;
   logic [ENTRIES-1:0]              pending;
   logic [ENTRIES-1:0]              acking;
@@ -86,7 +90,37 @@ module vpf_bank_table
   logic                            fill_frees;
   logic [ENTRY_W-1:0]              free_base;
 
-  assign free = ~(need | sent | waiting | pending | acking | rejoin);
+  // outcomes of the tag compare are registered first and reach the entry state one edge later
+  logic [ENTRIES-1:0]              decided_onehot;
+  logic                            decided_need;
+  logic                            decided_sent;
+  logic                            decided_pend;
+  logic                            decided_leader;
+  logic [ENTRIES-1:0]              settling;
+  logic [ENTRIES-1:0]              settling_pend;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decided_need <= 1'b0;
+      decided_sent <= 1'b0;
+      decided_pend <= 1'b0;
+      decided_leader <= 1'b0;
+    end else begin
+      decided_need <= alloc_need || rejoin_need;
+      decided_sent <= alloc_sent;
+      decided_pend <= rejoin_pend;
+      decided_leader <= alloc_need || alloc_sent || rejoin_need;
+    end
+    decided_onehot <= alloc_write ? alloc_onehot : rejoin_check;
+  end
+
+  assign settling_leader = decided_onehot & {ENTRIES{decided_leader}};
+  assign settling_any = decided_leader;
+  assign settling_pend = decided_onehot & {ENTRIES{decided_pend}};
+  assign settling = settling_leader | settling_pend;
+  assign need_next = need | (decided_onehot & {ENTRIES{decided_need}});
+
+  assign free = ~(need | sent | waiting | pending | acking | rejoin | settling);
 
   vpf_bank_first u_alloc_first (
     .request (free),
@@ -98,7 +132,7 @@ module vpf_bank_table
   // lookup match, fill and acknowledge decode
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      match[entry] = (need[entry] || sent[entry]) && key[entry] == match_key;
+      match[entry] = (need[entry] || sent[entry] || settling_leader[entry]) && key[entry] == match_key;
       fill_onehot[entry] = fill_entry == ENTRY_W'(entry);
       wake[entry] = fill_write && waiting[entry] && leader[entry] == fill_entry;
       ack_onehot[entry] = ack_valid && ack_entry == ENTRY_W'(entry);
@@ -120,7 +154,7 @@ module vpf_bank_table
   logic [ENTRIES-1:0] requeue_first;
   logic [ENTRY_W-1:0] requeue_index;
 
-  assign requeue = pending & on_fill_slot;
+  assign requeue = (pending | settling_pend) & on_fill_slot;
   assign replaced = fill_write ? on_fill_slot : '0;
 
   vpf_bank_first u_requeue_first (
@@ -143,12 +177,11 @@ module vpf_bank_table
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         need[entry] <= (need[entry] && !request_take[entry])
-                       || (alloc_onehot[entry] && alloc_need)
                        || (replaced[entry] && requeue_first[entry])
-                       || (rejoin_check[entry] && rejoin_need);
+                       || (decided_onehot[entry] && decided_need);
         sent[entry] <= (sent[entry] && !(fill_write && fill_onehot[entry]))
                        || request_take[entry]
-                       || (alloc_onehot[entry] && alloc_sent);
+                       || (decided_onehot[entry] && decided_sent);
         waiting[entry] <= (waiting[entry] && !wake[entry])
                           || (alloc_onehot[entry] && alloc_wait)
                           || (replaced[entry] && requeue[entry] && !requeue_first[entry])
@@ -158,7 +191,7 @@ module vpf_bank_table
                           || (fill_write && fill_onehot[entry] && !prefetch[entry])
                           || (alloc_onehot[entry] && alloc_pend)
                           || (ack_onehot[entry] && !ack_taken && !displaced[entry] && !replaced[entry])
-                          || (rejoin_check[entry] && rejoin_pend);
+                          || (settling_pend[entry] && !replaced[entry]);
         acking[entry] <= (acking[entry] && !ack_onehot[entry]) || response_grant[entry];
         displaced[entry] <= (displaced[entry] || (acking[entry] && replaced[entry])) && !ack_onehot[entry];
         rejoin[entry] <= (rejoin[entry] && !rejoin_check[entry])
@@ -216,22 +249,24 @@ module vpf_bank_table
     end
   end
 
-  // free count and reserve
+  // free count and reserve. An allocation is counted one edge after the tag compare, so free_count less
+  // allocated is the number free now, and the reserve rises one edge after the entry is taken.
+  logic [ENTRY_W-1:0] free_next;
+
   assign allocating = alloc_need || alloc_sent || alloc_wait || alloc_pend;
   assign fill_frees = fill_write && |(fill_onehot & prefetch);
   assign free_base = free_count + ENTRY_W'(ack_valid && ack_taken) + ENTRY_W'(fill_frees);
+  assign free_next = free_base - ENTRY_W'(allocated);
 
-  // allocation is decided late in the cycle, so both outcomes are prepared
   always_ff @(posedge clk) begin
     if (reset) begin
+      allocated <= 1'b0;
       free_count <= ENTRY_W'(ENTRIES);
       reserve_low <= 1'b0;
-    end else if (allocating) begin
-      free_count <= free_base - 1'b1;
-      reserve_low <= free_base <= ENTRY_W'(DEMAND_STOP_FREE + 1);
     end else begin
-      free_count <= free_base;
-      reserve_low <= free_base <= ENTRY_W'(DEMAND_STOP_FREE);
+      allocated <= allocating;
+      free_count <= free_next;
+      reserve_low <= free_next <= ENTRY_W'(DEMAND_STOP_FREE);
     end
   end
 
@@ -399,7 +434,7 @@ module vpf_bank_table
   endfunction
 
   slot_compare_current: assert property (@(posedge clk) disable iff (!checking) !fill_write || slot_compare_holds());
-  free_count_matches: assert property (@(posedge clk) disable iff (!checking) free_total == (ENTRIES+1)'(free_count));
+  free_count_matches: assert property (@(posedge clk) disable iff (!checking) free_total == (ENTRIES+1)'(free_count - ENTRY_W'(allocated)));
   table_never_full: assert property (@(posedge clk) disable iff (!checking) !allocating || alloc_any);
   one_allocation: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({alloc_need, alloc_sent, alloc_wait, alloc_pend})));
   one_rejoin_outcome: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({rejoin_need, rejoin_wait, rejoin_pend})));
@@ -422,7 +457,7 @@ module vpf_bank_table
   function automatic logic states_onehot0();
     states_onehot0 = 1'b1;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!at_most_one(8'({need[entry], sent[entry], waiting[entry], pending[entry], acking[entry], rejoin[entry]})))
+      if (!at_most_one(8'({need[entry], sent[entry], waiting[entry], pending[entry], acking[entry], rejoin[entry], settling[entry]})))
         states_onehot0 = 1'b0;
     end
   endfunction
