@@ -137,6 +137,8 @@ Edges are counted from the request's transfer at the load port, edge 0.
 The response is presented from edge 5 and transferred at edge 6, so a hit takes 6 cycles, or 7 when it was held once.
 Between edges 4 and 5 the four rows merge onto one bus per port.
 A miss-return grant takes the place of a demand in this pipeline: it is sent with edge 1, the bank reads the waiting sector's slot at edge 2, and the response follows the same registers.
+The cycle after the tag read only decides hit or miss and loads the return, report and channel request registers.
+The in-flight table's state, its free count, the report queue's pointers and the used bit that a hit sets are updated at edge 4, with bypasses for the lookup one edge behind, so dropped and unused reports leave the bank one cycle after the lookup or fill that makes them.
 
 Prefetch loop
 -------------
