@@ -130,6 +130,12 @@ module vpf_tb;
   longint last_miss_rsp [2] = '{-100, -100};
   longint miss_gap_best = 1000;
   bit sb_miss [2][256];
+  bit sb_held [2][256];
+  bit acc_now [2];
+  int acc_tag [2];
+  int acc_bank [2];
+  int held_port_q = -1;
+  int held_bank_q = 0;
   longint accept_count [2] = '{0, 0};
   longint response_count [2] = '{0, 0};
   bit rdy_random [2] = '{0, 0};
@@ -250,6 +256,7 @@ module vpf_tb;
   int loop_value = -1;
   int loop_other = 0;
   bit loop_in_figure = 1'b1;
+  bit loop_exact = 1'b0;
   longint steady_start = -1;
   longint steady_end = -1;
   longint steady_hits = 0;
@@ -399,6 +406,10 @@ module vpf_tb;
     sb_sector[p][tag] = s;
     sb_time[p][tag] = cyc;
     sb_pred[p][tag] = pred;
+    sb_held[p][tag] = 0;
+    acc_now[p] = 1;
+    acc_tag[p] = tag;
+    acc_bank[p] = b;
     sb_index[p][tag] = d[60];
     sb_stream[p][tag] = int'(d[59:56]);
     busy_count[p]++;
@@ -446,6 +457,9 @@ module vpf_tb;
         $display("INFO slow hit: port %0d tag %0d address %s bank %0d slot %0d accepted at %0d latency %0d, sector filled at %0d",
                  p, tag, hex48({s, 6'd0}), s[2:0], slot_of(s), sb_time[p][tag], lat, fill_time[longint'(s)]);
       hit_lat_n++;
+      if (!grace && last_low[p] < sb_time[p][tag] - 24 && lat != (sb_held[p][tag] ? 7 : 6))
+        fail($sformatf("port %0d tag %0d address %s: hit answered after %0d cycles, expected %0d (%s)", p, tag, hex48({s, 6'd0}),
+                       lat, sb_held[p][tag] ? 7 : 6, sb_held[p][tag] ? "held for a bank collision" : "not held"));
       if (lat > hit_lat_worst)
         hit_lat_worst = int'(lat);
       if (lat > hit_lat_bank[s[2:0]])
@@ -502,6 +516,9 @@ module vpf_tb;
         if (loop_other == 0 && loop_in_figure) begin
           if (loop_value > loop_worst)
             loop_worst = loop_value;
+          // the uncontended loop is stated exactly, not only its bound
+          if (loop_exact && loop_value != 6)
+            fail($sformatf("prefetch loop %0d on idle channel %0d, the design gives 6", loop_value, b));
         end else begin
           $display("INFO prefetch loop %0d with %0d other requests on channel %0d (not in the figure)", loop_value, loop_other, b);
         end
@@ -781,6 +798,14 @@ module vpf_tb;
       end
     end
 
+    // a request held for a bank collision keeps its port's req_ready at 0 for one cycle
+    if (!rst_n)
+      held_port_q = -1;
+    if (held_port_q >= 0 && !grace && ld_req_ready[held_port_q])
+      fail($sformatf("port %0d req_ready is 1 in the cycle its request is held for bank %0d", held_port_q, held_bank_q));
+    acc_now[0] = 0;
+    acc_now[1] = 0;
+
     // load ports
     for (int p = 0; p < 2; p++) begin
       if (ld_req_valid[p] && ld_req_ready[p] && rst_n)
@@ -806,6 +831,23 @@ module vpf_tb;
       end else begin
         req_low_run[p] = 0;
       end
+    end
+
+    // both ports on one bank: port 1 is held, unless a request held last cycle meets the other port's
+    begin
+      int hp;
+      hp = -1;
+      if (held_port_q >= 0) begin
+        if (acc_now[1 - held_port_q] && acc_bank[1 - held_port_q] == held_bank_q)
+          hp = 1 - held_port_q;
+      end else if (acc_now[0] && acc_now[1] && acc_bank[0] == acc_bank[1]) begin
+        hp = 1;
+      end
+      if (hp >= 0) begin
+        sb_held[hp][acc_tag[hp]] = 1;
+        held_bank_q = acc_bank[hp];
+      end
+      held_port_q = hp;
     end
 
     if (stall_port >= 0 && !grace && ld_req_ready == 2'b00 && req_ready_q != 2'b00) begin
@@ -1032,10 +1074,12 @@ module vpf_tb;
       REG_DIST_START: r_dist_start = dist_value(merge(r_dist_start, d, strb, 32'hFF));
       REG_DIST_MIN: r_dist_min = dist_value(merge(r_dist_min, d, strb, 32'hFF));
       REG_DIST_MAX: r_dist_max = dist_value(merge(r_dist_max, d, strb, 32'hFF));
-      REG_QLEVEL_LIMIT: r_qlevel = merge(r_qlevel, d, strb, 32'hF);
+      REG_QLEVEL_LIMIT: begin
+        r_qlevel = merge(r_qlevel, d, strb, 32'hF);
+        last_limit_write = cyc;
+      end
       default: ;
     endcase
-    last_limit_write = cyc;
   endfunction
 
   function automatic logic [31:0] model_read(logic [11:0] a, output bit known);
@@ -1349,6 +1393,7 @@ module vpf_tb;
     longint t0;
     set_channels(8);
     set_limits(1, 1, 1);
+    loop_exact = 1;
     base = 48'h0000_0080_0000;
     send_desc(base, 64, 3, 9, 0, 0);
     for (int k = 0; k < 8; k++) begin
@@ -1375,6 +1420,7 @@ module vpf_tb;
       if (!fill_time.exists(longint'(s)) || cyc - t0 > 400)
         break;
     end
+    loop_exact = 0;
     wait_idle();
     check_counters("probe");
     clk_reset();
@@ -1650,6 +1696,25 @@ module vpf_tb;
     send_desc(48'h0, 0, 0, 0, 0, 0);
     send_desc(48'h0, 0, 0, 0, 0, 1);
     wait_idle();
+
+    // misses in every bank at once from both ports, merged loads, random fill order and response back-pressure
+    set_channels(100, 80, 1);
+    rdy_random[0] = 1;
+    rdy_random[1] = 1;
+    rdy_pct[0] = 55;
+    rdy_pct[1] = 55;
+    fork
+      for (int i = 0; i < 256; i++)
+        load_paced(0, region(84, 0, i % 8, i / 8));
+      for (int i = 0; i < 256; i++)
+        load_paced(1, region(84, 0, (i + 3) % 8, ((i + 40) % 256) / 8));
+    join
+    wait_answered(8000);
+    rdy_random[0] = 0;
+    rdy_random[1] = 0;
+    rdy_value[0] = 1;
+    rdy_value[1] = 1;
+    wait_idle();
     check_counters("storm");
   endtask
 
@@ -1688,6 +1753,257 @@ module vpf_tb;
     if (late + dropped == 0)
       fail("outrun: no late or dropped report although demand outran the stream");
     check_counters("outrun");
+    clk_reset();
+    t_walks();
+  endtask
+
+
+  // sector walk of a strided descriptor, in issue order
+  longint walk [8][$];
+
+  function automatic void make_walk(int w, desc_t d);
+    longint base;
+    longint first;
+    longint last;
+    walk[w].delete();
+    base = longint'(d.base);
+    if (d.stride >= 64 || d.stride <= -64) begin
+      for (int i = 0; i < d.length; i++)
+        walk[w].push_back((base + longint'(i) * longint'(d.stride)) >>> 6);
+    end else begin
+      first = base >>> 6;
+      last = (base + longint'(d.length - 1) * longint'(d.stride)) >>> 6;
+      if (first <= last) begin
+        for (longint k = first; k <= last; k++)
+          walk[w].push_back(k);
+      end else begin
+        for (longint k = first; k >= last; k--)
+          walk[w].push_back(k);
+      end
+    end
+  endfunction
+
+  function automatic int walk_issued(int w);
+    int n;
+    n = 0;
+    foreach (walk[w][i])
+      if (count_of(walk[w][i]) != 0)
+        n++;
+    return n;
+  endfunction
+
+  // eight strided streams at once: each prefetches exactly its walk, each sector once, at most distance ahead
+  task automatic t_walks();
+    desc_t w [8];
+    int distance;
+    int total;
+    int bad;
+    bit slot_used [8][128];
+    logic [31:0] v [12];
+    distance = 20;
+    set_channels(100);
+    set_limits(distance, 1, 255);
+    w[0] = '{region(60, 0, 0, 0), 64, 3, 32, 0, 0};
+    w[1] = '{region(61, 0, 0, 4), 8, 3, 256, 0, 1};
+    w[2] = '{region(62, 0, 0, 8), 576, 3, 24, 0, 2};
+    w[3] = '{region(63, 0, 7, 38), -64, 3, 32, 0, 3};
+    w[4] = '{region(64, 0, 3, 40), 512, 3, 24, 0, 4};
+    w[5] = '{region(65, 0, 0, 64), 4, 2, 384, 0, 5};
+    w[6] = '{region(66, 0, 6, 90), -512, 3, 24, 0, 6};
+    w[7] = '{region(67, 0, 0, 91), 192, 3, 24, 0, 7};
+    total = 0;
+    for (int b = 0; b < 8; b++)
+      for (int k = 0; k < 128; k++)
+        slot_used[b][k] = 0;
+    for (int i = 0; i < 8; i++) begin
+      make_walk(i, w[i]);
+      foreach (walk[i][j]) begin
+        int b;
+        int k;
+        b = int'(walk[i][j] & 7);
+        k = slot_of(42'(walk[i][j]));
+        if (slot_used[b][k])
+          fail($sformatf("walks: sector %s shares its slot with another walk (bench)", hex48({42'(walk[i][j]), 6'd0})));
+        slot_used[b][k] = 1;
+        total++;
+      end
+    end
+
+    // every channel above its limit while the streams start, so every prefetch queue fills up
+    for (int b = 0; b < 8; b++)
+      ch_ql_val[b] = 15;
+    tick(20);
+    for (int i = 0; i < 8; i++)
+      dq.push_back(desc_word(w[i]));
+    tick(160);
+    if (m_pf_sent != 0)
+      fail($sformatf("walks: %0d prefetches sent while every qlevel was above its limit", m_pf_sent));
+    for (int b = 0; b < 8; b++)
+      ch_ql_val[b] = 0;
+    wait_idle(3000);
+    for (int i = 0; i < 8; i++) begin
+      bad = -1;
+      foreach (walk[i][j])
+        if (count_of(walk[i][j]) != (j < distance ? 1 : 0) && bad < 0)
+          bad = j;
+      if (bad >= 0)
+        fail($sformatf("walks: stream %0d stride %0d at distance %0d: sector %0d of its walk prefetched %0d times, %0d of the walk prefetched",
+                       i, w[i].stride, distance, bad, count_of(walk[i][bad]), walk_issued(i)));
+    end
+    if (m_pf_sent != 8 * distance)
+      fail($sformatf("walks: %0d prefetches before any demand, expected %0d", m_pf_sent, 8 * distance));
+
+    // hits in walk order, one stream after the other; each used report releases exactly one prefetch
+    set_channels(20);
+    for (int r = 0; r < 32; r++)
+      for (int i = 0; i < 8; i++)
+        if (r < walk[i].size()) begin
+          if (walk_issued(i) > distance + r)
+            fail($sformatf("walks: stream %0d has %0d prefetches issued after %0d used reports at distance %0d", i, walk_issued(i), r, distance));
+          wait_filled(42'(walk[i][r]), 600);
+          if (!fill_time.exists(walk[i][r]))
+            break;
+          while (cyc < fill_time[walk[i][r]] + 18)
+            tick();
+          load((r + i) % 2, {42'(walk[i][r]), 6'd0});
+        end
+    wait_idle();
+    for (int i = 0; i < 8; i++) begin
+      bad = -1;
+      foreach (walk[i][j])
+        if ((count_of(walk[i][j]) != 1 || reqs_of(walk[i][j]) != 1) && bad < 0)
+          bad = j;
+      if (bad >= 0)
+        fail($sformatf("walks: stream %0d sector %0d of its walk requested %0d times, %0d as a prefetch", i, bad,
+                       reqs_of(walk[i][bad]), count_of(walk[i][bad])));
+    end
+    if (m_pf_sent != total)
+      fail($sformatf("walks: %0d prefetches for walks of %0d sectors", m_pf_sent, total));
+    for (int i = 0; i < 12; i++)
+      rd(REG_HITS + 12'(4 * i), v[i]);
+    if (v[4] != 32'(total) || v[5] != 0 || v[6] != 0 || v[7] != 0)
+      fail($sformatf("walks: used %0d late %0d unused %0d dropped %0d, expected %0d used only", v[4], v[5], v[6], v[7], total));
+    if (v[1] != 0 || v[2] != 0)
+      fail($sformatf("walks: %0d misses and %0d demand requests for sectors that were all prefetched", v[1], v[2]));
+    check_counters("walks");
+
+    // used reports of two streams in one update whose next prefetches go to one bank (bank 5): none is lost
+    set_channels(20);
+    distance = 13;
+    set_limits(distance, 1, 255);
+    w[0] = '{region(68, 0, 0, 0), 64, 3, 80, 0, 6};
+    w[1] = '{region(69, 0, 5, 16), 512, 3, 40, 0, 2};
+    make_walk(0, w[0]);
+    make_walk(1, w[1]);
+    dq.push_back(desc_word(w[0]));
+    dq.push_back(desc_word(w[1]));
+    wait_idle();
+    for (int h = 0; h < 64; h++) begin
+      logic [41:0] x;
+      x = 42'(walk[0][h]);
+      wait_filled(x, 600);
+      if (!fill_time.exists(longint'(x)))
+        break;
+      while (cyc < fill_time[longint'(x)] + 18)
+        tick();
+      if (h % 8 == 0) begin
+        // the hit on sector h (bank 0) releases sector h + 13 of stream 6, in bank 5 like every sector of stream 2;
+        // stream 2 first issues once alone, so that either stream can come first in the round robin
+        longint e;
+        logic [41:0] y;
+        y = 42'(walk[1][h / 4]);
+        hit_after_fill(0, {y, 6'd0});
+        wait_answered();
+        tick(30);
+        y = 42'(walk[1][h / 4 + 1]);
+        wait_filled(y, 600);
+        while (!quiet() || cyc < fill_time[longint'(y)] + 18)
+          tick();
+        e = cyc + 2;
+        load(0, {y, 6'd0}, 0, 0, e);
+        load(1, {x, 6'd0}, 0, 0, e);
+        tick(30);
+      end else begin
+        load(h % 2, {x, 6'd0});
+      end
+    end
+    wait_idle();
+    for (int i = 0; i < 2; i++) begin
+      int n;
+      n = distance + (i == 0 ? 64 : 16);
+      bad = -1;
+      foreach (walk[i][j])
+        if (count_of(walk[i][j]) != (j < n ? 1 : 0) && bad < 0)
+          bad = j;
+      if (bad >= 0)
+        fail($sformatf("walks: stream %0d of a same-bank pair: sector %0d of its walk prefetched %0d times, %0d of the walk prefetched, expected %0d",
+                       w[i].stream, bad, count_of(walk[i][bad]), walk_issued(i), n));
+    end
+    send_desc(48'h0, 0, 0, 0, 0, 6);
+    send_desc(48'h0, 0, 0, 0, 0, 2);
+    wait_idle();
+    check_counters("walks pair");
+
+    // prefetch queues backed up behind demand hits on their bank (banks 1 and 6), and entries waiting for channel 5
+    set_channels(30);
+    distance = 16;
+    set_limits(distance, 1, 255);
+    for (int k = 0; k < 8; k++) begin
+      load(0, region(70, 0, 1, 100 + k));
+      load(1, region(70, 0, 6, 100 + k));
+    end
+    wait_answered();
+    tick(30);
+    w[0] = '{region(71, 0, 1, 0), 512, 3, 40, 0, 0};
+    w[1] = '{region(72, 0, 1, 40), 512, 3, 40, 0, 1};
+    w[2] = '{region(73, 0, 6, 39), -512, 3, 40, 0, 2};
+    w[3] = '{region(74, 0, 6, 79), -512, 3, 40, 0, 3};
+    w[4] = '{region(75, 0, 5, 0), 512, 3, 40, 0, 4};
+    w[5] = '{region(76, 0, 5, 40), 512, 3, 40, 0, 5};
+    for (int i = 0; i < 6; i++)
+      make_walk(i, w[i]);
+    ch_rdy_mode[5] = 2;
+    fork
+      for (int i = 0; i < 240; i++)
+        load_paced(0, region(70, 0, 1, 100 + i % 8));
+      for (int i = 0; i < 240; i++)
+        load_paced(1, region(70, 0, 6, 100 + i % 8));
+      begin
+        tick(20);
+        for (int i = 0; i < 6; i++)
+          dq.push_back(desc_word(w[i]));
+      end
+    join
+    ch_rdy_mode[5] = 1;
+    ch_rdy_pct[5] = 50;
+    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      bad = -1;
+      foreach (walk[i][j])
+        if (count_of(walk[i][j]) != (j < distance ? 1 : 0) && bad < 0)
+          bad = j;
+      if (bad >= 0)
+        fail($sformatf("walks: stream %0d queued behind demand: sector %0d of its walk prefetched %0d times, %0d prefetched at distance %0d",
+                       i, bad, count_of(walk[i][bad]), walk_issued(i), distance));
+    end
+    for (int r = 0; r < 16; r++)
+      for (int i = 0; i < 6; i++)
+        hit_after_fill((r + i) % 2, {42'(walk[i][r]), 6'd0});
+    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      bad = -1;
+      foreach (walk[i][j])
+        if (count_of(walk[i][j]) != (j < distance + 16 ? 1 : 0) && bad < 0)
+          bad = j;
+      if (bad >= 0)
+        fail($sformatf("walks: stream %0d queued behind demand, after 16 used reports: sector %0d of its walk prefetched %0d times, %0d prefetched",
+                       i, bad, count_of(walk[i][bad]), walk_issued(i)));
+    end
+    ch_rdy_mode[5] = 0;
+    for (int i = 0; i < 6; i++)
+      send_desc(48'h0, 0, 0, 0, 0, i);
+    wait_idle();
+    check_counters("walks queues");
   endtask
 
   // second review case 1: ready falls while a granted miss response is on its way; L4: random back-pressure
@@ -1791,6 +2107,9 @@ module vpf_tb;
     end
   endtask
 
+  longint reset_apb_fall = -1;
+  longint reset_apb_done = -1;
+
   // L5: rst_n alone in mid-traffic, stale fills, first-cycle accesses; presetn alone in mid-traffic
   task automatic t_reset();
     logic [31:0] d;
@@ -1809,8 +2128,25 @@ module vpf_tb;
     join_none
     tick(300);
 
+    // a clk-domain access still crossing when rst_n falls completes all the same
+    reset_apb_done = -1;
+    fork
+      begin
+        logic [31:0] d2;
+        bit err2;
+        bit done2;
+        apb(0, REG_MISSES, 0, 0, 2, d2, err2, done2);
+        if (!done2)
+          fail("clk-domain read crossing when rst_n fell never completed");
+        reset_apb_done = pcyc;
+      end
+    join_none
+    while (!(apb_psel && apb_penable))
+      tick();
+    tick(3);
     @(negedge clk);
     #0.3 rst_n = 1'b0;
+    reset_apb_fall = pcyc;
     $display("INFO rst_n asserted at cycle %0d with %0d/%0d loads outstanding", cyc, busy_count[0], busy_count[1]);
     tick(40);
     dq.push_back(desc_word('{region(21, 0, 0, 0), 8, 3, 512 * 8, 0, 0}));
@@ -1826,6 +2162,26 @@ module vpf_tb;
     apb(0, REG_HITS, 0, 0, 2, d, err, done);
     if (!done || !err)
       fail("counter read during clk reset completed without pslverr");
+    if (reset_apb_done < 0 || reset_apb_done - reset_apb_fall > 40)
+      fail($sformatf("clk-domain read crossing when rst_n fell done %0d pclk cycles after the fall", reset_apb_done - reset_apb_fall));
+    for (int i = 0; i < 12; i++) begin
+      apb(0, REG_HITS + 12'(4 * i), 0, 0, 2, d, err, done);
+      if (!done || !err)
+        fail($sformatf("counter 0x%03h read during clk reset completed without pslverr", REG_HITS + 12'(4 * i)));
+    end
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] a;
+      a = i == 0 ? REG_CTRL : REG_DIST_START + 12'(4 * (i - 1));
+      apb(1, a, 32'h55, 4'hF, 2, d, err, done);
+      if (!done || !err)
+        fail($sformatf("write of 0x%03h during clk reset completed without pslverr", a));
+      apb(0, a, 0, 0, 2, d, err, done);
+      if (!done || !err)
+        fail($sformatf("read of 0x%03h during clk reset completed without pslverr", a));
+    end
+    apb(0, REG_STATUS, 0, 0, 2, d, err, done);
+    if (!done || err || d != 32'h1)
+      fail($sformatf("STATUS late in the clk reset read 0x%08h pslverr %0d", d, err));
     tick(4);
     while (pq[0].size() == 0 || pq[1].size() == 0)
       tick();
@@ -1849,6 +2205,9 @@ module vpf_tb;
       fail("STATUS bit 0 stays 1 after the clk reset");
     rd(REG_DIST_START, d);
     rd(REG_CTRL, d);
+    rd(REG_DIST_MIN, d);
+    rd(REG_DIST_MAX, d);
+    rd(REG_QLEVEL_LIMIT, d);
     tick(300);
 
     wr(REG_DIST_START, 32'h21);
@@ -1979,30 +2338,41 @@ module vpf_tb;
     if (c != 5)
       fail($sformatf("CTRL prefetch on again: %0d prefetches, expected 5", c));
 
-    // QLEVEL_LIMIT holds prefetches on one channel, demand still goes
+    // QLEVEL_LIMIT holds prefetches on every channel above it, demand still goes, and they resume
     wr(REG_QLEVEL_LIMIT, 32'd4);
-    ch_ql_val[3] = 9;
+    for (int b = 0; b < 8; b++)
+      ch_ql_val[b] = b == 5 ? 4 : 9;
     wr(REG_DIST_START, 32'd16);
     tick(20);
     base = region(26, 0, 0, 0);
     send_desc(base, 64, 3, 64, 0, 2);
     tick(40);
-    load(0, region(27, 0, 3, 0));
+    for (int b = 0; b < 8; b++)
+      load(b % 2, region(27, 0, b, 0));
     tick(100);
-    c = 0;
-    for (int k = 0; k < 8; k++)
-      c += count_of(longint'((base + 48'(k * 512 + 3 * 64)) >> 6));
-    if (c != 0)
-      fail($sformatf("qlevel above limit: %0d prefetches on channel 3", c));
-    if (reqs_of(longint'(region(27, 0, 3, 0) >> 6)) != 1)
-      fail("qlevel above limit stopped a demand request");
-    ch_ql_val[3] = 4;
+    for (int b = 0; b < 8; b++) begin
+      c = 0;
+      for (int k = 0; k < 8; k++)
+        c += count_of(longint'((base + 48'(k * 512 + b * 64)) >> 6));
+      if (b != 5 && c != 0)
+        fail($sformatf("qlevel above limit: %0d prefetches on channel %0d", c, b));
+      if (b == 5 && c == 0)
+        fail("qlevel at the limit: no prefetch on channel 5");
+      if (reqs_of(longint'(region(27, 0, b, 0) >> 6)) != 1)
+        fail($sformatf("qlevel above limit stopped a demand request on channel %0d", b));
+    end
+    for (int b = 0; b < 8; b++)
+      ch_ql_val[b] = 4;
     tick(100);
-    c = 0;
-    for (int k = 0; k < 8; k++)
-      c += count_of(longint'((base + 48'(k * 512 + 3 * 64)) >> 6));
-    if (c == 0)
-      fail("qlevel back at the limit: no prefetch on channel 3");
+    for (int b = 0; b < 8; b++) begin
+      c = 0;
+      for (int k = 0; k < 8; k++)
+        c += count_of(longint'((base + 48'(k * 512 + b * 64)) >> 6));
+      if (c == 0)
+        fail($sformatf("qlevel back at the limit: no prefetch on channel %0d", b));
+    end
+    for (int b = 0; b < 8; b++)
+      ch_ql_val[b] = 0;
     wr(REG_QLEVEL_LIMIT, 32'd12);
     wait_idle();
 
@@ -2014,6 +2384,27 @@ module vpf_tb;
     tick(20);
     ch_rdy_mode[4] = 0;
     tick(100);
+    wait_idle();
+
+    // the same on every channel, each with a demand behind its queued prefetches
+    for (int b = 0; b < 8; b++)
+      ch_rdy_mode[b] = 2;
+    send_desc(region(28, 0, 0, 8), 64, 3, 200, 0, 4);
+    tick(60);
+    for (int b = 0; b < 8; b++)
+      load(b % 2, region(29, 0, b, 8));
+    tick(20);
+    for (int b = 0; b < 8; b++)
+      ch_rdy_mode[b] = 0;
+    tick(60);
+    for (int b = 0; b < 8; b++) begin
+      ch_rdy_mode[b] = 1;
+      ch_rdy_pct[b] = 50;
+    end
+    send_desc(48'h0, 0, 0, 0, 0, 4);
+    tick(40);
+    for (int b = 0; b < 8; b++)
+      ch_rdy_mode[b] = 0;
     wait_idle();
 
     // descriptors for stream 8 or more are ignored, length 0 ends a stream
@@ -2170,6 +2561,38 @@ module vpf_tb;
         fail("gather went on after taking its length from 8 index sectors, some of them dropped");
     end
     wait_idle();
+
+    // a bank held by its qlevel keeps two gather prefetches in its full gather queue and drops the rest
+    set_limits(64, 1, 255);
+    for (int it = 0; it < 2; it++) begin
+      int b;
+      logic [31:0] dr0;
+      logic [31:0] dr1;
+      b = it == 0 ? 3 : 7;
+      ch_ql_val[b] = 15;
+      tick(10);
+      send_desc(region(90 + it, 0, b, 0), 512, 3, 24, 0, 3);
+      g = 48'h0000_2C00_0000 + 48'(it) * 48'h0100_0000 + 48'(b * 64);
+      send_desc(g, 0, 3, 16, 1, 2);
+      tick(40);
+      rd(REG_GATHER_DROPPED, gd0);
+      rd(REG_DROPPED, dr0);
+      load(0, index_addr(1, 2), 1, 2);
+      wait_answered();
+      tick(40);
+      ch_ql_val[b] = 0;
+      tick(150);
+      rd(REG_GATHER_DROPPED, gd1);
+      rd(REG_DROPPED, dr1);
+      c = count_range(g + 48'(32 * 512), 512, 16);
+      $display("INFO gather behind held bank %0d: %0d prefetches, %0d dropped", b, c, gd1 - gd0);
+      if (c + int'(gd1 - gd0) != 16 || c < 2)
+        fail($sformatf("gather behind held bank %0d: %0d prefetches and %0d dropped for 16 indices", b, c, gd1 - gd0));
+      if (dr1 != dr0)
+        fail($sformatf("gather behind held bank %0d: %0d dropped reports for fresh sectors", b, dr1 - dr0));
+      send_desc(48'h0, 0, 0, 0, 0, 3);
+      wait_idle();
+    end
     check_counters("gather");
   endtask
 
@@ -2318,6 +2741,36 @@ module vpf_tb;
     if (c != 7)
       fail($sformatf("continuing stream: %0d prefetches, expected the learnt distance 7 (DIST_START 4 and three late reports)", c));
     send_desc(48'h0, 0, 0, 0, 0, 5);
+
+    // the same with an odd stride, straight after the ended stream and through the table behind another descriptor
+    for (int v = 0; v < 2; v++) begin
+      set_channels(60);
+      set_limits(4, 2, 8);
+      a = region(49 + v, 64, 0, 0);
+      send_desc(a, 65, 3, 12, 0, 5 + v);
+      for (int j = 0; j < 3; j++)
+        wait_requested(a[47:6] + 42'(j));
+      for (int j = 0; j < 3; j++)
+        load(j % 2, a + 48'(j * 65));
+      wait_answered();
+      for (int j = 3; j < 12; j++)
+        hit_after_fill(j % 2, a + 48'(j * 65));
+      wait_answered();
+      tick(40);
+      if (v == 1) begin
+        send_desc(region(51, 64, 0, 0), 128, 3, 4, 0, 6);
+        tick(100);
+      end
+      send_desc(a + 48'(12 * 65), 65, 3, 40, 0, 5 + v);
+      tick(200);
+      c = 0;
+      for (int j = 12; j < 52; j++)
+        c += count_of(longint'((a + 48'(j * 65)) >> 6));
+      if (c != 7)
+        fail($sformatf("continuing stream of stride 65%s: %0d prefetches, expected the learnt distance 7", v == 1 ? " read from the table" : "", c));
+      send_desc(48'h0, 0, 0, 0, 0, 5 + v);
+      wait_idle();
+    end
 
     // negative and small strides
     set_limits(16, 2, 128);
