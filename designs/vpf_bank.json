@@ -68,7 +68,8 @@
       "tests/cases/fill_replaces_hit.txt",
       "tests/cases/demand_at_prefetch_fill.txt",
       "tests/cases/miss_beside_own_hits.txt",
-      "tests/cases/misses_queued_beside_hits.txt"
+      "tests/cases/misses_queued_beside_hits.txt",
+      "tests/cases/unused_beside_dropped.txt"
     ],
     "seconds": 40,
     "plusargs": [

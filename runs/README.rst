@@ -97,3 +97,14 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      -
      - 184,346, 70%
      - top-place.rst
+   * - B5
+     - ``vpf_bank``
+     - 15a3751
+     - placement
+     - -66.1
+     - -299
+     - -15.5
+     -
+     -
+     - 11,572, 53%
+     - bank-place.rst

@@ -1,7 +1,7 @@
 Bank placement
 ==============
 
-Runs B1 to B4 took ``vpf_bank`` through global and detailed placement on the floorplan of flow/vpf_bank.macros.tcl and flow/vpf_bank.pins.tcl, 4 threads, at each RTL snapshot.
+Runs B1 to B5 took ``vpf_bank`` through global and detailed placement on the floorplan of flow/vpf_bank.macros.tcl and flow/vpf_bank.pins.tcl, 4 threads, at each RTL snapshot.
 
 The worst path in every run starts at the tag regfile and ends in the report queue's count, through the hit compare and the report selection:
 
@@ -43,6 +43,10 @@ Hold at -15.4 ps is before any hold repair; the flow repairs hold after the cloc
      - 37,123
      - 16.1%
      - -79.9
+   * - B5
+     - 38,359
+     - 16.0%
+     - -66.1
 
 Between B2 and B3 the bank gained acknowledged miss returns and the re-fetch of displaced sectors, which brought it to 28,400 cells at synthesis without buffers and 36,424 placed.
 That is above the plan's estimate of 22,000 and below the size limit of 1.5 times 44,000.
@@ -61,3 +65,16 @@ B4, on the bank of c711f23 (35,524 cells at synthesis), moved the worst path fro
 
 The hit or miss decision, the allocation and the free count share the cycle after the tag read.
 The fix that follows moves the free count and the report queue's count one cycle behind the decision, with a bypass for the reserve.
+
+B5, on commit 15a3751, has the cycle after the tag read reduced to the hit or miss decision, with the table, the free count and the report queue's pointers one edge behind.
+The tag paths are met, TNS fell from -1,885 ps to -299 ps, and the worst path is now between the report queue and the fill's wait counter:
+
+.. code-block:: text
+
+   Startpoint: u_report_queue/drop_taken$_SDFF_PP0_
+   Endpoint: u_fill/wait_count[1]$_SDFF_PP0_
+   worst slack max -66.1
+   tns max -299.4
+   cells 38359, 4955 um2: LVT 12874, RVT 19353, SLVT 6132 (16.0%)
+
+The bank's outline grew with its area to 136.512 x 164.160 um at 53% (11,336 um2 of cells and macros at floorplan).

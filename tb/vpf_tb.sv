@@ -1800,6 +1800,7 @@ module vpf_tb;
     int bad;
     bit slot_used [8][128];
     logic [31:0] v [12];
+    int uneven [6];
     distance = 20;
     set_channels(100);
     set_limits(distance, 1, 255);
@@ -2004,6 +2005,73 @@ module vpf_tb;
       send_desc(48'h0, 0, 0, 0, 0, i);
     wait_idle();
     check_counters("walks queues");
+
+    // three streams queued in each of banks 6 and 1 behind demand hits, then used unevenly:
+    // a report credited to the wrong stream shows as a missing or an extra prefetch
+    clk_reset();
+    set_channels(30);
+    distance = 16;
+    set_limits(distance, 1, 255);
+    for (int k = 0; k < 8; k++) begin
+      load(0, region(81, 0, 1, 120 + k));
+      load(1, region(80, 0, 6, 120 + k));
+    end
+    wait_answered();
+    tick(30);
+    w[0] = '{region(80, 0, 6, 0), 512, 3, 40, 0, 7};
+    w[1] = '{region(80, 0, 6, 40), 512, 3, 40, 0, 2};
+    w[2] = '{region(80, 0, 6, 80), 512, 3, 40, 0, 5};
+    w[3] = '{region(81, 0, 1, 0), 512, 3, 40, 0, 0};
+    w[4] = '{region(81, 0, 1, 40), 512, 3, 40, 0, 3};
+    w[5] = '{region(81, 0, 1, 80), 512, 3, 40, 0, 6};
+    uneven = '{16, 8, 0, 0, 8, 16};
+    for (int i = 0; i < 6; i++)
+      make_walk(i, w[i]);
+    fork
+      for (int i = 0; i < 240; i++)
+        load_paced(0, region(81, 0, 1, 120 + i % 8));
+      for (int i = 0; i < 240; i++)
+        load_paced(1, region(80, 0, 6, 120 + i % 8));
+      begin
+        tick(20);
+        for (int i = 0; i < 6; i++)
+          dq.push_back(desc_word(w[i]));
+      end
+    join
+    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      bad = -1;
+      foreach (walk[i][j])
+        if (count_of(walk[i][j]) != (j < distance ? 1 : 0) && bad < 0)
+          bad = j;
+      if (bad >= 0)
+        fail($sformatf("walks: stream %0d, one of three queued in a bank: sector %0d of its walk prefetched %0d times, %0d prefetched at distance %0d",
+                       w[i].stream, bad, count_of(walk[i][bad]), walk_issued(i), distance));
+    end
+    for (int r = 0; r < 16; r++)
+      for (int i = 0; i < 6; i++)
+        if (r < uneven[i])
+          hit_after_fill((r + i) % 2, {42'(walk[i][r]), 6'd0});
+    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      int n;
+      n = distance + uneven[i];
+      bad = -1;
+      foreach (walk[i][j])
+        if (count_of(walk[i][j]) != (j < n ? 1 : 0) && bad < 0)
+          bad = j;
+      if (bad >= 0)
+        fail($sformatf("walks: stream %0d, one of three queued in a bank, after %0d used reports: sector %0d of its walk prefetched %0d times, %0d prefetched",
+                       w[i].stream, n - distance, bad, count_of(walk[i][bad]), walk_issued(i)));
+    end
+    rd(REG_USED, v[0]);
+    rd(REG_LATE, v[1]);
+    if (v[0] != 32'd48 || v[1] != 0)
+      fail($sformatf("walks: used %0d late %0d after 48 hits on queued prefetches", v[0], v[1]));
+    for (int i = 0; i < 6; i++)
+      send_desc(48'h0, 0, 0, 0, 0, w[i].stream);
+    wait_idle();
+    check_counters("walks three queued");
   endtask
 
   // second review case 1: ready falls while a granted miss response is on its way; L4: random back-pressure
@@ -2976,8 +3044,13 @@ module vpf_tb;
           rd(REG_LATE, v[2]);
           rd(REG_UNUSED, v[3]);
           rd(REG_DROPPED, v[4]);
-          if (v[1] + v[2] + v[3] + v[4] != v[0])
+          if (cmds[i].arg[0] == 0 && v[1] + v[2] + v[3] + v[4] != v[0])
             fail($sformatf("case %s: used %0d late %0d unused %0d dropped %0d for %0d prefetches", name, v[1], v[2], v[3], v[4], v[0]));
+
+          // with drops: every sent prefetch used, late or unused, and every prefetch of the descriptors reported once
+          if (cmds[i].arg[0] != 0 && (v[1] + v[2] + v[3] != v[0] || v[1] + v[2] + v[3] + v[4] != 32'(cmds[i].arg[0])))
+            fail($sformatf("case %s: used %0d late %0d unused %0d dropped %0d for %0d prefetches sent and %0d made", name,
+                           v[1], v[2], v[3], v[4], v[0], cmds[i].arg[0]));
         end
         "end": break;
         default: fail($sformatf("case %s: unknown command %s", name, cmds[i].op));

@@ -45,9 +45,21 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 ## Closed and open
 
-Closed: CLOSED
+Closed:
 
-Open, each with its figure in signoff/pending or tb/pending: OPEN
+- the specification (doc/specification.rst) with its floorplan (doc/floorplan.rst) and clocking (doc/clocking.rst), the interface (doc/interface.rst), integration notes (doc/integration.rst) and the review table of three reviews of the architecture and one testbench finding (doc/design_review.rst)
+- two Murphi protocol models of the bank's ordering rules, run by `make model` outside CI, whose six counterexamples are fixed in the RTL and covered by testbench cases
+- the whole RTL at full size: eight banks of 40 in-flight entries, 42 SRAMs, the return crossbar, eight streams with their stride history table, the gather expander and APB4 with its crossings
+- the self-checking testbench and reference model, written from the interface: twelve runs that all pass, with hit latency 7, prefetch loop 6 and 2.00 hits a cycle on two arrays 64 KB apart
+- constraints by level and mode with the locked budgets, synthesis of both levels, scripted floorplan, pin placement, grid and macro placement, and placement of both levels
+- CI: lock, design and bench on both levels, mutants on the top, the bank through global placement with the placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels
+
+Open, each with its figure in signoff/pending:
+
+- placed timing: the bank at WNS -79.9 ps (B4) and the top at -50.4 ps (T3), against no worse than -45 ps before routing
+- mutants: 25 of 30 drawn mutants caught, 26 needed; the control mutants pass
+- size: about 362,800 cells at synthesis against the planned 196,000, and a spine of 78,633 cells above 1.5 times the top level's planned 40,000
+- not built yet: scan chains, clock trees, routing, GDS, the full sign-off at both levels, flat timing, clock insertion and skew, IR drop, the per-bank latency and slack table, the scan shift simulation and the four-state simulation
 
 ## Layout of the repository
 
