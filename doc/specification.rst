@@ -658,7 +658,8 @@ Earlier responses for its port, still on their way, reached the port response re
 The spine now first holds that port's ``req_ready`` low until none of its responses is on the way and its response register is empty, and only then opens the two-cycle window.
 
 The report queue's rule was worked out by hand: each edge can add a dropped report from the lookup and an unused report from a fill while a demand report takes ``evt_*``.
-The bank keeps exact count of the queue's room for the reports that each started fill and lookup can still add, holds a fill or a lookup that could overflow it, and asserts that it never overflows.
+The bank counts the queue's room for the reports that each started fill and lookup can still add, holds a fill or a lookup that could overflow it, and asserts that it never overflows.
+The room that a fill reads is registered a cycle ahead from the pushes that can still happen, so it is never more than the exact room.
 
 Size at synthesis
 -----------------

@@ -289,7 +289,6 @@ module vpf_bank
   // check cycle, and it yields to an overdue fill so that the spine's free cycles complete that fill.
   // a prefetch lookup keeps room for its own report and one from the fill, and one more entry than it may take
   assign free_room = free_count > ENTRY_W'(PF_STOP_FREE) + ENTRY_W'(allocated) + ENTRY_W'(check_demand || check_prefetch_lookup);
-  assign fill_report_room = report_count + 3'(check_prefetch_lookup) < 3'd4;
   assign prefetch_report_room = report_count + 3'(check_prefetch_lookup) + 3'(fill_holding) < 3'd4;
   assign rejoin_issue = rejoin_valid && !demand_valid && !fill_holding && !evt_fill_overdue;
   assign prefetch_issue = queue_valid && !demand_valid && !fill_read && !rejoin_valid && free_room && prefetch_report_room;
@@ -556,6 +555,7 @@ module vpf_bank
     .reset         (reset),
     .drop_early    (check_prefetch_lookup),
     .drop_push     (prefetch_drop),
+    .drop_early_next (prefetch_issue),
     .drop_stream   (check_stream),
     .drop_seq      (check_payload),
     .unused_early  (unused_early),
@@ -567,7 +567,8 @@ module vpf_bank
     .head_stream   (report_stream),
     .head_seq      (report_seq),
     .pop           (report_valid && !demand_report),
-    .count         (report_count)
+    .count         (report_count),
+    .room          (fill_report_room)
   );
 
   // return register (edge 3)

@@ -7,6 +7,7 @@ module vpf_bank_report_queue
   // dropped prefetch, with drop_early set in every cycle that can push
   input  logic                drop_early,
   input  logic                drop_push,
+  input  logic                drop_early_next,
   input  logic [STREAM_W-1:0] drop_stream,
   input  logic [SEQ_W-1:0]    drop_seq,
 
@@ -22,7 +23,8 @@ module vpf_bank_report_queue
   output logic [STREAM_W-1:0] head_stream,
   output logic [SEQ_W-1:0]    head_seq,
   input  logic                pop,
-  output logic [2:0]          count
+  output logic [2:0]          count,
+  output logic                room
 );
 
   localparam int DEPTH = 4;
@@ -98,6 +100,26 @@ module vpf_bank_report_queue
 
   assign count = stored + 3'(drop_taken) + 3'(unused_taken) - 3'(popped);
 
+  // fill room, registered. The pushes are decided too late for it, so the next level counts their early
+  // flags, and only the pop is applied after the edge.
+  logic [3:0] level_bound;
+  logic       room_held;
+  logic       room_after_pop;
+
+  assign level_bound = 4'(count) + 4'(drop_early) + 4'(unused_early) + 4'(drop_early_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room_held <= 1'b1;
+      room_after_pop <= 1'b1;
+    end else begin
+      room_held <= level_bound < 4'(DEPTH);
+      room_after_pop <= level_bound <= 4'(DEPTH);
+    end
+  end
+
+  assign room = room_held || (popped && room_after_pop);
+
   // the report popped at the last edge is already in evt_*
   assign head_pointer = read_pointer + 2'(popped);
   assign head_valid = stored != 3'(popped);
@@ -118,6 +140,7 @@ module vpf_bank_report_queue
 
   drop_expected: assert property (@(posedge clk) disable iff (!checking) !drop_push || drop_early);
   unused_expected: assert property (@(posedge clk) disable iff (!checking) !unused_push || unused_early);
+  room_conservative: assert property (@(posedge clk) disable iff (!checking) !room || count + 3'(drop_early) < 3'(DEPTH));
   no_overflow: assert property (@(posedge clk) disable iff (!checking) count + 3'(drop_push) + 3'(unused_push) - 3'(pop) <= 3'(DEPTH));
 
 endmodule
