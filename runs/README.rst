@@ -108,3 +108,25 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      -
      - 11,572, 53%
      - bank-place.rst
+   * - T4
+     - ``vpf_top``
+     - 15a3751, banks of B5
+     - placement
+     - -115.0
+     - -5,741
+     - -14.3
+     -
+     -
+     - 191,215, 70%
+     - top-place.rst
+   * - B6
+     - ``vpf_bank``
+     - dc40973
+     - placement
+     - +18.3
+     - 0
+     - -15.7
+     -
+     -
+     - 11,465, 55%
+     - bank-place.rst

@@ -1,7 +1,7 @@
 Bank placement
 ==============
 
-Runs B1 to B5 took ``vpf_bank`` through global and detailed placement on the floorplan of flow/vpf_bank.macros.tcl and flow/vpf_bank.pins.tcl, 4 threads, at each RTL snapshot.
+Runs B1 to B6 took ``vpf_bank`` through global and detailed placement on the floorplan of flow/vpf_bank.macros.tcl and flow/vpf_bank.pins.tcl, 4 threads, at each RTL snapshot.
 
 The worst path in every run starts at the tag regfile and ends in the report queue's count, through the hit compare and the report selection:
 
@@ -47,6 +47,10 @@ Hold at -15.4 ps is before any hold repair; the flow repairs hold after the cloc
      - 38,359
      - 16.0%
      - -66.1
+   * - B6
+     - 37,283
+     - 18.2%
+     - +18.3
 
 Between B2 and B3 the bank gained acknowledged miss returns and the re-fetch of displaced sectors, which brought it to 28,400 cells at synthesis without buffers and 36,424 placed.
 That is above the plan's estimate of 22,000 and below the size limit of 1.5 times 44,000.
@@ -78,3 +82,18 @@ The tag paths are met, TNS fell from -1,885 ps to -299 ps, and the worst path is
    cells 38359, 4955 um2: LVT 12874, RVT 19353, SLVT 6132 (16.0%)
 
 The bank's outline grew with its area to 136.512 x 164.160 um at 53% (11,336 um2 of cells and macros at floorplan).
+
+B6, on commit dc40973, registers the report queue's room that the fill reads one cycle ahead, so the fill's write and wait counter no longer wait for the queue's adder.
+Setup is met at placement:
+
+.. code-block:: text
+
+   worst slack max 18.3
+   tns max 0.0
+   worst slack min -15.7
+   cells 37283, 4851 um2: LVT 12612, RVT 17874, SLVT 6797 (18.2%)
+   vpf_bank outline: 11243.0 um2 of cells and macros, die 134.784 x 159.840 um
+
+The worst setup path now runs from the table's rejoin register to the prefetch queue's head.
+Hold is still -15.7 ps before any hold repair, on the fill's write data into a data macro, and is left to the repair after the clock tree.
+The top has not yet been placed on the views of B6.

@@ -1,7 +1,7 @@
 Top placement
 =============
 
-Runs T1 to T3 took ``vpf_top`` through placement with the eight banks as macros (abstracts of the placed bank, one corner a session), left column MY, channels of 5.76 um between rows and a spine of 115.8 um (die 395.712 x 669.600 um in T3).
+Runs T1 to T4 took ``vpf_top`` through placement with the eight banks as macros (abstracts of the placed bank, one corner a session), left column MY, channels of 5.76 um between rows and a spine of 115.8 um (die 395.712 x 669.600 um in T3).
 
 T1 missed by 486 ps on a path from the load port's ``ld0_rsp_ready`` input straight into the gather expander's 512-bit capture register in the spine centre:
 
@@ -42,6 +42,11 @@ Paths across the floorplan were met in T2: demand to bank 7 with 70 ps to spare,
      - 21.5%
      - -50.4
      - -194
+   * - T4
+     - 84,554 placed
+     - 21.8%
+     - -115.0
+     - -5,741
 
 Not checked in these runs: the clock tree, routing, the M7 to M9 grid against the deck, and flat timing across both levels.
 
@@ -56,3 +61,18 @@ Its worst paths are all inside the stream engine, each a few gates over the stag
    u_engine/u_gather/event_captured[1]$_SDFF_PN0_/D         843.59  869.82  -26.23 (VIOLATED)
 
 The spine holds 78,633 cells at synthesis, of which the stream engine has 38,972, against a planned 40,000 for the whole top level (the size check allows 1.5 times that, buffers and ties aside).
+
+T4, on commit 15a3751 with the banks of run B5, is worse than T3.
+The die grew with the bank to 399.168 x 686.880 um, and the stream engine's changes between the two runs (the history entry registered after its own-record select, the one-step continuation test, the per-bank leaders ahead of ``pf_ready``) opened a new path of about 25 cells from the descriptor intake's phase register through the gather expander into the router's drop counters:
+
+.. code-block:: text
+
+   Startpoint: u_engine/u_intake/phase[0]$_SDFF_PN0_
+   Endpoint: u_engine/u_router/count_gather_dropped[4]$_SDFF_PN0_
+   u_engine/u_router/count_gather_dropped[4]$_SDFF_PN0_/D   865.80  980.78 -114.98 (VIOLATED)
+   u_engine/u_gather/pending[1]$_SDFF_PN0_/D                871.55  953.87  -82.33 (VIOLATED)
+   u_engine/u_gather/u_capture_gate/u_icg/ENA               823.07  890.62  -67.55 (VIOLATED)
+   u_engine/u_streams/active[5]$_SDFF_PN0_/D                875.10  940.52  -65.42 (VIOLATED)
+
+A descriptor that takes a gather stream's number discards that stream's expander work in the same cycle, and the discard reaches the drop count of every bank.
+The fix, which stays open, is to register the discard and let the expander drop the stream's work one cycle later, and to take the capture gate's enable from a register.
