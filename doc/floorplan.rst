@@ -23,7 +23,7 @@ The sizes below are first estimates from the kit's macro outlines and an average
             +---------+-----------------------+---------+
                      south: pclk presetn apb_* scan_*
 
-The return path has a row return register beside each row, and the port response registers, skid registers and replay histories sit at the north edge.
+The return path has a row return register beside each row, and the port response registers and replay histories sit at the north edge.
 
 Bank partition
 --------------
@@ -185,7 +185,7 @@ The upper bound uses 62% of the free tracks and the busiest real height 48%.
 The top may also route on M7 over the banks, which route only up to M6.
 
 The spine's 30,000 cells (about 3,600 um²) and two stride history macros (2 x 16.72 x 21.6 = 722 um²) fill only 6% of its 67,100 um², and its size is set by wires alone.
-Units are placed at the height of the buses they serve: port front ends, replay histories, request distribution, port response and skid registers at the north edge, each row's return register and prefetch router register beside its row, the stream engine, stride history table and gather expander between rows 1 and 2, and the counters, APB registers and reset synchronizers in the south.
+Units are placed at the height of the buses they serve: port front ends, replay histories, request distribution, port response registers at the north edge, each row's return register and prefetch router register beside its row, the stream engine, stride history table and gather expander between rows 1 and 2, and the counters, APB registers and reset synchronizers in the south.
 
 Block outline and channels
 --------------------------

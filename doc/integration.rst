@@ -86,7 +86,7 @@ Hits keep their latency bound only while ``ldN_rsp_ready`` is held at 1, and a l
 
 An index load for a gather stream sets ``index`` and carries the gather stream's number.
 The gather stream must be active when the index load's response is transferred (Interface, section Descriptors), or the load is answered as an ordinary load and its indices are not used.
-Stream numbers 0 to 11 are in use, and a descriptor for an active number ends the stream that held it.
+Stream numbers 0 to 7 are in use, and a descriptor for an active number ends the stream that held it.
 
 Power
 -----

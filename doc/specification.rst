@@ -245,7 +245,7 @@ The estimates are replaced by the slack of the first placed and routed databases
      - row return register of row 3 to the port response register
      - 490 + 30 = 520 um
      - 260 ps
-     - merge of four rows, discard or skid decision, input select, 6 levels, 170 ps
+     - merge of four rows, discard or refusal decision, input select, 6 levels, 170 ps
      - 430 ps
 
 The two long crossings (0 to 1 and 4 to 5) each use about 60% of the stage.
@@ -270,7 +270,7 @@ The return register and the row return register split the path from the arrays t
      - bank report register of row 0 or 3 to the spine report register beside the stream engine
      - 215 + 55 = 270 um
      - 135 ps
-     - sequence window for each report (stream select, 16-bit subtract, compare), 16 levels, 450 ps
+     - generation compare of each report with each stream (8-bit equality), about 6 levels, 170 ps
      - 585 ps
    * - 4 to 5
      - credit update and eligibility compare, inside the engine
@@ -415,15 +415,15 @@ Each chain holds flip-flops of one clock only, and no chain ends on the first st
      - Chains
      - Per chain
    * - ``vpf_bank``, each
-     - in-flight table 40 x 76 = 3,040, return register 531, fill intake 521, prefetch queue 8 x 59 = 472, valid and used bits 256, gather queue 118, request, channel and report registers 205, control 300
-     - 5,443
+     - in-flight table 40 x 76 = 3,040, return register 531, fill intake 521, prefetch queue 8 x 59 = 472, valid and used bits 256, request, channel and report registers 205, control 300
+     - 5,325
      - 4
-     - about 1,360
+     - about 1,330
    * - spine, ``clk``
-     - row return registers 4 x 2 x 530 = 4,240, port response and skid registers 4 x 530 = 2,120, replay histories 2 x 8 x 64 = 1,024, streams 12 x 180 = 2,160, gather 800, prefetch router registers 480, port and descriptor registers 512, counters 384, reports, limits, grants and timers 584
-     - 12,304
+     - row return registers 4 x 2 x 530 = 4,240, port response registers 2 x 530 = 1,060, replay histories 2 x 8 x 64 = 1,024, streams 8 x 180 = 1,440, gather 800, prefetch router registers 480, port and descriptor registers 512, counters 384, reports, limits, grants and timers 584
+     - 10,524
      - 15
-     - about 820
+     - about 700
    * - spine, ``pclk``
      - APB registers, hold registers and handshake
      - about 120
