@@ -60,6 +60,7 @@ module vpf_engine_gather
   logic                                       fresh;
   logic [STREAM_W-1:0]                        fresh_stream;
   logic [4:0]                                 fresh_count;
+  logic [PORTS-1:0]                           dropped;
 
   // capture register state
   logic                                       live;
@@ -139,6 +140,14 @@ module vpf_engine_gather
     event_stream <= snoop_stream;
   end
 
+  // a dropped index sector is counted one cycle after its lookup, to keep the lookup off the router's drop count
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      index_dropped <= '0;
+    else
+      index_dropped <= dropped;
+  end
+
   // lookup: each index sector takes min(16, remaining) indices, port 0 first, captured or not
   always_comb begin
     for (int p = 0; p < PORTS; p++)
@@ -163,7 +172,7 @@ module vpf_engine_gather
     else
       take_left[1] = second_left[15:4] != '0 ? {second_left[15:4] - 12'd1, second_left[3:0]} : '0;
     for (int p = 0; p < PORTS; p++)
-      index_dropped[p] = !event_captured[p] && event_count[p] != '0;
+      dropped[p] = !event_captured[p] && event_count[p] != '0;
     fresh = event_captured != '0;
     fresh_stream = event_captured[0] ? event_stream[0] : event_stream[1];
     fresh_count = event_captured[0] ? event_count[0] : event_count[1];
@@ -271,8 +280,10 @@ module vpf_engine_gather
     end
   end
 
+  // the offset stage loads whenever it can move, and offset_valid says whether it took a group,
+  // so the discard and the capture state stay off the load enable of its wide registers
   always_ff @(posedge clk) begin
-    if (expand) begin
+    if (offset_accept) begin
       offset_lane <= group_lane;
       offset_stream <= capture_stream;
       offset_base <= addr_low[capture_stream];
@@ -289,9 +300,19 @@ module vpf_engine_gather
     end
   end
 
-  // invariants
-  count_check: assert property (@(posedge clk) disable iff (!rst_n) !live || capture_count != '0 && capture_count <= 5'd16);
-  state_check: assert property (@(posedge clk) disable iff (!rst_n) !(fresh && live));
-  capture_check: assert property (@(posedge clk) disable iff (!rst_n) !(event_captured[0] && event_captured[1]));
+  // invariants, checked once a reset has been applied
+  logic reset_seen;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign checking = reset_seen && rst_n;
+
+  count_check: assert property (@(posedge clk) disable iff (!checking) !live || capture_count != '0 && capture_count <= 5'd16);
+  state_check: assert property (@(posedge clk) disable iff (!checking) !(fresh && live));
+  capture_check: assert property (@(posedge clk) disable iff (!checking) !(event_captured[0] && event_captured[1]));
 
 endmodule

@@ -35,6 +35,8 @@ module vpf_engine_history
   endfunction
 
   logic [(1<<STREAM_W)-1:0]                   record_valid;
+  logic [(1<<STREAM_W)-1:0][31:0]             record_stride;
+  logic [STREAMS-1:0]                         own_select;
   logic [23:0]                                own_low;
   logic [ADDR_W-25:0]                         own_high;
   logic                                       own_carry;
@@ -63,8 +65,11 @@ module vpf_engine_history
   logic [63:0]                                stride_rdata;
 
   // record of the stream on the descriptor's number, final from the cycle after the descriptor ends it
+  // the read phase needs only the valid bit and the stride; the other fields are selected by a one-hot copy
+  // of the number taken at the read, which keeps the number's fanout off the record's paths
   always_comb begin
     record_valid = '0;
+    record_stride = '0;
     own_low = '0;
     own_high = '0;
     own_carry = '0;
@@ -73,14 +78,13 @@ module vpf_engine_history
     own_distance = '0;
     for (int s = 0; s < STREAMS; s++) begin
       record_valid[s] = reporting[s];
-      if (read_stream == STREAM_W'(s)) begin
-        own_low = addr_low[s];
-        own_high = addr_high[s];
-        own_carry = addr_carry[s];
-        own_stride = stride[s];
-        own_confidence = confidence[s];
-        own_distance = distance[s];
-      end
+      record_stride[s] = stride[s];
+      own_low = own_low | addr_low[s] & {24{own_select[s]}};
+      own_high = own_high | addr_high[s] & {(ADDR_W-24){own_select[s]}};
+      own_carry = own_carry | addr_carry[s] & own_select[s];
+      own_stride = own_stride | stride[s] & {32{own_select[s]}};
+      own_confidence = own_confidence | confidence[s] & {2{own_select[s]}};
+      own_distance = own_distance | distance[s] & {DIST_W{own_select[s]}};
     end
   end
 
@@ -146,8 +150,10 @@ module vpf_engine_history
   // write phase, because reports before the end can still change it
   always_ff @(posedge clk) begin
     if (read) begin
+      for (int s = 0; s < STREAMS; s++)
+        own_select[s] <= read_stream == STREAM_W'(s);
       claimed <= record_valid[read_stream];
-      claimed_stride <= own_stride == read_stride;
+      claimed_stride <= record_stride[read_stream] == read_stride;
       read_fresh <= cleared || index < clear_index;
     end
     if (read_seen) begin
@@ -155,7 +161,7 @@ module vpf_engine_history
       entry_valid <= own_now || read_fresh && address_rdata[63];
       entry_stream <= own_now ? read_stream : address_rdata[51:48];
       entry_next <= own_now ? own_sum : address_rdata[ADDR_W-1:0];
-      entry_stride <= own_now ? own_stride : stride_rdata[31:0];
+      entry_stride <= own_now ? read_stride : stride_rdata[31:0];
       entry_confidence <= own_now ? own_confidence : stride_rdata[33:32];
       distance_word <= stride_rdata[41:34];
     end
@@ -163,7 +169,17 @@ module vpf_engine_history
 
   assign entry_distance = own_same ? own_distance : distance_word;
 
-  // invariants
-  port_check: assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
+  // invariants, checked once a reset has been applied
+  logic reset_seen;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign checking = reset_seen && rst_n;
+
+  port_check: assert property (@(posedge clk) disable iff (!checking) !(read && write));
 
 endmodule

@@ -100,9 +100,15 @@ module vpf_engine_intake
   assign read_stride = stride;
   assign count_descriptor = phase[0];
 
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++)
-      kill[s] = phase[0] && stream == STREAM_W'(s);
+  // the end of the old stream is decoded at the handshake, so that it leaves a flip-flop in phase 0
+  // and the discards behind it in the streams and the gather expander fit in the cycle
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!rst_n)
+        kill[s] <= 1'b0;
+      else
+        kill[s] <= desc_valid && desc_ready && desc_data[102:99] == STREAM_W'(s);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -207,8 +213,19 @@ module vpf_engine_intake
   assign start_stride = stride;
   assign start_size = size;
 
-  // invariants
-  ready_check: assert property (@(posedge clk) disable iff (!rst_n) phase == '0 || !desc_ready);
-  phase_check: assert property (@(posedge clk) disable iff (!rst_n) (phase & (phase - 1'b1)) == '0);
+  // invariants, checked once a reset has been applied
+  logic reset_seen;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign checking = reset_seen && rst_n;
+
+  ready_check: assert property (@(posedge clk) disable iff (!checking) phase == '0 || !desc_ready);
+  phase_check: assert property (@(posedge clk) disable iff (!checking) (phase & (phase - 1'b1)) == '0);
+  kill_check: assert property (@(posedge clk) disable iff (!checking) kill == (phase[0] ? STREAMS'(1) << stream : '0));
 
 endmodule

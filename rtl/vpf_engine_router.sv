@@ -123,10 +123,20 @@ module vpf_engine_router
       count_gather_dropped <= dropped_next;
   end
 
-  // invariants
-  distinct_check: assert property (@(posedge clk) disable iff (!rst_n) !bus_valid[0] || !bus_valid[1] || bus_bank[0] != bus_bank[1]);
+  // invariants, checked once a reset has been applied
+  logic reset_seen;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign checking = reset_seen && rst_n;
+
+  distinct_check: assert property (@(posedge clk) disable iff (!checking) !bus_valid[0] || !bus_valid[1] || bus_bank[0] != bus_bank[1]);
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    count_check: assert property (@(posedge clk) disable iff (!rst_n) queue_count[b] != 2'd3);
+    count_check: assert property (@(posedge clk) disable iff (!checking) queue_count[b] != 2'd3);
   end
 
 endmodule

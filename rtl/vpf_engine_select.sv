@@ -83,8 +83,18 @@ module vpf_engine_select
     end
   end
 
-  // invariants
-  pick_check: assert property (@(posedge clk) disable iff (!rst_n) (pick_first & (pick_first - 1'b1)) == '0 && (pick_second & (pick_second - 1'b1)) == '0 && (pick_first & pick_second) == '0);
-  second_check: assert property (@(posedge clk) disable iff (!rst_n) pick_second == '0 || pick_first != '0);
+  // invariants, checked once a reset has been applied
+  logic reset_seen;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign checking = reset_seen && rst_n;
+
+  pick_check: assert property (@(posedge clk) disable iff (!checking) (pick_first & (pick_first - 1'b1)) == '0 && (pick_second & (pick_second - 1'b1)) == '0 && (pick_first & pick_second) == '0);
+  second_check: assert property (@(posedge clk) disable iff (!checking) pick_second == '0 || pick_first != '0);
 
 endmodule

@@ -85,6 +85,7 @@ module vpf_engine_streams
   logic [STREAMS-1:0][ADDR_W-25:0]            step_high;
   logic [STREAMS-1:0][24:0]                   low_sum;
   logic [STREAMS-1:0][ADDR_W-25:0]            high_sum;
+  logic [STREAMS-1:0]                         high_wrap;
   logic [STREAMS-1:0][ADDR_W-25:0]            high_step;
   logic [STREAMS-1:0][15:0]                   remaining_next;
   logic [STREAMS-1:0][8:0]                    bank_after;
@@ -162,7 +163,7 @@ module vpf_engine_streams
       .b         (high_step[t]),
       .carry_in  (addr_carry[t]),
       .sum       (high_sum[t]),
-      .carry_out ()
+      .carry_out (high_wrap[t])
     );
   end
 
@@ -313,12 +314,22 @@ module vpf_engine_streams
     end
   end
 
-  // invariants
+  // invariants, checked once a reset has been applied
+  logic reset_seen;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign checking = reset_seen && rst_n;
+
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
-    underflow_check: assert property (@(posedge clk) disable iff (!rst_n) !reporting[s] || !outstanding[s][DIST_W]);
-    overflow_check: assert property (@(posedge clk) disable iff (!rst_n) credit_after[s][9:DIST_W] == '0 || credit_after[s][9]);
-    issue_check: assert property (@(posedge clk) disable iff (!rst_n) !issue[s] || !gather[s] && remaining[s] != '0);
-    start_check: assert property (@(posedge clk) disable iff (!rst_n) !start[s] || !active[s]);
+    underflow_check: assert property (@(posedge clk) disable iff (!checking) !reporting[s] || !outstanding[s][DIST_W]);
+    overflow_check: assert property (@(posedge clk) disable iff (!checking) credit_after[s][9:DIST_W] == '0 || credit_after[s][9]);
+    issue_check: assert property (@(posedge clk) disable iff (!checking) !issue[s] || !gather[s] && remaining[s] != '0);
+    start_check: assert property (@(posedge clk) disable iff (!checking) !start[s] || !active[s]);
   end
 
 endmodule
