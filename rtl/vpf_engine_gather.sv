@@ -39,6 +39,7 @@ module vpf_engine_gather
   localparam int GROUP_W = DATA_W / LANES;
   localparam int HIGH_W = ADDR_W - 24;
 
+  logic                                       gather_enable;
   logic [(1<<STREAM_W)-1:0]                   usable;
   logic [(1<<STREAM_W)-1:0]                   killed;
   logic [(1<<STREAM_W)-1:0][15:0]             left;
@@ -98,12 +99,17 @@ module vpf_engine_gather
   logic [LANES-1:0]                           pending_next;
   logic                                       issue_accept;
 
+  // local copy of the limit, which comes from the far end of the spine
+  always_ff @(posedge clk) begin
+    gather_enable <= cfg_gather_enable;
+  end
+
   always_comb begin
     usable = '0;
     killed = '0;
     left = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      usable[s] = active[s] && gather[s] && !kill[s] && cfg_gather_enable;
+      usable[s] = active[s] && gather[s] && !kill[s] && gather_enable;
       killed[s] = kill[s];
       left[s] = remaining[s];
     end
@@ -301,15 +307,16 @@ module vpf_engine_gather
   end
 
   // invariants, checked once a reset has been applied
-  logic reset_seen;
-  logic checking;
+  // a reset writes a mixed pattern, which an all-zero or all-one start never holds and a random one seldom does
+  logic [7:0]                                 reset_seen;
+  logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      reset_seen <= 1'b1;
+      reset_seen <= 8'h96;
   end
 
-  assign checking = reset_seen && rst_n;
+  assign checking = reset_seen == 8'h96 && rst_n;
 
   count_check: assert property (@(posedge clk) disable iff (!checking) !live || capture_count != '0 && capture_count <= 5'd16);
   state_check: assert property (@(posedge clk) disable iff (!checking) !(fresh && live));

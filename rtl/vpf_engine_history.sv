@@ -170,15 +170,16 @@ module vpf_engine_history
   assign entry_distance = own_same ? own_distance : distance_word;
 
   // invariants, checked once a reset has been applied
-  logic reset_seen;
-  logic checking;
+  // a reset writes a mixed pattern, which an all-zero or all-one start never holds and a random one seldom does
+  logic [7:0]                                 reset_seen;
+  logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      reset_seen <= 1'b1;
+      reset_seen <= 8'h96;
   end
 
-  assign checking = reset_seen && rst_n;
+  assign checking = reset_seen == 8'h96 && rst_n;
 
   port_check: assert property (@(posedge clk) disable iff (!checking) !(read && write));
 

@@ -83,8 +83,10 @@ module vpf_engine_intake
     end
   end
 
+  // the fields load whenever the port is ready, so that desc_valid reaches only the handshake registers;
+  // they are read only in the phases after a transfer, while ready is low and they hold
   always_ff @(posedge clk) begin
-    if (desc_valid && desc_ready) begin
+    if (desc_ready) begin
       base <= desc_data[47:0];
       stride <= desc_data[79:48];
       size <= desc_data[81:80];
@@ -185,7 +187,7 @@ module vpf_engine_intake
   end
 
   // start register: the stream starts at the next edge, before the next descriptor can end it
-  // base, stride and size stay in their registers until that descriptor is accepted
+  // base, stride and size hold until the start edge, which is the first edge at which ready can reload them
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       if (!rst_n)
@@ -214,15 +216,16 @@ module vpf_engine_intake
   assign start_size = size;
 
   // invariants, checked once a reset has been applied
-  logic reset_seen;
-  logic checking;
+  // a reset writes a mixed pattern, which an all-zero or all-one start never holds and a random one seldom does
+  logic [7:0]                                 reset_seen;
+  logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      reset_seen <= 1'b1;
+      reset_seen <= 8'h96;
   end
 
-  assign checking = reset_seen && rst_n;
+  assign checking = reset_seen == 8'h96 && rst_n;
 
   ready_check: assert property (@(posedge clk) disable iff (!checking) phase == '0 || !desc_ready);
   phase_check: assert property (@(posedge clk) disable iff (!checking) (phase & (phase - 1'b1)) == '0);
