@@ -469,6 +469,10 @@ Cycles are counted from the descriptor's transfer.
    * - 5
      - the new stream starts with its distance
 
+The stop of the old stream is decoded from ``desc_data`` at the transfer and registered, so the streams, the select and the gather expander see it in cycle 1 straight from a flip-flop.
+The descriptor's fields are loaded at every edge at which ``desc_ready`` is 1 and hold while it is 0, which keeps ``desc_valid`` off their load enables.
+They are read only until the new stream takes them at the start, which is the first edge at which they can be loaded again.
+
 A strided stream with ``|stride|`` of 64 or more issues ``length`` prefetches, and one with a smaller stride issues one for each sector from the first element's to the last element's.
 A descriptor with ``length`` 0 ends the stream on its number and starts none.
 
@@ -504,6 +508,7 @@ An index sector is loaded into one 512-bit capture register, port 0 first, at th
 The transfer enables only the register's clock gate and selects the port; the stream number and valid bits are registered, and in the next cycle the stream's state gives the number of indices taken, ``min(16, remaining)``.
 The remaining count left is formed directly as ``max(remaining - 16, 0)``, or ``max(remaining - 32, 0)`` for a second index sector of one stream in one cycle.
 An index sector for an active gather stream that finds the capture register busy, and the second of two in one cycle, is dropped and counted once, and its stream still takes its indices.
+Its count pulse is registered, so it reaches the counters one cycle after the lookup.
 
 The capture register is then read in groups of four indices, in order, by a 2-bit group counter, and each index is shifted by the element size into the offset stage.
 From the offset stage the low 24 bits of each offset are added to the base, and lanes whose offsets, each plus the base's byte offset, agree above bit 5 are treated as one sector.

@@ -182,5 +182,6 @@ module vpf_engine_history
   assign checking = reset_seen == 8'h96 && rst_n;
 
   port_check: assert property (@(posedge clk) disable iff (!checking) !(read && write));
+  select_check: assert property (@(posedge clk) disable iff (!checking) !(read_seen || write) || own_select == STREAMS'(1) << read_stream);
 
 endmodule
