@@ -130,3 +130,14 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      -
      - 11,465, 55%
      - bank-place.rst
+   * - T5
+     - ``vpf_top``
+     - c83eecd, banks of B5
+     - placement
+     - +1.4
+     - 0
+     - -14.0
+     -
+     -
+     - 191,140, 70%
+     - top-place.rst

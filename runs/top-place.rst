@@ -47,6 +47,11 @@ Paths across the floorplan were met in T2: demand to bank 7 with 70 ps to spare,
      - 21.8%
      - -115.0
      - -5,741
+   * - T5
+     - 78,335 at synthesis, 83,668 placed
+     - 23.7%
+     - +1.4
+     - 0
 
 Not checked in these runs: the clock tree, routing, the M7 to M9 grid against the deck, and flat timing across both levels.
 
@@ -76,3 +81,19 @@ The die grew with the bank to 399.168 x 686.880 um, and the stream engine's chan
 
 A descriptor that takes a gather stream's number discards that stream's expander work in the same cycle, and the discard reaches the drop count of every bank.
 The fix, which stays open, is to register the discard and let the expander drop the stream's work one cycle later, and to take the capture gate's enable from a register.
+
+T5, on commit c83eecd with the banks of run B5, meets setup at placement.
+The end of a stream is now a register set at the descriptor transfer from ``desc_data``, so the gather lookup, the expander's discards and the drop counters start at registers, and the stride history selects its own record by a one-hot copy of the stream number taken at the history read.
+A first run on 79580b8 placed at -35.7 ps, every failing path starting at ``desc_valid``, which enabled the 103 descriptor field registers and the new stop decode together.
+The field registers now load on ``desc_ready`` alone, because they are read only in the phases after a transfer, in which ready is 0.
+The worst endpoints of T5 are the banks' ``ch_req_ready`` pins, and the stream engine's worst has 13.5 ps:
+
+.. code-block:: text
+
+   u_bank6/ch_req_ready (vpf_bank)                                    382.28  380.92    1.36 (MET)
+   u_engine/u_streams/active[4]$_SDFF_PN0_/D (DFFHQNx1_ASAP7_75t_L)  874.94  861.40   13.54 (MET)
+   u_engine/u_intake/kill[3]$_SDFF_PN0_/D (DFFHQNx1_ASAP7_75t_L)     864.62  843.75   20.87 (MET)
+
+The only change seen at the ports is that ``GATHER_DROPPED`` counts a dropped index sector one cycle later.
+The SLVT share rose to 23.7%, 1.3 points below the limit.
+Hold (-14.0 ps at the stride history SRAM's write data, with ideal clocks) is left to repair after the clock tree.
