@@ -761,6 +761,8 @@ module vpf_tb;
                                   ch_req_data[b][55:48])};
         if (ch_fill_valid[b])
           line = {line, $sformatf(" | ch%0d fill%s rtag %0d", b, ch_fill_ready[b] ? "" : " waits", ch_fill_tag[b])};
+        if (ch_qlevel[b] > r_qlevel[3:0])
+          line = {line, $sformatf(" | ch%0d qlevel %0d", b, ch_qlevel[b])};
       end
       $display("%s", line);
     end
@@ -1427,9 +1429,10 @@ module vpf_tb;
   endtask
 
   task automatic finish();
-    $display("INFO hit latency per bank: %0d %0d %0d %0d %0d %0d %0d %0d over %0d hits",
-             hit_lat_bank[0], hit_lat_bank[1], hit_lat_bank[2], hit_lat_bank[3],
-             hit_lat_bank[4], hit_lat_bank[5], hit_lat_bank[6], hit_lat_bank[7], hit_lat_n);
+    for (int b = 0; b < 8; b++)
+      if (hit_lat_bank[b] >= 0)
+        $display("INFO hit_latency_bank %0d %0d", b, hit_lat_bank[b]);
+    $display("INFO hits in the latency figure %0d", hit_lat_n);
     $display("INFO worst miss wait after fill %0d, prefetch loops measured %0d", miss_wait_worst, loop_n);
     $display("INFO longest wait for a response with rsp_ready 1: %0d cycles, %s", wait_worst, wait_worst_text);
     $display("INFO sectors requested again for waiting loads %0d, %0d of them with no response register full since the fill", rereq_total, rereq_unfull);
@@ -1664,6 +1667,25 @@ module vpf_tb;
              req_low_cycles[0] + req_low_cycles[1] - low0, ch_pf_worst[0]);
     if (req_low_cycles[0] + req_low_cycles[1] == low0)
       fail("miss storm of 48 and 64 misses on one bank never lowered req_ready");
+    wait_idle();
+
+    // banks 1 and 7 hold most of their in-flight entries as miss responses for port 0, many of them refused
+    for (int k = 0; k < 2; k++) begin
+      int b;
+      b = k == 0 ? 1 : 7;
+      ch_lat[b] = 30;
+      ch_jit[b] = 40;
+      ch_rand[b] = 1;
+      rdy_random[0] = 1;
+      rdy_pct[0] = 35;
+      for (int i = 0; i < 44; i++)
+        load(0, region(85 + k, 0, b, i));
+      wait_answered(3000);
+      rdy_random[0] = 0;
+      rdy_value[0] = 1;
+    end
+    set_channels(8);
+    ch_lat[0] = 100;
     wait_idle();
 
     set_channels(100);
@@ -2453,6 +2475,9 @@ module vpf_tb;
     ch_rdy_mode[4] = 0;
     tick(100);
     wait_idle();
+    c = count_range(region(28, 0, 4, 0), 512, 30);
+    if (c != 16)
+      fail($sformatf("stream queued behind a demand on channel 4: %0d of its sectors prefetched, expected DIST_START 16", c));
 
     // the same on every channel, each with a demand behind its queued prefetches
     for (int b = 0; b < 8; b++)
@@ -2661,7 +2686,169 @@ module vpf_tb;
       send_desc(48'h0, 0, 0, 0, 0, 3);
       wait_idle();
     end
+    t_gather_accounting();
     check_counters("gather");
+  endtask
+
+  // dropped, unused and used reports meet in bank 6, and each reaches its own stream once
+  task automatic t_report_burst();
+    logic [47:0] a;
+    logic [47:0] b;
+    logic [47:0] c;
+    logic [47:0] d;
+    logic [31:0] v0 [4];
+    logic [31:0] v1 [4];
+    int n;
+    clk_reset();
+    set_channels(20);
+    for (int it = 0; it < 2; it++) begin
+      a = region(100 + 4 * it, 0, 6, 0);
+      b = region(101 + 4 * it, 0, 6, 48);
+      c = region(102 + 4 * it, 0, 6, 48);
+      d = region(103 + 4 * it, 0, 6, 64);
+      for (int j = 0; j < 48; j++)
+        load(j % 2, a + 48'(j * 512));
+      wait_answered();
+      tick(20);
+      set_limits(64, 8, 64);
+      send_desc(d, 512, 3, 64, 0, 6);
+      set_limits(8, 8, 8);
+      send_desc(b, 512, 3, 16, 0, 5);
+      wait_idle();
+      tick(20);
+      if (count_range(b, 512, 16) != 8 || count_range(d, 512, 64) != 64)
+        fail($sformatf("report burst %0d: %0d and %0d prefetches at distances 8 and 64", it, count_range(b, 512, 16),
+                       count_range(d, 512, 64)));
+      for (int i = 0; i < 4; i++)
+        rd(REG_USED + 12'(4 * i), v0[i]);
+
+      // fills of c replace the unused sectors of b while three streams on a are dropped and d is hit every cycle
+      fork
+        for (int j = 0; j < 8; j++)
+          load(0, c + 48'(j * 512));
+        begin
+          tick(8 + 6 * it);
+          dq.push_back(desc_word('{a, 512, 3, 16, 0, 7}));
+          dq.push_back(desc_word('{a + 48'(16 * 512), 512, 3, 16, 0, 4}));
+          dq.push_back(desc_word('{a + 48'(32 * 512), 512, 3, 16, 0, 3}));
+        end
+        begin
+          tick(10 + 8 * it);
+          for (int j = 0; j < 64; j++)
+            load(1, d + 48'(j * 512));
+        end
+      join
+      wait_idle();
+      tick(40);
+      for (int i = 0; i < 4; i++)
+        rd(REG_USED + 12'(4 * i), v1[i]);
+      n = count_range(b, 512, 16);
+      $display("INFO report burst %0d: used %0d late %0d unused %0d dropped %0d, stream 5 prefetched %0d", it,
+               v1[0] - v0[0], v1[1] - v0[1], v1[2] - v0[2], v1[3] - v0[3], n);
+      if (v1[0] - v0[0] != 64 || v1[1] != v0[1] || v1[2] - v0[2] != 8 || v1[3] - v0[3] != 48)
+        fail($sformatf("report burst %0d: used %0d late %0d unused %0d dropped %0d, expected 64 used, 8 unused and 48 dropped", it,
+                       v1[0] - v0[0], v1[1] - v0[1], v1[2] - v0[2], v1[3] - v0[3]));
+      if (n != 16)
+        fail($sformatf("report burst %0d: stream 5 at distance 8 prefetched %0d sectors after 8 unused reports, expected 16", it, n));
+      if (count_range(a, 512, 48) != 0)
+        fail($sformatf("report burst %0d: %0d prefetch requests for buffered sectors", it, count_range(a, 512, 48)));
+      send_desc(48'h0, 0, 0, 0, 0, 5);
+
+      // the unused half of stream 5 is replaced here, so that its reports fall outside the next burst
+      for (int j = 8; j < 16; j++)
+        load(j % 2, c + 48'(j * 512));
+      wait_idle();
+    end
+  endtask
+
+  // every group's sector ends as a channel request, a dropped report or a gather drop, with queues held at random
+  task automatic t_gather_accounting();
+    logic [47:0] g;
+    logic [31:0] d0;
+    logic [31:0] d1;
+    logic [31:0] gd0;
+    logic [31:0] gd1;
+    int prior [longint];
+    int expected;
+    int repeats;
+    int sent;
+    int patterns [9];
+    patterns = '{3, 1, 0, 3, 3, 1, 3, 0, 3};
+    clk_reset();
+    set_channels(20);
+    set_limits(48, 1, 255);
+    for (int b = 0; b < 8; b++) begin
+      ch_ql_mode[b] = b == 3 || b == 6 ? 0 : 2;
+      ch_ql_val[b] = 15;
+      ch_ql_hold[b] = 0;
+    end
+    g = 48'h0000_2E00_0000;
+    for (int q = 0; q < 9; q++)
+      load(q % 2, index_addr(patterns[q], 40 + q));
+    wait_answered();
+    tick(30);
+    rd(REG_DROPPED, d0);
+    rd(REG_GATHER_DROPPED, gd0);
+    expected = 0;
+    repeats = 0;
+    send_desc(region(110, 0, 0, 0), 64, 3, 600, 0, 0);
+    send_desc(region(111, 0, 3, 0), 512, 3, 100, 0, 1);
+    send_desc(region(112, 0, 6, 0), 512, 3, 100, 0, 3);
+    send_desc(g, 0, 3, 16 * 9, 1, 2);
+    for (int q = 0; q < 9; q++) begin
+      logic [41:0] x;
+      x = index_addr(patterns[q], 40 + q) >> 6;
+      for (int k = 0; k < 4; k++) begin
+        longint group [$];
+        for (int j = 4 * k; j < 4 * k + 4; j++) begin
+          logic [47:0] t;
+          bit seen;
+          t = g + 48'(index_word(x, j)) * 48'd8;
+          seen = 0;
+          foreach (group[i])
+            if (group[i] == longint'(t[47:6]))
+              seen = 1;
+          if (!seen) begin
+            group.push_back(longint'(t[47:6]));
+            if (prior.exists(longint'(t[47:6])) || count_of(longint'(t[47:6])) != 0 || holds(t[47:6]))
+              repeats++;
+            if (!prior.exists(longint'(t[47:6])))
+              prior[longint'(t[47:6])] = count_of(longint'(t[47:6]));
+          end
+        end
+        expected += group.size();
+      end
+      load(q % 2, index_addr(patterns[q], 40 + q), 1, 2);
+      wait_answered();
+      tick(40);
+      if (q == 4) begin
+        ch_ql_val[3] = 0;
+        ch_ql_val[6] = 0;
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      ch_ql_mode[b] = 0;
+      ch_ql_val[b] = 0;
+    end
+    send_desc(48'h0, 0, 0, 0, 0, 0);
+    send_desc(48'h0, 0, 0, 0, 0, 1);
+    send_desc(48'h0, 0, 0, 0, 0, 3);
+    wait_idle();
+    tick(20);
+    rd(REG_DROPPED, d1);
+    rd(REG_GATHER_DROPPED, gd1);
+    sent = 0;
+    foreach (prior[s])
+      sent += count_of(s) - prior[s];
+    $display("INFO gather accounting: %0d group sectors (%0d repeated), %0d requested, %0d dropped by the banks, %0d dropped at a full gather queue",
+             expected, repeats, sent, d1 - d0, gd1 - gd0);
+    if (sent + int'(d1 - d0) + int'(gd1 - gd0) != expected)
+      fail($sformatf("gather accounting: %0d requests, %0d dropped reports and %0d gather drops for %0d group sectors",
+                     sent, d1 - d0, gd1 - gd0, expected));
+
+    // a bank drops only a sector that it holds or has requested, which only a repeated group sector can be
+    if (int'(d1 - d0) > repeats)
+      fail($sformatf("gather accounting: %0d dropped reports, but only %0d group sectors were requested or held before", d1 - d0, repeats));
   endtask
 
   // second review case 3: a new descriptor on an active stream number runs at most its distance ahead
@@ -2839,6 +3026,8 @@ module vpf_tb;
       send_desc(48'h0, 0, 0, 0, 0, 5 + v);
       wait_idle();
     end
+
+    t_report_burst();
 
     // negative and small strides
     set_limits(16, 2, 128);

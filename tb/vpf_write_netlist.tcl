@@ -1,0 +1,2 @@
+read_db $::env(IN_ODB)
+write_verilog $::env(OUT_V)
