@@ -3,11 +3,13 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all lint bench model ci ci-signoff early signoff clean
+.PHONY: all lint bench model ci ci-signoff early signoff signoff-runs handoff clean
 
 all: bench
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/sim.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/vpf_top.json"))["files"]))')
 MODEL_FILES := $(wildcard models/*.sv)
@@ -25,12 +27,32 @@ model:
 ci: ci-signoff ci-place early
 
 ci-signoff:
-	signoff run signoff/vpf_top.toml --only lock,design,bench,mutants --out build/signoff/vpf_top.ci
-	signoff run signoff/vpf_bank.toml --only lock,design,bench --out build/signoff/vpf_bank.ci
+	signoff run signoff/vpf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/vpf_top.ci
+	signoff run signoff/vpf_bank.toml --only lock,design,bench,coverage --out build/signoff/vpf_bank.ci
 
 early: ci-place top-synth
 	signoff run signoff/vpf_bank.toml --early $(call flow_results,vpf_bank)/3_3_place_gp.odb --out build/signoff/vpf_bank.early
 	signoff run signoff/vpf_top.toml --early $(call flow_results,vpf_top)/1_2_yosys.v --out build/signoff/vpf_top.early
+
+# every level from a clean checkout to GDS, the full sign-off of each, then the project's own scripts; it takes
+# hours and runs outside CI
+signoff:
+	$(MAKE) bank-views
+	$(MAKE) top-final
+	$(MAKE) signoff-runs
+	status=0; \
+	$(MAKE) -k bench-latency checks four-state || status=1; \
+	$(MAKE) scan-shift SCAN_LEVEL=vpf_bank SCAN_BANK_ODB=$(call flow_results,vpf_bank)/6_final.odb || status=1; \
+	$(MAKE) scan-shift SCAN_LEVEL=vpf_top SCAN_ODB=$(call flow_results,vpf_top)/6_final.odb \
+	  SCAN_BANK_ODB=$(call flow_results,vpf_bank)/6_final.odb || status=1; \
+	exit $$status
+
+# the bank's run must end before the top's, whose levels check reads it
+signoff-runs:
+	signoff run signoff/vpf_bank.toml --out build/signoff/vpf_bank
+	signoff run signoff/vpf_top.toml --out build/signoff/vpf_top
+
+handoff: bank-handoff top-handoff
 
 clean:
 	rm -rf build/*

@@ -713,3 +713,20 @@ The planned sizes are corrected to these figures: about 35,500 cells a bank and 
 The bank's in-flight table grew with the acknowledged miss returns, the waiter entries and the re-fetch of displaced sectors, and the spine's stream engine with the 24-bit sequence numbers and the gather expander.
 Both exceed the plan's estimates, and the spine exceeds 1.5 times the top level's planned 40,000 cells, which the size check allows.
 No logic was added to reach a size, and the reduction of the engine and the table is open.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 00fd85e, the RTL of placement run T5.
+From that commit on, a change to rtl/ needs a reason from a report, a review or a failing test, and the table below gives each one with the line that called for it.
+Line and branch coverage of the testbench (at least 90% each, on both levels) is part of CI from the freeze on.
+
+.. list-table:: Changes after freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - none
+     -
+     -
