@@ -431,7 +431,36 @@ Each chain holds flip-flops of one clock only, and no chain ends on the first st
      - about 120
 
 The spine's chains stay under about 1,100 flip-flops with room for about 4,000 more, which covers ``STREAMS`` up to 16 (4 x 180 = 720).
-The bank's four chains are the longest and set the shift time, about 1,360 x 10 ns = 13.6 us a load.
+
+Synthesis maps every flip-flop onto a ``DFFHQN`` cell, and ``scripts/scan_replace.tcl`` swaps each for the ``SDFH`` cell of the same drive and threshold voltage after the floorplan, with its scan enable on ``scan_en``.
+``SDFH`` has only an inverted output, so every chain inverts at each flip-flop.
+``scripts/scan_stitch.tcl`` then orders the chains by location after the first global placement.
+In a bank the flip-flops are cut into four bands of equal count from south to north, and each band is walked in strips so that its chain starts and ends at the inner edge.
+In the spine each clock's flip-flops are cut into columns of equal count, each walked north up its west half and back south down its east half, so that every chain starts and ends at the south edge beside its pins.
+No chain ends on the first stage of a synchronizer.
+
+.. list-table:: Chains as stitched
+   :header-rows: 1
+
+   * - Level
+     - Scan flip-flops
+     - Chains
+     - Per chain
+   * - ``vpf_bank``, each
+     - 6,572
+     - 4
+     - 1,643
+   * - spine, ``clk``
+     - 12,188
+     - 15
+     - 812 or 813
+   * - spine, ``pclk``
+     - 58
+     - 1
+     - 58
+
+The figures are those of bank run B7 and of a development placement of the top on the RTL of commit 00fd85e.
+The bank's four chains are the longest and set the shift time, 1,643 x 10 ns = 16.4 us a load.
 
 Threshold voltage mix
 ---------------------

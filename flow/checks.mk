@@ -43,10 +43,10 @@ check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS)
 check-flat-timing-%:
 	$(call check_run,$(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) sta -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl,flat_timing_$(subst -,_,$*))
 
-# insertion and spread to every flip-flop and SRAM clock pin, judged at the slow corner and reported at the fast
+# insertion and spread to every flip-flop and SRAM clock pin, reported at the fast corner and judged at the slow
 check-clock-insertion:
-	$(call check_run,$(call flat_env,func,SS) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SPREAD_LIMIT_PS=$(SPREAD_LIMIT_PS) sta -no_splash -exit $(FLOW_ROOT)/scripts/clock_insertion.tcl,clock_insertion_SS)
 	$(call check_run,$(call flat_env,func,FF) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SPREAD_LIMIT_PS=$(SPREAD_LIMIT_PS) sta -no_splash -exit $(FLOW_ROOT)/scripts/clock_insertion.tcl,clock_insertion_FF)
+	$(call check_run,$(call flat_env,func,SS) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SPREAD_LIMIT_PS=$(SPREAD_LIMIT_PS) sta -no_splash -exit $(FLOW_ROOT)/scripts/clock_insertion.tcl,clock_insertion_SS)
 
 # SLVT share of each level's final database and of the whole design
 BANK_ODB ?= $(call flow_results,vpf_bank)/6_final.odb
@@ -68,5 +68,6 @@ BENCH_OUT ?= $(CHECKS_DIR)/bench
 bench-latency:
 	signoff run signoff/vpf_top.toml --only bench --out $(BENCH_OUT)
 
-check-latency-table:
+# within make checks the table waits for the flat timing sessions that write its slacks
+check-latency-table: | $(if $(filter checks,$(MAKECMDGOALS)),check-flat-timing)
 	$(call check_run,LATENCY_LIMIT=$(LATENCY_LIMIT) BENCH_OUT=$(BENCH_OUT) ROUTES_SETUP=$(CHECKS_DIR)/routes_func_SS.tsv ROUTES_HOLD=$(CHECKS_DIR)/routes_func_FF.tsv tclsh $(FLOW_ROOT)/scripts/latency_table.tcl,latency_table)

@@ -38,10 +38,14 @@ Each figure below names the run and the commit whose RTL it used; runs/README.rs
 | `make bench` | `signoff run` of the top's testbench on the RTL |
 | `make model` | the Murphi protocol models (needs `rumur`, installed by `apt-get install rumur`); outside CI |
 | `make flow-place` | both levels through placement with OpenROAD-flow-scripts |
+| `make signoff` | both levels from a clean checkout to GDS, the full `signoff run` of each, then the project's own checks (hours; outside CI) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under build/handoff/ |
+| `make checks` | flat timing, clock insertion and spread, SLVT share, bank outline and the per-bank latency table (doc/checks.rst) |
+| `make four-state`, `make scan-shift` | the four-state Icarus simulation after reset, and the shift simulation through every scan chain |
 | `make lint` | Verilator lint of the whole RTL |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator and Python 3.
-`make ci` runs `signoff run --only lock,design,bench,mutants` on `vpf_top`, `signoff run --only lock,design,bench` on `vpf_bank`, the bank's flow through global placement with the project's placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on `vpf_top`, `signoff run --only lock,design,bench,coverage` on `vpf_bank`, the bank's flow through global placement with the project's placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels.
 
 ## Closed and open
 
