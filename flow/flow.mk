@@ -23,7 +23,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
-.PHONY: flow-place bank-synth bank-floorplan bank-place bank-views bank-abstract top-synth top-floorplan top-place place-report ci-place check-floorplan
+.PHONY: flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-abstract bank-handoff top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
 
 bank-synth:
 	$(call flow_orfs,vpf_bank,synth)
@@ -34,21 +34,38 @@ bank-floorplan:
 bank-place:
 	$(call flow_orfs,vpf_bank,place)
 
-# the bank's views for the top, one session a corner, from its latest placed database
+# the bank's views for the top, one session a corner: Liberty, SPEF and LEF from the routed database, or
+# Liberty and LEF alone from global placement (ABSTRACT_ODB=3_3_place_gp.odb, for CI's top synthesis)
 define flow_bank_views
-	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_slow,ABSTRACT_CORNER=slow)
-	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_fast,ABSTRACT_CORNER=fast)
-	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_typical,ABSTRACT_CORNER=typical)
+	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_slow,ABSTRACT_CORNER=slow $(1))
+	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_fast,ABSTRACT_CORNER=fast $(1))
+	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_typical,ABSTRACT_CORNER=typical $(1))
 endef
 
-bank-views:
+# routed, filled and streamed
+bank-final:
+	$(call flow_orfs,vpf_bank,finish)
+
+bank-views: bank-final
+	$(call flow_bank_views)
+
+bank-abstract: bank-views
+
+bank-views-placed:
 	$(call flow_orfs,vpf_bank,$(call flow_results,vpf_bank)/3_3_place_gp.odb)
-	$(flow_bank_views)
+	$(call flow_bank_views,ABSTRACT_ODB=3_3_place_gp.odb)
 
-bank-abstract: bank-place
-	$(flow_bank_views)
+# what the top takes from the bank: layout, abstract, timing views, netlist, parasitics and the bank's budget
+BANK_HANDOFF = $(FLOW_WORK)/handoff/vpf_bank
+bank-handoff: bank-views
+	mkdir -p $(BANK_HANDOFF)
+	cp $(call flow_results,vpf_bank)/6_final.gds $(BANK_HANDOFF)/vpf_bank.gds
+	cp $(call flow_results,vpf_bank)/6_final.v $(BANK_HANDOFF)/vpf_bank.v
+	cp $(call flow_results,vpf_bank)/vpf_bank.lef $(BANK_HANDOFF)/
+	cp $(foreach corner,slow fast typical,$(call flow_results,vpf_bank)/vpf_bank_$(corner).lib $(call flow_results,vpf_bank)/vpf_bank_$(corner).spef) $(BANK_HANDOFF)/
+	cp $(FLOW_ROOT)/flow/vpf_bank.sdc $(BANK_HANDOFF)/
 
-top-synth: bank-views
+top-synth: bank-views-placed
 	$(call flow_orfs,vpf_top,synth)
 
 top-floorplan:
@@ -56,6 +73,21 @@ top-floorplan:
 
 top-place:
 	$(call flow_orfs,vpf_top,place)
+
+# the top from synthesis to its GDS, on the bank's routed views
+top-final:
+	$(call flow_orfs,vpf_top,finish)
+
+# what the top hands on: layout, abstract, netlist, parasitics and constraints
+TOP_HANDOFF = $(FLOW_WORK)/handoff/vpf_top
+top-handoff: top-final
+	$(call flow_orfs,vpf_top,do-generate_abstract)
+	mkdir -p $(TOP_HANDOFF)
+	cp $(call flow_results,vpf_top)/6_final.gds $(TOP_HANDOFF)/vpf_top.gds
+	cp $(call flow_results,vpf_top)/6_final.v $(TOP_HANDOFF)/vpf_top.v
+	cp $(call flow_results,vpf_top)/6_final.spef $(TOP_HANDOFF)/vpf_top.spef
+	cp $(call flow_results,vpf_top)/vpf_top.lef $(TOP_HANDOFF)/
+	cp $(FLOW_ROOT)/flow/vpf_top.sdc $(TOP_HANDOFF)/
 
 # both levels through placement, the top on the placed bank's views, with their reports
 flow-place: bank-abstract

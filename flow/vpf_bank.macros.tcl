@@ -74,13 +74,14 @@ foreach inst $outer_column y [list $bottom_y $top_y] {
     place_macro -macro_name [$inst getName] -location [list $outer_x $y] -orientation R0
 }
 
-# The tag macro faces the inner edge (R0 puts its pins west), centred on the clock pin's height, with room
-# for the inner edge registers and its own hold buffers west of it.
+# The tag macro is centred on the clock pin's height, with a strip for the inner edge registers west of it.
+# It is mirrored (MY) so that its pins face east, into the lookup logic: facing the inner edge, its read and
+# write data wrapped round its south end and overflowed global routing there.
 set tag_master [$tag_macro getMaster]
 set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
 set tag_x [vpf_snap [expr {$core_left + 8.0}]]
 set tag_y [vpf_snap [expr {($core_bottom + $core_top - $tag_height) / 2}]]
-place_macro -macro_name [$tag_macro getName] -location [list $tag_x $tag_y] -orientation R0
+place_macro -macro_name [$tag_macro getName] -location [list $tag_x $tag_y] -orientation MY
 
 puts [format "vpf_bank macros: channel %.1f um, inner column at %.3f, outer column at %.3f, tag at %.3f" \
     $channel $inner_x $outer_x $tag_x]

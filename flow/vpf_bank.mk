@@ -22,8 +22,17 @@ include $(PROJECT_ROOT)/flow/common.mk
 # the typical corner serves only the views for the top
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# scan: four chains of clk, from scan_in[i] to scan_out[i], flip-flops swapped after the floorplan and
+# stitched by location after a first placement
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = 4
+export SCAN_IN_PORTS = $(foreach i,0 1 2 3,scan_in[$(i)])
+export SCAN_OUT_PORTS = $(foreach i,0 1 2 3,scan_out[$(i)])
+export SCAN_CLOCKS = clk clk clk clk
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/vpf_bank.outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/scan_replace.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/vpf_bank.pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/vpf_bank.macros.tcl
 export CORE_UTILIZATION_TARGET = 53
@@ -33,6 +42,31 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT_ROOT)/flow/vpf_bank.pdn.tcl
 
+# placement
+# At the shared density of 0.55 the placer packed the control strip west of the macros to 60 to 80% and left
+# the bands north and south of the macro columns empty, and global routing overflowed there. A lower target
+# spreads the logic over those bands.
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
+
+# clock tree, then timing repair against the port budgets that follow it
+# SLVT tree buffers and clock gates, and leaf clusters of at most 16 sinks within 20 um, keep the slowest sink
+# near the bank's 300 ps at the slow corner. The smaller clusters also halved the hold buffers on shift paths.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/vpf_bank.cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/vpf_bank.post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_SDC = $(PROJECT_ROOT)/flow/vpf_bank.sdc
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vpf_bank.grt.tcl
+# Some thousand gcell edges west of the inner column stayed one or two tracks over after 30 congestion
+# iterations, so global routing hands them on to the detailed router instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The incremental global route after repair at this stage takes no -allow_congestion and ran 20 minutes on the
+# overflow that was left without ending, so repair waits for an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,9 +1,14 @@
-# die and core from the synthesized area: cells and macros over the core at the target utilization
+# die and core from the synthesized area: cells and macros over the core at the target utilization, with each
+# flip-flop at the size of the scan flip-flop that replaces it after the floorplan
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQN(x\d+)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+        set master [$db findMaster SDFH${drive}_$flavour]
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set core_area [expr {$area * 100.0 / $::env(CORE_UTILIZATION_TARGET)}]

@@ -1,5 +1,5 @@
-# modes func and shift; the flow reads this file without SIGNOFF_MODE and times func
-set mode func
+# modes func and shift; the flow reads this file without SIGNOFF_MODE, times func and leaves the scan enable free
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
@@ -15,12 +15,13 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan enable
+# The flow leaves the scan enable free, so that the shift paths between scan flip-flops get their hold repair
+# beside the functional paths at the same edge.
 if {$mode eq "shift"} {
     # shift mode runs with the scan enable held high
     set_case_analysis 1 [get_ports scan_en]
-} else {
-    # functional mode holds the scan enable low, as the interface requires; it is a static test pin and is
-    # not timed as data in either mode
+} elseif {$mode eq "func"} {
+    # functional mode holds the scan enable low, as the interface requires
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -34,7 +35,11 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The views for the top leave out the driving cell (BANK_VIEWS), which write_timing_model would count into
+# every arc.
+if {![info exists ::env(BANK_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -50,6 +55,14 @@ set_input_delay {*}$outside -max $inner_budget $inner_inputs
 set_input_delay {*}$outside -min 0 $inner_inputs
 set_output_delay {*}$outside -max $inner_budget $inner_outputs
 set_output_delay {*}$outside -min 0 $inner_outputs
+
+# The scan enable changes only between capture and shift, whose clock runs at 10 ns, so the flow gives its paths
+# eleven cycles of clk and keeps their hold check at the launching edge. The views for the top time it at one
+# cycle, as the top's shift mode will.
+if {$mode eq "flow" && ![info exists ::env(BANK_VIEWS)]} {
+    set_multicycle_path -setup 11 -from [get_ports scan_en]
+    set_multicycle_path -hold 10 -from [get_ports scan_en]
+}
 
 # channel port on the outer edge, abutting the channel controller
 if {$mode eq "shift"} {

@@ -10,6 +10,7 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/vpf_top.sdc
 BANK_VIEWS = $(BANK_WORK)/results/asap7/vpf_bank/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(BANK_VIEWS)/vpf_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(BANK_VIEWS)/vpf_bank_slow.lib
+export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 include $(PROJECT_ROOT)/flow/common.mk
@@ -25,13 +26,42 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT_ROOT)/flow/vpf_top.pdn.tcl
 
+# scan: the spine's clk registers on 15 chains and its pclk registers on one, from scan_in to scan_out[32] to [47],
+# swapped after the floorplan and stitched by location after a first placement; the banks' own chains reach
+# scan_out[0] to [31] straight from their scan outputs. The ports are at the south edge, so each chain takes a
+# column of the spine, north up one half and back down the other, and both its ends lie at that edge.
+SPINE_CHAINS = 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = 16
+export SCAN_ORDER = columns
+export SCAN_IN_PORTS = $(foreach i,$(SPINE_CHAINS) 47,scan_in[$(i)])
+export SCAN_OUT_PORTS = $(foreach i,$(SPINE_CHAINS) 47,scan_out[$(i)])
+export SCAN_CLOCKS = $(foreach i,$(SPINE_CHAINS),clk) pclk
+export SCAN_NOT_LAST = */stage1*
+export SCAN_PASS_THROUGH = $(shell for b in 0 1 2 3 4 5 6 7; do for i in 0 1 2 3; do echo "u_bank$$b/scan_out[$$i] scan_out[$$((4 * b + i))]"; done; done)
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
+
 # The stock report after each stage takes minutes at this size (report_power above all): report_place.tcl
 # gives the placed figures instead.
 export SKIP_REPORT_METRICS = 1
 
+# clock tree: an own trunk to the banks' pins and the spine's branches, the tree below the branches, then the
+# branches padded to the banks' registers and the port budgets read again before repair
+export PRE_CTS_TCL = $(PROJECT_ROOT)/scripts/top_clock.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/top_clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Repair works on the worst quarter of the failing endpoints: a full pass over every one took most of an hour a
+# stage at this size.
+export TNS_END_PERCENT = 25
+export TOP_SDC = $(PROJECT_ROOT)/flow/vpf_top.sdc
+# mean insertion of the bank's own tree, clock pin to its registers, at the slow corner (bank run B7c: 231 to 312 ps)
+export BANK_CLOCK_LATENCY = 275
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/top_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/vpf_top.layer_rc.tcl

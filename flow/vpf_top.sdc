@@ -1,5 +1,5 @@
-# modes func and shift; the flow reads this file without SIGNOFF_MODE and times func
-set mode func
+# modes func and shift; the flow reads this file without SIGNOFF_MODE, times func and leaves the scan enable free
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
@@ -17,12 +17,13 @@ set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # scan enable
+# The flow leaves the scan enable free, so that the shift paths between scan flip-flops get their hold repair
+# beside the functional paths at the same edge.
 if {$mode eq "shift"} {
     # shift mode runs with the scan enable held high
     set_case_analysis 1 [get_ports scan_en]
-} else {
-    # functional mode holds the scan enable low, as the interface requires; it is a static test pin and is
-    # not timed as data in either mode
+} elseif {$mode eq "func"} {
+    # functional mode holds the scan enable low, as the interface requires
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -100,6 +101,40 @@ set_input_delay {*}$outside -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$outside -min 0 $clk_scan_inputs
 set_output_delay {*}$outside -max $scan_budget $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
+
+# the banks' chains, scan_in and scan_out [0] to [31]
+set bank_scan_inputs {}
+set bank_scan_outputs {}
+for {set chain 0} {$chain < [llength [get_pins u_bank*/scan_in*]]} {incr chain} {
+    lappend bank_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend bank_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+if {$mode ne "shift"} {
+    # These ports at the south edge reach banks as far as the north row. With the scan enable low the banks' scan
+    # inputs load no register and their scan outputs carry nothing that is read, but the bank's timing model has
+    # no arcs that depend on the enable, so outside shift mode they get no setup check. They keep their hold
+    # check, and shift mode times them at 10 ns.
+    set_false_path -setup -from $bank_scan_inputs
+    # the banks' scan outputs, for the same reason
+    set_false_path -setup -to $bank_scan_outputs
+}
+
+# The scan enable changes only between capture and shift, whose clock runs at 10 ns, so the flow gives its paths
+# eleven cycles of clk and keeps their hold check at the launching edge.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 11 -from [get_ports scan_en]
+    set_multicycle_path -hold 10 -from [get_ports scan_en]
+    # The enable reaches the pclk registers too, where the bound on clk to pclk paths below would take
+    # precedence over the multicycle path; the flow times it against clk alone.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
+    # Shift paths into the scan inputs run at 10 ns as well. The spine's chains start at the south edge and may
+    # reach the north, so they get the same eleven cycles, and keep their hold check.
+    set shift_pins [get_pins -hierarchical */SI]
+    if {[llength $shift_pins]} {
+        set_multicycle_path -setup 11 -to $shift_pins
+        set_multicycle_path -hold 10 -to $shift_pins
+    }
+}
 set_input_delay {*}$apb_outside -max $apb_budget [get_ports "scan_in\[$apb_chain\]"]
 set_input_delay {*}$apb_outside -min 0 [get_ports "scan_in\[$apb_chain\]"]
 set_output_delay {*}$apb_outside -max $apb_budget [get_ports "scan_out\[$apb_chain\]"]

@@ -1,5 +1,5 @@
 # Holds a placed bank and the flow's settings to the floorplan targets: utilization, macro keep-outs and
-# orientation, pin sides and routing layers, and the scan chains once they are stitched. Prints each fault and
+# orientation, pin sides, routing layers and scan chains. Prints each fault and
 # exits 1 on any. CHECK_CASE names a Tcl file that alters the design first, for the check's own test cases.
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -58,7 +58,7 @@ foreach macro $macros {
 }
 
 # macro orientation: data macros in two columns, the inner (west) one MY and the outer one R0, each with its
-# pin edge towards the channel between them; the tag macro R0 with its pins towards the inner edge
+# pin edge towards the channel between them; the tag macro MY with its pins towards the inner column
 set data {}
 foreach macro $macros {
     if {[[$macro getMaster] getName] eq "fakeram7_64x256"} { lappend data $macro }
@@ -87,8 +87,8 @@ if {[llength $data] != 4} {
 }
 foreach macro $macros {
     if {[[$macro getMaster] getName] ne "fakeregfile_128x64"} continue
-    if {[$macro getOrient] ne "R0"} {
-        lappend faults "tag macro [$macro getName] is [$macro getOrient], not R0"
+    if {[$macro getOrient] ne "MY"} {
+        lappend faults "tag macro [$macro getName] is [$macro getOrient], not MY"
     }
     if {[llength $data] == 4 && [[$macro getBBox] xMax] > [[[lindex $data 0] getBBox] xMin]} {
         lappend faults "tag macro [$macro getName] is not between the inner column and the inner edge"
@@ -144,27 +144,98 @@ foreach net [$block getNets] {
     }
 }
 
-# scan chains, once stitched: every chain input drives the scan input of a scan flop
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
-}
-if {$scan_flops} {
-    foreach bterm [$block getBTerms] {
-        if {![string match scan_in* [$bterm getName]]} continue
-        set reaches 0
-        set net [$bterm getNet]
-        if {$net ne "NULL"} {
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} { set reaches 1 }
+# scan chains: SCAN_CHAINS of them, each from its scan input port through scan flip-flops to its own scan output
+# port, every scan flip-flop on exactly one chain, and lengths within one flip-flop of each other. A chain is
+# traced through the buffers and inverters that repair puts on its nets.
+proc chain_step {net} {
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::env(SCAN_OUT_PORTS)} { lappend found [list port $bterm] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$iterm getMTerm] getName]
+            if {$name eq "SI"} {
+                lappend found [list flop $inst]
+                continue
+            }
+            set outputs {}
+            set inputs 0
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal]} { lappend outputs $other }
+                if {[$other isInputSignal]} { incr inputs }
+            }
+            if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                lappend nets [[lindex $outputs 0] getNet]
             }
         }
-        if {!$reaches} {
-            lappend faults "[$bterm getName] does not reach a scan flop"
-        }
     }
+    return $found
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} { lappend scan_flops $inst }
+}
+set chains $::env(SCAN_CHAINS)
+if {![llength $scan_flops]} {
+    lappend faults "no scan flip-flops, $chains chains expected"
 } else {
-    puts "note: no scan flops yet, chains not checked"
+    set on_chain [dict create]
+    set lengths {}
+    foreach in_name $::env(SCAN_IN_PORTS) out_name $::env(SCAN_OUT_PORTS) {
+        set port [$block findBTerm $in_name]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            lappend faults "scan input $in_name is missing or unconnected"
+            continue
+        }
+        set net [$port getNet]
+        set length 0
+        while 1 {
+            set next [chain_step $net]
+            if {[llength $next] != 1} {
+                lappend faults "chain from $in_name forks or stops after $length flip-flops ([llength $next] scan loads)"
+                break
+            }
+            lassign [lindex $next 0] kind next
+            if {$kind eq "port"} {
+                if {[$next getName] ne $out_name} {
+                    lappend faults "chain from $in_name ends at [$next getName], not $out_name"
+                }
+                break
+            }
+            if {[dict exists $on_chain $next]} {
+                lappend faults "chain from $in_name meets [$next getName] a second time"
+                break
+            }
+            dict set on_chain $next 1
+            incr length
+            set net [[$next findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                lappend faults "chain from $in_name stops at [$next getName], whose output is open"
+                break
+            }
+        }
+        lappend lengths $length
+    }
+    if {[llength $lengths] != $chains} {
+        lappend faults "[llength $lengths] scan chains, not $chains"
+    }
+    if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        lappend faults "scan chains are not balanced: $lengths flip-flops"
+    }
+    set loose [expr {[llength $scan_flops] - [dict size $on_chain]}]
+    if {$loose} {
+        lappend faults "$loose of [llength $scan_flops] scan flip-flops are on no chain"
+    }
+    puts "scan chains: $lengths flip-flops"
 }
 
 foreach fault $faults {

@@ -1,30 +1,37 @@
 # The bank's views for the top, one corner a session: with both corners loaded, the fast view would get the
 # slow clock-to-output and hide hold misses at the top.
 set corner $::env(ABSTRACT_CORNER)
-# from the bank's latest placed database: detailed placement, or global placement in CI
-set stage 3_3_place_gp
-if {[file exists $::env(RESULTS_DIR)/3_place.odb]} {
-    set stage 3_place
-}
+set stage [expr {[info exists ::env(ABSTRACT_ODB)] ? $::env(ABSTRACT_ODB) : "6_final.odb"}]
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/$stage.odb
+read_db $::env(RESULTS_DIR)/$stage
+set name $::env(DESIGN_NAME)
 
-# The constraints are read without the ports' driving cell, which write_timing_model would add into every arc.
-set source [open $::env(SDC_FILE)]
-set text [regsub -all -line {^set_driving_cell .*$} [read $source] ""]
-close $source
-set stripped $::env(OBJECTS_DIR)/vpf_bank_abstract.sdc
-set sink [open $stripped w]
-puts $sink $text
-close $sink
-read_sdc $stripped
-
+# parasitics: extracted from the routed wires, or estimated from a placed database for CI's top synthesis
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set routed [string match 6_* $stage]
+if {$routed} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
 }
+
+# The constraints leave out the ports' driving cell (BANK_VIEWS), which write_timing_model would count into
+# every arc, and keep the scan enable free, so that one view serves both modes at the top.
+set ::env(BANK_VIEWS) 1
+set ::clock_tree_built $routed
+read_sdc $::env(BANK_SDC)
+if {$routed} {
+    read_spef $::env(RESULTS_DIR)/${name}_$corner.spef
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -1,0 +1,25 @@
+# The platform derates every routing layer by 25%, and with that the table logic west of the macros and the
+# datapath channel overflowed, almost all of it on the vertical layers. Those keep every track here, and the
+# horizontal layers, which were at most 46% used, keep 90%.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.0
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M6 0.10
+
+# The tree's root nets come with a double-spacing rule. With overflow left, global routing drops that rule
+# from one net per round of its iterations and starts again, so the rules are taken off here at once.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# The flow's incremental global routes (around repair and power recovery) take no -allow_congestion and stop on
+# the few overflowed edges that the first route hands on to the detailed router, so they are given it here, with
+# a short round of iterations.
+rename global_route vpf_global_route
+proc global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+        lappend args -allow_congestion -congestion_iterations 5
+    }
+    vpf_global_route {*}$args
+}
