@@ -13,13 +13,11 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# The flow's incremental global routes (around repair and power recovery) take no -allow_congestion and stop on
-# the few overflowed edges that the first route hands on to the detailed router, so they are given it here, with
-# a short round of iterations.
+# Repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR) and power recovery is off, so the flow's incremental
+# global routes have nothing to reroute. They take no -allow_congestion and would stop on the few edges that the
+# first route leaves over for the detailed router, so they are left out.
 rename global_route vpf_global_route
 proc global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-        lappend args -allow_congestion -congestion_iterations 5
-    }
+    if {"-start_incremental" in $args || "-end_incremental" in $args} return
     vpf_global_route {*}$args
 }

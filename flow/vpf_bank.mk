@@ -70,3 +70,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The incremental global route after repair at this stage takes no -allow_congestion and ran 20 minutes on the
 # overflow that was left without ending, so repair waits for an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# ASAP7 has no antenna rules and no diode cell. The repair at global route found nothing and left no routes for
+# the parasitics that follow it (EST-0005); the antenna check after detailed routing stays.
+export SKIP_ANTENNA_REPAIR = 1

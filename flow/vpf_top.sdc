@@ -115,8 +115,15 @@ if {$mode ne "shift"} {
     # no arcs that depend on the enable, so outside shift mode they get no setup check. They keep their hold
     # check, and shift mode times them at 10 ns.
     set_false_path -setup -from $bank_scan_inputs
-    # the banks' scan outputs, for the same reason
-    set_false_path -setup -to $bank_scan_outputs
+    # the banks' scan outputs, for the same reason, once the scan stitch has joined them to their ports (the
+    # synthesized netlist leaves those ports tied low)
+    set joined {}
+    foreach net [get_nets -quiet -of_objects [get_pins -quiet u_bank*/scan_out*]] {
+        lappend joined {*}[get_ports -quiet -of_objects $net] {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $joined]} {
+        set_false_path -setup -to $bank_scan_outputs
+    }
 }
 
 # The scan enable changes only between capture and shift, whose clock runs at 10 ns, so the flow gives its paths
