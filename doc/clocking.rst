@@ -85,6 +85,18 @@ These estimates are replaced by the insertion and skew script after the first cl
 Note that the 25 ps margin does not cover the 5% late derate, which adds 28.5 ps to 570 ps.
 If the 595 ps limit is read on derated arrivals, a bank's tree must stay within 296 ps.
 
+Trees as built
+--------------
+
+The bank's tree (``flow/vpf_bank.cts.tcl``) uses SLVT BUFx24 buffers and ICGx4 gates, clusters the sinks 16 to a buffer within 20 um, and takes the six SRAM clock pins off the tree while it is built, then hangs each on an ungated leaf net of its own.
+In run B7d it reaches its flip-flops in 212.2 to 311.8 ps (mean 275.6 ps) and its SRAM clock pins in 265.6 to 296.8 ps, slow corner with the 5% late derate, from clock wires estimated on M5.
+The slowest flip-flop is 11.8 ps over the bank's 300 ps with the derate and about 3 ps under it without.
+
+The top's trunk (``scripts/top_clock.tcl``) runs from the north port down the spine's centre to a centre buffer and then north and south to the four row taps, every tap at the same trunk length, on M6 and M7 at double width and spacing.
+``scripts/top_clock_balance.tcl`` pads every spine branch, and every clock gate's branch on its own, to the bank registers' arrival, taken as the bank pin's arrival plus 275 ps.
+In run T7 the estimate with clock wires on M5 gives 415.6 to 432.8 ps at the bank pins and 674.2 to 723.0 ps at the spine registers, and with single-width M7 for the trunk 324 to 329 ps at the bank pins.
+Both exceed the 270 ps at the bank pins that the split above allows, so clock insertion is open until the routed figures are taken.
+
 Skew window
 -----------
 

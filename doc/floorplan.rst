@@ -70,6 +70,12 @@ With the 8 ps hold uncertainty, a local clock skew of about 20 ps and a fast-cor
 The channel must hold up to five buffers for each of the 1,136 switching macro inputs (264 on each data macro, 80 on the tag macro with its write mask tied), about 5,700 cells in all.
 They are counted within the 22,000 placed cells, which leaves about 16,000 for the logic.
 
+The bank as built is larger than this estimate.
+It holds 35,524 cells at synthesis, and the outline counts every flip-flop at the size of its scan twin, so the cells and macros take 11,722 um² at the floorplan.
+At 53% and aspect 1.2 that gives a die of 138.240 x 164.160 um (53.2%, aspect 1.19, run B7d).
+The tag macro is placed MY, with its pins facing east towards the inner column, so that its 128 data pins do not wrap round its south end into the strip beside the inner edge.
+In runs B7a to B7d the in-flight table's logic filled the strip west of the macro columns, while the bands north and south of the columns stayed nearly empty, and global routing overflowed there on the vertical layers (runs/bank-route.rst).
+
 Pins
 ----
 

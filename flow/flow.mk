@@ -23,7 +23,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
-.PHONY: flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-abstract bank-handoff top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
+.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-abstract bank-handoff top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
 
 bank-synth:
 	$(call flow_orfs,vpf_bank,synth)
@@ -103,6 +103,16 @@ place-report:
 	$(call flow_run,vpf_bank,report_place.tcl,report_place)
 	$(call flow_run,vpf_top,count_units.tcl,count_units)
 	$(call flow_run,vpf_top,report_place.tcl,report_place)
+
+# a small picture of one database of each level (PICTURE_ODB, 6_final.odb unless given)
+PICTURE_ODB ?= 6_final.odb
+pictures: bank-picture top-picture
+
+bank-picture:
+	$(call flow_run,vpf_bank,layout_picture.tcl,picture,PICTURE_ODB=$(PICTURE_ODB))
+
+top-picture:
+	$(call flow_run,vpf_top,layout_picture.tcl,picture,PICTURE_ODB=$(PICTURE_ODB))
 
 # CI: the bank through global placement, then its constraints, macros and supplies, then the floorplan targets
 ci-place:

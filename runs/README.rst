@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` with ideal clocks, 5% derates (10% on the SRAMs) and 27 ps of setup uncertainty.
+Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` with 5% derates (10% on the SRAMs) and 27 ps of setup uncertainty, with ideal clocks up to placement and propagated clocks from the clock tree on.
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
@@ -141,3 +141,80 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      -
      - 191,140, 70%
      - top-place.rst
+   * - B7a
+     - ``vpf_bank``
+     - 2c08cca (bank files of dc40973)
+     - global route, stopped
+     - +0.7 (after the tree)
+     - 0
+     - +3.1
+     - 111,969
+     -
+     - 56% after the tree
+     - bank-route.rst
+   * - B7b
+     - ``vpf_bank``
+     - 2c08cca
+     - global route, stopped
+     - +0.7 (after the tree)
+     - 0
+     - +3.4
+     - 82,288 at iteration 5
+     -
+     -
+     - bank-route.rst
+   * - B7c
+     - ``vpf_bank``
+     - 2c08cca
+     - global route, stopped
+     - -1.3 (after the tree)
+     - -3.5
+     - +0.9
+     - 1,050 at iteration 25
+     -
+     -
+     - bank-route.rst
+   * - B7d
+     - ``vpf_bank``
+     - 2c08cca
+     - global route, detailed route running at landing
+     - -163.7 (global route, no repair)
+     - -14,643
+     - -57.3
+     - 187
+     - not reached
+     - 59.1%
+     - bank-route.rst
+   * - D1 to D3
+     - ``vpf_top``
+     - 15a3751 and 2c08cca, development views
+     - clock tree, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - T6
+     - ``vpf_top``
+     - 00fd85e, views of B7a after its tree
+     - placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - T7
+     - ``vpf_top``
+     - 00fd85e, views of B7a after its tree
+     - global route; first detailed pass
+     - -83.7 (global route)
+     - -6,600
+     - +10.0
+     - 0
+     - 29,108 after the first pass
+     - 71.1%
+     - top-route.rst
