@@ -177,12 +177,12 @@ A run whose RTL is named as a snapshot was made from the working files at that t
    * - B7d
      - ``vpf_bank``
      - 2c08cca
-     - global route, detailed route running at landing
+     - detailed route, second pass
      - -163.7 (global route, no repair)
      - -14,643
      - -57.3
      - 187
-     - not reached
+     - 75,564 after the first pass
      - 59.1%
      - bank-route.rst
    * - D1 to D3

@@ -94,5 +94,8 @@ The vertical demand lies in the 50 um strip west of the macro columns, where the
 A lower placement density and a turned tag macro did not remove it, and only giving the router every M3 and M5 track did.
 The floorplan needs rework before the next placement: the macro columns against the outer edge, or a wider strip for the table.
 
+B7d's detailed routing, limited to three passes, started from this global route at 21:12 with 6 threads and took 17 GB.
+Its first pass ended with 75,564 violations after about 16 minutes, and the next pass stood at 58,795 at 80% of its area, so the bank is far from a clean route on this floorplan.
+
 Not reached in these runs: detailed routing to a clean result, the DRC and antenna counts, timing at each corner after extraction, the bank's views from the routed database and the full ``signoff run``.
 The bank's slowest flip-flop is 11.8 ps over the 300 ps budget with the 5% late derate, and 3 ps under it without.

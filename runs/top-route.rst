@@ -65,5 +65,7 @@ From T6 the views come from B7a's database after its tree, with the bank's tree 
 
 The worst paths at global route are ``u_bank6/slot_valid`` (the miss-return grant from the north edge, with an unbuffered last wire of 214 ps), the demand and grant inputs of banks 6 and 7, the channel inputs ``ch_req_ready``, ``ch_fill_valid`` and ``ch_fill_tag`` into every bank, and the enables of the two response clock gates, whose gated trees take about 100 ps off their paths.
 
+The first detailed routing pass took 35 GB, and a second start from T7's global route, meant to stop after one pass, was stopped at 40% so that the bank's detailed routing would fit in the machine's 47 GB beside it.
+
 Not reached in these runs: a clean detailed route, GDS with the routed bank, timing at each corner after extraction, the insertion and skew after routing, DRC and antennas, and the full ``signoff run``.
 The routed bank's LEF must be compared with the one that T7 used before a sign-off on T7 counts.

@@ -9,7 +9,7 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
 No such run has been made: neither level is routed clean yet, so no full `signoff run` has been made at either level.
-The figures below come from commits 00fd85e (RTL, frozen) to this one; each names its run and the commit whose RTL it used, runs/README.rst holds the table of runs and their records, and the picture is run T7 at global route (the banks drawn as their abstracts).
+Each figure below names its run and the commit whose RTL it used (the RTL is frozen at 00fd85e, and the latest figures, of the runs at global route and the CI run, were taken on 42e51c3), runs/README.rst holds the table of runs and their records, and the picture is run T7 at global route (the banks drawn as their abstracts).
 
 ## Targets and results
 
@@ -69,7 +69,7 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 
-- routing: the bank's global route leaves 187 gcells over (B7d) and its timing at global route is unrepaired (setup -163.7 ps, hold -57.3 ps), and the ECO stage on the routed database is not written; the top routes globally with no overflow but misses setup by 83.7 ps (T7), and no detailed route of either level has finished clean
+- routing: the bank's global route leaves 187 gcells over and its first detailed pass 75,564 violations (B7d), its timing at global route is unrepaired (setup -163.7 ps, hold -57.3 ps), and the ECO stage on the routed database is not written; the top routes globally with no overflow but misses setup by 83.7 ps (T7), and no detailed route of either level has finished clean
 - no GDS, no hand-off views and no full `signoff run` at either level, so gatesim, equivalence, crossings, layout, power, IR drop, DRC, LVS and timing after extraction are not judged
 - clock insertion: the bank's tree reaches its slowest flop at 311.8 ps against 300 ps, and the top's trunk reaches the bank pins at about 420 ps against about 283 ps on estimates
 - flat timing, the per-bank latency and slack table and the scan shift simulation have run on estimates and placed databases only
