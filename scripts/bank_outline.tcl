@@ -1,13 +1,13 @@
+source [file join [file dirname [info script]] check_faults.tcl]
+
 if {![info exists ::env(FLOORPLAN_ODB)] || ![file readable $::env(FLOORPLAN_ODB)]} {
-    puts "CHECK FAIL: FLOORPLAN_ODB [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : {}}] is missing"
-    exit 1
+    give_up "FLOORPLAN_ODB [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : {}}] is missing"
 }
 read_db $::env(FLOORPLAN_ODB)
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)
 }
 set block [ord::get_db_block]
-set faults {}
 
 # starting utilization: cells and macros over the core, before taps and repair
 set core [$block getCoreArea]
@@ -46,10 +46,5 @@ if {abs($aspect - $target) > $tolerance} {
     lappend faults [format "aspect %.3f is outside %s +- %s" $aspect $target $tolerance]
 }
 
-foreach fault $faults {
-    puts "CHECK FAIL: $fault"
-}
-if {[llength $faults]} {
-    exit 1
-}
+stop_on_faults
 puts "CHECK PASS: bank outline and starting utilization"

@@ -36,12 +36,7 @@ foreach pin $sinks {
     set clock [get_name $clocks]
     dict lappend arrivals $clock [list $arrival [get_full_name $pin]]
 }
-foreach name [lrange $unreached 0 9] {
-    lappend faults "clock pin $name is reached by no single clock"
-}
-if {[llength $unreached] > 10} {
-    lappend faults "[expr {[llength $unreached] - 10}] more clock pins are reached by no single clock"
-}
+add_faults $unreached "clock pin %s is reached by no single clock" "more clock pins are reached by no single clock"
 
 # figures by clock and by level, with the latest and earliest pins
 dict for {clock list} $arrivals {

@@ -1,21 +1,7 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set ::env(SIGNOFF_MODE) $mode
-set faults {}
-
-proc give_up {text} {
-    puts "CHECK FAIL: $text"
-    exit 1
-}
-
-proc stop_on_faults {} {
-    foreach fault $::faults {
-        puts "CHECK FAIL: $fault"
-    }
-    if {[llength $::faults]} {
-        exit 1
-    }
-}
+source [file join [file dirname [info script]] check_faults.tcl]
 
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)
@@ -82,12 +68,7 @@ foreach inst [get_cells -hierarchical *] {
         lappend unlinked "[get_full_name $inst] ([get_property $inst ref_name])"
     }
 }
-foreach inst [lrange $unlinked 0 9] {
-    lappend faults "instance $inst has no cell"
-}
-if {[llength $unlinked] > 10} {
-    lappend faults "[expr {[llength $unlinked] - 10}] more instances have no cell"
-}
+add_faults $unlinked "instance %s has no cell" "more instances have no cell"
 stop_on_faults
 
 # parasitics: each bank copy, then the top
@@ -136,18 +117,8 @@ foreach driver $bare {
         lappend unread $driver
     }
 }
-foreach driver [lrange $unread 0 9] {
-    lappend faults "net of $driver has no parasitics"
-}
-if {[llength $unread] > 10} {
-    lappend faults "[expr {[llength $unread] - 10}] more driven nets have no parasitics"
-}
-foreach pair [lrange $partial 0 9] {
-    lappend faults "no parasitics from $pair"
-}
-if {[llength $partial] > 10} {
-    lappend faults "[expr {[llength $partial] - 10}] more loads lack parasitics on their driver's level"
-}
+add_faults $unread "net of %s has no parasitics" "more driven nets have no parasitics"
+add_faults $partial "no parasitics from %s" "more loads lack parasitics on their driver's level"
 stop_on_faults
 
 # constraints of the top, with propagated clocks once a tree is built

@@ -1,10 +1,5 @@
 set limit $::env(LATENCY_LIMIT)
-set faults {}
-
-proc give_up {text} {
-    puts "CHECK FAIL: $text"
-    exit 1
-}
+source [file join [file dirname [info script]] check_faults.tcl]
 
 # worst hit latency of each bank over every bench run
 set logs [glob -nocomplain [file join $::env(BENCH_OUT) bench run.*.log]]
@@ -77,10 +72,5 @@ foreach row $rows {
 }
 puts "latency in cycles, the worst over [llength $logs] bench logs; slack in ps"
 
-foreach fault $faults {
-    puts "CHECK FAIL: $fault"
-}
-if {[llength $faults]} {
-    exit 1
-}
+stop_on_faults
 puts "CHECK PASS: hit latency within $limit cycles and route slack met for every bank"

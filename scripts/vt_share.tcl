@@ -1,19 +1,17 @@
 set limit $::env(VT_LIMIT_PCT)
-set faults {}
+source [file join [file dirname [info script]] check_faults.tcl]
 set counts [dict create]
 
 # cells of each level by threshold voltage, macros, taps and fill aside
 foreach level {vpf_bank vpf_top} variable {BANK_ODB TOP_ODB} {
     if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
-        puts "CHECK FAIL: $variable [expr {[info exists ::env($variable)] ? $::env($variable) : {}}] is missing"
-        exit 1
+        give_up "$variable [expr {[info exists ::env($variable)] ? $::env($variable) : {}}] is missing"
     }
     set db [odb::dbDatabase_create]
     odb::read_db $db $::env($variable)
     set block [[$db getChip] getBlock]
     if {[$block getName] ne $level} {
-        puts "CHECK FAIL: $::env($variable) holds [$block getName], not $level"
-        exit 1
+        give_up "$::env($variable) holds [$block getName], not $level"
     }
     if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
         source $::env(CHECK_CASE)
@@ -49,10 +47,5 @@ foreach level {vpf_bank vpf_top design} {
     }
 }
 
-foreach fault $faults {
-    puts "CHECK FAIL: $fault"
-}
-if {[llength $faults]} {
-    exit 1
-}
+stop_on_faults
 puts "CHECK PASS: SLVT share within $limit% at each level and over the design"
