@@ -1,10 +1,14 @@
 include = "signoff/vpf_bank.limits.toml"
 design = "designs/vpf_bank.json"
 
+# the flow's build folder
+[vars]
+build = "build"
+
 [files]
-synth = "build/vpf_bank/results/asap7/vpf_bank/base/1_2_yosys.v"
-odb = "build/vpf_bank/results/asap7/vpf_bank/base/6_final.odb"
-gds = "build/vpf_bank/results/asap7/vpf_bank/base/6_final.gds"
+synth = "$build/vpf_bank/results/asap7/vpf_bank/base/1_2_yosys.v"
+odb = "$build/vpf_bank/results/asap7/vpf_bank/base/6_final.odb"
+gds = "$build/vpf_bank/results/asap7/vpf_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"
