@@ -51,6 +51,58 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into the spine's 16 chains after a first placement; the banks' scan outputs are joined to their ports there"
 
+# crossings, searched in func mode alone, since shift mode only shifts the chains
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync_clk.stage1"]
+modes = ["func"]
+reason = "asynchronous reset input, taken only by the two flops of vpf_reset_sync on clk and then pipelined as the clk domain's synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_sync_pclk.stage1"]
+modes = ["func"]
+reason = "asynchronous reset input, taken only by the two flops of vpf_reset_sync on pclk and then registered as the APB interface's synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+to = ["u_registers.u_sync_request.stage1"]
+reason = "APB access request, a level held until its acknowledge is seen, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge"]
+to = ["u_apb.u_sync_acknowledge.stage1"]
+reason = "acknowledge of the four-phase handshake, a level that follows the synchronized request, synchronized into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.clk_stage_n"]
+to = ["u_apb.u_sync_clk_reset.stage1"]
+reason = "reset state of the clk domain, a level read as STATUS bit 0 and used to refuse clk-domain accesses, synchronized into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_word", "u_apb.access_write", "u_apb.access_wdata", "u_apb.access_wstrb"]
+to = ["u_registers.cfg_*", "u_registers.access_rdata"]
+reason = "word address, write data and strobe are loaded before the request rises and held until its acknowledge is seen, and the clk side uses them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_rdata", "u_registers.access_error"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "read data and error are loaded on the synchronized request before the acknowledge rises and held until the next access, and the APB side takes them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "with scan_en held low these chain inputs reach only scan pins inside the banks that the enable deselects. The SDC drops their setup check outside shift mode because the bank's timing model has no arc that depends on the enable."
+
 # Bumps stand on a 50 um array for each rail, VDD on crossings of its M8 and M9 straps from (28.48, 28.48) um and
 # VSS on the crossings of its own straps 27.6 um off in both directions, the nearest to 25 um. Each bump's pad
 # covers 16 um of its M9 strap, which takes the current at five points 4 um apart.
