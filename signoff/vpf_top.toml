@@ -88,13 +88,13 @@ reason = "reset state of the clk domain, a level read as STATUS bit 0 and used t
 scheme = "qualified"
 from = ["u_apb.access_word", "u_apb.access_write", "u_apb.access_wdata", "u_apb.access_wstrb"]
 to = ["u_registers.cfg_*", "u_registers.access_rdata"]
-reason = "word address, write data and strobe are loaded before the request rises and held until its acknowledge is seen, and the clk side uses them only on the synchronized request"
+reason = "word address, write data and strobe are loaded with the request and held until its acknowledge is seen. They settle within one clk period, before the synchronized request lets the clk side use them."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.access_rdata", "u_registers.access_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
-reason = "read data and error are loaded on the synchronized request before the acknowledge rises and held until the next access, and the APB side takes them only on the synchronized acknowledge"
+reason = "read data and error are loaded with the acknowledge and held until the next access. They settle within one clk period, before the synchronized acknowledge lets the APB side take them."
 
 [[crossing]]
 scheme = "other"
