@@ -209,6 +209,9 @@ sources.VSS = [
     ["M6", 81.8, 158.193], ["M6", 92.6, 158.193], ["M6", 103.4, 158.193], ["M6", 114.2, 158.193], ["M6", 125.0, 158.193], ["M6", 135.8, 158.193],
 ]
 
+# No [[crossing]]: the bank has the one clock, and its rst_n comes from the spine's reset pipeline on clk and is
+# timed as an input.
+
 # Scan is stitched after synthesis, and functional mode holds the scan enable low.
 [[inserted]]
 hold = { scan_en = 0 }
