@@ -185,6 +185,17 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      - 75,564 after the first pass
      - 59.1%
      - bank-route.rst
+   * - B7e
+     - ``vpf_bank``
+     - 2c08cca, global route of B7d
+     - GDS after two detailed passes; full ``signoff run``
+     - -211.0 (extracted)
+     - -39,590
+     - -51.2
+     -
+     - 53,590
+     - 59.1%
+     - bank-route.rst
    * - D1 to D3
      - ``vpf_top``
      - 15a3751 and 2c08cca, development views

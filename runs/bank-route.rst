@@ -99,3 +99,78 @@ Its first pass ended with 75,564 violations after about 16 minutes, and the next
 
 Not reached in these runs: detailed routing to a clean result, the DRC and antenna counts, timing at each corner after extraction, the bank's views from the routed database and the full ``signoff run``.
 The bank's slowest flip-flop is 11.8 ps over the 300 ps budget with the 5% late derate, and 3 ps under it without.
+
+Detailed routing (B7e)
+----------------------
+
+B7e is B7d's global route taken through detailed routing, fill, the final report and the GDS, so that the bank has a complete first pass with every miss measured.
+Detailed routing ran two passes (``DETAILED_ROUTE_END_ITERATION = 1``) on 8 threads in 30 minutes, with a peak of 20.7 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 75564.     (first pass)
+   [INFO DRT-0199]   Number of violations = 53590.     (second pass)
+   Design area 13024 um^2 59% utilization.
+
+Routing was limited to two passes, because the machine's memory holds only one detailed route of either level at a time and the top's had to follow. The second pass removed 29% of the violations, so a clean route on this floorplan is not in reach by more passes alone.
+The violations in the router's report (capped at 10,000 a type) are shorts, end-of-line keep-outs and metal spacing, 44% of them on M3.
+They lie where global routing overflowed: in the strip west of the inner column at x 20 to 40 um and y 40 to 100 um (about 14,000 in the report), and in the channel between the columns at x 80 to 100 um and y 40 to 100 um (about 12,900).
+
+.. list-table:: B7e after detailed routing (flow's final report, slow corner for setup, fast for hold)
+   :header-rows: 1
+
+   * - Figure
+     - Global route (B7d)
+     - Routed (B7e)
+   * - setup WNS, TNS
+     - -163.7 ps, -14,643 ps
+     - -211.0 ps, -40,420 ps
+   * - hold WNS, TNS
+     - -57.3 ps, -13,097 ps
+     - -44.1 ps, -10,069 ps
+   * - slew violations
+     - 213
+     - 509
+   * - routing violations
+     -
+     - 53,590
+
+The worst setup path runs from ``u_fill/intake_tag[5]`` to ``u_fill/hold_key[21]`` through six BUFx2 and AND4 stages whose input slews reach 190 ps, and its launch clock's leaf buffer sees a 169 ps slew behind a 56 ps wire: both are detours around the congested strip.
+The stage that would repair them, an ECO on the routed database, is not written, because a repair on this floorplan would be undone by the congestion that causes it.
+The routed bank's pins equal those of the abstract that the top used from B7a (1,376 pin shapes compared, none differs).
+
+The first full ``signoff run signoff/vpf_bank.toml`` on B7e (11 minutes) ended with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vpf_bank (not signed off): 18 passed; failed: mutants, structure, routing, ir, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: First full sign-off of the bank (B7e)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, coverage, gatesim, equiv, rtl, crossings
+     - pass (gatesim on the final netlist from three random starts and all ones; no crossing in the bank)
+   * - size, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power
+     - pass (45.3 mW on the workload, 32.5 mW of it in the SRAMs)
+   * - mutants
+     - 24 of 30 caught (80%, bar 85%); control 16 of 20
+   * - structure
+     - seven constant outputs not listed: ``ch_req_data[47:43]``, which the interface fixes at 0, and ``ch_req_data[55:54]``, the top bits of a request tag below 40; now listed under ``[[allow]]``
+   * - routing, lvs
+     - 14,133 shorts in the routing check, 633 in the traced GDS, VDD to VSS among them
+   * - drc
+     - 1,836 violations in 12 rule groups; the places that the check prints lie in the channel and the west strip
+   * - slack
+     - setup -211.0 ps (SS), output setup -171.5 ps (SS), hold -51.2 ps (FF)
+   * - clocks
+     - port-register skew 57.6 ps against 45.5 ps, clock slew 220 ps against 60 ps on 65 leaf pins (TT)
+   * - electrical
+     - 509 slew violations at SS (worst 916 ps), one capacitance violation
+   * - ir
+     - 1.78% against the bank's 0.5%, at two BUFx24 clock buffers beside the gap between the inner column's macros; 89 of 116,030 grid nodes exceed 0.5%
+
+The shift simulation (``make scan-shift`` on B7e's final database) passes through the four chains of 1,643.
+Every failing item stands in signoff/pending with these figures.

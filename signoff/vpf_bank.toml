@@ -209,6 +209,12 @@ sources.VSS = [
     ["M6", 81.8, 158.193], ["M6", 92.6, 158.193], ["M6", 103.4, 158.193], ["M6", 114.2, 158.193], ["M6", 125.0, 158.193], ["M6", 135.8, 158.193],
 ]
 
+# bits 47:43 of a channel request are 0, and the request tag stays below 40 (ENTRIES), so its two top bits are 0
+[[allow]]
+what = "constant_output"
+names = ["ch_req_data[43]", "ch_req_data[44]", "ch_req_data[45]", "ch_req_data[46]", "ch_req_data[47]", "ch_req_data[54]", "ch_req_data[55]"]
+reason = "the channel request format fixes bits 47:43 at 0, and request tags run from 0 to 39, so bits 55:54 of the tag field are 0"
+
 # No [[crossing]]: the bank has the one clock, and its rst_n comes from the spine's reset pipeline on clk and is
 # timed as an input.
 
