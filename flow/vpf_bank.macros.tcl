@@ -1,6 +1,8 @@
-# Data macros stand in two columns facing a central datapath channel: the inner column (next to the inner,
-# west edge) is mirrored (MY) and the outer column is not (R0), so the pin edges of both face the channel.
-# The two macros that share the fill data nets (one 256-bit half, both depth halves) form one column.
+# Data macros stand in two rows of two, with the datapath channel between the inner column (next to the inner,
+# west edge, mirrored so that its pins face east) and the outer column. The two macros of a row share their
+# fill data nets and are the two inputs of each read data select, so both buses cross the channel on the
+# horizontal layers. Stacked in one column, the same nets ran the full column height on M3 and M5 and overflowed
+# global routing where they passed the gap between the two macros.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -22,19 +24,26 @@ if {[llength $data_macros] != 4 || $tag_macro eq ""} {
     utl::error FLW 900 "vpf_bank needs four fakeram7_64x256 and one fakeregfile_128x64"
 }
 
-# columns by the fill data net on wd_in[0]
-set columns [dict create]
-foreach inst $data_macros {
-    set net [[$inst findITerm {wd_in[0]}] getNet]
-    set key [expr {$net eq "NULL" ? [$inst getName] : [$net getName]}]
-    dict lappend columns $key $inst
+# rows by the fill data net on wd_in[0], columns by the enable on ce_in (one depth half each)
+proc vpf_group {macros pin} {
+    set groups [dict create]
+    foreach inst $macros {
+        set net [[$inst findITerm $pin] getNet]
+        dict lappend groups [expr {$net eq "NULL" ? [$inst getName] : [$net getName]}] $inst
+    }
+    return [dict values $groups]
 }
-if {[dict size $columns] == 2} {
-    lassign [dict values $columns] inner_column outer_column
-} else {
-    set inner_column [lrange $data_macros 0 1]
-    set outer_column [lrange $data_macros 2 3]
+set rows [vpf_group $data_macros {wd_in[0]}]
+set columns [vpf_group $data_macros ce_in]
+if {[llength $rows] != 2 || [llength $columns] != 2} {
+    utl::error FLW 903 "vpf_bank data macros do not pair by fill data and enable"
 }
+
+# The row with the lower data half goes north, where the pin plan has fill_data[255:0] and most of
+# ret_data[255:0]. The inner column takes the depth half of g_data[0].
+set upper_row [lindex $rows [expr {[lsearch [lindex $rows 0] [lindex $data_macros 0]] >= 0 ? 0 : 1}]]
+set lower_row [lindex $rows [expr {[lindex $rows 0] eq $upper_row ? 1 : 0}]]
+set inner_column [lindex $columns [expr {[lsearch [lindex $columns 0] [lindex $data_macros 0]] >= 0 ? 0 : 1}]]
 
 # channel width
 # Each macro input needs room for about five hold buffers next to its pin, at the placement density,
@@ -67,11 +76,16 @@ if {$inner_x - $core_left < 20.0} {
     utl::error FLW 901 [format "no room for the tag macro and control: %.1f um west of the inner column" [expr {$inner_x - $core_left}]]
 }
 
-foreach inst $inner_column y [list $bottom_y $top_y] {
-    place_macro -macro_name [$inst getName] -location [list $inner_x $y] -orientation MY
-}
-foreach inst $outer_column y [list $bottom_y $top_y] {
-    place_macro -macro_name [$inst getName] -location [list $outer_x $y] -orientation R0
+# The upper row is flipped (R180 and MX), so that the address and control pins of all four macros meet at the
+# gap between the rows and the read data pins lie at the north and south ends of the pair.
+foreach row [list $upper_row $lower_row] y [list $top_y $bottom_y] flipped {1 0} {
+    foreach inst $row {
+        if {$inst in $inner_column} {
+            place_macro -macro_name [$inst getName] -location [list $inner_x $y] -orientation [expr {$flipped ? "R180" : "MY"}]
+        } else {
+            place_macro -macro_name [$inst getName] -location [list $outer_x $y] -orientation [expr {$flipped ? "MX" : "R0"}]
+        }
+    }
 }
 
 # The tag macro is centred on the clock pin's height, with a strip for the inner edge registers west of it.
