@@ -67,5 +67,6 @@ estimate_parasitics -global_routing
 puts "trial $odb at derating $adjust"
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_design_area
 exit
