@@ -69,8 +69,11 @@ set outer_strip 4.0
 set column_gap 2.0
 set outer_x [vpf_snap [expr {$core_right - $outer_strip - $macro_width}]]
 set inner_x [vpf_snap [expr {$outer_x - $channel - $macro_width}]]
-set pair_height [expr {2 * $macro_height + $column_gap}]
-set bottom_y [vpf_snap [expr {($core_bottom + $core_top - $pair_height) / 2}]]
+# The rows stand on the south edge of the core. The band north of them then spans the bank from the demand and
+# prefetch pins at the top of the inner edge to the channel request and fill tag pins at the top of the outer
+# edge, and holds the in-flight table. Centred, the pair left the table a strip 47 um wide and 125 um tall
+# beside the inner column, and its broadcast nets set the worst paths.
+set bottom_y [expr {0.432 * ceil($core_bottom / 0.432)}]
 set top_y [vpf_snap [expr {$bottom_y + $macro_height + $column_gap}]]
 if {$inner_x - $core_left < 20.0} {
     utl::error FLW 901 [format "no room for the tag macro and control: %.1f um west of the inner column" [expr {$inner_x - $core_left}]]
