@@ -79,14 +79,15 @@ if {$inner_x - $core_left < 20.0} {
     utl::error FLW 901 [format "no room for the tag macro and control: %.1f um west of the inner column" [expr {$inner_x - $core_left}]]
 }
 
-# The upper row is flipped (R180 and MX), so that the address and control pins of all four macros meet at the
-# gap between the rows and the read data pins lie at the north and south ends of the pair.
-foreach row [list $upper_row $lower_row] y [list $top_y $bottom_y] flipped {1 0} {
+# Neither row is flipped, so each macro has its address and control pins at its north end. The upper row's then
+# lie at the mouth of the channel, next to the lookup and fill logic in the north band. Flipped, they met the
+# lower row's at the gap between the rows, 47 um down the channel, and the address paths were the worst.
+foreach row [list $upper_row $lower_row] y [list $top_y $bottom_y] {
     foreach inst $row {
         if {$inst in $inner_column} {
-            place_macro -macro_name [$inst getName] -location [list $inner_x $y] -orientation [expr {$flipped ? "R180" : "MY"}]
+            place_macro -macro_name [$inst getName] -location [list $inner_x $y] -orientation MY
         } else {
-            place_macro -macro_name [$inst getName] -location [list $outer_x $y] -orientation [expr {$flipped ? "MX" : "R0"}]
+            place_macro -macro_name [$inst getName] -location [list $outer_x $y] -orientation R0
         }
     }
 }
