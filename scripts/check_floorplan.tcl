@@ -57,8 +57,8 @@ foreach macro $macros {
     }
 }
 
-# macro orientation: data macros in two columns, the inner (west) one MY or R180 and the outer one R0 or MX, each
-# with its pin edge towards the channel between them; the tag macro MY with its pins towards the inner column
+# macro orientation: data macros in two columns, the inner (west) one MY and the outer one R0, each with its
+# pin edge towards the channel between them; the tag macro MY with its pins towards the inner column
 set data {}
 foreach macro $macros {
     if {[[$macro getMaster] getName] eq "fakeram7_64x256"} { lappend data $macro }
@@ -72,9 +72,9 @@ if {[llength $data] != 4} {
     if {$channel_right <= $channel_left} {
         lappend faults "the data macros do not stand in two columns"
     }
-    foreach macro $data column {inner inner outer outer} orients {{MY R180} {MY R180} {R0 MX} {R0 MX}} {
-        if {[$macro getOrient] ni $orients} {
-            lappend faults "$column column macro [$macro getName] is [$macro getOrient], not [join $orients { or }]"
+    foreach macro $data column {inner inner outer outer} orient {MY MY R0 R0} {
+        if {[$macro getOrient] ne $orient} {
+            lappend faults "$column column macro [$macro getName] is [$macro getOrient], not $orient"
         }
         set pin [[$macro findITerm clk] getBBox]
         set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
