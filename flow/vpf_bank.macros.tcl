@@ -69,6 +69,7 @@ set outer_strip 4.0
 set column_gap 2.0
 set outer_x [vpf_snap [expr {$core_right - $outer_strip - $macro_width}]]
 set inner_x [vpf_snap [expr {$outer_x - $channel - $macro_width}]]
+
 # The rows stand on the south edge of the core. The band north of them then spans the bank from the demand and
 # prefetch pins at the top of the inner edge to the channel request and fill tag pins at the top of the outer
 # edge, and holds the in-flight table. Centred, the pair left the table a strip 47 um wide and 125 um tall
