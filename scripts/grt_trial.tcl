@@ -1,10 +1,9 @@
-# Global route of one placed database alone, for judging a floorplan before the clock tree: TRIAL_ODB (3_place.odb
-# unless given, a path relative to the results folder or absolute) at one derating of every routing layer
-# (TRIAL_ADJUST, the platform's 0.25 unless given). Prints the cell density in 10 um bins, the layer usage and
-# overflow, and the worst setup slack on the global routes.
+# A placed database is routed alone, before the clock tree, so that floorplans compare at one derating of every
+# layer (TRIAL_ADJUST, the platform's 0.25 unless given).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# TRIAL_ODB is relative to the results folder or absolute
 set odb [file join $::env(RESULTS_DIR) [expr {[info exists ::env(TRIAL_ODB)] ? $::env(TRIAL_ODB) : "3_place.odb"}]]
 read_db $odb
 read_sdc [file rootname $odb].sdc
