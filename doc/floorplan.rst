@@ -59,22 +59,115 @@ Utilization is counted as cells and macros over the core area.
      - 120 x 145
      - 17,400 (52.6%)
 
-Inside a bank the data macros stand in two columns of two, each column 33.25 um wide and 93.6 um tall, with their pin edges facing a central datapath channel.
-The inner column is MY and the outer column R0.
-From the inner edge outwards the bank holds a control strip (tag macro, valid and used bits, in-flight table, lookup control), the inner column, the datapath channel and the outer column, which leaves about 53 um of the 120 um width for the strip and the channel.
-Fill data enters at the outer edge and crosses the outer column on M5 and M6, and read data crosses the inner column on M6 to the return register at the inner edge.
-A 512-bit bus on M6 at a 0.064 um pitch needs 33 um of the 93.6 um column height, which leaves room beside it for the bank's M6 power straps.
+The bank as built is larger than this estimate.
+It holds 35,524 cells at synthesis, and the outline counts every flip-flop at the size of its scan twin, so the cells and macros take 11,722 um² at the floorplan.
+At 53% and aspect 1.2 that gives a die of 138.240 x 164.160 um (53.2%, aspect 1.19, run B7d), with the core 1.08 um inside each die edge.
+
+The data macros stand in two rows of two on the south edge of the core (``flow/vpf_bank.macros.tcl``).
+A datapath channel runs north between an inner column beside the inner edge and an outer column beside the outer edge.
+The script finds the macros by master and pairs them by net.
+The two macros on the fill data net at ``wd_in[0]`` form a row, and the two on the enable at ``ce_in`` form a column, which is one depth half of the 128 slots.
+A row therefore holds one 256-bit data half of both depth halves.
+Its two macros take the same 256 fill data bits, and their read data are the two inputs of the depth-half select (``check_half``) in front of the return register.
+
+The inner column is placed MY and the outer column R0, so that the two macros of a row have their pins on the channel edge at the same heights.
+Fill data and read data then cross the channel on the horizontal layers, and only the address, enable and write enable nets run along it.
+The rows replace two columns stacked by data half, in which the 1,024 shared fill and read data nets ran down the channel on M3 and M5 from one macro of each column to the other and overflowed global routing where they passed the gap between the macros (169 gcells over in a global route of the placement at 10% layer derating in run B7d, none in run B8e, runs/bank-floorplan.rst).
+
+Fill data enters at the outer edge and crosses the outer column on M6 to the fill data registers in the channel.
+Read data leaves the select in the channel and crosses the inner column on M6 to the return register at the inner edge.
+M6 is the horizontal one of the bank's two signal layers above the macros, whose obstruction covers M1 to M4.
+The 256 bits that cross a macro take 256 x 0.064 = 16.4 um of its 46.8 um height on M6, which leaves room beside them for the bank's M6 power straps.
+The upper row holds the lower data half (``g_data[0]`` and ``g_data[2]``), because the pin plan places ``ch_fill_data[255:0]`` on the outer edge and ``ret_data[255:0]`` on the inner edge above bits 511 to 256.
+The inner column holds the depth half of ``g_data[0]`` (``g_data[0]`` and ``g_data[1]``).
+
+With the rows on the south edge, the band north of them spans the core from the demand, miss-return grant and prefetch pins at the top of the inner edge to the channel request and fill tag pins at the top of the outer edge.
+The band holds the in-flight table, which sits between the demands and prefetches that allocate its entries and the channel requests and fills that serve them.
+
+Neither row is flipped, so every data macro has its address pins at 39.0 to 39.3 um above its south edge and its enable, write enable and clock pins at 46.5 to 46.6 um, above the fill data (19.5 to 31.8 um) and the read data (0 to 12.3 um).
+The upper row's address and control pins then lie at the north end of the channel, next to the lookup and fill logic in the north band.
+The rows stand 2 um apart, twice the 1 um halo (``MACRO_ROWS_HALO_Y``) in which the standard-cell rows are cut round each macro, so no cells are placed between them.
+The outer column stands 4 um from the east edge of the core, which leaves a strip of rows for the buffers of the channel ports.
+The script stops (FLW 901) when less than 20 um remains west of the inner column for the tag macro and the lookup control, and on the die of run B7d 47.3 um remain.
+
+The tag macro is centred on the middle of the core's height, where the clock pin sits on the inner edge.
+It stands 8 um inside the west edge of the core, which leaves a strip west of it for the inner-edge registers.
+It is placed MY, with its pins facing east into the lookup logic, so that its 128 data pins do not wrap round its south end into the strip beside the inner edge.
+Placed in the north band beside the in-flight table instead (run B8f), it left setup after placement at -126.2 ps against -79.7 ps in run B8e, and 72 gcells over in a global route at the platform's 25% layer derating against none.
 
 The macros have a typical view only, with a 50 ps hold constraint on every input.
 With the 8 ps hold uncertainty, a local clock skew of about 20 ps and a fast-corner clock-to-output of about 40 ps, each input needs about 40 to 70 ps of added delay, which is three to five hold buffers of about 14 ps each.
-The channel must hold up to five buffers for each of the 1,136 switching macro inputs (264 on each data macro, 80 on the tag macro with its write mask tied), about 5,700 cells in all.
+Up to five buffers for each of the 1,136 switching macro inputs (264 on each data macro, 80 on the tag macro with its write mask tied) make about 5,700 cells in all.
 They are counted within the 22,000 placed cells, which leaves about 16,000 for the logic.
 
-The bank as built is larger than this estimate.
-It holds 35,524 cells at synthesis, and the outline counts every flip-flop at the size of its scan twin, so the cells and macros take 11,722 um² at the floorplan.
-At 53% and aspect 1.2 that gives a die of 138.240 x 164.160 um (53.2%, aspect 1.19, run B7d).
-The tag macro is placed MY, with its pins facing east towards the inner column, so that its 128 data pins do not wrap round its south end into the strip beside the inner edge.
-In runs B7a to B7d the in-flight table's logic filled the strip west of the macro columns, while the bands north and south of the columns stayed nearly empty, and global routing overflowed there on the vertical layers (runs/bank-route.rst).
+The channel width is derived from these buffers.
+Five buffers of the flow's hold buffer cell (BUFx2, 0.27 x 0.27 um) for each of the 264 data macro inputs, at the placement density of 0.45 and along the 46.8 um height of the macro, take a strip 4.57 um wide.
+The channel holds that strip for both facing columns and as much again for the read data select and the fill data registers.
+Macro origins are snapped to a grid of 0.432 um, a multiple of the placement site (0.054 um) and of the M3, M4 and M5 pitches (0.036, 0.048 and 0.048 um).
+
+.. list-table:: Bank macro placement sizes
+   :header-rows: 1
+
+   * - Size
+     - Arithmetic
+     - um
+   * - hold-buffer strip of one column
+     - 5 x 264 x 0.0729 / (46.8 x 0.45)
+     - 4.57
+   * - datapath channel
+     - 4 x 4.57
+     - 18.28
+   * - outer column origin x
+     - 137.160 - 4.0 - 33.25 = 99.910, on the grid
+     - 99.792
+   * - inner column origin x
+     - 99.792 - 18.28 - 33.25 = 48.262, on the grid
+     - 48.384
+   * - lower row origin y
+     - 1.080, rounded up to the grid
+     - 1.296
+   * - upper row origin y
+     - 1.296 + 46.8 + 2.0 = 50.096, on the grid
+     - 50.112
+   * - band north of the rows
+     - 163.080 - (50.112 + 46.8)
+     - 66.168
+   * - tag macro origin x
+     - 1.080 + 8.0 = 9.080, on the grid
+     - 9.072
+   * - tag macro origin y
+     - (1.080 + 163.080 - 33.6) / 2 = 65.280, on the grid
+     - 65.232
+
+.. list-table:: Bank macro placement on the die of run B7d
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``g_data[0]``
+     - MY
+     - 48.384 to 81.634
+     - 50.112 to 96.912
+   * - ``g_data[2]``
+     - R0
+     - 99.792 to 133.042
+     - 50.112 to 96.912
+   * - ``g_data[1]``
+     - MY
+     - 48.384 to 81.634
+     - 1.296 to 48.096
+   * - ``g_data[3]``
+     - R0
+     - 99.792 to 133.042
+     - 1.296 to 48.096
+   * - ``u_tags``
+     - MY
+     - 9.072 to 17.432
+     - 65.232 to 98.832
+
+On the grid the channel is 18.158 um between the macros, the outer column stands 4.118 um from the core's east edge and the rows stand 2.016 um apart.
 
 Pins
 ----

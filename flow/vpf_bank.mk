@@ -64,12 +64,9 @@ export BANK_SDC = $(PROJECT_ROOT)/flow/vpf_bank.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vpf_bank.grt.tcl
-# Some thousand gcell edges west of the inner column stayed one or two tracks over after 30 congestion
-# iterations, so global routing hands them on to the detailed router instead of stopping.
+# Global routing hands any edge still over after ten congestion iterations to the detailed router instead of
+# stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The incremental global route after repair at this stage takes no -allow_congestion and ran 20 minutes on the
-# overflow that was left without ending, so repair waits for an ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
 # ASAP7 has no antenna rules and no diode cell. The repair at global route found nothing and left no routes for
 # the parasitics that follow it (EST-0005); the antenna check after detailed routing stays.
 export SKIP_ANTENNA_REPAIR = 1

@@ -196,6 +196,72 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      - 53,590
      - 59.1%
      - bank-route.rst
+   * - B8a
+     - ``vpf_bank``
+     - netlist of B7d
+     - global route trial; tree and global route
+     - -96.0 (global route)
+     - -3,155
+     - -22.7
+     - 0
+     - 
+     - 59.3%
+     - bank-floorplan.rst
+   * - B8b
+     - ``vpf_bank``
+     - netlist of B7d
+     - global route trial
+     - -24.9 (placement)
+     - -1,102
+     - 
+     - 45 (trial at 10%)
+     - 
+     - 54.7%
+     - bank-floorplan.rst
+   * - B8c
+     - ``vpf_bank``
+     - netlist of B7d
+     - global route trial; tree and global route
+     - -47.9 (global route)
+     - -2,533
+     - -9.9
+     - 0
+     - 
+     - 58.9%
+     - bank-floorplan.rst
+   * - B8d
+     - ``vpf_bank``
+     - netlist of B7d
+     - global route trial
+     - +2.4 (placement)
+     - 0
+     - 
+     - 62 (trial at 10%)
+     - 
+     - 54.8%
+     - bank-floorplan.rst
+   * - B8e
+     - ``vpf_bank``
+     - netlist of B7d
+     - global route trial; tree and global route
+     - -44.5 (global route, no repair)
+     - -4,372
+     - -5.6
+     - 0
+     - 
+     - 58.6%
+     - bank-floorplan.rst
+   * - B8f
+     - ``vpf_bank``
+     - netlist of B7d
+     - global route trial
+     - -126.2 (placement)
+     - -21,272
+     - 
+     - 72 (trial at 25%)
+     - 
+     - 54.4%
+     - bank-floorplan.rst
    * - D1 to D3
      - ``vpf_top``
      - 15a3751 and 2c08cca, development views

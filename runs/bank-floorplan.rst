@@ -1,0 +1,195 @@
+Bank floorplan rework
+=====================
+
+Runs B8a to B8f placed ``vpf_bank`` again from B7d's synthesized netlist, with the die (138.240 x 164.160 um), the pin plan and the RTL unchanged, and only the macro placement or the placement density changed.
+Each placement was judged by a global route of the placed database alone (``scripts/grt_trial.tcl``, 10 congestion iterations with ``-allow_congestion``), once with 10% derating on every layer from M2 to M6 and once with the platform's 25%.
+B8a, B8c and B8e then went through the clock tree and the flow's own global-route stage, with NUM_CORES = 4.
+
+Cause
+-----
+
+B7d stacked the two macros of each 256-bit data half in one column (``g_data[0]`` over ``g_data[2]`` in the inner column, ``g_data[1]`` over ``g_data[3]`` in the outer one).
+Those two macros share every ``wd_in`` net (``fill_data[256*(macro%2) +: 256]``) and their ``rd_out`` bits are the two inputs of the depth-half select in front of the return register (``check_half ? {array_data[3], array_data[2]} : {array_data[1], array_data[0]}``).
+Both macros have their pins on the channel edge, 48.8 um apart, so 512 nets per column, 1,024 in all, ran vertically through the 18.3 um channel past the gap between the macros.
+The channel offers about 880 vertical tracks on M3 and M5 there.
+B7d's overflow sat exactly at that gap, on read data, fill data and the macros' hold buffers:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+       srcs: ... net:array_data\[820\] net:array_data\[924\] ... net:fill_data\[182\] net:fill_data\[201\] ...
+       comment: capacity:28 usage:29 overflow:1
+       bbox = (92.3400, 82.6500) - (92.9100, 83.2200) on Layer -
+   violation type: Vertical congestion
+       srcs: ... net:array_data\[793\] net:array_data\[797\] ... net:fill_data\[464\] net:g_data\[3\].u_data/net9854
+       comment: capacity:6 usage:9 overflow:3
+       bbox = (100.3200, 82.6500) - (100.8900, 83.2200) on Layer -
+
+Neither the lower placement density of B7b nor the turned tag macro of B7d touched these nets, which is why only giving the router every M3 and M5 track brought the overflow down.
+
+Fix
+---
+
+The macros are now placed in two rows, each holding the two macros that share the fill data and the read select, facing each other across the channel (B8a).
+Fill data and read data then cross the channel on the horizontal layers, and only the address, enable and write nets run down it.
+The rows were then moved to the south edge of the core (B8c).
+Centred, they left the in-flight table (17,300 cells) a strip 47 um wide beside the inner column, over which it spread 125 um tall, and at the platform's 25% derating its vertical overflow collected at both ends of the tag macro (u_table nets, 803 gcells over in B8a).
+On the south edge the table takes the band north of the rows (81 by 86 um for the middle 80% of its cells in each direction, against 75 by 126 um), between the demand and prefetch pins at the top of the inner edge and the channel request and fill tag pins at the top of the outer edge.
+Last, the upper row was turned back from R180 and MX to MY and R0 (B8e), so that its address and control pins lie at the channel mouth, next to the lookup and fill logic, instead of meeting the lower row's 47 um down the channel, where B8c's worst placed paths ended (``g_data[1].u_data/u_macro/addr_in[2]``, -76.6 ps).
+B8e is the floorplan kept (``flow/vpf_bank.macros.tcl``).
+
+.. list-table:: Placement trials (global route of the placed database alone; overflow in gcells, WNS and TNS in ps)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow at 10% (M2, M3, M4, M5, M6)
+     - M3, M5 used at 10%
+     - Wire at 10% (mm)
+     - WNS, TNS at 10%
+     - Overflow at 25%
+     - WNS, TNS after placement
+     - Cells, utilization
+   * - B7d
+     - columns by data half, centred
+     - 169 (4, 68, 4, 88, 5)
+     - 54.7%, 34.3%
+     - 719
+     - -169.4, -19,018
+     - 8,612
+     - +16.9, 0
+     - 42,002, 54.6%
+   * - B8a
+     - rows by data half across the channel
+     - 0
+     - 48.4%, 27.2%
+     - 624
+     - -123.4, -2,564
+     - 803
+     - -29.4, -55
+     - 42,096, 54.6%
+   * - B8b
+     - B8a at a placement density of 0.50
+     - 45 (3, 4, 8, 22, 8)
+     - 50.0%, 29.1%
+     - 660
+     - -443.4, -141,128
+     - 3,840
+     - -24.9, -1,102
+     - 42,317, 54.7%
+   * - B8c
+     - B8a with the rows on the south edge
+     - 0
+     - 46.9%, 16.1%
+     - 558
+     - -100.3, -13,077
+     - 0
+     - -76.6, -2,235
+     - 41,430, 54.3%
+   * - B8d
+     - B8a with 6.48 um between the rows
+     - 62 (2, 18, 0, 37, 5)
+     - 52.3%, 32.7%
+     - 690
+     - -206.3, -21,850
+     - not run
+     - +2.4, 0
+     - 42,571, 54.8%
+   * - B8e
+     - B8c with neither row flipped
+     - 0
+     - 48.1%, 16.9%
+     - 564
+     - -94.3, -10,607
+     - 0
+     - -79.7, -1,555
+     - 41,453, 54.3%
+   * - B8f
+     - B8e with the tag macro in the north band
+     - 0
+     - 47.3%, 19.2%
+     - 574
+     - -169.7, -52,431
+     - 72
+     - -126.2, -21,272
+     - 41,639, 54.4%
+
+B8b packed the table tighter and narrowed the channel to 16.4 um, and its global route detoured more.
+B8d's wider gap drew table and lookup logic into it, and the gap's west mouth beside the inner column overflowed.
+B8f moved the tag macro next to the table, because B8e's worst placed path ran from the demand key registers south to the key select beside the tag macro and back north to ``check_table_match``. Its placement and routed timing were both worse (-126.2 ps placed, 72 gcells over at 25%), so the tag macro stays at the clock pin's height.
+
+.. list-table:: Clock tree and the flow's global route (slow corner, ``func``; hold at the fast corner)
+   :header-rows: 1
+
+   * - Figure
+     - B7d
+     - B8a
+     - B8c
+     - B8e
+   * - setup after the tree's repair
+     - -4.3
+     - -4.5
+     - +0.5
+     - +0.7
+   * - hold buffers
+     - 5,750
+     - 8,155
+     - 8,365
+     - 7,500
+   * - overflow at global route
+     - 187 (156 on M5)
+     - 0
+     - 0
+     - 0
+   * - M3, M5 used
+     - 50.7%, 32.9%
+     - 46.4%, 23.6%
+     - 44.8%, 14.0%
+     - 45.4%, 14.7%
+   * - wire (mm)
+     - 764
+     - 669
+     - 604
+     - 607
+   * - setup WNS, TNS (endpoints)
+     - -163.7, -14,643 (326)
+     - -96.0, -3,155 (107)
+     - -47.9, -2,533 (174)
+     - -44.5, -4,372 (237)
+   * - hold WNS (endpoints)
+     - -57.3 (637)
+     - -22.7 (109)
+     - -9.9 (28)
+     - -5.6 (9)
+   * - slew and capacitance violations
+     - 213, 1
+     - 3, 0
+     - 11, 0
+     - 7, 0
+   * - cells, utilization
+     - 51,335, 59.1%
+     - 52,242, 59.3%
+     - 50,862, 58.9%
+     - 49,997, 58.6%
+
+The global route of B8e converged after one extra iteration in 16 s, where B7d's ran all 10 in 2 min 18 s and still left 187 gcells over.
+It still ran with the 0% derating on M3 and M5 of ``flow/vpf_bank.grt.tcl``. A trial global route of B8e's tree database (hold buffers in place) at the platform's 25% on every layer also left no overflow (M3 56.5%, M5 30.1% used), so the stock derating could be restored, which the flow's own stage has not yet been run with. The same trial on B7d's tree database was stopped after 20 minutes, its router still restarting its iterations.
+
+Open
+----
+
+Setup after placement is -79.7 ps on B8e against +16.9 ps on B7d, on a handful of table match and table response paths:
+
+.. code-block:: text
+
+   check_table_match[6]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  844.97  924.65  -79.68 (VIOLATED)
+   check_table_match[8]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  844.65  914.89  -70.24 (VIOLATED)
+   ...
+        6   14.7  190.8  132.5  132.5 ^ demand_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+        3   10.4  163.6  116.1  401.4 ^ _6737_/Y (AO21x1_ASAP7_75t_R)
+
+Across the six trials it moved between +2.4 and -126.2 ps, with no relation to how they routed, and each worst path was a single-drive gate (``AO21x1``, ``AND3x1``, an ``SDFHx1`` output) on a long net that the placement stage does not resize, since timing is repaired only after the tree.
+After that repair B8e stands at +0.7 ps for setup and +6.1 ps for hold, with no failing endpoint.
+The hold buffers rose from 5,750 to 7,500 with the same constraints. On B8e's tree database the most hold chains end at scan inputs in the in-flight table (1,811) and at the data macros' ``wd_in`` pins (782), and the cause of the rise was not looked into.
+Not run on the new floorplan: detailed routing, repair at global route, extraction and sign-off, and the top on a new abstract (the pins and the outline are unchanged, so the abstract's pins are too).
+``doc/floorplan.rst`` (bank section) still describes the stacked columns, the centred pair and the read and fill data crossing the columns on M6 and M5.
