@@ -81,7 +81,8 @@
       "tests/cases/demand_at_prefetch_fill.txt",
       "tests/cases/miss_beside_own_hits.txt",
       "tests/cases/misses_queued_beside_hits.txt",
-      "tests/cases/unused_beside_dropped.txt"
+      "tests/cases/unused_beside_dropped.txt",
+      "tests/cases/used_once_per_prefetch.txt"
     ],
     "seconds": 40,
     "plusargs": [
