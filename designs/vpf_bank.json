@@ -70,7 +70,8 @@
       "tests/cases/miss_beside_own_hits.txt",
       "tests/cases/misses_queued_beside_hits.txt",
       "tests/cases/unused_beside_dropped.txt",
-      "tests/cases/used_once_per_prefetch.txt"
+      "tests/cases/used_once_per_prefetch.txt",
+      "tests/cases/pending_entries_displaced.txt"
     ],
     "seconds": 40,
     "plusargs": [
