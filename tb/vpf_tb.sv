@@ -3037,6 +3037,55 @@ module vpf_tb;
     tick(200);
     wait_idle();
     check_counters("reuse");
+    t_generation();
+  endtask
+
+  // the 255th descriptor on a number since the reset: its reports still count, also for prefetches that
+  // waited in bank 0's prefetch queue behind demand hits
+  task automatic t_generation();
+    desc_t w;
+    int distance;
+    int bad;
+    clk_reset();
+    set_channels(30);
+    distance = 8;
+    set_limits(distance, 1, 255);
+    for (int k = 0; k < 8; k++)
+      load(k % 2, region(82, 0, 0, 120 + k));
+    wait_answered();
+    tick(30);
+    for (int i = 0; i < 254; i++)
+      dq.push_back(desc_word('{48'h0, 0, 0, 0, 0, 4}));
+    while (dq.size() > 0)
+      tick();
+    w = '{region(83, 0, 0, 0), 512, 3, 40, 0, 4};
+    make_walk(0, w);
+    fork
+      for (int i = 0; i < 120; i++)
+        load_paced(0, region(82, 0, 0, 120 + i % 8));
+      begin
+        tick(20);
+        dq.push_back(desc_word(w));
+      end
+    join
+    wait_idle();
+    for (int n = 0; n < 2; n++) begin
+      bad = -1;
+      foreach (walk[0][j])
+        if (count_of(walk[0][j]) != (j < distance + 16 * n ? 1 : 0) && bad < 0)
+          bad = j;
+      if (bad >= 0)
+        fail($sformatf("reuse: stream of the 255th descriptor on its number, after %0d used reports: sector %0d of its walk prefetched %0d times, %0d prefetched at distance %0d",
+                       16 * n, bad, count_of(walk[0][bad]), walk_issued(0), distance));
+      if (n == 0) begin
+        for (int r = 0; r < 16; r++)
+          hit_after_fill(r % 2, {42'(walk[0][r]), 6'd0});
+        wait_idle();
+      end
+    end
+    send_desc(48'h0, 0, 0, 0, 0, 4);
+    wait_idle();
+    check_counters("reuse generation");
   endtask
 
   task automatic random_loads(input int p, input int n);
