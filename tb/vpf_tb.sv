@@ -2690,8 +2690,8 @@ module vpf_tb;
     check_counters("gather");
   endtask
 
-  // dropped, unused and used reports meet in bank 6, and each reaches its own stream once
-  task automatic t_report_burst();
+  // dropped, unused and used reports meet in one bank, and each reaches its own stream once
+  task automatic t_report_burst(input int bank);
     logic [47:0] a;
     logic [47:0] b;
     logic [47:0] c;
@@ -2702,10 +2702,10 @@ module vpf_tb;
     clk_reset();
     set_channels(20);
     for (int it = 0; it < 2; it++) begin
-      a = region(100 + 4 * it, 0, 6, 0);
-      b = region(101 + 4 * it, 0, 6, 48);
-      c = region(102 + 4 * it, 0, 6, 48);
-      d = region(103 + 4 * it, 0, 6, 64);
+      a = region(100 + 4 * it, 0, bank, 0);
+      b = region(101 + 4 * it, 0, bank, 48);
+      c = region(102 + 4 * it, 0, bank, 48);
+      d = region(103 + 4 * it, 0, bank, 64);
       for (int j = 0; j < 48; j++)
         load(j % 2, a + 48'(j * 512));
       wait_answered();
@@ -2717,7 +2717,7 @@ module vpf_tb;
       wait_idle();
       tick(20);
       if (count_range(b, 512, 16) != 8 || count_range(d, 512, 64) != 64)
-        fail($sformatf("report burst %0d: %0d and %0d prefetches at distances 8 and 64", it, count_range(b, 512, 16),
+        fail($sformatf("report burst %0d in bank %0d: %0d and %0d prefetches at distances 8 and 64", it, bank, count_range(b, 512, 16),
                        count_range(d, 512, 64)));
       for (int i = 0; i < 4; i++)
         rd(REG_USED + 12'(4 * i), v0[i]);
@@ -2743,15 +2743,15 @@ module vpf_tb;
       for (int i = 0; i < 4; i++)
         rd(REG_USED + 12'(4 * i), v1[i]);
       n = count_range(b, 512, 16);
-      $display("INFO report burst %0d: used %0d late %0d unused %0d dropped %0d, stream 5 prefetched %0d", it,
+      $display("INFO report burst %0d in bank %0d: used %0d late %0d unused %0d dropped %0d, stream 5 prefetched %0d", it, bank,
                v1[0] - v0[0], v1[1] - v0[1], v1[2] - v0[2], v1[3] - v0[3], n);
       if (v1[0] - v0[0] != 64 || v1[1] != v0[1] || v1[2] - v0[2] != 8 || v1[3] - v0[3] != 48)
-        fail($sformatf("report burst %0d: used %0d late %0d unused %0d dropped %0d, expected 64 used, 8 unused and 48 dropped", it,
+        fail($sformatf("report burst %0d in bank %0d: used %0d late %0d unused %0d dropped %0d, expected 64 used, 8 unused and 48 dropped", it, bank,
                        v1[0] - v0[0], v1[1] - v0[1], v1[2] - v0[2], v1[3] - v0[3]));
       if (n != 16)
-        fail($sformatf("report burst %0d: stream 5 at distance 8 prefetched %0d sectors after 8 unused reports, expected 16", it, n));
+        fail($sformatf("report burst %0d in bank %0d: stream 5 at distance 8 prefetched %0d sectors after 8 unused reports, expected 16", it, bank, n));
       if (count_range(a, 512, 48) != 0)
-        fail($sformatf("report burst %0d: %0d prefetch requests for buffered sectors", it, count_range(a, 512, 48)));
+        fail($sformatf("report burst %0d in bank %0d: %0d prefetch requests for buffered sectors", it, bank, count_range(a, 512, 48)));
       send_desc(48'h0, 0, 0, 0, 0, 5);
 
       // the unused half of stream 5 is replaced here, so that its reports fall outside the next burst
@@ -3027,7 +3027,7 @@ module vpf_tb;
       wait_idle();
     end
 
-    t_report_burst();
+    t_report_burst(6);
 
     // negative and small strides
     set_limits(16, 2, 128);
@@ -3038,6 +3038,8 @@ module vpf_tb;
     wait_idle();
     check_counters("reuse");
     t_generation();
+    t_report_burst(0);
+    check_counters("reuse bank 0 bursts");
   endtask
 
   // the 255th descriptor on a number since the reset: its reports still count, also for prefetches that
