@@ -150,6 +150,9 @@ foreach row $rows {
     }
 }
 
+# Buffers made here reach the supplies only through the global connection rules, which ran at the floorplan.
+global_connect
+
 # The trunk is routed on M7 at double width and spacing; the global router keeps nets that reach no register on
 # the clock layers set before global routing.
 create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
