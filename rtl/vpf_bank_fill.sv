@@ -227,15 +227,15 @@ module vpf_bank_fill
   end
 
   // invariants, checked once a reset has been applied
-  logic reset_seen;
+  logic [31:0] reset_seen;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
-      reset_seen <= 1'b1;
+      reset_seen <= RESET_MARK;
   end
 
-  assign checking = reset_seen && !reset;
+  assign checking = reset_seen == RESET_MARK && !reset;
 
   accept_when_empty: assert property (@(posedge clk) disable iff (!checking) !accept || !intake_valid);
   live_fill_of_sent: assert property (@(posedge clk) disable iff (!checking) !(intake_valid && intake_taken) || |(intake_onehot & sent));

@@ -87,15 +87,15 @@ module vpf_bank_prefetch_queue
   end
 
   // invariants, checked once a reset has been applied
-  logic reset_seen;
+  logic [31:0] reset_seen;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
-      reset_seen <= 1'b1;
+      reset_seen <= RESET_MARK;
   end
 
-  assign checking = reset_seen && !reset;
+  assign checking = reset_seen == RESET_MARK && !reset;
 
   no_overflow: assert property (@(posedge clk) disable iff (!checking) !to_ring || from_ring || ring_count != 3'(RING));
   no_underflow: assert property (@(posedge clk) disable iff (!checking) !pop || head_valid);

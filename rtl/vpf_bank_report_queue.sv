@@ -128,15 +128,15 @@ module vpf_bank_report_queue
   assign head_seq = seq[head_pointer];
 
   // invariants, checked once a reset has been applied
-  logic reset_seen;
+  logic [31:0] reset_seen;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
-      reset_seen <= 1'b1;
+      reset_seen <= RESET_MARK;
   end
 
-  assign checking = reset_seen && !reset;
+  assign checking = reset_seen == RESET_MARK && !reset;
 
   drop_expected: assert property (@(posedge clk) disable iff (!checking) !drop_push || drop_early);
   unused_expected: assert property (@(posedge clk) disable iff (!checking) !unused_push || unused_early);

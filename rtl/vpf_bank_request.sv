@@ -161,15 +161,15 @@ module vpf_bank_request
   end
 
   // invariants, checked once a reset has been applied
-  logic reset_seen;
+  logic [31:0] reset_seen;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
-      reset_seen <= 1'b1;
+      reset_seen <= RESET_MARK;
   end
 
-  assign checking = reset_seen && !reset;
+  assign checking = reset_seen == RESET_MARK && !reset;
 
   logic        stalled;
   logic [55:0] stalled_data;

@@ -419,15 +419,15 @@ module vpf_bank_table
   end
 
   // invariants, checked once a reset has been applied
-  logic reset_seen;
+  logic [31:0] reset_seen;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
-      reset_seen <= 1'b1;
+      reset_seen <= RESET_MARK;
   end
 
-  assign checking = reset_seen && !reset;
+  assign checking = reset_seen == RESET_MARK && !reset;
 
   function automatic logic at_most_one(input logic [7:0] bits);
     at_most_one = (bits & (bits - 8'd1)) == 8'd0;

@@ -307,16 +307,15 @@ module vpf_engine_gather
   end
 
   // invariants, checked once a reset has been applied
-  // a reset writes a mixed pattern, which an all-zero or all-one start never holds and a random one seldom does
-  logic [7:0]                                 reset_seen;
+  logic [31:0]                                reset_seen;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      reset_seen <= 8'h96;
+      reset_seen <= RESET_MARK;
   end
 
-  assign checking = reset_seen == 8'h96 && rst_n;
+  assign checking = reset_seen == RESET_MARK && rst_n;
 
   count_check: assert property (@(posedge clk) disable iff (!checking) !live || capture_count != '0 && capture_count <= 5'd16);
   state_check: assert property (@(posedge clk) disable iff (!checking) !(fresh && live));

@@ -170,16 +170,15 @@ module vpf_engine_history
   assign entry_distance = own_same ? own_distance : distance_word;
 
   // invariants, checked once a reset has been applied
-  // a reset writes a mixed pattern, which an all-zero or all-one start never holds and a random one seldom does
-  logic [7:0]                                 reset_seen;
+  logic [31:0]                                reset_seen;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      reset_seen <= 8'h96;
+      reset_seen <= RESET_MARK;
   end
 
-  assign checking = reset_seen == 8'h96 && rst_n;
+  assign checking = reset_seen == RESET_MARK && rst_n;
 
   port_check: assert property (@(posedge clk) disable iff (!checking) !(read && write));
   select_check: assert property (@(posedge clk) disable iff (!checking) !(read_seen || write) || own_select == STREAMS'(1) << read_stream);

@@ -124,16 +124,15 @@ module vpf_engine_router
   end
 
   // invariants, checked once a reset has been applied
-  // a reset writes a mixed pattern, which an all-zero or all-one start never holds and a random one seldom does
-  logic [7:0]                                 reset_seen;
+  logic [31:0]                                reset_seen;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      reset_seen <= 8'h96;
+      reset_seen <= RESET_MARK;
   end
 
-  assign checking = reset_seen == 8'h96 && rst_n;
+  assign checking = reset_seen == RESET_MARK && rst_n;
 
   distinct_check: assert property (@(posedge clk) disable iff (!checking) !bus_valid[0] || !bus_valid[1] || bus_bank[0] != bus_bank[1]);
   for (genvar b = 0; b < BANKS; b++) begin : g_check

@@ -23,6 +23,10 @@ package vpf_pkg;
   localparam int DIST_W = 8;
   localparam int QLEVEL_W = 4;
 
+  // Assertions check only once a reset has written this mark into their gate. A random or uniform start
+  // state holds it with a chance of 1 in 2^32, so a simulation from random state does not check before reset.
+  localparam logic [31:0] RESET_MARK = 32'h6b8b_4567;
+
   // scan chains: four per bank, then the spine's clk chains, then one pclk chain
   localparam int BANK_CHAINS = 4;
   localparam int SPINE_CHAINS = 15;
