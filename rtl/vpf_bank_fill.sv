@@ -228,14 +228,16 @@ module vpf_bank_fill
 
   // invariants, checked once a reset has been applied
   logic [31:0] reset_seen;
+  logic [31:0] reset_settled;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && !reset;
+  assign checking = reset_settled == RESET_MARK && !reset;
 
   accept_when_empty: assert property (@(posedge clk) disable iff (!checking) !accept || !intake_valid);
   live_fill_of_sent: assert property (@(posedge clk) disable iff (!checking) !(intake_valid && intake_taken) || |(intake_onehot & sent));

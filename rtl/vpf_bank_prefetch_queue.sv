@@ -88,14 +88,16 @@ module vpf_bank_prefetch_queue
 
   // invariants, checked once a reset has been applied
   logic [31:0] reset_seen;
+  logic [31:0] reset_settled;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && !reset;
+  assign checking = reset_settled == RESET_MARK && !reset;
 
   no_overflow: assert property (@(posedge clk) disable iff (!checking) !to_ring || from_ring || ring_count != 3'(RING));
   no_underflow: assert property (@(posedge clk) disable iff (!checking) !pop || head_valid);

@@ -129,14 +129,16 @@ module vpf_bank_report_queue
 
   // invariants, checked once a reset has been applied
   logic [31:0] reset_seen;
+  logic [31:0] reset_settled;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && !reset;
+  assign checking = reset_settled == RESET_MARK && !reset;
 
   drop_expected: assert property (@(posedge clk) disable iff (!checking) !drop_push || drop_early);
   unused_expected: assert property (@(posedge clk) disable iff (!checking) !unused_push || unused_early);

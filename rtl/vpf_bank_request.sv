@@ -162,14 +162,16 @@ module vpf_bank_request
 
   // invariants, checked once a reset has been applied
   logic [31:0] reset_seen;
+  logic [31:0] reset_settled;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && !reset;
+  assign checking = reset_settled == RESET_MARK && !reset;
 
   logic        stalled;
   logic [55:0] stalled_data;

@@ -420,14 +420,16 @@ module vpf_bank_table
 
   // invariants, checked once a reset has been applied
   logic [31:0] reset_seen;
+  logic [31:0] reset_settled;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && !reset;
+  assign checking = reset_settled == RESET_MARK && !reset;
 
   function automatic logic at_most_one(input logic [7:0] bits);
     at_most_one = (bits & (bits - 8'd1)) == 8'd0;

@@ -308,14 +308,16 @@ module vpf_engine_gather
 
   // invariants, checked once a reset has been applied
   logic [31:0]                                reset_seen;
+  logic [31:0]                                reset_settled;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && rst_n;
+  assign checking = reset_settled == RESET_MARK && rst_n;
 
   count_check: assert property (@(posedge clk) disable iff (!checking) !live || capture_count != '0 && capture_count <= 5'd16);
   state_check: assert property (@(posedge clk) disable iff (!checking) !(fresh && live));

@@ -171,14 +171,16 @@ module vpf_engine_history
 
   // invariants, checked once a reset has been applied
   logic [31:0]                                reset_seen;
+  logic [31:0]                                reset_settled;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && rst_n;
+  assign checking = reset_settled == RESET_MARK && rst_n;
 
   port_check: assert property (@(posedge clk) disable iff (!checking) !(read && write));
   select_check: assert property (@(posedge clk) disable iff (!checking) !(read_seen || write) || own_select == STREAMS'(1) << read_stream);

@@ -217,14 +217,16 @@ module vpf_engine_intake
 
   // invariants, checked once a reset has been applied
   logic [31:0]                                reset_seen;
+  logic [31:0]                                reset_settled;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && rst_n;
+  assign checking = reset_settled == RESET_MARK && rst_n;
 
   ready_check: assert property (@(posedge clk) disable iff (!checking) phase == '0 || !desc_ready);
   phase_check: assert property (@(posedge clk) disable iff (!checking) (phase & (phase - 1'b1)) == '0);

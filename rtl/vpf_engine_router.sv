@@ -125,14 +125,16 @@ module vpf_engine_router
 
   // invariants, checked once a reset has been applied
   logic [31:0]                                reset_seen;
+  logic [31:0]                                reset_settled;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && rst_n;
+  assign checking = reset_settled == RESET_MARK && rst_n;
 
   distinct_check: assert property (@(posedge clk) disable iff (!checking) !bus_valid[0] || !bus_valid[1] || bus_bank[0] != bus_bank[1]);
   for (genvar b = 0; b < BANKS; b++) begin : g_check

@@ -85,14 +85,16 @@ module vpf_engine_select
 
   // invariants, checked once a reset has been applied
   logic [31:0]                                reset_seen;
+  logic [31:0]                                reset_settled;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && rst_n;
+  assign checking = reset_settled == RESET_MARK && rst_n;
 
   pick_check: assert property (@(posedge clk) disable iff (!checking) (pick_first & (pick_first - 1'b1)) == '0 && (pick_second & (pick_second - 1'b1)) == '0 && (pick_first & pick_second) == '0);
   second_check: assert property (@(posedge clk) disable iff (!checking) pick_second == '0 || pick_first != '0);

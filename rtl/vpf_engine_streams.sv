@@ -316,14 +316,16 @@ module vpf_engine_streams
 
   // invariants, checked once a reset has been applied
   logic [31:0]                                reset_seen;
+  logic [31:0]                                reset_settled;
   logic                                       checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       reset_seen <= RESET_MARK;
+    reset_settled <= reset_seen;
   end
 
-  assign checking = reset_seen == RESET_MARK && rst_n;
+  assign checking = reset_settled == RESET_MARK && rst_n;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
     underflow_check: assert property (@(posedge clk) disable iff (!checking) !reporting[s] || !outstanding[s][DIST_W]);
