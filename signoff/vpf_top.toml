@@ -44,6 +44,43 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# outputs and inputs that the interface fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["ch*_req_data[43]", "ch*_req_data[44]", "ch*_req_data[45]", "ch*_req_data[46]", "ch*_req_data[47]", "ch*_req_data[54]", "ch*_req_data[55]"]
+reason = "the channel request format fixes bits 47:43 at 0, and request tags run from 0 to 39, so bits 55:54 of the tag field are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
+reason = "APB accesses are word aligned, so paddr[1:0] are not decoded. An access starts when psel is first seen in its setup phase and ends when pready rises in its access phase, so penable is not needed, and the interface ignores pprot."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+    "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+    "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+    "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pwdata[8]", "apb_pwdata[9]",
+    "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]"]
+reason = "every writable register field lies in byte 0 of its word, so write data bits 31:8 and their strobes have nothing to write, and those bits read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]",
+    "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]",
+    "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]",
+    "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]",
+    "desc_data[127]"]
+reason = "descriptor bits 127:103 are ignored by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["ld0_req_data[0]", "ld0_req_data[1]", "ld0_req_data[2]", "ld0_req_data[3]", "ld0_req_data[4]",
+    "ld0_req_data[5]", "ld0_req_data[61]", "ld0_req_data[62]", "ld0_req_data[63]", "ld1_req_data[0]",
+    "ld1_req_data[1]", "ld1_req_data[2]", "ld1_req_data[3]", "ld1_req_data[4]", "ld1_req_data[5]",
+    "ld1_req_data[61]", "ld1_req_data[62]", "ld1_req_data[63]"]
+reason = "load request bits 5:0 (the byte within a 64-byte sector) and 63:61 are ignored by the interface"
+
 # Scan is stitched after synthesis, and functional mode holds the scan enable low.
 [[inserted]]
 hold = { scan_en = 0 }
