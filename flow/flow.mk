@@ -78,7 +78,9 @@ top-place:
 top-final:
 	$(call flow_orfs,vpf_top,finish)
 
-# what the top hands on: layout, abstract, netlist, parasitics and constraints
+# what the top hands on: layout, abstract, slow timing view, netlist, parasitics and constraints. The stock
+# abstract step writes both corners' views in one session, which gives the fast view the slow clock-to-output,
+# so only the slow view is handed on.
 TOP_HANDOFF = $(FLOW_WORK)/handoff/vpf_top
 top-handoff: top-final
 	$(call flow_orfs,vpf_top,do-generate_abstract)
@@ -87,6 +89,7 @@ top-handoff: top-final
 	cp $(call flow_results,vpf_top)/6_final.v $(TOP_HANDOFF)/vpf_top.v
 	cp $(call flow_results,vpf_top)/6_final.spef $(TOP_HANDOFF)/vpf_top.spef
 	cp $(call flow_results,vpf_top)/vpf_top.lef $(TOP_HANDOFF)/
+	cp $(call flow_results,vpf_top)/vpf_top_slow.lib $(TOP_HANDOFF)/
 	cp $(FLOW_ROOT)/flow/vpf_top.sdc $(TOP_HANDOFF)/
 
 # both levels through placement, the top on the placed bank's views, with their reports
