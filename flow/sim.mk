@@ -5,14 +5,17 @@ sim_results = build/$(1)/results/asap7/$(1)/base
 .PHONY: four-state scan-shift sim-cells
 
 # The kit's cell models time their flip-flops through delayed_* nets that only $setuphold drives, so the specify
-# blocks go and the nets take their pins. Flip-flop and latch outputs get 10 ps, so that data launched at an edge
-# never races the gated clocks of the same edge in a zero-delay simulation.
+# blocks go and the nets take their pins. The scan flip-flops declare their inverted inputs after the gates that
+# drive them, which Icarus refuses, so those declarations go too and the gates declare the nets. Flip-flop and
+# latch outputs get 10 ps, so that data launched at an edge never races the gated clocks of the same edge in a
+# zero-delay simulation.
 SIM_CELLS = $(SIM_WORK)/cells
 sim-cells:
 	mkdir -p $(SIM_CELLS)
 	for f in $(SIM_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do \
 	  n=$(SIM_CELLS)/$$(basename $$f .v); \
 	  sed -e '/^\s*wire delayed_/d' -e '/^\s*specify/,/^\s*endspecify/d' -e 's/delayed_//g' \
+	      -e '/Additional timing wires/,/^endmodule/{/^\s*wire /d}' \
 	      -e 's/^\(\s*buf\) (\(QN\?\),/\1 #(0.01) (\2,/' $$f > $$n.v; \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$n.v > $$n.L.v; \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$n.v > $$n.SL.v; \

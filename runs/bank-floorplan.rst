@@ -193,3 +193,47 @@ After that repair B8e stands at +0.7 ps for setup and +6.1 ps for hold, with no 
 The hold buffers rose from 5,750 to 7,500 with the same constraints. On B8e's tree database the most hold chains end at scan inputs in the in-flight table (1,811) and at the data macros' ``wd_in`` pins (782), and the cause of the rise was not looked into.
 Not run on the new floorplan: detailed routing, repair at global route, extraction and sign-off, and the top on a new abstract (the pins and the outline are unchanged, so the abstract's pins are too).
 ``doc/floorplan.rst`` (bank section) still describes the stacked columns, the centred pair and the read and fill data crossing the columns on M6 and M5.
+
+Routing the rows floorplan (B9)
+-------------------------------
+
+B9 takes B8e's tree database through the flow's global-route stage with repair switched back on (10% derating on every layer, the tree's routing rules kept, ``flow/vpf_bank.grt.tcl``), then two detailed routing passes on 8 threads, fill, the final report and the GDS.
+With nothing left over after global routing, the incremental routes after repair ran through, and the stage ended with setup and hold met on global-route parasitics:
+
+.. code-block:: text
+
+   Total          2637482        910519           34.52%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 595 hold buffers.
+   [INFO FLW-0009] Clock clk slack 1.034
+
+.. list-table:: B7e and B9, the same netlist on the columns and the rows floorplans
+   :header-rows: 1
+
+   * - Figure
+     - B7e (columns)
+     - B9 (rows)
+   * - overflow at global route
+     - 187
+     - 0
+   * - setup, hold at global route
+     - -163.7 ps, -57.3 ps (no repair)
+     - +1.0 ps, +0.9 ps (repaired)
+   * - violations after the first and second detailed passes
+     - 75,564, 53,590
+     - 36,421, 12,462
+   * - setup WNS, TNS after routing (flow's final report, slow corner)
+     - -211.0 ps, -40,420 ps
+     - -56.7 ps, -6,564 ps
+   * - hold WNS after routing (fast corner)
+     - -44.1 ps
+     - -9.5 ps
+   * - slew violations after routing
+     - 509
+     - 100
+   * - cells, utilization
+     - 51,335, 59.1%
+     - 50,627, 58.8%
+
+B9's detailed passes took 22 and 18 minutes, with a peak of 21.6 GB.
+Of the 12,462 violations that remain, 45% are end-of-line keep-outs and 38% lie on M2.
+They collect in the north band over the in-flight table (x 40 to 80 um, y 100 to 140 um, about 4,900), in the strip beside the inner edge (x 20 to 40 um, about 3,200) and in the channel beside the lower row (x 80 to 100 um, y 20 to 40 um, about 1,100), so the band that holds the table is where routing must be eased next.

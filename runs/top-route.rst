@@ -69,3 +69,40 @@ The first detailed routing pass took 35 GB, and a second start from T7's global 
 
 Not reached in these runs: a clean detailed route, GDS with the routed bank, timing at each corner after extraction, the insertion and skew after routing, DRC and antennas, and the full ``signoff run``.
 The routed bank's LEF must be compared with the one that T7 used before a sign-off on T7 counts.
+
+Detailed routing and first full sign-off (T8)
+---------------------------------------------
+
+T8 is T7's global route taken through one detailed routing pass (``DETAILED_ROUTE_END_ITERATION = 0``, 8 threads, 32 minutes, 36 GB), fill, the final report and the GDS, with the routed bank B7e's views and GDS at the finish.
+The routed bank's pins equal those of the abstract that T7 was placed and routed with (1,376 pin shapes compared, none differs), so T7's routes land on B7e's pins.
+Two earlier starts of the same pass were stopped by the out-of-memory killer at 80 to 90% of the pass, when the bank's sign-off run and a mutant run took the last 10 GB beside the router; the third ran with every other flow and sign-off process marked as the killer's first choice.
+
+.. code-block:: text
+
+       Completing 100% with 29108 violations.
+   [INFO DRT-0199]   Number of violations = 39809.
+
+The first full ``signoff run signoff/vpf_top.toml -D build=build/top7`` on T8 (B7e's views, GDS and sign-off at the bank) gave:
+
+.. list-table:: First full sign-off of the top (T8), as far as the run reached
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, placement, equiv, rtl, crossings, parasitics, corners, macros
+     - pass (crossings: 523 crossings, every one listed; mutants 26 of 30 and 14 of 20)
+   * - size
+     - 66,708 cells in the spine's synthesized netlist against at most 60,000 (1.5 times the planned 40,000)
+   * - structure
+     - 56 constant outputs (the channel requests' fixed bits, eight copies of the bank's seven) and 76 unread inputs, all bits that the interface fixes or ignores; now listed under ``[[allow]]``
+   * - grid
+     - the 32 supply pins of the clock trunk's buffers are on no net: ``scripts/top_clock.tcl`` placed them after the floorplan's global connection, which it now repeats
+   * - gatesim
+     - 0 of 24: the banks, simulated as RTL here, fired their assertions from random and all-one starts; after the assertion gate change (f30051c, f3c7898) a ``--only gatesim`` run on T8's netlists passes 24 of 24
+   * - electrical
+     - 417 slew violations at SS (worst 439 ps against 320 ps, in the stream engine's router)
+   * - slack
+     - setup -162.4 ps at SS (``u_bank6/ret_valid`` to the port 1 response gate enable of row 3, 933 of 29,982 endpoints), hold -91.0 ps at FF (``ch5_fill_data`` into bank 5, 4,094 endpoints)
+
+The run did not end: at 01:12 the out-of-memory killer took one of its processes (22.6 GB), while bank run B9's detailed route ran beside it, and the run stopped without a verdict, with clocks, sdc, constrained, exceptions, power, ir, routing, drc, lvs, levels and record unprinted.
+It was started again at 02:21 with nothing else heavy on the machine.

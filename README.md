@@ -4,37 +4,41 @@ Kirkcaldy-VPF is the stream prefetch and buffer unit of one vector core, in ASAP
 It answers 64-byte sector loads on two load ports from a buffer of 1,024 sectors in eight hardened bank partitions (`vpf_bank`, four 64x256 data SRAMs and one 128x64 tag register file each), fetches missing sectors from eight memory channels, and runs up to eight prefetch streams ahead of the core from descriptors, with gathers expanded from index loads.
 The banks stand in two columns around a spine of top-level logic (`vpf_top`) that holds the load ports, the return crossbar, the stream engine with its stride history table (two 128x64 SRAMs), the counters and the APB register file.
 
-![vpf_top at global route, run T7](runs/top_route.png)
+![vpf_top after detailed routing, run T8](runs/top_route.png)
 
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
-No such run has been made: neither level is routed clean yet, so no full `signoff run` has been made at either level.
-Each figure below names its run and the commit whose RTL it used (the RTL is frozen at 00fd85e, and the latest figures, of the runs at global route and the CI run, were taken on 42e51c3), runs/README.rst holds the table of runs and their records, and the picture is run T7 at global route (the banks drawn as their abstracts).
+Both levels have now been taken to GDS and through a full `signoff run` once, with every miss listed in signoff/pending, but neither level is routed clean, and the top's full run (T8) was stopped before its layout, power and DRC checks printed.
+The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 change no netlist), with the bank of B7e and B9 and the top of T8; each names its run, and runs/README.rst holds the table of runs and their records.
+The flow in this commit builds the bank on the rows floorplan of B9, while T8 was assembled with B7e, the columns floorplan's bank, whose pins are the same.
+The picture is T8 after detailed routing, with the banks drawn as their abstracts.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run and commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock period, `func`, slow corner, placed `vpf_bank` | 909 ps, WNS no worse than -45 ps before routing | WNS +18.3 ps, TNS 0 (hold -15.7 ps before repair) | B6, dc40973 |
-| clock period, `func`, slow corner, placed `vpf_top` | 909 ps, WNS no worse than -45 ps before routing | WNS +1.4 ps, TNS 0 (hold -14.0 ps before repair) | T5, c83eecd |
-| clock period, `func`, slow corner, `vpf_bank` at global route | 909 ps | WNS -163.7 ps, TNS -14,643 ps, hold -57.3 ps, no repair at that stage; 187 gcells over | B7d, 00fd85e (bank files of dc40973) |
-| clock period, `func`, slow corner, `vpf_top` at global route | 909 ps | WNS -83.7 ps, TNS -6.6 ns, hold +10.0 ps; no overflow | T7, 00fd85e |
-| hit latency, testbench | at most 7 cycles | 6 | `signoff run --only bench`, ecd04c5 |
-| prefetch loop, testbench | at most 8 cycles | 6 | `signoff run --only bench`, ecd04c5 |
-| hits per cycle, sustained workload, arrays 64 KB apart | at least 1.9 | 2.00 | `signoff run --only bench`, ecd04c5 |
-| coverage, lines and branches | 90% each | top 98.4% and 97.1%, bank 98.7% and 97.6% | `signoff run --only coverage`, 382a96a |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 70% (14 of 20) | `signoff run --only mutants`, 382a96a |
-| SLVT share of cells | at most 25% | bank 16.4% (B7d), spine 22.1% (T7) | B7d, T7 |
-| bank starting utilization | 53% | 53.2% at floorplan, 59.1% at global route | B7d |
-| bank outline | aspect 1.2 at 53% | 138.240 x 164.160 um (aspect 1.19) | B7d |
+| clock period, `func`, slow corner, placed `vpf_bank` | 909 ps, WNS no worse than -45 ps before routing | WNS +18.3 ps, TNS 0 | B6, dc40973 |
+| clock period, `func`, slow corner, placed `vpf_top` | 909 ps, WNS no worse than -45 ps before routing | WNS +1.4 ps, TNS 0 | T5, c83eecd |
+| `vpf_bank` at global route, repaired | no overflow, timing nearly met | no overflow, setup +1.0 ps, hold +0.9 ps | B9 (rows floorplan), 03022f1 |
+| `vpf_bank` routed, extracted, every mode and corner | setup and hold met | setup -56.7 ps (SS), hold -6.5 ps (FF); 12,462 routing violations after two passes (B7e, columns: -211.0 ps, -51.2 ps, 53,590) | `signoff run` on B9 and on B7e |
+| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -162.4 ps (SS), hold -91.0 ps (FF); 39,809 routing violations after one pass | `signoff run` on T8 (stopped before its layout checks) |
+| flat timing across both levels, extracted | every mode and corner met | setup -211.0 ps (func, SS), hold -31.9 ps (SS) and -60.6 ps (FF) | `make check-flat-timing` on T8 and B7e |
+| clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 495.6 to 650.1 ps at SS, spread 154.5 ps | `make check-clock-insertion` on T8 and B7e |
+| hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on B7e |
+| prefetch loop, testbench | at most 8 cycles | 6 | `signoff run` on B7e |
+| hits per cycle, sustained workload, arrays 64 KB apart | at least 1.9 | 2.00 | `signoff run` on B7e |
+| per-bank table of hit latency and slack | delivered, routes met | latency 7 in banks 0 to 6 and 6 in bank 7; fails on request and return setup in banks 6 and 7 (down to -80.2 ps) and return hold in banks 2 and 3 (down to -3.2 ps) | `make check-latency-table` on T8 and B7e |
+| coverage, lines and branches | 90% each | bank 98.7% and 97.6% | `signoff run` on B7e |
+| mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 85% (17 of 20); top 86.7% (26 of 30) and 70% (14 of 20) | `signoff run` on B9 and T8 |
+| gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24 (B9), top 24 of 24 after the assertion gate change | `signoff run` on B9, `--only gatesim` on T8 |
+| SLVT share of cells | at most 25% | bank 16.3%, top 22.1%, design 17.5% | `make check-vt-share` on B7e and T8 |
+| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.78% (B9, at the tag macro's supply pins) | `signoff run` on B9; the top's not reached |
+| DRC and LVS | no class of error beyond a stock block's | bank 505 DRC violations and 634 shorts (B9) | `signoff run` on B9; the top's not reached |
+| bank starting utilization and outline | 53%, aspect 1.2 | 53.2%, 138.240 x 164.160 um (aspect 1.19) | `make check-bank-outline` on B7d's floorplan |
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
-| size | about 196,000 cells | about 362,800 at synthesis | B4, T5 |
-| clock insertion to every flop and SRAM | at most 595 ps, skew 100 ps | bank tree 311.8 ps to its slowest flop (300 ps budget); top trunk 416 to 433 ps to the bank pins on M5 estimates; flat estimate on the first trees 601 to 701 ps, spread 99.9 ps | B7d, T7, `make check-clock-insertion` on B7a and T7 |
-| static IR drop | 2% (0.5% bank, 1.5% top) | not measured: estimate in doc/floorplan.rst | |
-| flat timing with extracted parasitics | every mode and corner | not run on routed levels; estimate on the first trees: setup -127.0 ps, hold -117.2 ps | `make check-flat-timing` on B7a and T7 |
-| per-bank table of hit latency and slack | delivered | latencies 6 to 7 in every bank; the table fails on the first trees' estimates (bank 6 return setup -35.6 ps) | `make check-latency-table` on B7a and T7 |
-| scan chains | four per bank, spine chains of at most about 1,100 flops, `pclk` on its own | bank 4 x 1,643; spine 15 of 812 to 814 and one `pclk` chain of 58; the shift simulation passes through all 48 chains | B7, T7 and a development database |
-| four-state simulation, no control output unknown after reset | all 23 single-bit outputs | passes on the synthesized netlists | `make four-state`, 2c08cca and 00fd85e |
+| size | about 196,000 cells placed | about 476,400 placed (banks of 47,632 and a top level of 95,381); the spine's synthesized netlist has 66,708 against at most 60,000 | B7e, T8 |
+| scan chains | four per bank, spine chains of at most about 1,100 flops, `pclk` on its own | 48 chains (bank 4 x 1,643, spine 15 of 812 to 814, one `pclk` chain of 58); the shift simulation passes through all of them, 64,841 flip-flops | `make scan-shift` on T8 and B7e |
+| four-state simulation, no control output unknown after reset | all 23 single-bit outputs | passes on the synthesized netlists | `make four-state` |
 
 ## Using it
 
@@ -59,22 +63,27 @@ Closed:
 
 - the specification (doc/specification.rst) with its floorplan (doc/floorplan.rst) and clocking (doc/clocking.rst), the interface (doc/interface.rst), integration notes (doc/integration.rst), the project checks (doc/checks.rst) and the review table of three reviews of the architecture and one testbench finding (doc/design_review.rst)
 - two Murphi protocol models of the bank's ordering rules, run by `make model` outside CI, whose six counterexamples are fixed in the RTL and covered by testbench cases
-- the whole RTL at full size: eight banks of 40 in-flight entries, 42 SRAMs, the return crossbar, eight streams with their stride history table, the gather expander and APB4 with its crossings; RTL freeze at commit 00fd85e (doc/specification.rst, RTL freeze)
+- the whole RTL at full size: eight banks of 40 in-flight entries, 42 SRAMs, the return crossbar, eight streams with their stride history table, the gather expander and APB4 with its crossings; RTL freeze at commit 00fd85e, with two later changes to assertion gates only (doc/specification.rst, RTL freeze)
 - the self-checking testbench and reference model, written from the interface: twelve runs that all pass, with hit latency 6, prefetch loop 6, 2.00 hits a cycle on two arrays 64 KB apart and the worst hit latency of each bank
 - constraints by level and mode with the locked budgets, synthesis of both levels, scripted floorplan, pin placement, grid and macro placement, and placement of both levels within 45 ps of the period (bank B6 at +18.3 ps, top T5 at +1.4 ps)
-- scan by the project's own odb scripts, chains stitched by location at both levels, with the floorplan check holding the bank's chains in CI and the shift simulation through every chain
+- the bank's rows floorplan, which global-routes with nothing over and setup and hold met after repair (B9)
+- scan by the project's own odb scripts, chains stitched by location at both levels, and the shift simulation through all 48 chains of the final databases
 - the bank's clock tree with SLVT gates and buffers and the SRAM clocks on register leaves, and the top's M7 clock trunk with a tap in each row and padded branches
+- a first full pass at full size: both levels to GDS (B7e, B9, T8), a full `signoff run` of the bank (B9: every check passes or is listed as open), the crossings of both levels listed and passing, flat timing, clock insertion, the latency table and the SLVT share on the routed levels, and the hand-off views under build/handoff/ (`make handoff`)
 - the project's own checks, each shown failing on a bad input: flat timing, clock insertion and spread, SLVT share, bank outline, the per-bank latency table, the four-state simulation and the scan shift simulation
 - CI: lock, design, bench and coverage on both levels, mutants on the top, the bank through global placement with its scan chains and the placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels
 
 Open, each with its figure in signoff/pending:
 
-- routing: the bank's global route leaves 187 gcells over and its first detailed pass 75,564 violations (B7d), its timing at global route is unrepaired (setup -163.7 ps, hold -57.3 ps), and the ECO stage on the routed database is not written; the top routes globally with no overflow but misses setup by 83.7 ps (T7), and no detailed route of either level has finished clean
-- no GDS, no hand-off views and no full `signoff run` at either level, so gatesim, equivalence, crossings, layout, power, IR drop, DRC, LVS and timing after extraction are not judged
-- clock insertion: the bank's tree reaches its slowest flop at 311.8 ps against 300 ps, and the top's trunk reaches the bank pins at about 420 ps against about 283 ps on estimates
-- flat timing, the per-bank latency and slack table and the scan shift simulation have run on estimates and placed databases only
-- size: about 362,800 cells at synthesis against the planned 196,000, and a spine of 78,335 cells above 1.5 times the top level's planned 40,000
-- the bank's floorplan: the in-flight table's logic crowds the strip west of the macro columns, which sets the bank's vertical routing demand
+- routing: neither level is routed clean (B9 12,462 violations after two detailed passes, T8 39,809 after one), so the routing, DRC and LVS checks fail (B9: 505 DRC violations, 634 shorts with VDD to VSS among them); the ECO stage on the routed database is not written
+- timing after extraction: the bank misses setup by 56.7 ps (B9), the top by 162.4 ps and hold by 91.0 ps (T8), and flat timing by 211.0 ps on T8 with B7e; the top has not been rebuilt on the rows floorplan's bank
+- the top's full `signoff run` on T8 stopped before its clocks, power, IR drop, routing, DRC, LVS and levels checks printed
+- clock insertion: 650.1 ps to the latest register against 595 ps, spread 154.5 ps against 100 ps
+- IR drop: the bank drops 1.78% against its 0.5% share (B9)
+- the per-bank latency table fails on the return and request routes of banks 6 and 7 and the return hold of banks 2 and 3
+- size: about 476,400 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
+- the top's hand-off has only its slow-corner Liberty
+- the four-state simulation has run on the synthesized netlists only
 
 ## Layout of the repository
 
