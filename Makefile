@@ -41,7 +41,8 @@ signoff:
 	$(MAKE) top-final
 	$(MAKE) signoff-runs
 	status=0; \
-	$(MAKE) -k bench-latency checks four-state || status=1; \
+	$(MAKE) -k bench-latency checks four-state FOUR_STATE_TOP=$(SIGNOFF_OUT)/vpf_top/layout/final.v \
+	  FOUR_STATE_BANK=$(SIGNOFF_OUT)/vpf_bank/layout/final.v || status=1; \
 	$(MAKE) scan-shift SCAN_LEVEL=vpf_bank SCAN_BANK_ODB=$(call flow_results,vpf_bank)/6_final.odb || status=1; \
 	$(MAKE) scan-shift SCAN_LEVEL=vpf_top SCAN_ODB=$(call flow_results,vpf_top)/6_final.odb \
 	  SCAN_BANK_ODB=$(call flow_results,vpf_bank)/6_final.odb || status=1; \

@@ -262,6 +262,17 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      - 
      - 54.4%
      - bank-floorplan.rst
+   * - B9
+     - ``vpf_bank``
+     - netlist of B7d, tree of B8e
+     - GDS after two detailed passes; full ``signoff run``
+     - -56.7 (extracted; +1.0 at global route)
+     - -6,560
+     - -6.5
+     - 0
+     - 12,462
+     - 58.8%
+     - bank-floorplan.rst
    * - D1 to D3
      - ``vpf_top``
      - 15a3751 and 2c08cca, development views
@@ -293,5 +304,16 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      - +10.0
      - 0
      - 29,108 after the first pass
+     - 71.1%
+     - top-route.rst
+   * - T8
+     - ``vpf_top``
+     - 00fd85e, global route of T7, views of B7e
+     - GDS after one detailed pass; full ``signoff run``, stopped
+     - -162.4 (extracted)
+     - -16,410
+     - -91.0
+     - 0
+     - 39,809
      - 71.1%
      - top-route.rst

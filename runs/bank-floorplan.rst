@@ -237,3 +237,41 @@ With nothing left over after global routing, the incremental routes after repair
 B9's detailed passes took 22 and 18 minutes, with a peak of 21.6 GB.
 Of the 12,462 violations that remain, 45% are end-of-line keep-outs and 38% lie on M2.
 They collect in the north band over the in-flight table (x 40 to 80 um, y 100 to 140 um, about 4,900), in the strip beside the inner edge (x 20 to 40 um, about 3,200) and in the channel beside the lower row (x 80 to 100 um, y 20 to 40 um, about 1,100), so the band that holds the table is where routing must be eased next.
+
+The full ``signoff run signoff/vpf_bank.toml`` on B9 (with the testbench cases that catch 29 of the 30 drawn mutants) passed 20 checks, among them bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, grid, power and the constraint checks (sdc, constrained, exceptions, corners, parasitics):
+
+.. code-block:: text
+
+   SIGNOFF FAIL vpf_bank (not signed off): 20 passed; failed: record; open: routing, ir, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: Full sign-off of the bank, B7e and B9
+   :header-rows: 1
+
+   * - Check
+     - B7e (columns)
+     - B9 (rows)
+   * - setup, hold (extracted, worst corner)
+     - -211.0 ps, -51.2 ps
+     - -56.7 ps (285 endpoints), -6.5 ps (4 endpoints)
+   * - clocks
+     - port skew 57.6 ps, clock slew 220 ps on 65 pins
+     - clock slew 84.5 ps on 3 pins
+   * - slew violations (SS)
+     - 509
+     - 100
+   * - routing shorts, DRC, LVS shorts
+     - 14,133, 1,836, 633
+     - 2,060, 505, 634
+   * - IR drop
+     - 1.78%
+     - 1.78%, at the tag macro's supply pins
+   * - power on the workload
+     - 45.3 mW
+     - 44.3 mW
+   * - wire length
+     - 671,838 um
+     - 535,027 um
+
+The record check fails because runs/signoff.csv still holds B7e's figures, which stay recorded while the top is assembled with B7e.
+The LVS shorts did not fall with the routing violations, and VDD to VSS is among them in both runs, so a short on the grid is left by the detailed router in both floorplans and must be found before any other LVS figure means much.

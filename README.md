@@ -38,7 +38,7 @@ The picture is T8 after detailed routing, with the banks drawn as their abstract
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
 | size | about 196,000 cells placed | about 476,400 placed (banks of 47,632 and a top level of 95,381); the spine's synthesized netlist has 66,708 against at most 60,000 | B7e, T8 |
 | scan chains | four per bank, spine chains of at most about 1,100 flops, `pclk` on its own | 48 chains (bank 4 x 1,643, spine 15 of 812 to 814, one `pclk` chain of 58); the shift simulation passes through all of them, 64,841 flip-flops | `make scan-shift` on T8 and B7e |
-| four-state simulation, no control output unknown after reset | all 23 single-bit outputs | passes on the synthesized netlists | `make four-state` |
+| four-state simulation, no control output unknown after reset | all 23 single-bit outputs | passes on the final netlists of T8 and B7e (700 clk cycles) and on the synthesized netlists | `make four-state` |
 
 ## Using it
 
@@ -69,7 +69,7 @@ Closed:
 - the bank's rows floorplan, which global-routes with nothing over and setup and hold met after repair (B9)
 - scan by the project's own odb scripts, chains stitched by location at both levels, and the shift simulation through all 48 chains of the final databases
 - the bank's clock tree with SLVT gates and buffers and the SRAM clocks on register leaves, and the top's M7 clock trunk with a tap in each row and padded branches
-- a first full pass at full size: both levels to GDS (B7e, B9, T8), a full `signoff run` of the bank (B9: every check passes or is listed as open), the crossings of both levels listed and passing, flat timing, clock insertion, the latency table and the SLVT share on the routed levels, and the hand-off views under build/handoff/ (`make handoff`)
+- a first full pass at full size: both levels to GDS (B7e, B9, T8), a full `signoff run` of the bank (B9: every check passes or is listed as open), the crossings of both levels listed and passing, flat timing, clock insertion, the latency table and the SLVT share on the routed levels, and the hand-off views of B7e and T8 under build/handoff/, as `make handoff` collects them
 - the project's own checks, each shown failing on a bad input: flat timing, clock insertion and spread, SLVT share, bank outline, the per-bank latency table, the four-state simulation and the scan shift simulation
 - CI: lock, design, bench and coverage on both levels, mutants on the top, the bank through global placement with its scan chains and the placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels
 
@@ -83,7 +83,6 @@ Open, each with its figure in signoff/pending:
 - the per-bank latency table fails on the return and request routes of banks 6 and 7 and the return hold of banks 2 and 3
 - size: about 476,400 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
 - the top's hand-off has only its slow-corner Liberty
-- the four-state simulation has run on the synthesized netlists only
 
 ## Layout of the repository
 
