@@ -10,7 +10,7 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
 Both levels have now been taken to GDS and through a full `signoff run` once, with every miss listed in signoff/pending, but neither level is routed clean, and the top's full run (T8) was stopped before its layout, power and DRC checks printed.
 The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 change no netlist), with the bank of B7e and B9 and the top of T8; each names its run, and runs/README.rst holds the table of runs and their records.
-The flow in this commit builds the bank on the rows floorplan of B9, while T8 was assembled with B7e, the columns floorplan's bank, whose pins are the same.
+B7e and T8 were built with the flow of 497f8ea and B9 with that of 03022f1, which this commit keeps, so the flow now builds the bank on the rows floorplan of B9, while T8 was assembled with B7e, the columns floorplan's bank, whose pins are the same.
 The picture is T8 after detailed routing, with the banks drawn as their abstracts.
 
 ## Targets and results
