@@ -104,5 +104,15 @@ The first full ``signoff run signoff/vpf_top.toml -D build=build/top7`` on T8 (B
    * - slack
      - setup -162.4 ps at SS (``u_bank6/ret_valid`` to the port 1 response gate enable of row 3, 933 of 29,982 endpoints), hold -91.0 ps at FF (``ch5_fill_data`` into bank 5, 4,094 endpoints)
 
-The run did not end: at 01:12 the out-of-memory killer took one of its processes (22.6 GB), while bank run B9's detailed route ran beside it, and the run stopped without a verdict, with clocks, sdc, constrained, exceptions, power, ir, routing, drc, lvs, levels and record unprinted.
-It was started again at 02:21 with nothing else heavy on the machine.
+Neither full run ended.
+The first stopped at 01:12, when the out-of-memory killer took one of its processes (22.6 GB) while bank run B9's detailed route ran beside it.
+The second, started at 02:21 with nothing else heavy on the machine, printed the checks above again, and with the assertion gate change gatesim (24 of 24), structure (7 of 7, with the ``[[allow]]`` entries), power (4 of 4) and mutants passed as well.
+Its own process then grew while the routing check traced the layout's shapes (58 MB of shapes, an 84 MB net DEF) to 43 GB resident and 62 GB in all, beyond the machine's 47 GB and a 16 GB swap file added during the run, and was killed at 02:58:
+
+.. code-block:: text
+
+   Out of memory: Killed process 17101 (python3) total-vm:61846364kB, anon-rss:43119688kB
+
+So routing, lvs and record have no result on the top.
+The other checks that had not printed (clocks, sdc, constrained, exceptions, ir, drc, levels) were run again by groups with ``--only``, each in its own output folder.
+Whether the routing check needs that much memory on a clean top, or only on T8's 39,809 violations, whose shorts it must trace, is not known; the detailed router's own report stands in for it.

@@ -8,7 +8,7 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
-Both levels have now been taken to GDS and through a full `signoff run` once, with every miss listed in signoff/pending, but neither level is routed clean, and the top's full run (T8) was stopped before its layout, power and DRC checks printed.
+Both levels have now been taken to GDS and through `signoff run`, with every miss listed in signoff/pending, but neither level is routed clean, and neither full run of the top (T8) ended: the second was killed by the out-of-memory killer in its routing check, so the top's routing, LVS and record checks have no result and the rest were run again by groups.
 The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 change no netlist), with the bank of B7e and B9 and the top of T8; each names its run, and runs/README.rst holds the table of runs and their records.
 B7e and T8 were built with the flow of 497f8ea and B9 with that of 03022f1, which this commit keeps, so the flow now builds the bank on the rows floorplan of B9, while T8 was assembled with B7e, the columns floorplan's bank, whose pins are the same.
 The picture is T8 after detailed routing, with the banks drawn as their abstracts.
@@ -32,7 +32,7 @@ The picture is T8 after detailed routing, with the banks drawn as their abstract
 | mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 85% (17 of 20); top 86.7% (26 of 30) and 70% (14 of 20) | `signoff run` on B9 and T8 |
 | gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24 (B9), top 24 of 24 after the assertion gate change | `signoff run` on B9, `--only gatesim` on T8 |
 | SLVT share of cells | at most 25% | bank 16.3%, top 22.1%, design 17.5% | `make check-vt-share` on B7e and T8 |
-| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.78% (B9, at the tag macro's supply pins) | `signoff run` on B9; the top's not reached |
+| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.78% (B9, at the tag macro's supply pins); the top's cannot run on T8, whose trunk buffers have no supply net | `signoff run` on B9 and `--only ir` on T8 |
 | DRC and LVS | no class of error beyond a stock block's | bank 505 DRC violations and 634 shorts (B9) | `signoff run` on B9; the top's not reached |
 | bank starting utilization and outline | 53%, aspect 1.2 | 53.2%, 138.240 x 164.160 um (aspect 1.19) | `make check-bank-outline` on B7d's floorplan |
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
@@ -77,7 +77,7 @@ Open, each with its figure in signoff/pending:
 
 - routing: neither level is routed clean (B9 12,462 violations after two detailed passes, T8 39,809 after one), so the routing, DRC and LVS checks fail (B9: 505 DRC violations, 634 shorts with VDD to VSS among them); the ECO stage on the routed database is not written
 - timing after extraction: the bank misses setup by 56.7 ps (B9), the top by 162.4 ps and hold by 91.0 ps (T8), and flat timing by 211.0 ps on T8 with B7e; the top has not been rebuilt on the rows floorplan's bank
-- the top's full `signoff run` on T8 stopped before its clocks, power, IR drop, routing, DRC, LVS and levels checks printed
+- the top's full `signoff run` on T8 did not end: its routing check grew past the machine's memory (43 GB resident) on T8's unfinished route, so routing, LVS and record have no result at the top, and its IR drop cannot be computed until T8 is rebuilt with the clock trunk's buffers on the supplies
 - clock insertion: 650.1 ps to the latest register against 595 ps, spread 154.5 ps against 100 ps
 - IR drop: the bank drops 1.78% against its 0.5% share (B9)
 - the per-bank latency table fails on the return and request routes of banks 6 and 7 and the return hold of banks 2 and 3
