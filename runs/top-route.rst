@@ -114,5 +114,21 @@ Its own process then grew while the routing check traced the layout's shapes (58
    Out of memory: Killed process 17101 (python3) total-vm:61846364kB, anon-rss:43119688kB
 
 So routing, lvs and record have no result on the top.
-The other checks that had not printed (clocks, sdc, constrained, exceptions, ir, drc, levels) were run again by groups with ``--only``, each in its own output folder.
+The other checks that had not printed were run again by groups with ``--only``, each in its own output folder:
+
+.. list-table:: T8 checks run by groups
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - levels
+     - fails: the bank's run of record (B7e) says FAIL and is older than the assertion gate change in rtl/
+   * - ir
+     - cannot run: the current of the 16 clock trunk buffers cannot be counted while their supply pins are on no net (the grid check's finding)
+   * - power
+     - passes again
+   * - clocks, sdc, constrained, exceptions
+     - no result: their timing audit, which took over an hour in the first run, had not ended when the run was stopped at the landing
+   * - drc
+     - no result: 126 of the deck's 566 windows over the top's GDS had ended after 20 minutes when the run was stopped at the landing
 Whether the routing check needs that much memory on a clean top, or only on T8's 39,809 violations, whose shorts it must trace, is not known; the detailed router's own report stands in for it.

@@ -8,7 +8,7 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
-Both levels have now been taken to GDS and through `signoff run`, with every miss listed in signoff/pending, but neither level is routed clean, and neither full run of the top (T8) ended: the second was killed by the out-of-memory killer in its routing check, so the top's routing, LVS and record checks have no result and the rest were run again by groups.
+Both levels have now been taken to GDS and through `signoff run`, with every miss listed in signoff/pending, but neither level is routed clean, and neither full run of the top (T8) ended: the second was killed by the out-of-memory killer in its routing check, so the top's routing, LVS and record checks have no result, and of the checks run again by groups its timing audit (clocks, sdc, constrained, exceptions) and DRC had not ended at this landing.
 The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 change no netlist), with the bank of B7e and B9 and the top of T8; each names its run, and runs/README.rst holds the table of runs and their records.
 B7e and T8 were built with the flow of 497f8ea and B9 with that of 03022f1, which this commit keeps, so the flow now builds the bank on the rows floorplan of B9, while T8 was assembled with B7e, the columns floorplan's bank, whose pins are the same.
 The picture is T8 after detailed routing, with the banks drawn as their abstracts.
