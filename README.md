@@ -21,7 +21,7 @@ The picture is T8 after detailed routing, with the banks drawn as their abstract
 | clock period, `func`, slow corner, placed `vpf_top` | 909 ps, WNS no worse than -45 ps before routing | WNS +1.4 ps, TNS 0 | T5, c83eecd |
 | `vpf_bank` at global route, repaired | no overflow, timing nearly met | no overflow, setup +1.0 ps, hold +0.9 ps | B9 (rows floorplan), 03022f1 |
 | `vpf_bank` routed, extracted, every mode and corner | setup and hold met | setup -56.7 ps (SS), hold -6.5 ps (FF); 12,462 routing violations after two passes (B7e, columns: -211.0 ps, -51.2 ps, 53,590) | `signoff run` on B9 and on B7e |
-| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -162.4 ps (SS), hold -91.0 ps (FF); 39,809 routing violations after one pass | `signoff run` on T8 (stopped before its layout checks) |
+| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -162.4 ps (SS), hold -91.0 ps (FF); 39,809 routing violations after one pass | `signoff run` on T8 (killed in its routing check) |
 | flat timing across both levels, extracted | every mode and corner met | setup -211.0 ps (func, SS), hold -31.9 ps (SS) and -60.6 ps (FF) | `make check-flat-timing` on T8 and B7e |
 | clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 495.6 to 650.1 ps at SS, spread 154.5 ps | `make check-clock-insertion` on T8 and B7e |
 | hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on B7e |
