@@ -151,7 +151,14 @@ foreach row $rows {
 }
 
 # Buffers made here reach the supplies only through the global connection rules, which ran at the floorplan.
+# global_connect skips dont_touch instances, which these buffers are (T8 left their 32 supply pins floating):
+# the mark is lifted for the connection only.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0; lappend held $inst }
+}
 global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
 
 # The trunk is routed on M7 at double width and spacing; the global router keeps nets that reach no register on
 # the clock layers set before global routing.
