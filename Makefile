@@ -15,7 +15,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 MODEL_FILES := $(wildcard models/*.sv)
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM $(MODEL_FILES) $(RTL_FILES) --top-module vpf_top
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY $(MODEL_FILES) $(RTL_FILES) --top-module vpf_top
 
 bench:
 	signoff run signoff/vpf_top.toml --only lock,design,bench --out build/signoff/vpf_top.bench

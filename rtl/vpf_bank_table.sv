@@ -431,15 +431,15 @@ module vpf_bank_table
 
   assign checking = reset_settled == RESET_MARK && !reset;
 
-  function automatic logic at_most_one(input logic [7:0] bits);
-    at_most_one = (bits & (bits - 8'd1)) == 8'd0;
+  function automatic logic single_or_none(input logic [7:0] bits);
+    single_or_none = (bits & (bits - 8'd1)) == 8'd0;
   endfunction
 
   slot_compare_current: assert property (@(posedge clk) disable iff (!checking) !fill_write || slot_compare_holds());
   free_count_matches: assert property (@(posedge clk) disable iff (!checking) free_total == (ENTRIES+1)'(free_count - ENTRY_W'(allocated)));
   table_never_full: assert property (@(posedge clk) disable iff (!checking) !allocating || alloc_any);
-  one_allocation: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({alloc_need, alloc_sent, alloc_wait, alloc_pend})));
-  one_rejoin_outcome: assert property (@(posedge clk) disable iff (!checking) at_most_one(8'({rejoin_need, rejoin_wait, rejoin_pend})));
+  one_allocation: assert property (@(posedge clk) disable iff (!checking) single_or_none(8'({alloc_need, alloc_sent, alloc_wait, alloc_pend})));
+  one_rejoin_outcome: assert property (@(posedge clk) disable iff (!checking) single_or_none(8'({rejoin_need, rejoin_wait, rejoin_pend})));
   request_from_need: assert property (@(posedge clk) disable iff (!checking) (request_take & ~need) == '0);
   fill_of_sent: assert property (@(posedge clk) disable iff (!checking) !fill_write || |(fill_onehot & sent));
   grant_of_pending: assert property (@(posedge clk) disable iff (!checking) (response_grant & ~pending) == '0);
@@ -459,7 +459,7 @@ module vpf_bank_table
   function automatic logic states_onehot0();
     states_onehot0 = 1'b1;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!at_most_one(8'({need[entry], sent[entry], waiting[entry], pending[entry], acking[entry], rejoin[entry], settling[entry]})))
+      if (!single_or_none(8'({need[entry], sent[entry], waiting[entry], pending[entry], acking[entry], rejoin[entry], settling[entry]})))
         states_onehot0 = 1'b0;
     end
   endfunction
