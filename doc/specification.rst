@@ -759,6 +759,6 @@ Line and branch coverage of the testbench (at least 90% each, on both levels) is
    * - f30051c, f3c7898
      - The assertion gates of the bank and stream engine modules wait for a 32-bit mark (``RESET_MARK`` in rtl/vpf_pkg.sv) that a reset writes, in place of a bit set by reset in the bank and an 8-bit pattern in the engine, and check from the cycle after the mark, once the registers that the assertions compare have been loaded after a reset. The gate registers feed only assertions, which synthesis leaves out (the synthesized netlists of runs B7e and T8 hold none of the old gate registers), so the netlists are not affected.
      - The top's first full ``signoff run`` failed gatesim in all 24 runs, from every random start and from all ones, with ``%Error: vpf_bank.sv:638: Assertion failed in vpf_tb.dut.u_u_bank2.demand_finds_entry`` at time 0: the banks are simulated as RTL there, and their gate bit started at 1 while their reset had not yet arrived. With the mark alone, the runs from all ones still failed (``vpf_bank_request.sv:183``, ``hold_while_stalled`` at 1 ns), because the start state's one-cycle reset wrote the mark while the assertion's own history register still held the start state.
-   * - this commit
+   * - ad1980c
      - The assertion helper function of the in-flight table is renamed from ``at_most_one`` to ``single_or_none``, since the bank's function of that name is visible to the table by upward name resolution. Only assertions call it, so the netlists are not affected.
      - ``make lint``: ``%Warning-VARHIDDEN: rtl/vpf_bank_table.sv:434:28: Declaration of signal hides declaration in upper scope: 'at_most_one'``. The lint's other two warnings (``PINCONNECTEMPTY``, output pins left open by name in rtl/vpf_bank_table.sv) are now waived in the lint command, because an output left open by name is intended there.
