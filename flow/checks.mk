@@ -33,9 +33,10 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) PLATFORM_D
 # runs a script with its log kept beside its reports, and fails with it
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).log
 
-.PHONY: checks check-flat-timing check-clock-insertion check-vt-share check-bank-outline check-latency-table bench-latency
+.PHONY: checks check-flat-timing check-clock-insertion check-vt-share check-bank-outline check-latency-table bench-latency \
+	check-scan-ports check-scan-ports-bank check-scan-ports-top check-scan-ports-cases
 
-checks: check-flat-timing check-clock-insertion check-vt-share check-bank-outline check-latency-table
+checks: check-flat-timing check-clock-insertion check-vt-share check-bank-outline check-latency-table check-scan-ports
 
 # flat timing of both levels, one session a mode and corner (make -j2 runs two at once)
 check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(mode)-$(corner)))
@@ -71,3 +72,42 @@ bench-latency:
 # within make checks the table waits for the flat timing sessions that write its slacks
 check-latency-table: | $(if $(filter checks,$(MAKECMDGOALS)),check-flat-timing)
 	$(call check_run,LATENCY_LIMIT=$(LATENCY_LIMIT) BENCH_OUT=$(BENCH_OUT) ROUTES_SETUP=$(CHECKS_DIR)/routes_func_SS.tsv ROUTES_HOLD=$(CHECKS_DIR)/routes_func_FF.tsv tclsh $(FLOW_ROOT)/scripts/latency_table.tcl,latency_table)
+
+# The top's setup false paths on the banks' scan ports outside shift mode rest on the netlists: with scan_en low
+# a bank scan input loads no register, and a bank scan output reaches only the top's scan outputs. The top takes
+# the bank's pins from its view.
+BANK_LIB ?= $(call flow_results,vpf_bank)/vpf_bank_slow.lib
+scan_ports = SCAN_LEVEL=$(1) NETLIST=$(2) PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit $(FLOW_ROOT)/scripts/check_scan_ports.tcl
+
+check-scan-ports: check-scan-ports-bank check-scan-ports-top
+
+check-scan-ports-bank:
+	$(call check_run,CHECK_CASE=$(CHECK_CASE) $(call scan_ports,vpf_bank,$(BANK_NETLIST)),scan_ports_bank)
+
+check-scan-ports-top:
+	$(call check_run,CHECK_CASE=$(CHECK_CASE) BANK_LIB=$(BANK_LIB) $(call scan_ports,vpf_top,$(TOP_NETLIST)),scan_ports_top)
+
+# Each case must fail with the faults of its expect lines and no others. A netlist case stands in for its level's
+# netlist, and a Tcl case alters the bank's netlist.
+SCAN_PORTS_CASES = tests/cases/scan_ports_bank.v:vpf_bank tests/cases/scan_ports_top.v:vpf_top \
+	tests/cases/scan_ports_enable_tied.tcl:vpf_bank
+
+check-scan-ports-cases:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for item in $(SCAN_PORTS_CASES); do \
+	  case=$${item%:*}; level=$${item#*:}; name=$$(basename $${case%.*}); log=$(CHECKS_DIR)/$$name.log; \
+	  if [ "$${case##*.}" = tcl ]; then netlist=$(BANK_NETLIST); check=$$case; else netlist=$$case; check=; fi; \
+	  if CHECK_CASE=$$check $(call scan_ports,$$level,$$netlist) > $$log 2>&1; then \
+	    echo "$$name: passed, but must fail"; status=1; continue; \
+	  fi; \
+	  expected=$$(grep -c '^\(//\|#\) expect CHECK FAIL' $$case); found=$$(grep -c '^CHECK FAIL' $$log); \
+	  verdict="failed as expected"; \
+	  [ $$expected -eq $$found ] || verdict="failed with $$found faults, not $$expected"; \
+	  while read -r text; do \
+	    grep -F -q -- "$$text" $$log || verdict="failed without '$$text'"; \
+	  done < <(sed -n 's;^\(//\|#\) expect ;;p' $$case); \
+	  [ "$$verdict" = "failed as expected" ] || status=1; \
+	  echo "$$name: $$verdict"; grep '^CHECK FAIL' $$log; \
+	done; \
+	exit $$status
