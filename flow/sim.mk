@@ -2,7 +2,7 @@ SIM_WORK ?= build/sim
 SIM_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 sim_results = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: four-state scan-shift sim-cells
+.PHONY: four-state scan-shift scan-shift-cases sim-cells
 
 # The kit's cell models time their flip-flops through delayed_* nets that only $setuphold drives, so the specify
 # blocks go and the nets take their pins. The scan flip-flops declare their inverted inputs after the gates that
@@ -42,6 +42,7 @@ SCAN_BANK_NETLIST ?= $(SIM_WORK)/scan_vpf_bank.v
 SCAN_LOG ?= build/$(SCAN_LEVEL)/logs/asap7/$(SCAN_LEVEL)/base/3_1_place_gp_skip_io.log
 SCAN_BANK_LOG ?= build/vpf_bank/logs/asap7/vpf_bank/base/3_1_place_gp_skip_io.log
 SCAN_CASE ?=
+SCAN_PLUSARGS ?=
 SCAN_CELLS = $(SIM_WORK)/scan_cells
 scan_top = $(filter vpf_top,$(SCAN_LEVEL))
 scan_banks = $(if $(scan_top),$(SCAN_BANK_NETLIST))
@@ -70,13 +71,33 @@ scan-shift: $(SCAN_NETLIST) $(scan_banks)
 	$(scan_stitched) $(SCAN_LOG) | tail -n $(if $(scan_top),16,4) > $(SIM_WORK)/scan_lengths.txt
 	if [ -n "$(scan_top)" ]; then for b in 0 1 2 3 4 5 6 7; do $(scan_stitched) $(SCAN_BANK_LOG) | tail -n 4 | \
 	  awk -v b=$$b '{print 4 * b + $$1, $$2}'; done >> $(SIM_WORK)/scan_lengths.txt; fi
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+	verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
 	  --top-module vpf_scan_shift_tb -DSCAN_DUT=$(SCAN_LEVEL) -DSCAN_CHAINS=$(if $(scan_top),48,4) \
 	  $(if $(scan_top),-DSCAN_PCLK) --Mdir $(SIM_WORK)/scan_obj -o scan_shift \
 	  $(SCAN_CELLS)/*.v models/*.sv $(SIM_WORK)/scan_dut.v $(scan_banks) tb/vpf_scan_shift_tb.sv \
 	  > $(SIM_WORK)/scan_build.log 2>&1 || { tail -n 20 $(SIM_WORK)/scan_build.log; false; }
 	top=$$(grep -cE '^\s*SDF[A-Za-z0-9]+_ASAP7' $(SIM_WORK)/scan_dut.v); \
 	bank=$(if $(scan_top),$$(grep -cE '^\s*SDF[A-Za-z0-9]+_ASAP7' $(SCAN_BANK_NETLIST)),0); \
-	$(SIM_WORK)/scan_obj/scan_shift +lengths=$(SIM_WORK)/scan_lengths.txt +flops=$$((top + 8 * bank)) \
-	  | tee $(SIM_WORK)/scan_shift.log
+	echo $$((top + 8 * bank)) > $(SIM_WORK)/scan_flops.txt
+	$(call scan_run,$(SCAN_PLUSARGS),scan_shift)
 	grep -q '^SCAN-SHIFT PASS' $(SIM_WORK)/scan_shift.log
+
+# The protocol cases break the stimulus timing that the constraints take from the tester, each with its own
+# plusargs, and must fail with the breach that their expect lines name.
+SCAN_PROTOCOL_CASES ?= $(sort $(wildcard tests/cases/scan_protocol_*.txt))
+scan_run = $(SIM_WORK)/scan_obj/scan_shift +lengths=$(SIM_WORK)/scan_lengths.txt +flops=$$(cat $(SIM_WORK)/scan_flops.txt) \
+	$(1) | tee $(SIM_WORK)/$(2).log
+
+scan-shift-cases: scan-shift
+	status=0; \
+	for case in $(SCAN_PROTOCOL_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  $(call scan_run,$$(grep '^+' $$case),$$name) > /dev/null; \
+	  if grep -q '^SCAN-SHIFT PASS' $(SIM_WORK)/$$name.log; then echo "$$name: passed, but must fail"; status=1; continue; fi; \
+	  verdict="failed as expected"; \
+	  while read -r text; do \
+	    grep -F -q "$$text" $(SIM_WORK)/$$name.log || { verdict="failed without a line with '$$text'"; status=1; }; \
+	  done < <(sed -n 's/^expect //p' $$case); \
+	  echo "$$name: $$verdict"; grep '^ERROR protocol' $(SIM_WORK)/$$name.log | head -n 3; \
+	done; \
+	exit $$status
