@@ -34,9 +34,10 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) PLATFORM_D
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).log
 
 .PHONY: checks check-flat-timing check-clock-insertion check-vt-share check-bank-outline check-latency-table bench-latency \
-	check-scan-ports check-scan-ports-bank check-scan-ports-top check-scan-ports-cases
+	check-scan-ports check-scan-ports-bank check-scan-ports-top check-scan-enable check-scan-cases
 
-checks: check-flat-timing check-clock-insertion check-vt-share check-bank-outline check-latency-table check-scan-ports
+checks: check-flat-timing check-clock-insertion check-vt-share check-bank-outline check-latency-table check-scan-ports \
+	check-scan-enable
 
 # flat timing of both levels, one session a mode and corner (make -j2 runs two at once)
 check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(mode)-$(corner)))
@@ -87,20 +88,28 @@ check-scan-ports-bank:
 check-scan-ports-top:
 	$(call check_run,CHECK_CASE=$(CHECK_CASE) BANK_LIB=$(BANK_LIB) $(call scan_ports,vpf_top,$(TOP_NETLIST)),scan_ports_top)
 
-# Each case must fail with the faults of its expect lines and no others. A netlist case stands in for its level's
-# netlist, and a Tcl case alters the bank's netlist.
-SCAN_PORTS_CASES = tests/cases/scan_ports_bank.v:vpf_bank tests/cases/scan_ports_top.v:vpf_top \
-	tests/cases/scan_ports_enable_tied.tcl:vpf_bank
+# The flow's setup false path from scan_en to the pclk registers leaves that delay to this bound, eleven cycles
+# of clk at the slow corner.
+scan_enable = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(call top_spef,SS) BANK_LIB=$(BANK_LIB) \
+	TOP_SDC=$(FLOW_ROOT)/flow/vpf_top.sdc sta -no_splash -exit $(FLOW_ROOT)/scripts/check_scan_enable.tcl
 
-check-scan-ports-cases:
+check-scan-enable:
+	$(call check_run,CHECK_CASE=$(CHECK_CASE) $(scan_enable),scan_enable)
+
+# Each case must fail with the faults of its expect lines and no others. A netlist case stands in for its level's
+# netlist, and a Tcl case alters the real input of its check.
+SCAN_CHECK_CASES = tests/cases/scan_ports_bank.v:vpf_bank tests/cases/scan_ports_top.v:vpf_top \
+	tests/cases/scan_ports_enable_tied.tcl:vpf_bank tests/cases/scan_enable_slow_buffer.tcl:enable
+
+check-scan-cases:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
-	for item in $(SCAN_PORTS_CASES); do \
+	for item in $(SCAN_CHECK_CASES); do \
 	  case=$${item%:*}; level=$${item#*:}; name=$$(basename $${case%.*}); log=$(CHECKS_DIR)/$$name.log; \
-	  if [ "$${case##*.}" = tcl ]; then netlist=$(BANK_NETLIST); check=$$case; else netlist=$$case; check=; fi; \
-	  if CHECK_CASE=$$check $(call scan_ports,$$level,$$netlist) > $$log 2>&1; then \
-	    echo "$$name: passed, but must fail"; status=1; continue; \
-	  fi; \
+	  if [ $$level = enable ]; then run="CHECK_CASE=$$case $(scan_enable)"; \
+	  elif [ "$${case##*.}" = tcl ]; then run="CHECK_CASE=$$case $(call scan_ports,$$level,$(BANK_NETLIST))"; \
+	  else run="$(call scan_ports,$$level,$$case)"; fi; \
+	  if eval "$$run" > $$log 2>&1; then echo "$$name: passed, but must fail"; status=1; continue; fi; \
 	  expected=$$(grep -c '^\(//\|#\) expect CHECK FAIL' $$case); found=$$(grep -c '^CHECK FAIL' $$log); \
 	  verdict="failed as expected"; \
 	  [ $$expected -eq $$found ] || verdict="failed with $$found faults, not $$expected"; \
