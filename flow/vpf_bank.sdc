@@ -58,7 +58,8 @@ set_output_delay {*}$outside -min 0 $inner_outputs
 
 # The scan enable changes only between capture and shift, whose clock runs at 10 ns, so the flow gives its paths
 # eleven cycles of clk and keeps their hold check at the launching edge. The views for the top time it at one
-# cycle, as the top's shift mode will.
+# cycle, as the top's shift mode will. The scan shift testbench asserts that the clocks stay stopped for eleven
+# cycles on either side of every change of scan_en.
 if {$mode eq "flow" && ![info exists ::env(BANK_VIEWS)]} {
     set_multicycle_path -setup 11 -from [get_ports scan_en]
     set_multicycle_path -hold 10 -from [get_ports scan_en]

@@ -113,7 +113,7 @@ if {$mode ne "shift"} {
     # These ports at the south edge reach banks as far as the north row. With the scan enable low the banks' scan
     # inputs load no register and their scan outputs carry nothing that is read, but the bank's timing model has
     # no arcs that depend on the enable, so outside shift mode they get no setup check. They keep their hold
-    # check, and shift mode times them at 10 ns.
+    # check, and shift mode times them at 10 ns. make check-scan-ports proves both on the final netlists.
     set_false_path -setup -from $bank_scan_inputs
     # the banks' scan outputs, for the same reason, once the scan stitch has joined them to their ports (the
     # synthesized netlist leaves those ports tied low)
@@ -127,15 +127,20 @@ if {$mode ne "shift"} {
 }
 
 # The scan enable changes only between capture and shift, whose clock runs at 10 ns, so the flow gives its paths
-# eleven cycles of clk and keeps their hold check at the launching edge.
+# eleven cycles of clk and keeps their hold check at the launching edge. The scan shift testbench asserts that
+# the clocks stay stopped for eleven cycles on either side of every change of scan_en.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 11 -from [get_ports scan_en]
     set_multicycle_path -hold 10 -from [get_ports scan_en]
     # The enable reaches the pclk registers too, where the bound on clk to pclk paths below would take
-    # precedence over the multicycle path; the flow times it against clk alone.
+    # precedence over the multicycle path; the flow times it against clk alone. The testbench asserts that pclk
+    # too stays stopped for eleven cycles of clk on either side of every change, and make check-scan-enable
+    # bounds the delay to the pclk registers by those eleven cycles.
     set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
     # Shift paths into the scan inputs run at 10 ns as well. The spine's chains start at the south edge and may
-    # reach the north, so they get the same eleven cycles, and keep their hold check.
+    # reach the north, so they get the same eleven cycles, and keep their hold check. The testbench asserts that
+    # shift edges are 10 ns apart and that scan_in changes eleven cycles less its 454.5 ps input delay before
+    # each. On the pclk chain the eleven cycles are of pclk (110 ns), and only shift mode holds it to 10 ns.
     set shift_pins [get_pins -hierarchical */SI]
     if {[llength $shift_pins]} {
         set_multicycle_path -setup 11 -to $shift_pins
