@@ -263,8 +263,8 @@ module vpf_scan_shift_tb;
              enable_changes, least_after_edge, MULTICYCLE);
     $display("INFO protocol: the clocks stayed stopped %0.3f ns or more after each change, bound %0.3f ns",
              least_before_edge, MULTICYCLE);
-    $display("INFO protocol: %0d shift edges, %0.3f ns or more apart, bound %0.3f ns", shift_edges, least_shift,
-             SHIFT_PERIOD);
+    $display("INFO protocol: %0d shift edges of clk and pclk, %0.3f ns or more apart, bound %0.3f ns", shift_edges,
+             least_shift, SHIFT_PERIOD);
     $display("INFO protocol: scan_in changed %0.3f ns or more before each shift edge, bound %0.3f ns", least_settle,
              MULTICYCLE - INPUT_DELAY);
     foreach (breaches[rule])
