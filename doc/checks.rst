@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The targets below cover what the sign-off command does not measure: flat timing across both levels, clock insertion and spread, the bank's starting outline, the SLVT share and the per-bank latency table.
+The targets below cover what the sign-off command does not measure: flat timing across both levels, clock insertion and spread, the bank's starting outline, the SLVT share, the per-bank latency table and the proofs behind the scan exceptions of the constraints.
 They are defined in ``flow/checks.mk`` and run after a full ``signoff run`` of both levels, from the netlists and parasitics that it leaves under ``build/signoff/vpf_bank`` and ``build/signoff/vpf_top`` and from the flow's databases.
 Every script prints ``CHECK FAIL:`` with the cause and exits 1 when a bound is missed or an input is missing, and prints ``CHECK PASS:`` otherwise.
 Logs and reports are written to ``build/checks``.
@@ -33,6 +33,14 @@ Logs and reports are written to ``build/checks``.
      - ``latency_table.tcl``
      - hit latency at most 7 cycles, route slack at least 0, all eight banks present
      - bench logs of ``make bench-latency``, route slacks of ``check-flat-timing``
+   * - ``check-scan-ports``
+     - ``check_scan_ports.tcl``
+     - with ``scan_en`` low a bank scan input loads only SI pins of scan flip-flops enabled by ``scan_en``, and a bank scan output reaches only ``scan_out[0]`` to ``scan_out[31]``
+     - final netlists of both levels, the bank's slow Liberty view
+   * - ``check-scan-enable``
+     - ``check_scan_enable.tcl``
+     - ``scan_en`` reaches every ``pclk`` register within eleven ``clk`` cycles (9,999 ps), slow corner
+     - the top's final netlist and SPEF, the bank's slow Liberty view
 
 ``make -k -j2 checks`` runs them all, two sessions at a time, and goes on past a failing check.
 Each target takes its inputs from make variables (``BANK_NETLIST``, ``TOP_NETLIST``, ``BANK_SPEF``, ``TOP_SPEF``, ``BANK_ODB``, ``TOP_ODB``, ``FLOORPLAN_ODB``, ``BENCH_OUT``), so that a check can be run on other files, and ``CHECK_CASE`` names a Tcl file that alters the input before it is judged.
@@ -235,3 +243,9 @@ Each script was run on an input that it must reject.
      - ``tests/cases/latency_table_bench``: a bench log with bank 2 at 8 cycles and no line for bank 5
      - ``make check-latency-table BENCH_OUT=tests/cases/latency_table_bench``
      - ``CHECK FAIL: bank 2 hit latency 8 cycles exceeds 7`` and ``CHECK FAIL: bank 5 has no hit latency in the bench logs``
+   * - ``check_scan_ports.tcl``, ``check_scan_enable.tcl``
+     - ``tests/cases/scan_ports_bank.v``, ``scan_ports_top.v`` (hand-made netlists), ``scan_ports_enable_tied.tcl`` (one SE pin of the B9 netlist tied), ``scan_enable_slow_buffer.tcl`` (a 10 ns buffer on ``scan_en``)
+     - ``make check-scan-cases``
+     - each case fails with exactly the ``CHECK FAIL`` lines that its ``expect`` lines name, such as ``scan_en reaches u_apb/apb_prdata[25]$_SDFFE_PN0P_/SE at 11913.3 ps, 1967.4 ps too late for 9999 ps``
+
+The scan shift testbench's protocol assertions (``tb/README.rst``) fail on ``tests/cases/scan_protocol_*.txt`` under ``make scan-shift-cases``.

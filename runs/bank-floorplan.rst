@@ -274,4 +274,6 @@ The full ``signoff run signoff/vpf_bank.toml`` on B9 (with the testbench cases t
      - 535,027 um
 
 The record check fails because runs/signoff.csv still holds B7e's figures, which stay recorded while the top is assembled with B7e.
-The LVS shorts did not fall with the routing violations, and VDD to VSS is among them in both runs, so a short on the grid is left by the detailed router in both floorplans and must be found before any other LVS figure means much.
+The LVS shorts did not fall with the routing violations, and VDD to VSS is among them in both runs.
+That short is not on the grid itself. B9's routing markers hold none between VDD and VSS, but 268 shorts of signal wires to a supply (214 to VDD, 54 to VSS), 174 of them on M3, all but two of those at a row edge where the rails' via stacks rise to the straps, and 93 on M4.
+The LVS trace's group that holds VDD and VSS holds signal nets as well (``_1234_`` and ``_1257_`` among them), so the supplies meet through shorted signal nets, and the VDD to VSS short should go with the router's remaining shorts, most of them west of x = 100 um.
