@@ -3318,6 +3318,10 @@ module vpf_tb;
     string line;
     string name;
     int n;
+    if ($value$plusargs("case=%s", name)) begin
+      play_case({"tests/cases/", name});
+      return;
+    end
     fd = $fopen("tests/cases/list.txt", "r");
     if (fd == 0) begin
       fail("tests/cases/list.txt cannot be opened");
