@@ -212,6 +212,7 @@ module vpf_tb;
   int pf_count [longint];
   longint req_time [longint];
   longint repl_time [longint];
+  longint accept_time [longint];
   bit rereq_sector [longint];
   bit gcov [longint];
   bit sl_valid [8][128];
@@ -350,6 +351,7 @@ module vpf_tb;
     pf_count.delete();
     req_time.delete();
     repl_time.delete();
+    accept_time.delete();
     rereq_sector.delete();
     gcov.delete();
     m_accepted = 0;
@@ -415,6 +417,7 @@ module vpf_tb;
     busy_count[p]++;
     accept_count[p]++;
     m_accepted++;
+    accept_time[longint'(s)] = cyc;
     if (loop_arm == longint'(s)) begin
       loop_e = cyc;
       loop_arm = -1;
@@ -1777,6 +1780,46 @@ module vpf_tb;
     check_counters("outrun");
     clk_reset();
     t_walks();
+    t_loop_pairs();
+  endtask
+
+  // two prefetch loops in one update, each into an idle bank: both next prefetches come out at e + 11.
+  // Stream 6 goes ahead of the other in the round robin, because the other stream's first prefetch was
+  // the last one picked alone.
+  task automatic t_loop_pairs();
+    logic [47:0] hit [2];
+    logic [41:0] x;
+    longint e;
+    int loop;
+    set_channels(8);
+    set_limits(1, 1, 1);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s == 6)
+        continue;
+      hit[0] = region(120 + s, 0, 0, 0);
+      hit[1] = region(120 + s, 0, 4, 0);
+      send_desc(hit[0], 64, 3, 2, 0, 6);
+      send_desc(hit[1], 64, 3, 2, 0, s);
+      wait_filled(hit[1][47:6]);
+      while (!quiet() || cyc < fill_time[longint'(hit[1][47:6])] + 18)
+        tick();
+      e = cyc + 2;
+      load(0, hit[0], 0, 0, e);
+      load(1, hit[1], 0, 0, e);
+      wait_requested(hit[0][47:6] + 42'd1, 40);
+      wait_requested(hit[1][47:6] + 42'd1, 40);
+      for (int i = 0; i < 2; i++) begin
+        x = hit[i][47:6];
+        loop = req_time.exists(longint'(x) + 1) ? int'(req_time[longint'(x) + 1] - accept_time[longint'(x)] - 5) : -1;
+        loop_n++;
+        if (loop > loop_worst)
+          loop_worst = loop;
+        if (accept_time[longint'(x)] != e || loop != 6)
+          fail($sformatf("loop pair of streams 6 and %0d: stream %0d hit at %0d (planned %0d), prefetch loop %0d on an idle bank, the design gives 6",
+                         s, i == 0 ? 6 : s, accept_time[longint'(x)], e, loop));
+      end
+    end
+    wait_idle();
   endtask
 
 
