@@ -2698,17 +2698,15 @@ module vpf_tb;
     end
     wait_idle();
 
-    // a bank held by its qlevel keeps two gather prefetches in its full gather queue and drops the rest
+    // each bank held by its qlevel keeps two gather prefetches in its full gather queue and drops the rest
     set_limits(64, 1, 255);
-    for (int it = 0; it < 2; it++) begin
-      int b;
+    for (int b = 0; b < 8; b++) begin
       logic [31:0] dr0;
       logic [31:0] dr1;
-      b = it == 0 ? 3 : 7;
       ch_ql_val[b] = 15;
       tick(10);
-      send_desc(region(90 + it, 0, b, 0), 512, 3, 24, 0, 3);
-      g = 48'h0000_2C00_0000 + 48'(it) * 48'h0100_0000 + 48'(b * 64);
+      send_desc(region(90 + b, 0, b, 0), 512, 3, 24, 0, 3);
+      g = 48'h0000_2C00_0000 + 48'(b) * 48'h0010_0000 + 48'(b * 64);
       send_desc(g, 0, 3, 16, 1, 2);
       tick(40);
       rd(REG_GATHER_DROPPED, gd0);
@@ -2717,7 +2715,7 @@ module vpf_tb;
       wait_answered();
       tick(40);
       ch_ql_val[b] = 0;
-      tick(150);
+      tick(60);
       rd(REG_GATHER_DROPPED, gd1);
       rd(REG_DROPPED, dr1);
       c = count_range(g + 48'(32 * 512), 512, 16);
