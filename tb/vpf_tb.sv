@@ -2896,7 +2896,9 @@ module vpf_tb;
   task automatic t_reuse();
     logic [47:0] a;
     logic [47:0] b;
+    logic [47:0] g;
     int c;
+    int gathered;
     set_channels(30);
     set_limits(8, 8, 8);
     a = region(40, 0, 0, 0);
@@ -2942,18 +2944,45 @@ module vpf_tb;
     tick(30);
     if (count_range(a, 64, 24) != 8)
       fail($sformatf("reuse: stream 6 issued %0d prefetches at distance 8", count_range(a, 64, 24)));
-    for (int i = 0; i < 254; i++)
-      send_desc(48'h0, 0, 0, 0, 0, 6);
+    // the 32nd descriptor on the number is a gather into bank 3, held by its qlevel so that its gather queue
+    // fills, and the used reports of its prefetches come 224 descriptors later
+    g = 48'h0000_2F00_00C0;
+    for (int i = 0; i < 254; i++) begin
+      if (i == 30) begin
+        set_limits(64, 1, 255);
+        ch_ql_val[3] = 15;
+        tick(10);
+        send_desc(region(92, 0, 3, 0), 512, 3, 24, 0, 2);
+        send_desc(g, 0, 3, 16, 1, 6);
+        tick(40);
+        load(0, index_addr(1, 2), 1, 6);
+        wait_answered();
+        tick(40);
+        ch_ql_val[3] = 0;
+        tick(60);
+        send_desc(48'h0, 0, 0, 0, 0, 2);
+        set_limits(8, 8, 8);
+      end else begin
+        send_desc(48'h0, 0, 0, 0, 0, 6);
+      end
+    end
+    gathered = count_range(g + 48'(32 * 512), 512, 16);
+    if (gathered < 2)
+      fail($sformatf("reuse: gather held in bank 3 sent %0d prefetches, expected at least the two of its gather queue", gathered));
     send_desc(b, 64, 3, 100, 0, 6);
     wait_filled(b[47:6] + 42'd7);
     tick(30);
     for (int j = 0; j < 8; j++)
       load(j % 2, a + 48'(j * 64));
+    for (int j = 0; j < 16; j++)
+      if (count_of(longint'((g + 48'((32 + j) * 512)) >> 6)) != 0)
+        hit_after_fill(j % 2, g + 48'((32 + j) * 512));
     wait_answered();
     tick(80);
     c = count_range(b, 64, 100);
     if (c != 8)
-      fail($sformatf("reuse: 8 used reports of a stream ended 255 descriptors ago gave its successor %0d prefetches at distance 8", c));
+      fail($sformatf("reuse: 8 used reports of a stream ended 255 descriptors ago and %0d of a gather ended 224 ago gave their successor %0d prefetches at distance 8",
+                     gathered, c));
     for (int j = 0; j < 4; j++)
       hit_after_fill(j % 2, b + 48'(j * 64));
     wait_answered();
