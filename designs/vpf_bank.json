@@ -71,7 +71,8 @@
       "tests/cases/misses_queued_beside_hits.txt",
       "tests/cases/unused_beside_dropped.txt",
       "tests/cases/used_once_per_prefetch.txt",
-      "tests/cases/pending_entries_displaced.txt"
+      "tests/cases/pending_entries_displaced.txt",
+      "tests/cases/responses_displaced.txt"
     ],
     "seconds": 40,
     "plusargs": [
