@@ -1783,9 +1783,8 @@ module vpf_tb;
     t_loop_pairs();
   endtask
 
-  // two prefetch loops in one update, each into an idle bank: both next prefetches come out at e + 11.
-  // Stream 6 goes ahead of the other in the round robin, because the other stream's first prefetch was
-  // the last one picked alone.
+  // two prefetch loops in one update, each into an idle bank, take 6 cycles each. stream 6 is ahead of the
+  // other stream in the round robin, because the other's first prefetch was the last one picked alone
   task automatic t_loop_pairs();
     logic [47:0] hit [2];
     logic [41:0] x;
