@@ -212,6 +212,7 @@ module vpf_tb;
   int pf_count [longint];
   longint req_time [longint];
   longint repl_time [longint];
+  longint accept_time [longint];
   bit rereq_sector [longint];
   bit gcov [longint];
   bit sl_valid [8][128];
@@ -350,6 +351,7 @@ module vpf_tb;
     pf_count.delete();
     req_time.delete();
     repl_time.delete();
+    accept_time.delete();
     rereq_sector.delete();
     gcov.delete();
     m_accepted = 0;
@@ -415,6 +417,7 @@ module vpf_tb;
     busy_count[p]++;
     accept_count[p]++;
     m_accepted++;
+    accept_time[longint'(s)] = cyc;
     if (loop_arm == longint'(s)) begin
       loop_e = cyc;
       loop_arm = -1;
@@ -1777,6 +1780,45 @@ module vpf_tb;
     check_counters("outrun");
     clk_reset();
     t_walks();
+    t_loop_pairs();
+  endtask
+
+  // two prefetch loops in one update, each into an idle bank, take 6 cycles each. stream 6 is ahead of the
+  // other stream in the round robin, because the other's first prefetch was the last one picked alone
+  task automatic t_loop_pairs();
+    logic [47:0] hit [2];
+    logic [41:0] x;
+    longint e;
+    int loop;
+    set_channels(8);
+    set_limits(1, 1, 1);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s == 6)
+        continue;
+      hit[0] = region(120 + s, 0, 0, 0);
+      hit[1] = region(120 + s, 0, 4, 0);
+      send_desc(hit[0], 64, 3, 2, 0, 6);
+      send_desc(hit[1], 64, 3, 2, 0, s);
+      wait_filled(hit[1][47:6]);
+      while (!quiet() || cyc < fill_time[longint'(hit[1][47:6])] + 18)
+        tick();
+      e = cyc + 2;
+      load(0, hit[0], 0, 0, e);
+      load(1, hit[1], 0, 0, e);
+      wait_requested(hit[0][47:6] + 42'd1, 40);
+      wait_requested(hit[1][47:6] + 42'd1, 40);
+      for (int i = 0; i < 2; i++) begin
+        x = hit[i][47:6];
+        loop = req_time.exists(longint'(x) + 1) ? int'(req_time[longint'(x) + 1] - accept_time[longint'(x)] - 5) : -1;
+        loop_n++;
+        if (loop > loop_worst)
+          loop_worst = loop;
+        if (accept_time[longint'(x)] != e || loop != 6)
+          fail($sformatf("loop pair of streams 6 and %0d: stream %0d hit at %0d (planned %0d), prefetch loop %0d on an idle bank, the design gives 6",
+                         s, i == 0 ? 6 : s, accept_time[longint'(x)], e, loop));
+      end
+    end
+    wait_idle();
   endtask
 
 
@@ -2655,17 +2697,15 @@ module vpf_tb;
     end
     wait_idle();
 
-    // a bank held by its qlevel keeps two gather prefetches in its full gather queue and drops the rest
+    // each bank held by its qlevel keeps two gather prefetches in its full gather queue and drops the rest
     set_limits(64, 1, 255);
-    for (int it = 0; it < 2; it++) begin
-      int b;
+    for (int b = 0; b < 8; b++) begin
       logic [31:0] dr0;
       logic [31:0] dr1;
-      b = it == 0 ? 3 : 7;
       ch_ql_val[b] = 15;
       tick(10);
-      send_desc(region(90 + it, 0, b, 0), 512, 3, 24, 0, 3);
-      g = 48'h0000_2C00_0000 + 48'(it) * 48'h0100_0000 + 48'(b * 64);
+      send_desc(region(90 + b, 0, b, 0), 512, 3, 24, 0, 3);
+      g = 48'h0000_2C00_0000 + 48'(b) * 48'h0010_0000 + 48'(b * 64);
       send_desc(g, 0, 3, 16, 1, 2);
       tick(40);
       rd(REG_GATHER_DROPPED, gd0);
@@ -2674,7 +2714,7 @@ module vpf_tb;
       wait_answered();
       tick(40);
       ch_ql_val[b] = 0;
-      tick(150);
+      tick(60);
       rd(REG_GATHER_DROPPED, gd1);
       rd(REG_DROPPED, dr1);
       c = count_range(g + 48'(32 * 512), 512, 16);
@@ -2855,7 +2895,9 @@ module vpf_tb;
   task automatic t_reuse();
     logic [47:0] a;
     logic [47:0] b;
+    logic [47:0] g;
     int c;
+    int gathered;
     set_channels(30);
     set_limits(8, 8, 8);
     a = region(40, 0, 0, 0);
@@ -2901,18 +2943,45 @@ module vpf_tb;
     tick(30);
     if (count_range(a, 64, 24) != 8)
       fail($sformatf("reuse: stream 6 issued %0d prefetches at distance 8", count_range(a, 64, 24)));
-    for (int i = 0; i < 254; i++)
-      send_desc(48'h0, 0, 0, 0, 0, 6);
+    // the 32nd descriptor on the number is a gather into bank 3, held by its qlevel so that its gather queue
+    // fills, and the used reports of its prefetches come 224 descriptors later
+    g = 48'h0000_2F00_00C0;
+    for (int i = 0; i < 254; i++) begin
+      if (i == 30) begin
+        set_limits(64, 1, 255);
+        ch_ql_val[3] = 15;
+        tick(10);
+        send_desc(region(92, 0, 3, 0), 512, 3, 24, 0, 2);
+        send_desc(g, 0, 3, 16, 1, 6);
+        tick(40);
+        load(0, index_addr(1, 2), 1, 6);
+        wait_answered();
+        tick(40);
+        ch_ql_val[3] = 0;
+        tick(60);
+        send_desc(48'h0, 0, 0, 0, 0, 2);
+        set_limits(8, 8, 8);
+      end else begin
+        send_desc(48'h0, 0, 0, 0, 0, 6);
+      end
+    end
+    gathered = count_range(g + 48'(32 * 512), 512, 16);
+    if (gathered < 2)
+      fail($sformatf("reuse: gather held in bank 3 sent %0d prefetches, expected at least the two of its gather queue", gathered));
     send_desc(b, 64, 3, 100, 0, 6);
     wait_filled(b[47:6] + 42'd7);
     tick(30);
     for (int j = 0; j < 8; j++)
       load(j % 2, a + 48'(j * 64));
+    for (int j = 0; j < 16; j++)
+      if (count_of(longint'((g + 48'((32 + j) * 512)) >> 6)) != 0)
+        hit_after_fill(j % 2, g + 48'((32 + j) * 512));
     wait_answered();
     tick(80);
     c = count_range(b, 64, 100);
     if (c != 8)
-      fail($sformatf("reuse: 8 used reports of a stream ended 255 descriptors ago gave its successor %0d prefetches at distance 8", c));
+      fail($sformatf("reuse: 8 used reports of a stream ended 255 descriptors ago and %0d of a gather ended 224 ago gave their successor %0d prefetches at distance 8",
+                     gathered, c));
     for (int j = 0; j < 4; j++)
       hit_after_fill(j % 2, b + 48'(j * 64));
     wait_answered();
@@ -3318,6 +3387,10 @@ module vpf_tb;
     string line;
     string name;
     int n;
+    if ($value$plusargs("case=%s", name)) begin
+      play_case({"tests/cases/", name});
+      return;
+    end
     fd = $fopen("tests/cases/list.txt", "r");
     if (fd == 0) begin
       fail("tests/cases/list.txt cannot be opened");
