@@ -5,6 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -315,5 +316,16 @@ A run whose RTL is named as a snapshot was made from the working files at that t
      - -91.0
      - 0
      - 39,809
+     - 71.1%
+     - top-route.rst
+   * - T9
+     - ``vpf_top``
+     - 00fd85e, global route of T7, views of B9
+     - GDS after six detailed passes; full ``signoff run``
+     - -138.1 (extracted)
+     - -13,990
+     - -43.9
+     - 0
+     - 4
      - 71.1%
      - top-route.rst

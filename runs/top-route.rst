@@ -132,3 +132,86 @@ The other checks that had not printed were run again by groups with ``--only``, 
    * - drc
      - no result: 126 of the deck's 566 windows over the top's GDS had ended after 20 minutes when the run was stopped at the landing
 Whether the routing check needs that much memory on a clean top, or only on T8's 39,809 violations, whose shorts it must trace, is not known; the detailed router's own report stands in for it.
+
+Detailed routing to completion (T9)
+-----------------------------------
+
+T9 takes T7's global route again, on the rows floorplan's bank B9, through six detailed routing passes (``DETAILED_ROUTE_END_ITERATION = 5``, 10 threads), fill, the final report and the GDS, with B9's views and GDS.
+``scripts/top_grt_reuse.tcl`` first brought T7's database up to date.
+It joined the 16 trunk buffers to the supplies, which ``global_connect`` had skipped in T7 because the buffers are dont_touch (``scripts/top_clock.tcl`` now lifts the mark around its own connection).
+It also put routing blockages on M1 to M6 over the strip from 0.085 to 1.057 um above each bank's south edge, which B9's abstract marks occupied and T7's copy of the bank abstract did not (the macros of the rows floorplan stand on the bank's south edge).
+B9's pins are those of T7's abstract, since only the occupied area differs between the two LEF files (12 lines).
+
+.. code-block:: text
+
+   top_grt_reuse: 16 dont_touch instances connected, 0 supply pins left without a net
+   top_grt_reuse: M1 blockage y 0.085 to 1.057 um over each bank
+
+.. list-table:: T9's detailed routing passes
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 39,837
+     - 23
+   * - 1
+     - 7,856
+     - 31
+   * - 2
+     - 6,521
+     - 18
+   * - 3
+     - 378
+     - 12
+   * - 4
+     - 34
+     - 2.6
+   * - 5
+     - 4
+     - 0.4
+
+The route took 92 minutes with a peak of 42.7 GB.
+The four violations that remain are one M2 spacing and end-of-line conflict between two nets of ``g_row[3].u_row`` at (173.33, 414.56) um, which an ECO on the routed database can clear.
+T8 had stopped after pass 0 with nearly the same count (39,809), so the passes after the first, not the bank or the blockages, took the top from T8's state to a routed layout.
+
+Full sign-off of T9
+-------------------
+
+The full ``signoff run signoff/vpf_top.toml --record`` on T9 (B9's views, GDS and sign-off at the bank) started at 06:01 and was still in its routing check over 100 minutes later, when the machine it ran on was shut down and every run on it ended.
+The checks that had printed by then:
+
+.. list-table:: Full sign-off of the top (T9), as far as the run reached
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, placement, structure, equiv, coverage, crossings, rtl, corners
+     - pass
+   * - grid
+     - 7 of 7: the clock trunk's buffers are on the supplies (``scripts/top_grt_reuse.tcl``)
+   * - ir
+     - worst static drop 1.45% on VDD and 1.34% on VSS, within the top's 1.5%; the run failed it only because signoff/pending still held the row that T8 had needed, now removed
+   * - gatesim
+     - 24 of 24
+   * - mutants
+     - 29 of 30 and 17 of 20 in control; 7, 93, 105 and 109 survive
+   * - size
+     - 66,708 cells in the spine's synthesized netlist against at most 60,000
+   * - electrical
+     - 479 pins over the slew limit at SS, worst 438.1 ps against 320 ps (``u_engine/u_router``)
+   * - slack
+     - setup -138.1 ps in ``func`` at SS (``ld1_rsp_ready`` to the port 1 response gate enable, 891 of 29,982 endpoints, TNS -13.99 ns); hold -43.9 ps at FF (``ch5_fill_data`` into bank 5, 3,085 endpoints) and -15.6 ps at SS (``scan_in[45]`` to a stream router scan input); output setup -6.2 ps
+   * - lvs
+     - 6 of 7: 25 shorts, VDD to VSS among them, every one on a net of a bank's ports, matching shorts inside B9 (bank 7's ``ret_data[37]`` to ``[197]`` is the top's ``ret_data[3621]`` to ``[3781]``)
+   * - drc
+     - 3 of 12 rule groups pass; 566 of 2,829 windows hold violations (M4.S.2 263, M4.AUX.3 108, M4.S.1 108, V4.S.1-2-3 92, M5.S.2 58, M6.W.3 26, V5 16, M6.S.2 4, V3.S.2 2), at the banks' edges and inside them
+   * - clocks, sdc, constrained, exceptions
+     - no result: the timing audit had not ended after the run's 60 minutes; signoff/vpf_top.toml now sets ``patience = 3``, and a run of these four checks alone with it was cut off with the machine
+   * - routing, record
+     - no result: the run was cut off in the routing check
+
+The LVS trace peaked at 33 GB.
+runs/signoff.csv holds the top's figures that this run wrote before it was cut off.
+The top's shorts lie on the banks' port nets, so they should go with B9's own routing shorts rather than with the top's four remaining violations.

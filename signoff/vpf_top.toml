@@ -1,5 +1,7 @@
 include = "signoff/vpf_top.limits.toml"
 design = "designs/vpf_top.json"
+# the timing audit of the whole top takes over an hour on one thread
+patience = 3
 
 # the flow's build folder, which holds both levels
 [vars]

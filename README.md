@@ -4,14 +4,16 @@ Kirkcaldy-VPF is the stream prefetch and buffer unit of one vector core, in ASAP
 It answers 64-byte sector loads on two load ports from a buffer of 1,024 sectors in eight hardened bank partitions (`vpf_bank`, four 64x256 data SRAMs and one 128x64 tag register file each), fetches missing sectors from eight memory channels, and runs up to eight prefetch streams ahead of the core from descriptors, with gathers expanded from index loads.
 The banks stand in two columns around a spine of top-level logic (`vpf_top`) that holds the load ports, the return crossbar, the stream engine with its stride history table (two 128x64 SRAMs), the counters and the APB register file.
 
-![vpf_top after detailed routing, run T8](runs/top_route.png)
+![vpf_top after detailed routing, run T9](runs/top_route.png)
 
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
-Both levels have now been taken to GDS and through `signoff run`, with every miss listed in signoff/pending, but neither level is routed clean, and neither full run of the top (T8) ended: the second was killed by the out-of-memory killer in its routing check, so the top's routing, LVS and record checks have no result, and of the checks run again by groups its timing audit (clocks, sdc, constrained, exceptions) and DRC had not ended at this landing.
-The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 change no netlist), with the bank of B7e and B9 and the top of T8; each names its run, and runs/README.rst holds the table of runs and their records.
-B7e and T8 were built with the flow of 497f8ea and B9 with that of 03022f1, which this commit keeps, so the flow now builds the bank on the rows floorplan of B9, while T8 was assembled with B7e, the columns floorplan's bank, whose pins are the same.
-The picture is T8 after detailed routing, with the banks drawn as their abstracts.
+Both levels have been taken to GDS and through `signoff run`, with every miss listed in signoff/pending, but neither level is routed clean and no full run of the top has ended.
+T9, the top on the rows floorplan's bank B9, routed to 4 violations in six detailed passes; its full run printed every check but routing, record and the timing audit (clocks, sdc, constrained, exceptions) before the machine it ran on was shut down, and T8's two runs before it were killed by the out-of-memory killer.
+The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 and the function rename ad1980c change no netlist), with the bank of B9 (and B7e where named) and the top of T9 (T8 where named); each names its run, and runs/README.rst holds the table of runs and their records.
+B9 was built with the flow of 03022f1; T9 is T7's global route (flow of 497f8ea) brought up to date by scripts/top_grt_reuse.tcl (abfba76) and routed in six passes with B9's views, and the project checks on T9 and B9 ran with the scripts of 8218ebd, which this README describes.
+The build results of B9 and T9 were lost with that machine, so a rebuild with `make signoff` must repeat these figures.
+The picture is T9 after detailed routing, with the banks drawn as their abstracts.
 
 ## Targets and results
 
@@ -21,24 +23,24 @@ The picture is T8 after detailed routing, with the banks drawn as their abstract
 | clock period, `func`, slow corner, placed `vpf_top` | 909 ps, WNS no worse than -45 ps before routing | WNS +1.4 ps, TNS 0 | T5, c83eecd |
 | `vpf_bank` at global route, repaired | no overflow, timing nearly met | no overflow, setup +1.0 ps, hold +0.9 ps | B9 (rows floorplan), 03022f1 |
 | `vpf_bank` routed, extracted, every mode and corner | setup and hold met | setup -56.7 ps (SS), hold -6.5 ps (FF); 12,462 routing violations after two passes (B7e, columns: -211.0 ps, -51.2 ps, 53,590) | `signoff run` on B9 and on B7e |
-| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -162.4 ps (SS), hold -91.0 ps (FF); 39,809 routing violations after one pass | `signoff run` on T8 (killed in its routing check) |
-| flat timing across both levels, extracted | every mode and corner met | setup -211.0 ps (func, SS), hold -31.9 ps (SS) and -60.6 ps (FF) | `make check-flat-timing` on T8 and B7e |
-| clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 495.6 to 650.1 ps at SS, spread 154.5 ps | `make check-clock-insertion` on T8 and B7e |
-| hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on B7e |
-| prefetch loop, testbench | at most 8 cycles | 6 | `signoff run` on B7e |
-| hits per cycle, sustained workload, arrays 64 KB apart | at least 1.9 | 2.00 | `signoff run` on B7e |
-| per-bank table of hit latency and slack | delivered, routes met | latency 7 in banks 0 to 6 and 6 in bank 7; fails on request and return setup in banks 6 and 7 (down to -80.2 ps) and return hold in banks 2 and 3 (down to -3.2 ps) | `make check-latency-table` on T8 and B7e |
-| coverage, lines and branches | 90% each | bank 98.7% and 97.6% | `signoff run` on B7e |
-| mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 85% (17 of 20); top 86.7% (26 of 30) and 70% (14 of 20) | `signoff run` on B9 and T8 |
-| gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24 (B9), top 24 of 24 after the assertion gate change | `signoff run` on B9, `--only gatesim` on T8 |
-| SLVT share of cells | at most 25% | bank 16.3%, top 22.1%, design 17.5% | `make check-vt-share` on B7e and T8 |
-| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.78% (B9, at the tag macro's supply pins); the top's cannot run on T8, whose trunk buffers have no supply net | `signoff run` on B9 and `--only ir` on T8 |
-| DRC and LVS | no class of error beyond a stock block's | bank 505 DRC violations and 634 shorts (B9) | `signoff run` on B9; the top's not reached |
+| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -138.1 ps (SS, 891 endpoints), hold -43.9 ps (FF, 3,085 endpoints); 4 routing violations after six passes (T8: -162.4 ps, -91.0 ps, 39,809 after one pass) | `signoff run` on T9 (ended unfinished) |
+| flat timing across both levels, extracted | every mode and corner met | setup -83.4 ps (func, SS), hold -46.2 ps (SS) and -32.5 ps (FF) (T8 and B7e: -211.0, -31.9, -60.6 ps) | `make check-flat-timing` on T9 and B9 |
+| clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 489.3 to 629.6 ps at SS, spread 140.4 ps; 342.4 to 428.1 ps at FF, spread 85.7 ps | `make check-clock-insertion` on T9 and B9 |
+| hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on B9 and T9 |
+| prefetch loop, testbench | at most 8 cycles | 6 | `signoff run` on B9 and T9 |
+| hits per cycle, sustained workload, arrays 64 KB apart | at least 1.9 | 2.00 | `signoff run` on B9 and T9 |
+| per-bank table of hit latency and slack | delivered, routes met | latency 7 in banks 0 to 6 and 6 in bank 7; fails on request setup in bank 7 (-27.0 ps) and return hold in banks 1 to 5 (down to -32.5 ps) | `make check-latency-table` on T9 and B9 |
+| coverage, lines and branches | 90% each | bank 98.7% and 97.6%; the top's passes | `signoff run` on B9 and T9 |
+| mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 85% (17 of 20) | `signoff run` on B9 and T9 |
+| gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24, top 24 of 24 | `signoff run` on B9 and T9 |
+| SLVT share of cells | at most 25% | bank 16.8%, top 22.1%, design 17.9% | `make check-vt-share` on B9 and T9 |
+| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.78% (at the tag macro's supply pins); top 1.45% on VDD and 1.34% on VSS, within its 1.5% | `signoff run` on B9 and T9 |
+| DRC and LVS | no class of error beyond a stock block's | bank 505 DRC violations and 634 shorts; top 566 DRC windows with violations in 9 rule groups and 25 shorts, all on nets of the banks' ports | `signoff run` on B9 and T9 |
 | bank starting utilization and outline | 53%, aspect 1.2 | 53.2%, 138.240 x 164.160 um (aspect 1.19) | `make check-bank-outline` on B7d's floorplan |
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
-| size | about 196,000 cells placed | about 476,400 placed (banks of 47,632 and a top level of 95,381); the spine's synthesized netlist has 66,708 against at most 60,000 | B7e, T8 |
-| scan chains | four per bank, spine chains of at most about 1,100 flops, `pclk` on its own | 48 chains (bank 4 x 1,643, spine 15 of 812 to 814, one `pclk` chain of 58); the shift simulation passes through all of them, 64,841 flip-flops | `make scan-shift` on T8 and B7e |
-| four-state simulation, no control output unknown after reset | all 23 single-bit outputs | passes on the final netlists of T8 and B7e (700 clk cycles) and on the synthesized netlists | `make four-state` |
+| size | about 196,000 cells placed | about 470,900 placed (banks of 46,939 and a top level of 95,381); the spine's synthesized netlist has 66,708 against at most 60,000 | B9, T9 |
+| scan chains | four per bank, spine chains of at most about 1,100 flops, `pclk` on its own | 48 chains (bank 4 x 1,643, spine 15 of 812 to 814, one `pclk` chain of 58); the shift simulation passes through all of them, 64,841 flip-flops; scan ports and scan enable proofs pass on T9 and B9 | `make scan-shift` on T8 and B7e (not run on T9); `make check-scan-ports`, `make check-scan-enable` on T9 and B9 |
+| four-state simulation, no control output unknown after reset | all 23 single-bit outputs | passes on the final netlists of T8 and B7e (700 clk cycles) and on the synthesized netlists; not run on T9 | `make four-state` |
 
 ## Using it
 
@@ -69,20 +71,21 @@ Closed:
 - the bank's rows floorplan, which global-routes with nothing over and setup and hold met after repair (B9)
 - scan by the project's own odb scripts, chains stitched by location at both levels, and the shift simulation through all 48 chains of the final databases
 - the bank's clock tree with SLVT gates and buffers and the SRAM clocks on register leaves, and the top's M7 clock trunk with a tap in each row and padded branches
-- a first full pass at full size: both levels to GDS (B7e, B9, T8), a full `signoff run` of the bank (B9: every check passes or is listed as open), the crossings of both levels listed and passing, flat timing, clock insertion, the latency table and the SLVT share on the routed levels, and the hand-off views of B7e and T8 under build/handoff/, as `make handoff` collects them
+- a first full pass at full size: both levels to GDS (B7e, B9, T8, T9), a full `signoff run` of the bank (B9: every check passes or is listed as open), the top's run on T9 as far as it reached (grid, IR drop, gatesim, mutants, crossings and structure pass), flat timing, clock insertion, the latency table, the SLVT share and the scan proofs on the routed levels, and the hand-off views of B7e and T8, as `make handoff` collects them under build/handoff/
 - the project's own checks, each shown failing on a bad input: flat timing, clock insertion and spread, SLVT share, bank outline, the per-bank latency table, the four-state simulation and the scan shift simulation
 - CI: lock, design, bench and coverage on both levels, mutants on the top, the bank through global placement with its scan chains and the placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels
 
 Open, each with its figure in signoff/pending:
 
-- routing: neither level is routed clean (B9 12,462 violations after two detailed passes, T8 39,809 after one), so the routing, DRC and LVS checks fail (B9: 505 DRC violations, 634 shorts with VDD to VSS among them); the ECO stage on the routed database is not written
-- timing after extraction: the bank misses setup by 56.7 ps (B9), the top by 162.4 ps and hold by 91.0 ps (T8), and flat timing by 211.0 ps on T8 with B7e; the top has not been rebuilt on the rows floorplan's bank
-- the top's full `signoff run` on T8 did not end: its routing check grew past the machine's memory (43 GB resident) on T8's unfinished route, so routing, LVS and record have no result at the top, and its IR drop cannot be computed until T8 is rebuilt with the clock trunk's buffers on the supplies
-- clock insertion: 650.1 ps to the latest register against 595 ps, spread 154.5 ps against 100 ps
+- routing: neither level is routed clean (B9 12,462 violations after two detailed passes, T9 4 after six), so the routing, DRC and LVS checks fail (B9: 505 DRC violations, 634 shorts with VDD to VSS among them; T9: 25 shorts on the banks' port nets); the ECO stage on the routed database is not written
+- timing after extraction: the bank misses setup by 56.7 ps and hold by 6.5 ps (B9), the top setup by 138.1 ps and hold by 43.9 ps (T9), and flat timing setup by 83.4 ps and hold by 46.2 ps (T9 with B9)
+- no full `signoff run` of the top has ended: T9's was shut down with the machine during its routing check, so routing and record have no result at the top, and its timing audit (clocks, sdc, constrained, exceptions) did not end within the run's hour
+- clock insertion: 629.6 ps to the latest register against 595 ps, spread 140.4 ps against 100 ps (T9 with B9)
 - IR drop: the bank drops 1.78% against its 0.5% share (B9)
-- the per-bank latency table fails on the return and request routes of banks 6 and 7 and the return hold of banks 2 and 3
-- size: about 476,400 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
+- the per-bank latency table fails on the request setup of bank 7 and the return hold of banks 1 to 5
+- size: about 470,900 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
 - the top's hand-off has only its slow-corner Liberty
+- not run on T9 and B9: the scan shift simulation and the four-state simulation on the final netlists
 
 ## Layout of the repository
 
