@@ -23,7 +23,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
-.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-abstract bank-handoff top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
+.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-abstract bank-handoff top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
 
 bank-synth:
 	$(call flow_orfs,vpf_bank,synth)
@@ -54,6 +54,11 @@ bank-abstract: bank-views
 bank-views-placed:
 	$(call flow_orfs,vpf_bank,$(call flow_results,vpf_bank)/3_3_place_gp.odb)
 	$(call flow_bank_views,ABSTRACT_ODB=3_3_place_gp.odb)
+
+# views from the bank's database after its tree, with the tree's latency in their arcs, so that the top can be
+# placed and its tree built while the bank routes; the top's routing and finish then read the routed views
+bank-views-cts:
+	$(call flow_bank_views,ABSTRACT_ODB=4_cts.odb)
 
 # what the top takes from the bank: layout, abstract, timing views, netlist, parasitics and the bank's budget
 BANK_HANDOFF = $(FLOW_WORK)/handoff/vpf_bank

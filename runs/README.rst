@@ -329,3 +329,25 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 4
      - 71.1%
      - top-route.rst
+   * - B10
+     - ``vpf_bank``
+     - ec4abc6 (RTL of 00fd85e), from a clean build folder
+     - detailed routing, stopped in pass 6 at the landing
+     - +1.2 at global route
+     -
+     - repaired
+     - 0
+     - 1,883 after pass 5
+     -
+     - bank-floorplan.rst
+   * - T10
+     - ``vpf_top``
+     - ec4abc6, tree views of B10
+     - tree, stopped by RSZ-0060 after 21,803 hold buffers
+     -
+     -
+     - 8,646 endpoints
+     -
+     -
+     -
+     - top-route.rst

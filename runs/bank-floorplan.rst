@@ -277,3 +277,44 @@ The record check fails because runs/signoff.csv still holds B7e's figures, which
 The LVS shorts did not fall with the routing violations, and VDD to VSS is among them in both runs.
 That short is not on the grid itself. B9's routing markers hold none between VDD and VSS, but 268 shorts of signal wires to a supply (214 to VDD, 54 to VSS), 174 of them on M3, all but two of those at a row edge where the rails' via stacks rise to the straps, and 93 on M4.
 The LVS trace's group that holds VDD and VSS holds signal nets as well (``_1234_`` and ``_1257_`` among them), so the supplies meet through shorted signal nets, and the VDD to VSS short should go with the router's remaining shorts, most of them west of x = 100 um.
+
+Rebuild from a clean checkout (B10)
+-----------------------------------
+
+B10 is ``make bank-views NUM_CORES=8`` on a new machine, from ec4abc6 with an empty build folder, since B9's results were lost with the machine it ran on.
+It takes the committed flow from synthesis through detailed routing, with no ``DETAILED_ROUTE_END_ITERATION``, so the router runs its passes until the route is clean or its own limit.
+Synthesis to the end of global routing took 35 minutes, and global routing left nothing over and met timing after repair:
+
+.. code-block:: text
+
+   Total          2637324        911327           34.55%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 959 hold buffers.
+   [INFO FLW-0009] Clock clk slack 1.242
+
+.. list-table:: B10's detailed routing passes (8 threads, peak 22.2 GB)
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes (router's own elapsed time)
+   * - 0
+     - 36,796
+     - 43
+   * - 1
+     - 12,482
+     - 58
+   * - 2
+     - 11,225
+     - 48
+   * - 3
+     - 3,358
+     - 58
+   * - 4
+     - 2,300
+     - 54
+   * - 5
+     - 1,883
+     - 60
+
+Pass 6 stood at 1,835 violations at 70% of its area when the run was stopped at the landing, so B10 has no routed database, views or GDS.
+Its first two passes match B9's (36,421 and 12,462); the later passes fell slowly below 2,000, where the top's T9 fell from 378 to 4, and each pass took about as long as the first, so the bank's remaining violations are not the few local conflicts that an ECO clears, and the band over the in-flight table (B9's record above) has to be eased before the bank routes clean.

@@ -215,3 +215,21 @@ The checks that had printed by then:
 The LVS trace peaked at 33 GB.
 runs/signoff.csv holds the top's figures that this run wrote before it was cut off.
 The top's shorts lie on the banks' port nets, so they should go with B9's own routing shorts rather than with the top's four remaining violations.
+
+Top on the bank's tree views (T10)
+----------------------------------
+
+T10 started the top from synthesis while B10 routed, on the bank's views written from B10's database after its tree (``make bank-views-cts``: ``scripts/write_abstract.tcl`` with ``ABSTRACT_ODB=4_cts.odb``, the tree's latency propagated on placement parasitics), with ``make vpf_top-grt NUM_CORES=6``.
+The views gave the bank at its own ports a worst slack of -730.6 ps for setup and +13.9 ps for hold at the slow corner, and -35.3 ps for hold at the fast corner.
+The top's tree stage stopped in hold repair after 22 minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 8646 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 21803 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+T7, on B7a's tree views, had found fewer hold misses and placed 6,375 buffers.
+The spine's padded branches came to 687.5 to 745.1 ps, as in T7, so the tree is not the difference; which paths the 8,646 hold misses lie on, and whether the fast view's hold arcs or the placement parasitics caused them, was not looked into.
+Until that is known, the top is built on the routed bank's views, as ``make signoff`` does.

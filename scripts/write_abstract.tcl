@@ -19,14 +19,19 @@ if {$routed} {
 
 # The constraints leave out the ports' driving cell (BANK_VIEWS), which write_timing_model would count into
 # every arc, and keep the scan enable free, so that one view serves both modes at the top.
+# A database after the tree (4_cts.odb, for a top started before the bank is routed) gives views with the
+# tree's latency in their arcs, on placement parasitics.
+set tree [expr {$routed || [string match 4_* $stage]}]
 set ::env(BANK_VIEWS) 1
-set ::clock_tree_built $routed
+set ::clock_tree_built $tree
 read_sdc $::env(BANK_SDC)
 if {$routed} {
     read_spef $::env(RESULTS_DIR)/${name}_$corner.spef
-    set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement
+}
+if {$tree} {
+    set_propagated_clock [all_clocks]
 }
 
 write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib

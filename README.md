@@ -86,6 +86,7 @@ Open, each with its figure in signoff/pending:
 - size: about 470,900 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
 - the top's hand-off has only its slow-corner Liberty
 - not run on T9 and B9: the scan shift simulation and the four-state simulation on the final netlists
+- a rebuild from a clean build folder (B10) routed the bank to 1,883 violations after six detailed passes and was stopped in the seventh; the top started on the bank's tree views (T10) stopped in hold repair at the tree (RSZ-0060, 8,646 hold misses), so B9 and T9 stay the runs of record
 
 ## Layout of the repository
 
