@@ -56,7 +56,8 @@ bank-views-placed:
 	$(call flow_bank_views,ABSTRACT_ODB=3_3_place_gp.odb)
 
 # views from the bank's database after its tree, with the tree's latency in their arcs, so that the top can be
-# placed and its tree built while the bank routes; the top's routing and finish then read the routed views
+# placed and its tree built while the bank routes; the top's first run on them (T10) stopped in hold repair at
+# its tree, with 8,646 hold misses not yet diagnosed, so make signoff builds the top on the routed views
 bank-views-cts:
 	$(call flow_bank_views,ABSTRACT_ODB=4_cts.odb)
 
