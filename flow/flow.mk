@@ -23,7 +23,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
-.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-abstract bank-handoff top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
+.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
 
 bank-synth:
 	$(call flow_orfs,vpf_bank,synth)
@@ -60,6 +60,25 @@ bank-views-placed:
 # its tree, with 8,646 hold misses not yet diagnosed, so make signoff builds the top on the routed views
 bank-views-cts:
 	$(call flow_bank_views,ABSTRACT_ODB=4_cts.odb)
+
+# views from the bank's database after global routing and the repair there (setup and hold met on its estimates),
+# for a top placed and given its tree while the bank's detailed route runs
+bank-views-grt:
+	$(call flow_orfs,vpf_bank,$(call flow_results,vpf_bank)/5_1_grt.odb)
+	$(call flow_bank_views,ABSTRACT_ODB=5_1_grt.odb)
+
+# ECO on a routed level: scripts/eco_route.tcl repairs timing on extracted parasitics and routes what it changed,
+# from 5_route.odb to 6_1_fill.odb in place of the flow's fill step; the flow's final report and GDS follow
+define flow_eco
+	$(call flow_run,$(1),eco_route.tcl,6_1_eco)
+	$(call flow_orfs,$(1),do-6_final.sdc do-6_report do-gds)
+endef
+
+bank-eco:
+	$(call flow_eco,vpf_bank)
+
+top-eco:
+	$(call flow_eco,vpf_top)
 
 # what the top takes from the bank: layout, abstract, timing views, netlist, parasitics and the bank's budget
 BANK_HANDOFF = $(FLOW_WORK)/handoff/vpf_bank

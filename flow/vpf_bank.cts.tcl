@@ -26,3 +26,6 @@ foreach clock [all_clocks] {
     }
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# the in-flight table keeps its padding through the detailed placements of this stage
+source $::env(TABLE_PADDING_TCL)

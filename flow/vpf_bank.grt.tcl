@@ -4,3 +4,6 @@
 foreach layer {M2 M3 M4 M5 M6} {
     set_global_routing_layer_adjustment $layer 0.10
 }
+
+# the in-flight table keeps its padding through the detailed placement after repair
+source $::env(TABLE_PADDING_TCL)

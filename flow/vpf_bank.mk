@@ -48,6 +48,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/vpf_bank.pdn.tcl
 # spreads the logic over those bands.
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
+# the in-flight table's cells padded in every detailed placement (placement, tree, repair at global route)
+export TABLE_PADDING_TCL = $(PROJECT_ROOT)/flow/vpf_bank.padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(TABLE_PADDING_TCL)
 
 # clock tree, then timing repair against the port budgets that follow it
 # SLVT tree buffers and clock gates, and leaf clusters of at most 16 sinks within 20 um, keep the slowest sink

@@ -19,9 +19,9 @@ if {$routed} {
 
 # The constraints leave out the ports' driving cell (BANK_VIEWS), which write_timing_model would count into
 # every arc, and keep the scan enable free, so that one view serves both modes at the top.
-# A database after the tree (4_cts.odb, for a top started before the bank is routed) gives views with the
-# tree's latency in their arcs, on placement parasitics.
-set tree [expr {$routed || [string match 4_* $stage]}]
+# A database after the tree (4_cts.odb) or after global routing and its repair (5_1_grt.odb), for a top started
+# before the bank is routed, gives views with the tree's latency in their arcs, on placement parasitics.
+set tree [expr {$routed || [string match 4_* $stage] || [string match 5_* $stage]}]
 set ::env(BANK_VIEWS) 1
 set ::clock_tree_built $tree
 read_sdc $::env(BANK_SDC)

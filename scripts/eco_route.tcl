@@ -1,0 +1,127 @@
+# ECO on a routed database: timing repair after extraction, then the router over what the repair changed.
+# Reads 5_route.odb (detailed route with fillers) and writes 6_1_fill.odb with its constraints, in place of the
+# flow's fill step, so that the flow's final report and GDS steps (do-6_report, do-gds) follow it unchanged.
+#   - parasitics extracted from the routed wires and read for each corner (one SPEF read for both corners leaves
+#     fast-corner hold off by several ps)
+#   - repair_design, then repair_timing for setup and hold with ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps)
+#   - detailed placement of the changed cells; every net whose pins changed, and every net of a cell that was
+#     resized or moved, loses its wires and is routed again from an incremental global route
+#   - fillers put back, then detailed routing over the whole block, which also works on the violations that
+#     the flow's route left
+# Prints each figure before and after. ECO_ROUTE_ITERATIONS limits the router's passes (unset: to completion).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc eco_extract {tag} {
+    set spef $::env(RESULTS_DIR)/eco_$tag.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_report {tag} {
+    puts "eco: figures $tag the repair, worst of the corners"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+# a net's pins, for finding the nets that the repair changed
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc eco_signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract before
+eco_report before
+
+# state before the repair
+set net_pins [dict create]
+foreach net [eco_signal_nets $block] {
+    dict set net_pins [$net getName] [eco_net_pins $net]
+}
+set inst_state [dict create]
+foreach inst [$block getInsts] {
+    dict set inst_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+detailed_placement
+check_placement
+
+# wires of every net that lost or gained a pin, and of every net on a cell that was resized, moved or turned
+set touched [dict create]
+foreach net [eco_signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $inst_state $name] && [dict get $inst_state $name] eq $state} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $destroyed of them lost their wires"
+global_route -end_incremental
+
+# fillers back, then the router
+global_connect
+filler_placement $::env(FILL_CELLS)
+check_placement
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+    lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+}
+if {[info exists ::env(dbProcessNode)]} { lappend route_args -db_process_node $::env(dbProcessNode) }
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+}
+
+eco_extract after
+eco_report after
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
