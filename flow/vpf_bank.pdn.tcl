@@ -15,6 +15,15 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
-# macros: their M4 rails to the M5 straps above them
+# tag macro
+# The tag macro is 8.36 um wide, so at the bank's 5.4 um pitch one M5 strap of each net crossed its rails and
+# carried all of its current (B9: 1.78% static drop at its supply pins). Straps of its own at 1.08 um put eight
+# of each net over it.
+define_pdn_grid -name tag -voltage_domains CORE -macro -cells fakeregfile_128x64 -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid tag -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
+
+# data macros: their M4 rails to the M5 straps above them
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}

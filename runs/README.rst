@@ -351,3 +351,25 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      -
      - top-route.rst
+   * - B11
+     - ``vpf_bank``
+     - 387bb99 (RTL of 00fd85e), from a clean build folder
+     - detailed routing, stopped after pass 1
+     - +0.1 at global route
+     -
+     - repaired
+     - 0
+     - 12,077 after pass 1
+     -
+     - bank-floorplan.rst
+   * - T11
+     - ``vpf_top``
+     - 387bb99, views of B11's global route
+     - tree, stopped by RSZ-0060 after 21,811 hold buffers
+     -
+     -
+     - -92.8 (fast corner, before repair)
+     -
+     -
+     -
+     - top-route.rst

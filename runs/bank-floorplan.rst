@@ -318,3 +318,90 @@ Synthesis to the end of global routing took 35 minutes, and global routing left 
 
 Pass 6 stood at 1,835 violations at 70% of its area when the run was stopped at the landing, so B10 has no routed database, views or GDS.
 Its first two passes match B9's (36,421 and 12,462); the later passes fell slowly below 2,000, where the top's T9 fell from 378 to 4, and each pass took about as long as the first, so the bank's remaining violations are not the few local conflicts that an ECO clears, and the band over the in-flight table (B9's record above) has to be eased before the bank routes clean.
+
+Padding the in-flight table (B11)
+---------------------------------
+
+B11 is a clean rebuild from 4be60d1's flow with a site of padding on each side of every cell in detailed placement (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``), since 45% of B9's remaining violations were end-of-line keep-outs and 38% lay on M2.
+Synthesis through the tree took about half an hour on 14 threads, and the tree stage then stopped in legalization after its 7,333 hold buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 7333 hold buffers.
+   [INFO DPL-0035]  u_fill/intake_data\[338\]$_DFF_P_
+   [INFO DPL-0035]  hold12853
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 319 cells that found no site were fill data registers and their hold buffers in the channel between the macro columns.
+The padding was then given to the table's 17,062 cells alone (``flow/vpf_bank.padding.tcl``, sourced before each detailed placement, since padding is not kept in the database), and B11 ran again from global placement.
+It legalized, global routing left nothing over, and the stage ended at +0.1 ps of setup after 636 more hold buffers.
+The detailed router (10 threads) made no better start than B10's:
+
+.. list-table:: First two detailed passes, B10 and B11
+   :header-rows: 1
+
+   * - Pass
+     - B10 (no padding)
+     - B11 (table padded)
+   * - 0
+     - 36,796
+     - 36,458 (32 minutes, 19.1 GB)
+   * - 1
+     - 12,482
+     - 12,077 (34 minutes)
+
+B11 was stopped after pass 1, so it has no routed database.
+Of the 7,073 hold buffers in its global-route database, 3,373 lie on chains that end at a scan flip-flop's SI pin, 841 at a D pin and 343 at the macros' inputs (the rest end at port buffers and inverters), so about half of the buffers that crowd the bank serve shift paths between flip-flops on different clock leaves.
+Ordering each chain by clock leaf after the tree would remove most of them; it has not been tried.
+
+Two global-route trials on B11's tree database (``scripts/grt_trial.tcl``, unrepaired) compared the flow's flat 10% derating with a heavier one on the lowest layers:
+
+.. list-table:: Global-route trials on B11's tree database
+   :header-rows: 1
+
+   * - Derating
+     - M2 usage
+     - M3 usage
+     - M4, M5, M6 usage
+     - Overflow
+     - Setup (estimate)
+   * - 10% on every layer
+     - 46.1%
+     - 50.8%
+     - 31.6%, 20.0%, 20.5%
+     - 0
+     - -270.5 ps
+   * - 50% on M2, 35% on M3, 15% above
+     - 54.8%
+     - 59.3%
+     - 44.1%, 33.0%, 32.6%
+     - 0
+     - -197.9 ps
+
+The heavier derating moved a third of M2's demand (219,032 to 147,288) and a sixth of M3's to the upper layers and still left nothing over, so ``flow/vpf_bank.grt.tcl`` now sets it.
+
+Supply grid over the tag macro
+------------------------------
+
+B9's sign-off put the bank's worst static drop (1.69% on VDD, 1.78% on VSS) at the tag macro's supply pins.
+The tag macro is 8.36 um wide and its 44 rails of each supply run east to west on M4, so at the grid's 5.4 um pitch only one M5 strap of each net (x 12.37 um for VDD, 12.18 um for VSS) crossed them and carried the macro's whole current, through 6 and 7 vias up to M6; each data macro has six straps of each net and 54 such vias.
+``flow/vpf_bank.pdn.tcl`` now gives the tag macro a grid of its own with M5 straps at 1.08 um, which puts eight straps of each net and 352 vias to its rails there.
+
+Both grids were built on copies of B11's global-route database and analysed with OpenROAD's ``analyze_power_grid``, fed at the 390 M6 source points of each net that ``signoff/vpf_bank.toml`` gives, at 0.7 V, with the platform's layer resistances, 17.2 and 11.8 ohm a via cut, typical Liberty at an activity of 0.1 and the macros' power as sign-off counts it:
+
+.. list-table:: Static drop in the PSM model (B11's placement), not sign-off figures
+   :header-rows: 1
+
+   * - Where
+     - Old grid
+     - Tag macro grid
+   * - tag macro, VDD and VSS
+     - 2.96%, 3.08%
+     - 0.87%, 0.87%
+   * - worst in the bank
+     - 3.08% (tag macro)
+     - 1.73% (tree buffers near x 42.5, y 79.1 um)
+
+The model draws 72 mW against sign-off's 44.3 mW, and its figure at the tag macro is 1.75 times sign-off's, so at sign-off's scale the tag macro would come to about 0.5%, at the bank's share with no margin.
+The worst point then moves to a box of 12 by 6.5 um that holds 86 ``BUFx24`` buffers of the table entries' gated clocks (about 2.2 mW, ten times the bank's mean power density), which the grid change does not touch.
+The database as stored after global routing also left 27,318 supply pins of tree and repair cells unconnected, since ``global_connect`` runs again only in the final report; the model's figures come from copies with every cell connected.

@@ -233,3 +233,45 @@ The top's tree stage stopped in hold repair after 22 minutes:
 T7, on B7a's tree views, had found fewer hold misses and placed 6,375 buffers.
 The spine's padded branches came to 687.5 to 745.1 ps, as in T7, so the tree is not the difference; which paths the 8,646 hold misses lie on, and whether the fast view's hold arcs or the placement parasitics caused them, was not looked into.
 Until that is known, the top is built on the routed bank's views, as ``make signoff`` does.
+
+Hold at the banks' channel inputs (T11)
+---------------------------------------
+
+T11 took the top from synthesis through its tree on views written from B11's global-route database (``make bank-views-grt``), where the bank met setup and hold after repair, with ``NUM_CORES=5``.
+Its synthesis ran on B11's placed views, whose netlist does not depend on the bank's timing (synthesis runs without ABC).
+The tree stage stopped exactly as T10's had, so the tree views were not the cause:
+
+.. code-block:: text
+
+   vpf_top clock: bank pins 436.0 to 450.6 ps, banks' registers about 717.9 ps, branches delayed to 717.9 ps
+   [INFO RSZ-0046] Found 8631 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 21811 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The worst hold endpoints were the banks' ``ch_fill_data`` pins, 4,096 of them.
+A second run of the stage without repair timed one at both corners:
+
+.. list-table:: Hold at ``u_bank4/ch_fill_data[498]`` from port ``ch4_fill_data[498]`` (T11, placement parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - input delay reference (a spine register's clock pin at the mean arrival)
+     - 627.6 ps
+     - 424.3 ps
+   * - clock at the bank's pin
+     - 449.5 ps
+     - 335.1 ps
+   * - hold arc of the bank's view
+     - 167.6 ps
+     - 186.4 ps
+   * - slack
+     - +25.3 ps
+     - -92.8 ps
+
+The branches are padded to the banks' registers at the slow corner only.
+At the fast corner the spine register's clock, behind its padding chain of ``BUFx2`` cells, falls to 0.68 of its slow arrival, while the bank's pin, at the end of a trunk whose delay is mostly wire, keeps 0.75 of it, and the fast view's hold arc is larger than the slow view's.
+Every spine register and every input referred to them is then about 90 ps early against the banks' registers, and each of the 4,096 fill data bits needs about five buffers.
+T9's views had counted the input driving cell into every arc, which hid about 25 ps of this, and T9 still failed hold on the same pins by 43.9 ps after routing.
+Balancing the branches at both corners needs the bank's fast-corner insertion in ``scripts/top_clock_balance.tcl`` beside ``BANK_CLOCK_LATENCY``; why the fast view's hold arc exceeds the slow one's was not looked into.

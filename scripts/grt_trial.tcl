@@ -53,14 +53,21 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
 }
 
 # derating and layers
+# TRIAL_ADJUST is one derating for every layer, or pairs of layer and derating (M2 0.5 M3 0.35 ...)
 set adjust [expr {[info exists ::env(TRIAL_ADJUST)] ? $::env(TRIAL_ADJUST) : 0.25}]
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $adjust
+if {[llength $adjust] == 1} {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $adjust
+} else {
+    foreach {layer value} $adjust {
+        set_global_routing_layer_adjustment $layer $value
+    }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set name [expr {[info exists ::env(TRIAL_NAME)] ? $::env(TRIAL_NAME) : "trial"}]
 global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/${name}_[string map {. p} $adjust].rpt
+    -congestion_report_file $::env(REPORTS_DIR)/${name}_[string map {. p { } _} $adjust].rpt
 
 estimate_parasitics -global_routing
 puts "trial $odb at derating $adjust"
