@@ -1,11 +1,10 @@
-# Derated by 10% on every layer, global routing left nothing over, but the detailed router still stood at 12,000
-# violations after two passes, most of them end-of-line and spacing conflicts on M2 and M3 (B9, B10, B11). A
-# heavier derating of the two lowest layers moves their demand to M4 to M6, which keeps room for the repair
-# buffers that the incremental routes place without -allow_congestion.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-foreach layer {M4 M5 M6} {
-    set_global_routing_layer_adjustment $layer 0.15
+# The platform derates every routing layer by 25%. On the rows floorplan the tree's database routed with no
+# overflow at that figure, and its placement with none at 10%, so every layer keeps 90% of its tracks, which
+# leaves room for the repair buffers that the incremental routes place without -allow_congestion. With 50% on M2
+# and 35% on M3 (B12) the first route also left nothing over, but the incremental routes after repair took the
+# table entries' clock nets off their rules and around the band, and setup fell from -30.8 to -411.6 ps.
+foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_layer_adjustment $layer 0.10
 }
 
 # the in-flight table keeps its padding through the detailed placement after repair

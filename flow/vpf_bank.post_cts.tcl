@@ -51,6 +51,11 @@ foreach iterm $::sram_clock_pins {
     puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
 }
 
+# chains ordered by clock leaf
+# Stitched by location before the tree, neighbouring flip-flops sat on different leaves, and half of the hold
+# buffers (3,373 of 7,073 in B11) lay on shift paths. Ordered by leaf, only the hops between leaves see the skew.
+source $::env(PROJECT_ROOT)/scripts/scan_restitch.tcl
+
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it is built.
 set ::clock_tree_built 1
 source $::env(BANK_SDC)

@@ -378,7 +378,22 @@ Two global-route trials on B11's tree database (``scripts/grt_trial.tcl``, unrep
      - 0
      - -197.9 ps
 
-The heavier derating moved a third of M2's demand (219,032 to 147,288) and a sixth of M3's to the upper layers and still left nothing over, so ``flow/vpf_bank.grt.tcl`` now sets it.
+The heavier derating moved a third of M2's demand (219,032 to 147,288) and a sixth of M3's to the upper layers and still left nothing over.
+
+B12 took the flow of d1620b0 from the floorplan, with the tag macro's grid (below) and that derating in ``flow/vpf_bank.grt.tcl``.
+The tree stage placed 7,374 hold buffers, as B11 had, and the first global route again left nothing over.
+The repair that follows it went wrong in its incremental routes, which took the table entries' clock nets off their rules to ease congestion in the band over the table:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_table\/g_entry\[6\].entry_clk
+       32* | ... |  -30.847 |     -278.3 |    -1499.6 |    184 | u_table/g_entry\[33\].u_entry_gate/u_icg/ENA
+      359+ | ... | -468.842 |       -6.7 |  -333292.1 |     74 | u_table/response_onehot\[30\]$_SDFFE_PP0N_/D
+     final | ... | -411.579 |     -415.1 |  -269735.8 |    969 | u_table/response_onehot\[47\]$_SDFFE_PP0N_/D
+
+Setup fell from -30.8 ps to -411.6 ps in the middle of the repair, when the rerouted clock nets of the entries went round the band, and the stage was stopped in its hold repair.
+The derating went back to 10% on every layer, and B12's tree database (with the new grid) was routed again from global routing.
+Easing M2 and M3 needs the table's demand lowered first, for instance by ordering the scan chains by clock leaf, so that the incremental routes keep room for the clock nets.
 
 Supply grid over the tag macro
 ------------------------------

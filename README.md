@@ -13,6 +13,7 @@ T9, the top on the rows floorplan's bank B9, routed to 4 violations in six detai
 The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 and the function rename ad1980c change no netlist), with the bank of B9 (and B7e where named) and the top of T9 (T8 where named); each names its run, and runs/README.rst holds the table of runs and their records.
 B9 was built with the flow of 03022f1; T9 is T7's global route (flow of 497f8ea) brought up to date by scripts/top_grt_reuse.tcl (abfba76) and routed in six passes with B9's views, and the project checks on T9 and B9 ran with the scripts of 8218ebd, which this README describes.
 The build results of B9 and T9 were lost with that machine, so a rebuild with `make signoff` must repeat these figures.
+Later runs on the flow of this commit (B11 to B13 and T11, runs/README.rst) changed the bank's grid, placement padding and scan order and diagnosed the top's hold misses, but none of them reached a full `signoff run`, so the table keeps the figures of B9 and T9.
 The picture is T9 after detailed routing, with the banks drawn as their abstracts.
 
 ## Targets and results
@@ -77,7 +78,7 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 
-- routing: neither level is routed clean (B9 12,462 violations after two detailed passes, T9 4 after six), so the routing, DRC and LVS checks fail (B9: 505 DRC violations, 634 shorts with VDD to VSS among them; T9: 25 shorts on the banks' port nets); the ECO stage on the routed database is not written
+- routing: neither level is routed clean (B9 12,462 violations after two detailed passes, T9 4 after six), so the routing, DRC and LVS checks fail (B9: 505 DRC violations, 634 shorts with VDD to VSS among them; T9: 25 shorts on the banks' port nets); the ECO stage on the routed database (`make bank-eco`, `make top-eco`, scripts/eco_route.tcl) is written but not part of `make signoff`
 - timing after extraction: the bank misses setup by 56.7 ps and hold by 6.5 ps (B9), the top setup by 138.1 ps and hold by 43.9 ps (T9), and flat timing setup by 83.4 ps and hold by 46.2 ps (T9 with B9)
 - no full `signoff run` of the top has ended: T9's was shut down with the machine during its routing check, so routing and record have no result at the top, and its timing audit (clocks, sdc, constrained, exceptions) did not end within the run's hour
 - clock insertion: 629.6 ps to the latest register against 595 ps, spread 140.4 ps against 100 ps (T9 with B9)
@@ -86,7 +87,10 @@ Open, each with its figure in signoff/pending:
 - size: about 470,900 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
 - the top's hand-off has only its slow-corner Liberty
 - not run on T9 and B9: the scan shift simulation and the four-state simulation on the final netlists
-- a rebuild from a clean build folder (B10) routed the bank to 1,883 violations after six detailed passes and was stopped in the seventh; the top started on the bank's tree views (T10) stopped in hold repair at the tree (RSZ-0060, 8,646 hold misses), so B9 and T9 stay the runs of record
+- a rebuild from a clean build folder (B10) routed the bank to 1,883 violations after six detailed passes and was stopped in the seventh, so B9 and T9 stay the runs of record; padding the in-flight table's cells (B11) gave the detailed router no better start (12,077 violations after two passes against B10's 12,482), and a heavier global-route derating of M2 and M3 (B12) broke the repair at global route (setup -411.6 ps), so the flow keeps 10% on every layer
+- the top on the bank's tree or global-route views (T10, T11) stops in hold repair at its tree (RSZ-0060): the branches are balanced to the banks' registers at the slow corner only, and at the fast corner the spine registers and the inputs referred to them are about 90 ps early against the banks' registers (4,096 channel fill data pins, -92.8 ps); balancing at both corners is not written
+- the bank's grid now gives the tag macro M5 straps of its own (static drop at the tag macro 2.96% to 0.87% in a PSM model of B11's placement, about 0.5% at sign-off's scale); sign-off has not measured it, and the next worst point, 86 tree buffers of the table entries' gated clocks, stays
+- the bank's scan chains are now ordered by clock leaf after the tree (scripts/scan_restitch.tcl), which took the tree stage's hold buffers from 7,374 to 5,035 (B13); B13 has not been routed, and the scan shift simulation has not run on a re-ordered database
 
 ## Layout of the repository
 
