@@ -373,3 +373,25 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      -
      - top-route.rst
+   * - B12
+     - ``vpf_bank``
+     - d1620b0 (tag macro grid, 50% and 35% derating of M2 and M3), then e3e4210's 10% from global route
+     - global route twice; first detailed pass
+     - -411.6 with the heavier derating; +0.2 at 10%
+     -
+     - repaired
+     - 0
+     - see bank-floorplan.rst
+     -
+     - bank-floorplan.rst
+   * - B13
+     - ``vpf_bank``
+     - e3e4210, B12's placement, chains ordered by clock leaf
+     - global route
+     - -4.2 at global route
+     -
+     - repaired
+     - 0
+     -
+     -
+     - bank-floorplan.rst

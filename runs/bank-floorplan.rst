@@ -420,3 +420,45 @@ Both grids were built on copies of B11's global-route database and analysed with
 The model draws 72 mW against sign-off's 44.3 mW, and its figure at the tag macro is 1.75 times sign-off's, so at sign-off's scale the tag macro would come to about 0.5%, at the bank's share with no margin.
 The worst point then moves to a box of 12 by 6.5 um that holds 86 ``BUFx24`` buffers of the table entries' gated clocks (about 2.2 mW, ten times the bank's mean power density), which the grid change does not touch.
 The database as stored after global routing also left 27,318 supply pins of tree and repair cells unconnected, since ``global_connect`` runs again only in the final report; the model's figures come from copies with every cell connected.
+
+Scan chains ordered by clock leaf (B13)
+---------------------------------------
+
+``scripts/scan_restitch.tcl`` orders each of the bank's four chains by leaf clock net once the tree is built, before the repair in ``flow/vpf_bank.post_cts.tcl``.
+The chains keep their flip-flops, their first and last flip-flops and so their port buffers, and each flip-flop keeps the scan tap that fed its old successor, so that fanout buffers that repair had put behind a QN pin stay off the scan path and the inversions of each chain stay as they were.
+The leaves are walked nearest first from the chain's first leaf and improved by two-opt, and the flip-flops of a leaf nearest first; the script traces every chain again from its scan input to its scan output and stops on any difference.
+
+B13 took B12's placement (flow of e3e4210, ``FLOW_VARIANT=restitch``) through the tree and global routing on 3 threads:
+
+.. code-block:: text
+
+   scan restitch scan_in[1]: 1643 flip-flops on 259 leaf nets, 258 leaf hops (1203 before), 11977 um of shift wire (6562 before)
+   [INFO RSZ-0032] Inserted 5035 hold buffers.
+
+.. list-table:: B12 and B13 from the same placement
+   :header-rows: 1
+
+   * - Figure
+     - B12 (chains by location)
+     - B13 (chains by leaf)
+   * - leaf hops in the four chains
+     - 4,596
+     - 924
+   * - shift wire between flip-flops (placement)
+     - 25,601 um
+     - 38,942 um
+   * - hold buffers at the tree
+     - 7,374
+     - 5,035
+   * - hold buffers at global route
+     - 746
+     - 429
+   * - global route demand, overflow
+     - 907,288, 0
+     - 942,445, 0
+   * - setup at the end of the global-route stage
+     - +0.2 ps
+     - -4.2 ps
+
+A trial on B12's tree database with the hold buffers removed counted 3,159 buffers ending at a scan input with chains by location and 621 with chains by leaf.
+The longer shift wire raises global-route demand by 4%, so whether B13 routes better than B12 is open; it has not been detail-routed, and the scan shift simulation has not run on a re-ordered database.

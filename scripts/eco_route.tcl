@@ -94,6 +94,35 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+# The router found no access to pins beside moved cells whose old wires stayed (DRT-1231 on B12), so the nets
+# of every cell within a micron of a changed one are routed again too.
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $inst_state $name] && [dict get $inst_state $name] eq $state} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $boxes {
+        lassign $near x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+        break
+    }
+}
+puts "eco: $neighbours cells within a micron of a changed one"
+
 set destroyed 0
 dict for {name net} $touched {
     set wire [$net getWire]
