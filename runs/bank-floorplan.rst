@@ -462,3 +462,28 @@ B13 took B12's placement (flow of e3e4210, ``FLOW_VARIANT=restitch``) through th
 
 A trial on B12's tree database with the hold buffers removed counted 3,159 buffers ending at a scan input with chains by location and 621 with chains by leaf.
 The longer shift wire raises global-route demand by 4%, so whether B13 routes better than B12 is open; it has not been detail-routed, and the scan shift simulation has not run on a re-ordered database.
+
+ECO stage on B12's first pass
+-----------------------------
+
+``make bank-eco`` (``scripts/eco_route.tcl``) was first run on B12 after one detailed pass (``DETAILED_ROUTE_END_ITERATION=0``, 36,098 violations), with ``ECO_ROUTE_ITERATIONS=0`` and 12 threads, to prove the stage rather than to close the bank.
+On parasitics extracted from B12's wires, before any repair, the bank stood at -45.2 ps of setup (48 endpoints, TNS -444.3 ps) and +4.5 ps of hold, worst of the two corners.
+Repair resized 36 cells and placed 4 slew buffers and one hold buffer, and its estimate ended at +0.8 ps of setup and +5.3 ps of hold:
+
+.. code-block:: text
+
+   0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -45.201 | -156.2 | -444.3 | 48 | check_table_match\[11\]$_DFF_P_/D
+   final |  0 | 36 | 0 | 0 | 0 | +0.0% |  0.794 |    0.0 |    0.0 |  0 | u_table/g_entry\[23\].u_entry_gate/u_icg/EN
+   eco: 63 cells new, resized or moved; 160 nets touched, 155 of them lost their wires
+
+Its detailed route stopped after 20 minutes on two pins beside moved cells whose nets the repair had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_table/leader\[47\]$_DFFE_PP_/SI does not have access point
+   [ERROR DRT-1231] Pin u_fill/write_data\[70\]$_DFF_P_/D does not have access point
+
+The stage now also takes the wires off every net of the cells within a micron of a changed cell (958 cells, 2,073 nets on B12).
+Run again with that, the route stopped at 20% on the same scan input, ``u_table/leader[47]``, so neighbouring wires were not the cause.
+The stage's detailed placement had run without the table's padding, which the flow sources before each of its own, and could set a repaired cell against a table cell's pins; the stage now sources ``TABLE_PADDING_TCL`` when the level sets it.
+

@@ -71,6 +71,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# the level's own padding holds for the cells that repair moved or placed
+if {[info exists ::env(TABLE_PADDING_TCL)]} {
+    source $::env(TABLE_PADDING_TCL)
+}
 detailed_placement
 check_placement
 

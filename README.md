@@ -13,7 +13,7 @@ T9, the top on the rows floorplan's bank B9, routed to 4 violations in six detai
 The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 and the function rename ad1980c change no netlist), with the bank of B9 (and B7e where named) and the top of T9 (T8 where named); each names its run, and runs/README.rst holds the table of runs and their records.
 B9 was built with the flow of 03022f1; T9 is T7's global route (flow of 497f8ea) brought up to date by scripts/top_grt_reuse.tcl (abfba76) and routed in six passes with B9's views, and the project checks on T9 and B9 ran with the scripts of 8218ebd, which this README describes.
 The build results of B9 and T9 were lost with that machine, so a rebuild with `make signoff` must repeat these figures.
-Later runs on the flow of this commit (B11 to B13 and T11, runs/README.rst) changed the bank's grid, placement padding and scan order and diagnosed the top's hold misses, but none of them reached a full `signoff run`, so the table keeps the figures of B9 and T9.
+Later runs (B11 to B13 and T11, on the flows of 387bb99 to e3e4210, runs/README.rst) changed the bank's grid, placement padding and scan order and diagnosed the top's hold misses, but none of them reached a full `signoff run`, so the table keeps the figures of B9 and T9.
 The picture is T9 after detailed routing, with the banks drawn as their abstracts.
 
 ## Targets and results
@@ -52,6 +52,7 @@ The picture is T9 after detailed routing, with the banks drawn as their abstract
 | `make model` | the Murphi protocol models (needs `rumur`, installed by `apt-get install rumur`); outside CI |
 | `make flow-place` | both levels through placement with OpenROAD-flow-scripts |
 | `make signoff` | both levels from a clean checkout to GDS, the full `signoff run` of each, then the project's own checks (hours; outside CI) |
+| `make bank-eco`, `make top-eco` | timing repair on extracted parasitics of a routed level, then detailed routing of what it changed, the final report and the GDS (scripts/eco_route.tcl) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under build/handoff/ |
 | `make checks` | flat timing, clock insertion and spread, SLVT share, bank outline and the per-bank latency table (doc/checks.rst) |
 | `make four-state`, `make scan-shift` | the four-state Icarus simulation after reset, and the shift simulation through every scan chain |
