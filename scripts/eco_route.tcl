@@ -1,14 +1,5 @@
-# ECO on a routed database: timing repair after extraction, then the router over what the repair changed.
-# Reads 5_route.odb (detailed route with fillers) and writes 6_1_fill.odb with its constraints, in place of the
-# flow's fill step, so that the flow's final report and GDS steps (do-6_report, do-gds) follow it unchanged.
-#   - parasitics extracted from the routed wires and read for each corner (one SPEF read for both corners leaves
-#     fast-corner hold off by several ps)
-#   - repair_design, then repair_timing for setup and hold with ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps)
-#   - detailed placement of the changed cells; every net whose pins changed, and every net of a cell that was
-#     resized or moved, loses its wires and is routed again from an incremental global route
-#   - fillers put back, then detailed routing over the whole block, which also works on the violations that
-#     the flow's route left
-# Prints each figure before and after. ECO_ROUTE_ITERATIONS limits the router's passes (unset: to completion).
+# Reads 5_route.odb and writes 6_1_fill.odb in place of the flow's fill step, so that the flow's final report and
+# GDS steps (do-6_report, do-gds) follow unchanged. ECO_ROUTE_ITERATIONS limits the router's passes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -138,10 +129,8 @@ dict for {name net} $touched {
 puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $destroyed of them lost their wires"
 global_route -end_incremental
 
-# fillers back, then the router
+# the router, then fillers back, in the flow's own order
 global_connect
-filler_placement $::env(FILL_CELLS)
-check_placement
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
     lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
@@ -153,6 +142,8 @@ detailed_route {*}$route_args
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
 }
+filler_placement $::env(FILL_CELLS)
+check_placement
 
 eco_extract after
 eco_report after
