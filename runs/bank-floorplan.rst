@@ -487,6 +487,7 @@ The stage now also takes the wires off every net of the cells within a micron of
 Run again with that, the route stopped at 20% on the same scan input, ``u_table/leader[47]``, so neighbouring wires were not the cause.
 The stage's detailed placement had run without the table's padding, which the flow sources before each of its own, and could set a repaired cell against a table cell's pins; the stage now sources ``TABLE_PADDING_TCL`` when the level sets it.
 The third run, with the padding, stopped at 20% on the same pin again.
-The stage had put the fillers back before its route, where the flow places them after, so the fourth run (started at 23:09) routes first and places the fillers after; its result is not part of this record.
+The stage had put the fillers back before its route, where the flow places them after, so it now routes first and places the fillers after.
+The fourth run stopped before its route on a Tcl error (``wrong # args``), since the script was rewritten while the run started; the fifth, started at 23:21, passed that point with the same counts (65 cells changed, 958 neighbours, 2,073 nets rewired), and its route's result is not part of this record.
 Until the stage has run through, the ECO is not part of ``make signoff``, and B12's figures after it are not known.
 
