@@ -488,6 +488,7 @@ Run again with that, the route stopped at 20% on the same scan input, ``u_table/
 The stage's detailed placement had run without the table's padding, which the flow sources before each of its own, and could set a repaired cell against a table cell's pins; the stage now sources ``TABLE_PADDING_TCL`` when the level sets it.
 The third run, with the padding, stopped at 20% on the same pin again.
 The stage had put the fillers back before its route, where the flow places them after, so it now routes first and places the fillers after.
-The fourth run stopped before its route on a Tcl error (``wrong # args``), since the script was rewritten while the run started; the fifth, started at 23:21, passed that point with the same counts (65 cells changed, 958 neighbours, 2,073 nets rewired), and its route's result is not part of this record.
+The fourth run stopped before its route on a Tcl error (``wrong # args``), since the script was rewritten while the run started; the fifth, started at 23:21, passed that point with the same counts (65 cells changed, 958 neighbours, 2,073 nets rewired), and its route stopped at 20% on the same pin, so the fillers were not the cause either.
+Why ``u_table/leader[47]``'s scan input has an access point in the flow's route and none in the stage's was not found; the stage has not yet run through on any database.
 Until the stage has run through, the ECO is not part of ``make signoff``, and B12's figures after it are not known.
 
