@@ -58,6 +58,12 @@ export PRE_DETAIL_PLACE_TCL = $(TABLE_PADDING_TCL)
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
+# Without buffers along the tree's upper nets, single BUFx24 stages drove nets of 80 to 110 um across the table,
+# whose wire delay (100.4 ps at the fast corner, 108.5 ps at the slow one, for one stage of the fill intake tree)
+# does not scale with the corner, so the fast view's hold arcs came out longer than the slow view's. A buffer
+# every 30 um took the flip-flops' insertion spread at global route from 286.9 to 85.4 ps at the slow corner
+# and from 271.2 to 70.5 ps at the fast one (B13 against B15).
+export CTS_BUF_DISTANCE = 30
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/vpf_bank.cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/vpf_bank.post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -55,8 +55,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # stage at this size.
 export TNS_END_PERCENT = 25
 export TOP_SDC = $(PROJECT_ROOT)/flow/vpf_top.sdc
-# mean insertion of the bank's own tree, clock pin to its registers, at the slow corner (bank run B7c: 231 to 312 ps)
-export BANK_CLOCK_LATENCY = 275
+# mean insertion of the bank's own tree, clock pin to its registers, at the slow corner (bank run B15 at global route: 260.0 to 345.4 ps, mean 307.7)
+export BANK_CLOCK_LATENCY = 308
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -395,3 +395,25 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      -
      - bank-floorplan.rst
+   * - B14
+     - ``vpf_bank``
+     - e3e4210, B13's global route, guides from a second route at 50% on M2 and 35% on M3
+     - first detailed pass; stopped in the second
+     - -329.8 on the second route's estimate
+     -
+     - -195.8
+     - 0
+     - 25,982 after pass 0
+     -
+     - bank-floorplan.rst
+   * - B15
+     - ``vpf_bank``
+     - e3e4210, B13's placement, a tree buffer every 30 um
+     - global route; detailed routing
+     - +0.4 at global route
+     -
+     - repaired
+     - 0
+     - see bank-floorplan.rst
+     -
+     - bank-floorplan.rst

@@ -492,3 +492,91 @@ The fourth run stopped before its route on a Tcl error (``wrong # args``), since
 Why ``u_table/leader[47]``'s scan input has an access point in the flow's route and none in the stage's was not found; the stage has not yet run through on any database.
 Until the stage has run through, the ECO is not part of ``make signoff``, and B12's figures after it are not known.
 
+
+Guides from a second global route at heavier derating (B14)
+-----------------------------------------------------------
+
+B14 took B13's global-route database (``FLOW_VARIANT=restitch``) into detailed routing with ``scripts/drt_guide_trial.tcl`` as ``PRE_DETAIL_ROUTE_TCL``: a second, full global route with 50% of M2 and 35% of M3 held back and 10% of M4 to M6, whose routes become the router's guides, with no change to the cells.
+That route needed its congestion iterations, left nothing over, and moved wire up from M2 and M3:
+
+.. list-table:: Global route of the same database, B13 (flow, 10% on every layer) and B14 (second route)
+   :header-rows: 1
+
+   * - Layer
+     - B13 demand
+     - B14 demand
+   * - M2
+     - 225,169
+     - 148,679
+   * - M3
+     - 342,696
+     - 280,604
+   * - M4
+     - 161,088
+     - 216,691
+   * - M5
+     - 115,449
+     - 186,285
+   * - M6
+     - 98,043
+     - 144,948
+
+The router's first pass (10 threads, 30.5 minutes, 20.1 GB) left 25,982 violations, against 36,458 for B11 and 36,098 for B12 on the flow's own guides.
+The second route's timing, read in a separate session on the same database (``estimate_parasitics -global_routing``), fell from -4.2 to -329.8 ps of setup and from +8.2 to -195.8 ps of hold:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_table\/g_entry\[38\].entry_clk
+    1   0.7   53.5  658.9 1260.8 v _7352_/Y (AO22x1_ASAP7_75t_R)
+   224.9  408.8 ^ u_table/g_entry[21].entry_prefetch$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+Eight clock nets of the table's entries lost their rules, a data net took 658.9 ps of detour, and a table entry's leaf wire took 224.9 ps, so guides from this route would need the timing repaired after detailed routing.
+B14 was stopped in its second pass, since B15's tree (below) changed the database under it. The heavier derating gives the router a better start, but the cost in timing rules it out as it stands; ``scripts/drt_guide_trial.tcl`` stays as a trial and is not part of the flow.
+
+Buffers along the tree's long nets (B15)
+----------------------------------------
+
+The top's tree stage on views of B10 and B11 stopped in hold repair (T10, T11 in top-route.rst), with the spine's registers about 90 ps early against the banks' at the fast corner only.
+A session on B12's global-route database at each corner alone, with the views' constraints, showed why: the fast view's hold arc at ``ch_fill_data[498]`` holds a leaf stage of the fill intake tree whose delay hardly changes with the corner.
+
+.. code-block:: text
+
+   fast:  100.4  260.6 ^ clkbuf_leaf_29_u_fill/intake_clk/Y (BUFx24_ASAP7_75t_SL)
+   slow:  108.5  321.0 ^ clkbuf_leaf_29_u_fill/intake_clk/Y (BUFx24_ASAP7_75t_SL)
+
+The leaf net itself spans 1.5 um; the delay is the wire of the net above it, ``clknet_2_1_0_u_fill/intake_clk``, 94 um across with one BUFx24 driving it.
+Thirty of the tree's nets spanned 80 to 113 um (the table entries' gated trees above all, since each entry's 68 flip-flops lie across the table), and on ASAP7's resistive wires their delay is set by the wire, which the corners do not scale, while the top's trunk and branches scale with their buffers.
+The tree builder's ``-distance_between_buffers`` puts a buffer every so many microns along its nets; at 30 um a wire's own delay is a few picoseconds beside a BUFx24 stage.
+
+B15 took B13's placement (flow of e3e4210 with ``CTS_BUF_DISTANCE = 30``, ``FLOW_VARIANT=cbd``) through the tree and global routing on 4 threads.
+The tree has 755 clock buffers against B13's 835, its stage inserted 5,247 hold buffers (B13: 5,035) and global routing 397 (B13: 429), and the stage ended at +0.4 ps of setup with nothing over.
+``scripts/bank_clock_report.tcl`` on both global-route databases (global-route parasitics):
+
+.. list-table:: Insertion to the 6,572 flip-flops, B13 and B15, ps
+   :header-rows: 1
+
+   * - Corner
+     - B13 mean
+     - B13 max
+     - B13 spread
+     - B15 mean
+     - B15 max
+     - B15 spread
+   * - slow
+     - 285.6
+     - 528.7
+     - 286.9
+     - 307.7
+     - 345.4
+     - 85.4
+   * - fast
+     - 192.1
+     - 429.2
+     - 271.2
+     - 207.4
+     - 240.9
+     - 70.5
+
+The mean rose by 22 ps at the slow corner and the latest flip-flop came 183 ps earlier; the fast mean is now 0.67 of the slow one at every sink, as the top's buffers are.
+The slowest flip-flop stays above the bank's 300 ps (345.4 ps), and the six SRAM clock pins are at 309.2 to 320.6 ps.
+``CTS_BUF_DISTANCE = 30`` is now in ``flow/vpf_bank.mk``, and the top's ``BANK_CLOCK_LATENCY`` follows B15's mean (308 ps).
