@@ -49,6 +49,12 @@ export SKIP_REPORT_METRICS = 1
 # clock tree: an own trunk to the banks' pins and the spine's branches, the tree below the branches, then the
 # branches padded to the banks' registers and the port budgets read again before repair
 export PRE_CTS_TCL = $(PROJECT_ROOT)/scripts/top_clock.tcl
+# the tree below the branches is built as the bank's is: SLVT BUFx24, leaf clusters of at most 16 sinks within
+# 20 um and a buffer every 30 um (scripts/top_clock.tcl passes them to the tree builder)
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_BUF_DISTANCE = 30
 export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/top_clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repair works on the worst quarter of the failing endpoints: a full pass over every one took most of an hour a

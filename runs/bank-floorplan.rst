@@ -580,3 +580,10 @@ The tree has 755 clock buffers against B13's 835, its stage inserted 5,247 hold 
 The mean rose by 22 ps at the slow corner and the latest flip-flop came 183 ps earlier; the fast mean is now 0.67 of the slow one at every sink, as the top's buffers are.
 The slowest flip-flop stays above the bank's 300 ps (345.4 ps), and the six SRAM clock pins are at 309.2 to 320.6 ps.
 ``CTS_BUF_DISTANCE = 30`` is now in ``flow/vpf_bank.mk``, and the top's ``BANK_CLOCK_LATENCY`` follows B15's mean (308 ps).
+
+``make scan-shift SCAN_LEVEL=vpf_bank SCAN_ODB=.../cbd/5_1_grt.odb`` on B15's global-route database, whose chains the tree stage ordered by clock leaf, shifted through all four chains of 1,643 flip-flops:
+
+.. code-block:: text
+
+   INFO 6572 flip-flops on 4 chains, 6572 scan flip-flops in the netlist
+   SCAN-SHIFT PASS

@@ -275,3 +275,61 @@ At the fast corner the spine register's clock, behind its padding chain of ``BUF
 Every spine register and every input referred to them is then about 90 ps early against the banks' registers, and each of the 4,096 fill data bits needs about five buffers.
 T9's views had counted the input driving cell into every arc, which hid about 25 ps of this, and T9 still failed hold on the same pins by 43.9 ps after routing.
 Balancing the branches at both corners needs the bank's fast-corner insertion in ``scripts/top_clock_balance.tcl`` beside ``BANK_CLOCK_LATENCY``; why the fast view's hold arc exceeds the slow one's was not looked into.
+
+Why the fast view's hold arc was longer, and the top's own tree (T12, T13)
+--------------------------------------------------------------------------
+
+The fast view's longer hold arc came from the bank's tree: single BUFx24 stages drove nets of 80 to 110 um, whose wire delay the corners do not scale (B15 in bank-floorplan.rst).
+With a tree buffer every 30 um in the bank (B15), the bank's flip-flops arrive at the fast corner at 0.67 of their slow insertion, and the fast view's hold arc at ``ch_fill_data[502]`` is 194.4 ps against the bank's fast mean insertion of 207.4 ps.
+
+T12 took T11's placement (its netlist and placement do not depend on the bank's timing) through the tree on views of B15's global-route database, with ``BANK_CLOCK_LATENCY`` at B15's 308 ps.
+Its setup repair stood at -168.6 ps on 1,022 endpoints after 500 moves, and its hold repair had found 8,886 endpoints and placed 11,649 buffers at -77.2 ps when it was stopped, on the way to T11's limit.
+A second run of the stage with the balance but without repair, read in a session of its own with the flow's M5 clock wire estimate, sorted the hold misses by endpoint:
+
+.. list-table:: Hold misses before repair, both corners (placement parasitics)
+   :header-rows: 1
+
+   * - Endpoints
+     - T12 count
+     - T12 worst
+     - T13 count
+     - T13 worst
+   * - scan inputs of spine flip-flops
+     - 2,637
+     - -96.2 ps
+     - 729
+     - -121.9 ps
+   * - data inputs of spine flip-flops
+     - 842
+     - -67.5 ps
+     - 613
+     - -79.7 ps
+   * - bank input pins from the top's ports
+     - 4,145
+     - -90.5 ps
+     - 4,113
+     - -64.0 ps
+   * - SRAM and other pins
+     - 59
+     - -38.7 ps
+     - 63
+     - -51.4 ps
+
+Three causes showed in T12's paths:
+
+- ``scripts/top_clock.tcl`` set ``CTS_ARGS`` to its own nets alone, so the tree builder took its default clusters and LVT BUFx24 below the branches, and single leaf stages took 175 to 206 ps of wire (``clkbuf_leaf_100_clock_spine0``), which set spine flip-flops of one module 150 ps apart (``u_grant/flight_q[4]`` to ``[5]``);
+- the spine's chains were stitched by location before the tree, so 2,637 shift paths crossed between leaves and branches;
+- the branches' delay chains were LVT ``BUFx2``, which fall to 0.48 of their slow delay at the fast corner against the banks' 0.67, so the spine's registers, and the inputs referred to them, are early at the fast corner.
+
+T13 passes the level's ``CTS_BUF_LIST`` (SLVT BUFx24), cluster size and diameter (16 within 20 um) and ``CTS_BUF_DISTANCE`` (30 um) to the tree builder, as the bank does, pads the branches with SLVT ``BUFx2``, and orders the spine's 16 chains by clock leaf after the balance (``scripts/scan_restitch.tcl``, as in the bank: 1,907 leaf hops against 6,775 before).
+``-repair_clock_nets`` stays off at the top, since it would buffer the trunk's nets, which are dont_touch:
+
+.. code-block:: text
+
+   [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'clock_centre' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net clock_centre
+
+The shift paths fell to a quarter; the rest stands.
+At the fast corner the bank inputs are still 64 ps short: the spine's reference register arrives at 461.1 ps and the bank's pin at 335.0 ps, whose hold arc of 194.4 ps puts the bank's registers near 537 ps, while at the slow corner both sides stand near 751 ps.
+The spine's side (trunk, delay chain, gate and tree) falls to 0.61 of its slow arrival at the fast corner, the bank's side (trunk, 37 ps of wire from its tap, and its own tree) to 0.72.
+Balancing at both corners needs the branches measured at the fast corner too; it is not written.

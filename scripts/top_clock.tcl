@@ -174,6 +174,14 @@ lappend tree_nets [$apb_clock getName]
 
 # The platform's clock wire estimate is 51 ohm/um, far above M5's 19.
 set_wire_rc -clock -layer M5
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $tree_nets " "]]
+# The tree builder's own settings follow the level's CTS_* variables, as at the bank: without them it took its
+# default clusters and LVT buffers, and single stages drove leaf nets whose wire delay does not scale with the corner.
+# -repair_clock_nets stays off: it would buffer the trunk's nets, which are dont_touch (RSZ-3006 on clock_centre).
+set cts_args [list -sink_clustering_enable -clk_nets [join $tree_nets " "]]
+foreach {variable option} {CTS_BUF_LIST -buf_list CTS_CLUSTER_SIZE -sink_clustering_size
+    CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter CTS_BUF_DISTANCE -distance_between_buffers} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} { lappend cts_args $option $::env($variable) }
+}
+set ::env(CTS_ARGS) $cts_args
 puts [format "vpf_top clock: trunk at x %.2f um, taps at %s um, %d registers, %d clock gates, %d SRAM clock pins held back" \
     $trunk_x [lmap row $rows { format %.1f [dict get $row_y $row] }] [llength $register_pins] [llength $gate_pins] [llength $history_pins]]

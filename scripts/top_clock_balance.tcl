@@ -90,6 +90,11 @@ foreach branch $branches {
 puts [format "vpf_top clock: bank pins %.1f to %.1f ps, banks' registers about %.1f ps, branches delayed to %.1f ps" \
     $bank_first $bank_last $bank_target $target]
 
+# buffers ahead of a branch's input pin; the trunk's own buffers and nets stay dont_touch. They are SLVT, as the
+# banks' tree buffers are, so that a branch padded at the slow corner stays near the banks' registers at the fast
+# one: LVT delay buffers (BUFx2_ASAP7_75t_L) shrank to 0.48 of their slow delay at the fast corner, the banks'
+# trees to 0.67 (T12).
+set ::vpf_delay_buffer BUFx2_ASAP7_75t_SL
 # buffers ahead of a branch's input pin; the trunk's own buffers and nets stay dont_touch
 proc vpf_pad {name pin count} {
     set inst [[ord::get_db_block] findInst $name]
@@ -101,7 +106,7 @@ proc vpf_pad {name pin count} {
             unset_dont_touch [get_cells $name]
         }
         lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$input getName] -load_pins [get_pins $name/$pin] \
+        insert_buffer -buffer_cell $::vpf_delay_buffer -net [$input getName] -load_pins [get_pins $name/$pin] \
             -location [list [vpf_microns $x] [vpf_microns $y]] -buffer_name clock_delay_buffer -net_name clock_delay
         if {$own} {
             set_dont_touch [get_nets [$input getName]]
@@ -143,6 +148,10 @@ foreach branch $branches first $pads second $more third $last {
         $name [llength $sinks] $earliest $latest $mean [expr {$first + $second + $third}]]
 }
 detailed_placement
+estimate_parasitics -placement
+
+# chains ordered by clock leaf, as in the bank, so that only the hops between leaves see the tree's skew
+source $::env(PROJECT_ROOT)/scripts/scan_restitch.tcl
 estimate_parasitics -placement
 
 # port budgets from the built tree, then repair. Setup repair is cut off after 1,000 moves, since the paths
