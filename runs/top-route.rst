@@ -333,3 +333,14 @@ The shift paths fell to a quarter; the rest stands.
 At the fast corner the bank inputs are still 64 ps short: the spine's reference register arrives at 461.1 ps and the bank's pin at 335.0 ps, whose hold arc of 194.4 ps puts the bank's registers near 537 ps, while at the slow corner both sides stand near 751 ps.
 The spine's side (trunk, delay chain, gate and tree) falls to 0.61 of its slow arrival at the fast corner, the bank's side (trunk, 37 ps of wire from its tap, and its own tree) to 0.72.
 Balancing at both corners needs the branches measured at the fast corner too; it is not written.
+
+T13's tree stage with its repair (4 threads) then set setup to -161.0 ps on 1,005 endpoints (the same ``ld1_rsp_ready`` path to the port 1 response gate as T9's, whose enable meets a clock gate about 236 ps ahead of the registers' mean) and found 6,383 hold endpoints, and stopped at the resizer's limit, with the hold TNS down from -200.0 to -2.9 ns:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 6383 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -121.877 | -199994.594 | g_row[0].u_row/row_entry[5]$_DFF_P_/SI
+    final |       0 |   21739 |            0 |    +0.8% | -85.616 | -2892.832 | g_row[0].u_row/row_entry[5]$_DFF_P_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The limit is the resizer's default of 20% of the instances; ``TOP_HOLD_BUFFER_PERCENT`` (30) now sets it for the tree stage's hold repair, and T13 runs again from its placement.

@@ -158,7 +158,8 @@ estimate_parasitics -placement
 # that it leaves are repaired again after global routing.
 source $::env(TOP_SDC)
 repair_timing_helper -setup -max_iterations 1000
-repair_timing_helper -hold
+# Hold repair may add buffers up to TOP_HOLD_BUFFER_PERCENT of the instances (the resizer's own limit is 20%).
+repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
