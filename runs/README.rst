@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -409,11 +409,33 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - B15
      - ``vpf_bank``
      - e3e4210, B13's placement, a tree buffer every 30 um
-     - global route; detailed routing
-     - +0.4 at global route
-     -
-     - repaired
+     - GDS after four detailed passes; full ``signoff run``
+     - -38.0 (extracted)
+     - -1,083
+     - -2.6
      - 0
-     - see bank-floorplan.rst
-     -
+     - 3,844
+     - 6,160
      - bank-floorplan.rst
+   * - T12
+     - ``vpf_top``
+     - c5b08fa, T11's placement, views of B15's global route
+     - tree, stopped in hold repair
+     - -168.6 (tree stage)
+     -
+     - 8,886 endpoints
+     -
+     -
+     -
+     - top-route.rst
+   * - T13
+     - ``vpf_top``
+     - bbf27ce and 78bfd1d, T11's placement, views of B15's global route, the tree built as the bank's
+     - global route
+     - -93.2 at global route
+     -
+     - -1.5
+     - 0
+     -
+     -
+     - top-route.rst

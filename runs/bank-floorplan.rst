@@ -587,3 +587,81 @@ The slowest flip-flop stays above the bank's 300 ps (345.4 ps), and the six SRAM
 
    INFO 6572 flip-flops on 4 chains, 6572 scan flip-flops in the netlist
    SCAN-SHIFT PASS
+
+B15's detailed routing (``DETAILED_ROUTE_END_ITERATION=3``, 11 threads, 3 hours 35 minutes, peak 23.4 GB) kept pace with B10's, so the tree's extra buffers neither helped nor hurt the router:
+
+.. list-table:: Violations after each detailed pass, B10 and B15
+   :header-rows: 1
+
+   * - Pass
+     - B10
+     - B15
+   * - 0
+     - 36,796
+     - 37,297
+   * - 1
+     - 12,482
+     - 13,525
+   * - 2
+     - 11,225
+     - 12,119
+   * - 3
+     - 3,358
+     - 3,844
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    143      0     95      0     13      0
+   EOL                  0    130      0    132      0     74      0     26      0      4
+   Metal Spacing       20     95      0    345      0    101      0     59      0      8
+   Short                0    353     36    360      8    144      4     67      3      7
+   eolKeepOut           0    573      0    435      0    432      0    135      0     21
+
+The fourth pass took 69 minutes; B15 was stopped there by its setting so that it reaches GDS and a full ``signoff run`` within the session.
+
+B15 was then filled, reported and streamed (``FLOW_VARIANT=cbd``: 5_3_fillcell to the GDS) and given a full ``signoff run signoff/vpf_bank.toml`` with the build folder pointed at it (``-D build=``, a folder whose ``base`` links B15's final database and GDS and the bank's synthesized netlist), in 18 minutes:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.037995 ns (at least 0), u_table/rejoin_valid$_SDFFE_PP0P_/QN to check_table_match[13]$_DFF_P_/D; 94 of 14320 endpoints miss
+   fail hold/func/FF: -0.002631 ns (at least 0), u_request/prefetch_pick[13]$_SDFFE_PP0N_/QN to u_table/g_entry[20].entry_payload[12]$_DFF_P_/SI; 1 of 14320 endpoints miss
+   fail drop/VDD: 1.3144 % (at most 0.5), 9.2 mV at clkbuf_1_0__f_clk (83.592, 89.91)
+   fail drop/VSS: 0.92486 % (at most 0.5), 6.47 mV at clkbuf_1_0__f_clk (83.592, 90.18)
+   fail shorts: 150 shorts: VDD to VSS to _0031_ to _2507_, ...
+   SIGNOFF FAIL vpf_bank (not signed off): 20 passed; failed: record; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+.. list-table:: Full sign-off of B9 and B15
+   :header-rows: 1
+
+   * - Item
+     - B9 (two detailed passes)
+     - B15 (four detailed passes)
+   * - setup, func, SS
+     - -56.7 ps, 285 endpoints
+     - -38.0 ps, 94 endpoints
+   * - hold, FF
+     - -6.5 ps, 4 endpoints
+     - -2.6 ps, 1 endpoint (a scan input)
+   * - static drop, VDD and VSS
+     - 1.69% and 1.78%, at the tag macro
+     - 1.31% and 0.92%, at a tree buffer near the macro columns (83.6, 89.9 um)
+   * - clock slew at TT
+     - 84.5 ps on 3 pins
+     - 73.6 ps on 10 pins (table entries' gated trees)
+   * - signal slew over the limit at SS
+     - 100 pins, worst 358 ps
+     - 116 pins, worst 425 ps (fill path)
+   * - shorts traced in the GDS
+     - 634
+     - 150, VDD to VSS among them
+   * - DRC rule groups failing, markers
+     - 10 groups, 505
+     - 7 groups, 135 in the deck's 48 windows
+   * - routing check
+     - 2,060 shorts, 30 rule groups
+     - 4 of 33 items pass (Lef58EolKeepOut on M2 573, M3 435, M4 432 among them)
+
+The tag macro's own straps took it off the worst point; the drop now peaks at a tree buffer, still above the bank's 0.5%.
+``record`` fails because B15's figures moved from B9's in runs/signoff.csv (cell area 6,160 against 6,355.2 um2, setup -38.0 against -56.7 ps, wire 552,000 against 535,030 um).
+Gate-level simulation (24 of 24), mutants, equivalence, the timing audit (clocks aside), power and coverage pass as on B9.

@@ -344,3 +344,28 @@ T13's tree stage with its repair (4 threads) then set setup to -161.0 ps on 1,00
    [ERROR RSZ-0060] Max buffer count reached.
 
 The limit is the resizer's default of 20% of the instances; ``TOP_HOLD_BUFFER_PERCENT`` (30) now sets it for the tree stage's hold repair, and T13 runs again from its placement.
+
+Run again from its placement with the limit at 30%, T13's tree stage ended in 31 minutes (4 threads, 3.0 GB):
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 23607 hold buffers.
+   tns max -2111.20
+   wns max -135.99
+   worst slack min -85.08
+
+This is the first top to pass its tree stage on views of a bank with its tree.
+Hold repair left 535.7 ps of TNS on a few scan inputs of ``g_row[0].u_row`` fed from its port registers (``row_entry[5]/SI``, -85.6 ps), which it did not mend in its last 2,000 moves.
+The 23,607 hold buffers add to the top's cell count; 4,113 of the 6,383 endpoints that needed them were bank inputs short only at the fast corner, which a balance at both corners would leave met. How many buffers went to those inputs was not counted.
+
+T13's global-route stage then ran from that tree (4 threads, 1 hour 52 minutes, 5.9 GB): no overflow after its extra iterations, setup repaired to -93.2 ps (125 endpoints left, the port 1 response gate's enable among them) and hold to -1.5 ps (``u_bank3/ch_fill_valid``):
+
+.. code-block:: text
+
+   M7             1576056        224308           14.23%             0 /  0 /  0
+   final |      34 |    1131 |      118 |      4 |    84 |    +0.0% |  -93.157 |  -170204.7 |    -2267.8 |    125 | u_engine/u_gather/u_capture_gate/u_icg/ENA
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   final |       0 |       5 |            0 |    +0.1% |  -1.511 |  -1.511 | u_bank3/ch_fill_valid
+
+T13 stops there: its detailed route (T9's took 92 minutes and 43 GB) could not start while B15 routed, and was not started within the session.

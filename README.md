@@ -13,7 +13,7 @@ T9, the top on the rows floorplan's bank B9, routed to 4 violations in six detai
 The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 and the function rename ad1980c change no netlist), with the bank of B9 (and B7e where named) and the top of T9 (T8 where named); each names its run, and runs/README.rst holds the table of runs and their records.
 B9 was built with the flow of 03022f1; T9 is T7's global route (flow of 497f8ea) brought up to date by scripts/top_grt_reuse.tcl (abfba76) and routed in six passes with B9's views, and the project checks on T9 and B9 ran with the scripts of 8218ebd, which this README describes.
 The build results of B9 and T9 were lost with that machine, so a rebuild with `make signoff` must repeat these figures.
-Later runs (B11 to B13 and T11, on the flows of 387bb99 to e3e4210, runs/README.rst) changed the bank's grid, placement padding and scan order and diagnosed the top's hold misses, but none of them reached a full `signoff run`, so the table keeps the figures of B9 and T9.
+Later runs (B11 to B15 and T11 to T13, on the flows of 387bb99 to 78bfd1d, runs/README.rst) changed the bank's grid, placement padding, scan order and clock tree and the top's tree. B15 (flow of e3e4210 with the tree buffer spacing of c5b08fa) reached GDS after four detailed passes and a full `signoff run` (setup -38.0 ps, hold -2.6 ps, static drop 1.31%, 150 shorts; runs/bank-floorplan.rst), which the rows below name where they give its figures; the top was not routed on it, so the top's figures stay T9's on B9.
 The picture is T9 after detailed routing, with the banks drawn as their abstracts.
 
 ## Targets and results
@@ -23,7 +23,7 @@ The picture is T9 after detailed routing, with the banks drawn as their abstract
 | clock period, `func`, slow corner, placed `vpf_bank` | 909 ps, WNS no worse than -45 ps before routing | WNS +18.3 ps, TNS 0 | B6, dc40973 |
 | clock period, `func`, slow corner, placed `vpf_top` | 909 ps, WNS no worse than -45 ps before routing | WNS +1.4 ps, TNS 0 | T5, c83eecd |
 | `vpf_bank` at global route, repaired | no overflow, timing nearly met | no overflow, setup +1.0 ps, hold +0.9 ps | B9 (rows floorplan), 03022f1 |
-| `vpf_bank` routed, extracted, every mode and corner | setup and hold met | setup -56.7 ps (SS), hold -6.5 ps (FF); 12,462 routing violations after two passes (B7e, columns: -211.0 ps, -51.2 ps, 53,590) | `signoff run` on B9 and on B7e |
+| `vpf_bank` routed, extracted, every mode and corner | setup and hold met | setup -38.0 ps (SS, 94 endpoints), hold -2.6 ps (FF, 1 endpoint); 3,844 routing violations after four passes (B9: -56.7 ps, -6.5 ps, 12,462 after two) | `signoff run` on B15 and on B9 |
 | `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -138.1 ps (SS, 891 endpoints), hold -43.9 ps (FF, 3,085 endpoints); 4 routing violations after six passes (T8: -162.4 ps, -91.0 ps, 39,809 after one pass) | `signoff run` on T9 (ended unfinished) |
 | flat timing across both levels, extracted | every mode and corner met | setup -83.4 ps (func, SS), hold -46.2 ps (SS) and -32.5 ps (FF) (T8 and B7e: -211.0, -31.9, -60.6 ps) | `make check-flat-timing` on T9 and B9 |
 | clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 489.3 to 629.6 ps at SS, spread 140.4 ps; 342.4 to 428.1 ps at FF, spread 85.7 ps | `make check-clock-insertion` on T9 and B9 |
@@ -35,8 +35,8 @@ The picture is T9 after detailed routing, with the banks drawn as their abstract
 | mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 85% (17 of 20) | `signoff run` on B9 and T9 |
 | gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24, top 24 of 24 | `signoff run` on B9 and T9 |
 | SLVT share of cells | at most 25% | bank 16.8%, top 22.1%, design 17.9% | `make check-vt-share` on B9 and T9 |
-| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.78% (at the tag macro's supply pins); top 1.45% on VDD and 1.34% on VSS, within its 1.5% | `signoff run` on B9 and T9 |
-| DRC and LVS | no class of error beyond a stock block's | bank 505 DRC violations and 634 shorts; top 566 DRC windows with violations in 9 rule groups and 25 shorts, all on nets of the banks' ports | `signoff run` on B9 and T9 |
+| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% on VDD and 0.92% on VSS at a tree buffer (B15; B9: 1.78% at the tag macro); top 1.45% on VDD and 1.34% on VSS, within its 1.5% | `signoff run` on B15 and T9 |
+| DRC and LVS | no class of error beyond a stock block's | bank 135 DRC markers in 7 rule groups and 150 shorts (B15; B9: 505 and 634); top 566 DRC windows with violations in 9 rule groups and 25 shorts, all on nets of the banks' ports | `signoff run` on B15 and T9 |
 | bank starting utilization and outline | 53%, aspect 1.2 | 53.2%, 138.240 x 164.160 um (aspect 1.19) | `make check-bank-outline` on B7d's floorplan |
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
 | size | about 196,000 cells placed | about 470,900 placed (banks of 46,939 and a top level of 95,381); the spine's synthesized netlist has 66,708 against at most 60,000 | B9, T9 |
@@ -83,15 +83,16 @@ Open, each with its figure in signoff/pending:
 - timing after extraction: the bank misses setup by 56.7 ps and hold by 6.5 ps (B9), the top setup by 138.1 ps and hold by 43.9 ps (T9), and flat timing setup by 83.4 ps and hold by 46.2 ps (T9 with B9)
 - no full `signoff run` of the top has ended: T9's was shut down with the machine during its routing check, so routing and record have no result at the top, and its timing audit (clocks, sdc, constrained, exceptions) did not end within the run's hour
 - clock insertion: 629.6 ps to the latest register against 595 ps, spread 140.4 ps against 100 ps (T9 with B9)
-- IR drop: the bank drops 1.78% against its 0.5% share (B9)
+- IR drop: the bank drops 1.31% on VDD and 0.92% on VSS against its 0.5% share (B15, at a tree buffer; B9: 1.78% at the tag macro)
 - the per-bank latency table fails on the request setup of bank 7 and the return hold of banks 1 to 5
 - size: about 470,900 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
 - the top's hand-off has only its slow-corner Liberty
 - not run on T9 and B9: the scan shift simulation and the four-state simulation on the final netlists
 - a rebuild from a clean build folder (B10) routed the bank to 1,883 violations after six detailed passes and was stopped in the seventh, so B9 and T9 stay the runs of record; padding the in-flight table's cells (B11) gave the detailed router no better start (12,077 violations after two passes against B10's 12,482), and a heavier global-route derating of M2 and M3 (B12) broke the repair at global route (setup -411.6 ps), so the flow keeps 10% on every layer
-- the top on the bank's tree or global-route views (T10, T11) stops in hold repair at its tree (RSZ-0060): the branches are balanced to the banks' registers at the slow corner only, and at the fast corner the spine registers and the inputs referred to them are about 90 ps early against the banks' registers (4,096 channel fill data pins, -92.8 ps); balancing at both corners is not written
-- the bank's grid now gives the tag macro M5 straps of its own (static drop at the tag macro 2.96% to 0.87% in a PSM model of B11's placement, about 0.5% at sign-off's scale); sign-off has not measured it, and the next worst point, 86 tree buffers of the table entries' gated clocks, stays
-- the bank's scan chains are now ordered by clock leaf after the tree (scripts/scan_restitch.tcl), which took the tree stage's hold buffers from 7,374 to 5,035 (B13); B13 has not been routed, and the scan shift simulation has not run on a re-ordered database
+- the bank's tree now takes a buffer every 30 um (B15: flip-flop insertion spread 85.4 ps at the slow corner against B13's 286.9 ps, mean 307.7 ps and latest 345.4 ps against the bank's 300 ps), which routes no better (B15: 37,297, 13,525, 12,119 and 3,844 violations after four detailed passes); guides from a second global route at heavier M2 and M3 derating (B14) gave the router a better start (25,982 after the first pass) but detoured clock and data nets, so they stay a trial (scripts/drt_guide_trial.tcl)
+- the top's tree stage on the bank's views: T10 and T11 stopped in hold repair because the bank's tree drove nets of 80 to 110 um with single buffers, whose wire delay does not scale with the corner; with a tree buffer every 30 um at both levels, SLVT padding of the top's branches and the spine's chains ordered by clock leaf, T13 passed its tree stage on B15's views (23,607 hold buffers, hold -85.1 ps left on scan inputs of one row, setup -136.0 ps), but the spine's registers are still about 64 ps early against the banks' at the fast corner only, and a balance at both corners is not written
+- the bank's grid gives the tag macro M5 straps of its own, which sign-off measured on B15: the worst drop moved from the tag macro (B9: 1.78%) to a tree buffer at 1.31%, still above 0.5%
+- the bank's scan chains are ordered by clock leaf after the tree (scripts/scan_restitch.tcl; tree-stage hold buffers 7,374 to 5,035 in B13), and the spine's too from T13; the scan shift simulation passes on B15's re-ordered global-route database, not yet on a routed one
 
 ## Layout of the repository
 
