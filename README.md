@@ -72,7 +72,7 @@ Closed:
 - constraints by level and mode with the locked budgets, synthesis of both levels, scripted floorplan, pin placement, grid and macro placement, and placement of both levels within 45 ps of the period (bank B6 at +18.3 ps, top T5 at +1.4 ps)
 - the bank's rows floorplan, which global-routes with nothing over and setup and hold met after repair (B9)
 - scan by the project's own odb scripts, chains stitched by location at both levels, and the shift simulation through all 48 chains of the final databases
-- the bank's clock tree with SLVT gates and buffers and the SRAM clocks on register leaves, and the top's M7 clock trunk with a tap in each row and padded branches
+- the bank's clock tree with SLVT gates and buffers and the SRAM clocks on register leaves, and the top's M7 clock trunk with a tap in each row and padded branches; from c5b08fa and bbf27ce a tree buffer every 30 um at both levels, so that the trees scale with the corner as their buffers do (B15: insertion spread 85.4 ps at SS against B13's 286.9 ps), and the spine's chains ordered by clock leaf as the bank's are
 - a first full pass at full size: both levels to GDS (B7e, B9, T8, T9), a full `signoff run` of the bank (B9: every check passes or is listed as open), the top's run on T9 as far as it reached (grid, IR drop, gatesim, mutants, crossings and structure pass), flat timing, clock insertion, the latency table, the SLVT share and the scan proofs on the routed levels, and the hand-off views of B7e and T8, as `make handoff` collects them under build/handoff/
 - the project's own checks, each shown failing on a bad input: flat timing, clock insertion and spread, SLVT share, bank outline, the per-bank latency table, the four-state simulation and the scan shift simulation
 - CI: lock, design, bench and coverage on both levels, mutants on the top, the bank through global placement with its scan chains and the placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels
