@@ -665,3 +665,9 @@ B15 was then filled, reported and streamed (``FLOW_VARIANT=cbd``: 5_3_fillcell t
 The tag macro's own straps took it off the worst point; the drop now peaks at a tree buffer, still above the bank's 0.5%.
 ``record`` fails because B15's figures moved from B9's in runs/signoff.csv (cell area 6,160 against 6,355.2 um2, setup -38.0 against -56.7 ps, wire 552,000 against 535,030 um).
 Gate-level simulation (24 of 24), mutants, equivalence, the timing audit (clocks aside), power and coverage pass as on B9.
+
+A second full run with ``--record`` (18 minutes) wrote B15's figures into runs/signoff.csv and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vpf_bank (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
