@@ -65,7 +65,8 @@ export TOP_SDC = $(PROJECT_ROOT)/flow/vpf_top.sdc
 # down from -200.0 to -2.9 ns; 4,113 of its 6,383 endpoints were bank inputs from the top's ports, 64 ps short at
 # the fast corner only (runs/top-route.rst)
 export TOP_HOLD_BUFFER_PERCENT = 30
-# mean insertion of the bank's own tree, clock pin to its registers, at the slow corner (bank run B15 at global route: 260.0 to 345.4 ps, mean 307.7)
+# mean insertion of the bank's own tree, clock pin to its registers, at the slow corner (bank run B15 at global
+# route: 260.0 to 345.4 ps, mean 307.7)
 export BANK_CLOCK_LATENCY = 308
 
 # routing

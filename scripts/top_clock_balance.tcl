@@ -91,11 +91,9 @@ puts [format "vpf_top clock: bank pins %.1f to %.1f ps, banks' registers about %
     $bank_first $bank_last $bank_target $target]
 
 # buffers ahead of a branch's input pin; the trunk's own buffers and nets stay dont_touch. They are SLVT, as the
-# banks' tree buffers are, so that a branch padded at the slow corner stays near the banks' registers at the fast
+# banks' tree buffers are, so that a branch padded at the slow corner stays nearer the banks' registers at the fast
 # one: LVT delay buffers (BUFx2_ASAP7_75t_L) shrank to 0.48 of their slow delay at the fast corner, the banks'
 # trees to 0.67 (T12).
-set ::vpf_delay_buffer BUFx2_ASAP7_75t_SL
-# buffers ahead of a branch's input pin; the trunk's own buffers and nets stay dont_touch
 proc vpf_pad {name pin count} {
     set inst [[ord::get_db_block] findInst $name]
     set own [string match clock_buffer_* $name]
@@ -106,7 +104,7 @@ proc vpf_pad {name pin count} {
             unset_dont_touch [get_cells $name]
         }
         lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell $::vpf_delay_buffer -net [$input getName] -load_pins [get_pins $name/$pin] \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [$input getName] -load_pins [get_pins $name/$pin] \
             -location [list [vpf_microns $x] [vpf_microns $y]] -buffer_name clock_delay_buffer -net_name clock_delay
         if {$own} {
             set_dont_touch [get_nets [$input getName]]
@@ -148,7 +146,6 @@ foreach branch $branches first $pads second $more third $last {
         $name [llength $sinks] $earliest $latest $mean [expr {$first + $second + $third}]]
 }
 detailed_placement
-estimate_parasitics -placement
 
 # chains ordered by clock leaf, as in the bank, so that only the hops between leaves see the tree's skew
 source $::env(PROJECT_ROOT)/scripts/scan_restitch.tcl
