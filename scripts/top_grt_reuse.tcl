@@ -2,8 +2,9 @@
 # made on an earlier bank abstract: the bank's pins are the same, but its occupied area may have grown.
 #   - Joins every cell's supply pins by the global connection rules, as scripts/top_clock.tcl now does after
 #     the trunk buffers are placed (a database made before that change has trunk buffers without supplies).
-#   - Puts a routing blockage on M1 to M6 over each bank's strip that the current abstract (BANK_LEF) marks
-#     occupied and the database's copy of the abstract does not, so that the detailed router keeps out of it.
+#   - Puts a routing blockage on M1 to M6 over each bank's strips, at its south and north edges, that the current
+#     abstract (BANK_LEF) marks occupied and the database's copy of the abstract does not, so that the detailed
+#     router keeps out of them.
 # Reads GRT_IN and writes GRT_OUT (both .odb); prints each change it makes.
 read_db $::env(GRT_IN)
 set block [ord::get_db_block]
@@ -61,20 +62,26 @@ foreach lname {M1 M2 M3 M4 M5 M6} {
     lassign $old ox1 oy1 ox2 oy2
     set nx1 [expr {round($nx1 * $dbu)}]; set ny1 [expr {round($ny1 * $dbu)}]
     set nx2 [expr {round($nx2 * $dbu)}]; set ny2 [expr {round($ny2 * $dbu)}]
-    if {$nx1 < $ox1 || $nx2 > $ox2 || $ny2 > $oy2} {
-        error "$lname: the new abstract grows other than at the south edge ($nx1 $ny1 $nx2 $ny2 against $old)"
+    if {$nx1 < $ox1 || $nx2 > $ox2} {
+        error "$lname: the new abstract grows other than at the south and north edges ($nx1 $ny1 $nx2 $ny2 against $old)"
     }
-    if {$ny1 >= $oy1} { continue }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "vpf_bank"} continue
-        set orient [$inst getOrient]
-        if {$orient ni {R0 MY}} { error "[$inst getName]: orientation $orient not handled" }
-        set bb [$inst getBBox]
-        set y0 [$bb yMin]
-        odb::dbObstruction_create $block $layer [$bb xMin] [expr {$y0 + $ny1}] [$bb xMax] [expr {$y0 + $oy1}]
-        incr added
+    # strips in the bank's own y, south and north; R0 and MY keep y, so each strip lies at the instance's origin
+    set strips {}
+    if {$ny1 < $oy1} { lappend strips [list $ny1 $oy1] }
+    if {$ny2 > $oy2} { lappend strips [list $oy2 $ny2] }
+    foreach strip $strips {
+        lassign $strip sy1 sy2
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "vpf_bank"} continue
+            set orient [$inst getOrient]
+            if {$orient ni {R0 MY}} { error "[$inst getName]: orientation $orient not handled" }
+            set bb [$inst getBBox]
+            set y0 [$bb yMin]
+            odb::dbObstruction_create $block $layer [$bb xMin] [expr {$y0 + $sy1}] [$bb xMax] [expr {$y0 + $sy2}]
+            incr added
+        }
+        puts "top_grt_reuse: $lname blockage y [expr {$sy1 / double($dbu)}] to [expr {$sy2 / double($dbu)}] um over each bank"
     }
-    puts "top_grt_reuse: $lname blockage y [expr {$ny1 / double($dbu)}] to [expr {$oy1 / double($dbu)}] um over each bank"
 }
 puts "top_grt_reuse: $added blockages added"
 write_db $::env(GRT_OUT)
