@@ -671,3 +671,26 @@ A second full run with ``--record`` (18 minutes) wrote B15's figures into runs/s
 .. code-block:: text
 
    SIGNOFF OPEN vpf_bank (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Scan shift and four-state simulations on the routed bank (B15)
+--------------------------------------------------------------
+
+Both simulations ran on B15 after its detailed route, with the chains that ``scripts/scan_restitch.tcl`` ordered by clock leaf.
+``make scan-shift SCAN_LEVEL=vpf_bank SCAN_BANK_ODB=.../cbd/6_final.odb`` wrote the netlist from B15's final database and shifted through its four chains:
+
+.. code-block:: text
+
+   INFO chain 0: scan_in[0] to scan_out[0], length 1643, inverted, stitched 1643: pass
+   INFO chain 3: scan_in[3] to scan_out[3], length 1643, inverted, stitched 1643: pass
+   INFO 6572 flip-flops on 4 chains, 6572 scan flip-flops in the netlist
+   SCAN-SHIFT PASS
+
+``make four-state FOUR_STATE_BANK=<B15 sign-off run>/layout/final.v`` simulated B15's final netlist in each of the eight bank copies, with the top's synthesized netlist (T11's synthesis) around them:
+
+.. code-block:: text
+
+   INFO apb_pslverr      known from pclk cycle 5
+   INFO 700 clk cycles, 6 load responses, 15 fills, 6 apb accesses
+   FOUR-STATE PASS
+
+The top's routed netlist is not in this run.
