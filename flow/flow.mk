@@ -23,7 +23,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
-.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
+.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff top-views top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
 
 bank-synth:
 	$(call flow_orfs,vpf_bank,synth)
@@ -34,13 +34,14 @@ bank-floorplan:
 bank-place:
 	$(call flow_orfs,vpf_bank,place)
 
-# the bank's views for the top, one session a corner: Liberty, SPEF and LEF from the routed database, or
+# a level's views, one session a corner: Liberty, SPEF and LEF from the routed database, or, for the bank,
 # Liberty and LEF alone from global placement (ABSTRACT_ODB=3_3_place_gp.odb, for CI's top synthesis)
-define flow_bank_views
-	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_slow,ABSTRACT_CORNER=slow $(1))
-	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_fast,ABSTRACT_CORNER=fast $(1))
-	$(call flow_run,vpf_bank,write_abstract.tcl,abstract_typical,ABSTRACT_CORNER=typical $(1))
+define flow_views
+	$(call flow_run,$(1),write_abstract.tcl,abstract_slow,ABSTRACT_CORNER=slow $(2))
+	$(call flow_run,$(1),write_abstract.tcl,abstract_fast,ABSTRACT_CORNER=fast $(2))
+	$(call flow_run,$(1),write_abstract.tcl,abstract_typical,ABSTRACT_CORNER=typical $(2))
 endef
+flow_bank_views = $(call flow_views,vpf_bank,$(1))
 
 # routed, filled and streamed
 bank-final:
@@ -103,18 +104,18 @@ top-place:
 top-final:
 	$(call flow_orfs,vpf_top,finish)
 
-# what the top hands on: layout, abstract, slow timing view, netlist, parasitics and constraints. The stock
-# abstract step writes both corners' views in one session, which gives the fast view the slow clock-to-output,
-# so only the slow view is handed on.
+# what the top hands on: layout, abstract, timing views and parasitics at each corner, netlist and constraints,
+# the views written one corner a session as the bank's are
 TOP_HANDOFF = $(FLOW_WORK)/handoff/vpf_top
-top-handoff: top-final
-	$(call flow_orfs,vpf_top,do-generate_abstract)
+top-views:
+	$(call flow_views,vpf_top)
+
+top-handoff: top-final top-views
 	mkdir -p $(TOP_HANDOFF)
 	cp $(call flow_results,vpf_top)/6_final.gds $(TOP_HANDOFF)/vpf_top.gds
 	cp $(call flow_results,vpf_top)/6_final.v $(TOP_HANDOFF)/vpf_top.v
-	cp $(call flow_results,vpf_top)/6_final.spef $(TOP_HANDOFF)/vpf_top.spef
 	cp $(call flow_results,vpf_top)/vpf_top.lef $(TOP_HANDOFF)/
-	cp $(call flow_results,vpf_top)/vpf_top_slow.lib $(TOP_HANDOFF)/
+	cp $(foreach corner,slow fast typical,$(call flow_results,vpf_top)/vpf_top_$(corner).lib $(call flow_results,vpf_top)/vpf_top_$(corner).spef) $(TOP_HANDOFF)/
 	cp $(FLOW_ROOT)/flow/vpf_top.sdc $(TOP_HANDOFF)/
 
 # both levels through placement, the top on the placed bank's views, with their reports

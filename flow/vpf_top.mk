@@ -15,6 +15,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 include $(PROJECT_ROOT)/flow/common.mk
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(BANK_VIEWS)/vpf_bank_fast.lib
+# the typical corner serves only the top's views for its hand-off
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(BANK_VIEWS)/vpf_bank_typical.lib
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/vpf_top.outline.tcl
