@@ -369,3 +369,57 @@ T13's global-route stage then ran from that tree (4 threads, 1 hour 52 minutes, 
    final |       0 |       5 |            0 |    +0.1% |  -1.511 |  -1.511 | u_bank3/ch_fill_valid
 
 T13 stops there: its detailed route (T9's took 92 minutes and 43 GB) could not start while B15 routed, and was not started within the session.
+
+Detailed routing of T13 on the routed bank's views
+--------------------------------------------------
+
+B15's views were written again from its routed database (``scripts/write_abstract.tcl`` on 6_final.odb, one corner a session, variant ``b15r``).
+Their abstract marks the bank occupied on M1 to M6 from 0.031 to 163.139 um, against 1.057 to 163.103 um in the global-route views that T13 was placed and routed on, so the first start of T13's detailed route, on the older abstract, was stopped 17 minutes in.
+``scripts/top_grt_reuse.tcl`` now puts blockages over the strips at both edges (it had handled the south edge alone) and brought T13's global route up to date:
+
+.. code-block:: text
+
+   top_grt_reuse: 16 dont_touch instances connected, 0 supply pins left without a net
+   top_grt_reuse: M1 blockage y 0.031 to 1.057 um over each bank
+   top_grt_reuse: M1 blockage y 163.103 to 163.139 um over each bank
+   top_grt_reuse: 96 blockages added
+
+The detailed route then ran with ``DETAILED_ROUTE_END_ITERATION = 7`` on 12 threads, with B15's routed views (``BANK_VIEWS`` at the ``b15r`` folder), and ended clean after seven passes, in 3 hours 42 minutes with a peak of 43.2 GB:
+
+.. list-table:: T13's detailed routing passes
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 43,471
+     - 57
+   * - 1
+     - 8,405
+     - 70
+   * - 2
+     - 7,003
+     - 44
+   * - 3
+     - 395
+     - 31
+   * - 4
+     - 31
+     - 7
+   * - 5
+     - 1
+     - 1.3
+   * - 6
+     - 0
+     - 0.1
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 2216810 um.
+   Total number of vias = 1225348.
+
+T9 had taken six passes to 4 violations in 92 minutes on 10 threads; T13 holds 23,607 more hold buffers and took 2.4 times as long.
+
