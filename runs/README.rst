@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, top_route_t13.png T13's, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +430,12 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - top-route.rst
    * - T13
      - ``vpf_top``
-     - bbf27ce and 78bfd1d, T11's placement, views of B15's global route, the tree built as the bank's
-     - global route
-     - -93.2 at global route
-     -
-     - -1.5
+     - bbf27ce and 78bfd1d, T11's placement, views of B15's global route, the tree built as the bank's; detailed route on B15's routed views after 8a22fd8's strips
+     - GDS after seven detailed passes; full ``signoff run`` not ended
+     - -180.4 (extracted)
+     - -32,340
+     - -11.7
      - 0
-     -
+     - 0
      -
      - top-route.rst

@@ -423,3 +423,42 @@ The detailed route then ran with ``DETAILED_ROUTE_END_ITERATION = 7`` on 12 thre
 
 T9 had taken six passes to 4 violations in 92 minutes on 10 threads; T13 holds 23,607 more hold buffers and took 2.4 times as long.
 
+
+T13 was then filled, reported and streamed (``do-5_3_fillcell`` to ``do-gds``, with B15's routed views and GDS): 113,490 standard cells besides fillers and taps, of which 45,167 timing repair buffers.
+The picture top_route_t13.png shows its final database, banks as abstracts and M7 left out.
+
+Checks on T13 with B15
+----------------------
+
+The project checks ran on T13's final netlist and SPEF (``TOP_NETLIST`` and ``TOP_SPEF`` from the flow's final report) and B15's sign-off netlist and parasitics, with the scripts of cff4499:
+
+.. code-block:: text
+
+   flat func SS: setup WNS -221.3 ps TNS -48073.3 ps, hold WNS -103.3 ps TNS -39877.8 ps
+   flat func FF: setup WNS 79.9 ps TNS 0.0 ps, hold WNS -84.3 ps TNS -54080.0 ps
+   flat shift SS: setup WNS 232.8 ps TNS 0.0 ps, hold WNS -103.3 ps TNS -39877.8 ps
+   clk at SS: 64833 sinks, insertion 602.1 to 856.0 ps, spread 253.9 ps
+   CHECK FAIL: clk insertion 856.0 ps at u_grant/pending_q[2]$_SDFF_PN0_/CLK exceeds 595 ps
+   clk at FF: 64833 sinks, insertion 438.5 to 632.3 ps, spread 193.8 ps
+   vpf_top   113490 cells: SLVT 22073 (19.4%), LVT 32276, RVT 59141, other 0
+   CHECK PASS: SLVT share within 25% at each level and over the design
+   CHECK PASS: scan_en reaches every pclk register within eleven cycles of clk, with 8272.9 ps to spare
+   CHECK FAIL: bank 7 request setup slack -221.3 ps
+   CHECK FAIL: bank 3 return hold slack -84.3 ps
+
+The scan ports proofs and the bank outline pass.
+``make scan-shift`` on T13's and B15's final databases passes through 64,841 flip-flops on 48 chains, and ``make four-state`` on their final netlists passes.
+The clock reaches the spine's latest register 254 ps after its earliest, far beyond T9's spread: the paths, and whether the branch padding or the routed trunk caused it, were not read in this session.
+
+T13's full ``signoff run signoff/vpf_top.toml --record`` (``-D build=`` a folder linking T13's final database and GDS and B15's routed views and GDS) printed, before the session ended during its DRC, LVS, routing and timing audit checks:
+
+.. code-block:: text
+
+   PASS  bench, structure, placement, coverage, equiv, grid, gatesim, crossings, power, rtl, mutants, parasitics, corners, ir
+   OPEN  size         fail cells: 66878 cells (at most 60000)
+   FAIL  macros       fail lef/vpf_bank: 12 differences from the LEF that the layout was made with
+   OPEN  electrical   fail slew/func/SS: 312 pins over; worst u_distribute/place41137/A 0.5708 ns
+   OPEN  slack        fail setup/func/SS: -0.18039 ns, u_port1/port_data[27]$_DFFE_PP_/QN to u_bank7/dmd_addr[14]; 1065 of 29982 endpoints
+                      fail output_setup/func/SS: -0.048334 ns; hold/func/SS: -0.011679 ns; hold/func/FF: -0.011062 ns
+
+``macros`` fails because T13's database keeps the abstract of B15's global route (occupied from 1.057 um) while the sign-off compares it with the routed abstract (from 0.031 um); the detailed route kept out of the difference through blockages, which the final report removes.

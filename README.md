@@ -4,17 +4,17 @@ Kirkcaldy-VPF is the stream prefetch and buffer unit of one vector core, in ASAP
 It answers 64-byte sector loads on two load ports from a buffer of 1,024 sectors in eight hardened bank partitions (`vpf_bank`, four 64x256 data SRAMs and one 128x64 tag register file each), fetches missing sectors from eight memory channels, and runs up to eight prefetch streams ahead of the core from descriptors, with gathers expanded from index loads.
 The banks stand in two columns around a spine of top-level logic (`vpf_top`) that holds the load ports, the return crossbar, the stream engine with its stride history table (two 128x64 SRAMs), the counters and the APB register file.
 
-![vpf_top after detailed routing, run T9](runs/top_route.png)
+![vpf_top after detailed routing, run T13](runs/top_route_t13.png)
 
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
-Both levels have been taken to GDS and through `signoff run`, with every miss listed in signoff/pending, but neither level is routed clean and no full run of the top has ended.
-T9, the top on the rows floorplan's bank B9, routed to 4 violations in six detailed passes; its full run printed every check but routing, record and the timing audit (clocks, sdc, constrained, exceptions) before the machine it ran on was shut down, and T8's two runs before it were killed by the out-of-memory killer.
-The figures below come from runs on the RTL frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 and the function rename ad1980c change no netlist), with the bank of B9 (and B7e where named) and the top of T9 (T8 where named); each names its run, and runs/README.rst holds the table of runs and their records.
-B9 was built with the flow of 03022f1; T9 is T7's global route (flow of 497f8ea) brought up to date by scripts/top_grt_reuse.tcl (abfba76) and routed in six passes with B9's views, and the project checks on T9 and B9 ran with the scripts of 8218ebd, which this README describes.
-The build results of B9 and T9 were lost with that machine, so a rebuild with `make signoff` must repeat these figures.
-Later runs (B11 to B15 and T11 to T13, on the flows of 387bb99 to 78bfd1d, runs/README.rst) changed the bank's grid, placement padding, scan order and clock tree and the top's tree. B15 (flow of e3e4210 with the tree buffer spacing of c5b08fa) reached GDS after four detailed passes and a full `signoff run` (setup -38.0 ps, hold -2.6 ps, static drop 1.31%, 150 shorts; runs/bank-floorplan.rst), which the rows below name where they give its figures; the top was not routed on it, so the top's figures stay T9's on B9.
-The picture is T9 after detailed routing, with the banks drawn as their abstracts.
+Both levels have GDS, but neither is routed clean, and no full `signoff run` of the top has ended in any session.
+The bank's run of record is B15 (flow of e3e4210 with the tree buffer spacing of c5b08fa): four detailed passes leave 3,844 violations, and its full `signoff run` ends SIGNOFF OPEN with every failing check on the pending list (runs/bank-floorplan.rst).
+The top's is T13 (flows of bbf27ce and 78bfd1d, T11's placement, the tree built on views of B15's global route), detail-routed on B15's routed views with the strips of scripts/top_grt_reuse.tcl (8a22fd8): seven passes end at 0 violations (runs/top-route.rst).
+T13's full `signoff run` (with `--record`) had passed 16 checks, with size, electrical and slack open and macros failing on the bank's older abstract in the top's database, when the session ended during its DRC, LVS, routing and timing audit checks; those checks keep T9's figures or none.
+The project checks below that name T13 ran on T13's and B15's final netlists and parasitics with the scripts of cff4499; figures that name T9 and B9 come from the earlier pair (RTL frozen at 00fd85e, flows of 03022f1 and 497f8ea), whose build results were lost with that machine.
+The RTL is frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 and the function rename ad1980c change no netlist); runs/README.rst holds the table of runs and their records.
+The picture is T13 after detailed routing, with the banks drawn as their abstracts and M7 left out.
 
 ## Targets and results
 
@@ -24,24 +24,24 @@ The picture is T9 after detailed routing, with the banks drawn as their abstract
 | clock period, `func`, slow corner, placed `vpf_top` | 909 ps, WNS no worse than -45 ps before routing | WNS +1.4 ps, TNS 0 | T5, c83eecd |
 | `vpf_bank` at global route, repaired | no overflow, timing nearly met | no overflow, setup +1.0 ps, hold +0.9 ps | B9 (rows floorplan), 03022f1 |
 | `vpf_bank` routed, extracted, every mode and corner | setup and hold met | setup -38.0 ps (SS, 94 endpoints), hold -2.6 ps (FF, 1 endpoint); 3,844 routing violations after four passes (B9: -56.7 ps, -6.5 ps, 12,462 after two) | `signoff run` on B15 and on B9 |
-| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -138.1 ps (SS, 891 endpoints), hold -43.9 ps (FF, 3,085 endpoints); 4 routing violations after six passes (T8: -162.4 ps, -91.0 ps, 39,809 after one pass) | `signoff run` on T9 (ended unfinished) |
-| flat timing across both levels, extracted | every mode and corner met | setup -83.4 ps (func, SS), hold -46.2 ps (SS) and -32.5 ps (FF) (T8 and B7e: -211.0, -31.9, -60.6 ps) | `make check-flat-timing` on T9 and B9 |
-| clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 489.3 to 629.6 ps at SS, spread 140.4 ps; 342.4 to 428.1 ps at FF, spread 85.7 ps | `make check-clock-insertion` on T9 and B9 |
+| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -180.4 ps (SS, 1,065 endpoints), output setup -48.3 ps, hold -11.7 ps (SS) and -11.1 ps (FF); 0 routing violations after seven passes (T9: -138.1 ps, -43.9 ps, 4 violations) | `signoff run` on T13 (not ended) |
+| flat timing across both levels, extracted | every mode and corner met | setup -221.3 ps (func, SS), hold -103.3 ps (SS) and -84.3 ps (FF) (T9 and B9: -83.4, -46.2, -32.5 ps) | `make check-flat-timing` on T13 and B15 |
+| clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 602.1 to 856.0 ps at SS, spread 253.9 ps; 438.5 to 632.3 ps at FF (T9 and B9: 629.6 ps, spread 140.4 ps) | `make check-clock-insertion` on T13 and B15 |
 | hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on B9 and T9 |
 | prefetch loop, testbench | at most 8 cycles | 6 | `signoff run` on B9 and T9 |
 | hits per cycle, sustained workload, arrays 64 KB apart | at least 1.9 | 2.00 | `signoff run` on B9 and T9 |
-| per-bank table of hit latency and slack | delivered, routes met | latency 7 in banks 0 to 6 and 6 in bank 7; fails on request setup in bank 7 (-27.0 ps) and return hold in banks 1 to 5 (down to -32.5 ps) | `make check-latency-table` on T9 and B9 |
+| per-bank table of hit latency and slack | delivered, routes met | latency within 7 in every bank; request setup down to -221.3 ps (banks 3 to 7), return hold down to -84.3 ps (banks 1 to 6) | `make check-latency-table` on T13 and B15 |
 | coverage, lines and branches | 90% each | bank 98.7% and 97.6%; the top's passes | `signoff run` on B9 and T9 |
 | mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 85% (17 of 20) | `signoff run` on B9 and T9 |
 | gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24, top 24 of 24 | `signoff run` on B9 and T9 |
-| SLVT share of cells | at most 25% | bank 16.8%, top 22.1%, design 17.9% | `make check-vt-share` on B9 and T9 |
+| SLVT share of cells | at most 25% | bank 16.8%, top 19.4%, design 17.5% | `make check-vt-share` on B15 and T13 |
 | static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% on VDD and 0.92% on VSS at a tree buffer (B15; B9: 1.78% at the tag macro); top 1.45% on VDD and 1.34% on VSS, within its 1.5% | `signoff run` on B15 and T9 |
 | DRC and LVS | no class of error beyond a stock block's | bank 135 DRC markers in 7 rule groups and 150 shorts (B15; B9: 505 and 634); top 566 DRC windows with violations in 9 rule groups and 25 shorts, all on nets of the banks' ports | `signoff run` on B15 and T9 |
 | bank starting utilization and outline | 53%, aspect 1.2 | 53.2%, 138.240 x 164.160 um (aspect 1.19) | `make check-bank-outline` on B7d's floorplan |
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
 | size | about 196,000 cells placed | about 470,900 placed (banks of 46,939 and a top level of 95,381); the spine's synthesized netlist has 66,708 against at most 60,000 | B9, T9 |
-| scan chains | four per bank, spine chains of at most about 1,100 flops, `pclk` on its own | 48 chains (bank 4 x 1,643, spine 15 of 812 to 814, one `pclk` chain of 58); the shift simulation passes through all of them, 64,841 flip-flops; scan ports and scan enable proofs pass on T9 and B9 | `make scan-shift` on T8 and B7e (not run on T9); `make check-scan-ports`, `make check-scan-enable` on T9 and B9 |
-| four-state simulation, no control output unknown after reset | all 23 single-bit outputs | passes on the final netlists of T8 and B7e (700 clk cycles) and on the synthesized netlists; not run on T9 | `make four-state` |
+| scan chains | four per bank, spine chains of at most about 1,100 flops, `pclk` on its own | 48 chains (bank 4 x 1,643, spine 15 of 812 to 814, one `pclk` chain of 58); the shift simulation passes through all of them, 64,841 flip-flops; scan ports and scan enable proofs pass on T13 and B15 | `make scan-shift` on T13 with B15's routed databases; `make check-scan-ports`, `make check-scan-enable` on T9 and B9 |
+| four-state simulation, no control output unknown after reset | all 23 single-bit outputs | passes on the final netlists of T13 and B15 (700 clk cycles) | `make four-state` |
 
 ## Using it
 
@@ -79,20 +79,20 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 
-- routing: neither level is routed clean (B9 12,462 violations after two detailed passes, T9 4 after six), so the routing, DRC and LVS checks fail (B9: 505 DRC violations, 634 shorts with VDD to VSS among them; T9: 25 shorts on the banks' port nets); the ECO stage on the routed database (`make bank-eco`, `make top-eco`, scripts/eco_route.tcl) is written but not part of `make signoff`
-- timing after extraction: the bank misses setup by 56.7 ps and hold by 6.5 ps (B9), the top setup by 138.1 ps and hold by 43.9 ps (T9), and flat timing setup by 83.4 ps and hold by 46.2 ps (T9 with B9)
-- no full `signoff run` of the top has ended: T9's was shut down with the machine during its routing check, so routing and record have no result at the top, and its timing audit (clocks, sdc, constrained, exceptions) did not end within the run's hour
-- clock insertion: 629.6 ps to the latest register against 595 ps, spread 140.4 ps against 100 ps (T9 with B9)
+- routing: the bank is not routed clean (B15: 3,844 violations after four detailed passes, 135 DRC markers and 150 shorts with VDD to VSS among them); the top's detailed router ends at 0 violations (T13), but sign-off's routing, DRC and LVS checks have not reported on T13; the ECO stage on the routed database (`make bank-eco`, `make top-eco`, scripts/eco_route.tcl) is written but not part of `make signoff`
+- timing after extraction: the bank misses setup by 38.0 ps and hold by 2.6 ps (B15), the top setup by 180.4 ps and hold by 11.7 ps (T13), and flat timing setup by 221.3 ps and hold by 103.3 ps (T13 with B15); the spine's registers are early against the banks' at the fast corner, and the clock reaches the latest register at 856.0 ps
+- no full `signoff run` of the top has ended: T13's reached its DRC, LVS, routing and timing audit checks when the session ended, and T9's was shut down with the machine during its routing check
+- clock insertion: 856.0 ps to the latest register against 595 ps, spread 253.9 ps against 100 ps (T13 with B15)
 - IR drop: the bank drops 1.31% on VDD and 0.92% on VSS against its 0.5% share (B15, at a tree buffer; B9: 1.78% at the tag macro)
-- the per-bank latency table fails on the request setup of bank 7 and the return hold of banks 1 to 5
+- the per-bank latency table fails on request setup in banks 3 to 7 and return hold in banks 1 to 6 (T13 with B15)
 - size: about 470,900 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
-- the top's hand-off has only its slow-corner Liberty
-- not run on T9 and B9: the scan shift simulation and the four-state simulation on the final netlists
+- the top's hand-off views are written one corner a session by `make top-views` (2ebb1a7), which has not yet run
+- the top's database keeps the bank abstract of B15's global route, so sign-off's macros check fails on 12 obstruction boxes (T13)
 - a rebuild from a clean build folder (B10) routed the bank to 1,883 violations after six detailed passes and was stopped in the seventh, so B9 and T9 stay the runs of record; padding the in-flight table's cells (B11) gave the detailed router no better start (12,077 violations after two passes against B10's 12,482), and a heavier global-route derating of M2 and M3 (B12) broke the repair at global route (setup -411.6 ps), so the flow keeps 10% on every layer
 - the bank's tree now takes a buffer every 30 um (B15: flip-flop insertion spread 85.4 ps at the slow corner against B13's 286.9 ps, mean 307.7 ps and latest 345.4 ps against the bank's 300 ps), which routes no better (B15: 37,297, 13,525, 12,119 and 3,844 violations after four detailed passes); guides from a second global route at heavier M2 and M3 derating (B14) gave the router a better start (25,982 after the first pass) but detoured clock and data nets, so they stay a trial (scripts/drt_guide_trial.tcl)
 - the top's tree stage on the bank's views: T10 and T11 stopped in hold repair because the bank's tree drove nets of 80 to 110 um with single buffers, whose wire delay does not scale with the corner; with a tree buffer every 30 um at both levels, SLVT padding of the top's branches and the spine's chains ordered by clock leaf, T13 passed its tree stage on B15's views (23,607 hold buffers, hold -85.1 ps left on scan inputs of one row, setup -136.0 ps), but the spine's registers are still about 64 ps early against the banks' at the fast corner only, and a balance at both corners is not written
 - the bank's grid gives the tag macro M5 straps of its own, which sign-off measured on B15: the worst drop moved from the tag macro (B9: 1.78%) to a tree buffer at 1.31%, still above 0.5%
-- the bank's scan chains are ordered by clock leaf after the tree (scripts/scan_restitch.tcl; tree-stage hold buffers 7,374 to 5,035 in B13), and the spine's too from T13; the scan shift simulation passes on B15's re-ordered global-route database, not yet on a routed one
+- the bank's scan chains are ordered by clock leaf after the tree (scripts/scan_restitch.tcl; tree-stage hold buffers 7,374 to 5,035 in B13), and the spine's too from T13; the scan shift simulation passes on B15's and T13's routed databases (64,841 flip-flops on 48 chains)
 
 ## Layout of the repository
 
