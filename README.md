@@ -11,7 +11,7 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at both lev
 Both levels have GDS, but neither is routed clean, and no full `signoff run` of the top has ended in any session.
 The bank's run of record is B15 (flow of e3e4210 with the tree buffer spacing of c5b08fa): four detailed passes leave 3,844 violations, and its full `signoff run` ends SIGNOFF OPEN with every failing check on the pending list (runs/bank-floorplan.rst).
 The top's is T13 (flows of bbf27ce and 78bfd1d, T11's placement, the tree built on views of B15's global route), detail-routed on B15's routed views with the strips of scripts/top_grt_reuse.tcl (8a22fd8): seven passes end at 0 violations (runs/top-route.rst).
-T13's full `signoff run` (with `--record`) had passed 16 checks, with size, electrical and slack open and macros failing on the bank's older abstract in the top's database, when the session ended during its DRC, LVS, routing and timing audit checks; those checks keep T9's figures or none.
+T13's full `signoff run` (with `--record`) had passed 16 checks, with size, electrical and slack open and macros failing on the bank's older abstract in the top's database, when it was stopped, during its DRC, LVS, routing and timing audit checks, so that the landing run of CI had the machine; those checks keep T9's figures or none.
 The project checks below that name T13 ran on T13's and B15's final netlists and parasitics with the scripts of cff4499; figures that name T9 and B9 come from the earlier pair (RTL frozen at 00fd85e, flows of 03022f1 and 497f8ea), whose build results were lost with that machine.
 The RTL is frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 and the function rename ad1980c change no netlist); runs/README.rst holds the table of runs and their records.
 The picture is T13 after detailed routing, with the banks drawn as their abstracts and M7 left out.
