@@ -450,7 +450,7 @@ The scan ports proofs and the bank outline pass.
 ``make scan-shift`` on T13's and B15's final databases passes through 64,841 flip-flops on 48 chains, and ``make four-state`` on their final netlists passes.
 The clock reaches the spine's latest register 254 ps after its earliest, far beyond T9's spread: the paths, and whether the branch padding or the routed trunk caused it, were not read in this session.
 
-T13's full ``signoff run signoff/vpf_top.toml --record`` (``-D build=`` a folder linking T13's final database and GDS and B15's routed views and GDS) printed, before the session ended during its DRC, LVS, routing and timing audit checks:
+T13's full ``signoff run signoff/vpf_top.toml --record`` (``-D build=`` a folder linking T13's final database and GDS and B15's routed views and GDS) printed the lines below before it was stopped, during its DRC, LVS, routing and timing audit checks, so that the landing run of CI had the machine:
 
 .. code-block:: text
 

@@ -81,7 +81,7 @@ Open, each with its figure in signoff/pending:
 
 - routing: the bank is not routed clean (B15: 3,844 violations after four detailed passes, 135 DRC markers and 150 shorts with VDD to VSS among them); the top's detailed router ends at 0 violations (T13), but sign-off's routing, DRC and LVS checks have not reported on T13; the ECO stage on the routed database (`make bank-eco`, `make top-eco`, scripts/eco_route.tcl) is written but not part of `make signoff`
 - timing after extraction: the bank misses setup by 38.0 ps and hold by 2.6 ps (B15), the top setup by 180.4 ps and hold by 11.7 ps (T13), and flat timing setup by 221.3 ps and hold by 103.3 ps (T13 with B15); the spine's registers are early against the banks' at the fast corner, and the clock reaches the latest register at 856.0 ps
-- no full `signoff run` of the top has ended: T13's reached its DRC, LVS, routing and timing audit checks when the session ended, and T9's was shut down with the machine during its routing check
+- no full `signoff run` of the top has ended: T13's reached its DRC, LVS, routing and timing audit checks when it was stopped so that the landing run of CI had the machine, and T9's was shut down with the machine during its routing check
 - clock insertion: 856.0 ps to the latest register against 595 ps, spread 253.9 ps against 100 ps (T13 with B15)
 - IR drop: the bank drops 1.31% on VDD and 0.92% on VSS against its 0.5% share (B15, at a tree buffer; B9: 1.78% at the tag macro)
 - the per-bank latency table fails on request setup in banks 3 to 7 and return hold in banks 1 to 6 (T13 with B15)
