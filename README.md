@@ -33,9 +33,9 @@ The picture is T13 after detailed routing, with the banks drawn as their abstrac
 | per-bank table of hit latency and slack | delivered, routes met | latency within 7 in every bank; request setup down to -221.3 ps (banks 3 to 7), return hold down to -84.3 ps (banks 1 to 6) | `make check-latency-table` on T13 and B15 |
 | coverage, lines and branches | 90% each | bank 98.7% and 97.6%; the top's passes | `signoff run` on B9 and T9 |
 | mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 85% (17 of 20) | `signoff run` on B9 and T9 |
-| gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24, top 24 of 24 | `signoff run` on B9 and T9 |
+| gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24, top 24 of 24 | `signoff run` on B15 and T13 (B9 and T9 alike) |
 | SLVT share of cells | at most 25% | bank 16.8%, top 19.4%, design 17.5% | `make check-vt-share` on B15 and T13 |
-| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% on VDD and 0.92% on VSS at a tree buffer (B15; B9: 1.78% at the tag macro); top 1.45% on VDD and 1.34% on VSS, within its 1.5% | `signoff run` on B15 and T9 |
+| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% on VDD and 0.92% on VSS at a tree buffer (B15; B9: 1.78% at the tag macro); top 1.48% on VDD and 1.36% on VSS, within its 1.5% (T13; T9: 1.45% and 1.34%) | `signoff run` on B15 and T13 |
 | DRC and LVS | no class of error beyond a stock block's | bank 135 DRC markers in 7 rule groups and 150 shorts (B15; B9: 505 and 634); top 566 DRC windows with violations in 9 rule groups and 25 shorts, all on nets of the banks' ports | `signoff run` on B15 and T9 |
 | bank starting utilization and outline | 53%, aspect 1.2 | 53.2%, 138.240 x 164.160 um (aspect 1.19) | `make check-bank-outline` on B7d's floorplan |
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
