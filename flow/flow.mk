@@ -23,7 +23,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
-.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff top-views top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
+.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff top-views top-abstract-swap top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
 
 bank-synth:
 	$(call flow_orfs,vpf_bank,synth)
@@ -109,6 +109,18 @@ top-final:
 TOP_HANDOFF = $(FLOW_WORK)/handoff/vpf_top
 top-views:
 	$(call flow_views,vpf_top)
+
+# A top routed on an earlier bank abstract, with scripts/top_grt_reuse.tcl's blockages over the strips where the
+# abstract grew, takes the bank's current abstract before sign-off: scripts/top_abstract_swap.tcl checks that
+# every added strip was blocked and writes the database's DEF, and scripts/top_abstract_rebuild.tcl reads it again
+# on the current LEF into SWAP_OUT. A top built from synthesis on the routed views (make top-final) needs neither.
+SWAP_IN ?= 6_final.odb
+SWAP_OUT ?= 6_final_abs.odb
+swap_files = SWAP_DEF=$(call flow_results,vpf_top)/$(basename $(SWAP_OUT)).def \
+	SWAP_COUNTS=$(call flow_results,vpf_top)/$(basename $(SWAP_OUT)).counts BANK_LEF=$(call flow_results,vpf_bank)/vpf_bank.lef
+top-abstract-swap:
+	$(call flow_run,vpf_top,top_abstract_swap.tcl,abstract_swap,SWAP_IN=$(call flow_results,vpf_top)/$(SWAP_IN) $(swap_files))
+	$(call flow_run,vpf_top,top_abstract_rebuild.tcl,abstract_rebuild,SWAP_OUT=$(call flow_results,vpf_top)/$(SWAP_OUT) $(swap_files))
 
 top-handoff: top-final top-views
 	mkdir -p $(TOP_HANDOFF)
