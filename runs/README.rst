@@ -439,3 +439,14 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 0
      -
      - top-route.rst
+   * - T14
+     - ``vpf_top``
+     - this commit's flow (``BANK_CLOCK_LATENCY`` 243 ps), T11's placement, B15's routed views
+     - tree stage; global route running when recorded
+     - -134.0 (tree stage)
+     - -1,624
+     - -72.2
+     -
+     -
+     -
+     - top-route.rst

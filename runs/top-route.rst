@@ -461,4 +461,80 @@ T13's full ``signoff run signoff/vpf_top.toml --record`` (``-D build=`` a folder
    OPEN  slack        fail setup/func/SS: -0.18039 ns, u_port1/port_data[27]$_DFFE_PP_/QN to u_bank7/dmd_addr[14]; 1065 of 29982 endpoints
                       fail output_setup/func/SS: -0.048334 ns; hold/func/SS: -0.011679 ns; hold/func/FF: -0.011062 ns
 
-``macros`` fails because T13's database keeps the abstract of B15's global route (occupied from 1.057 um) while the sign-off compares it with the routed abstract (from 0.031 um); the detailed route kept out of the difference through blockages, which the final report removes.
+``macros`` fails because T13's database keeps the abstract of B15's global route (occupied from 1.057 um) while the sign-off compares it with the routed abstract (from 0.031 um); the detailed route kept out of the difference through blockages, which stay in the final database (96, six layers and two strips over each bank).
+
+Why the clock reaches T13's spine late (read in the next session)
+-----------------------------------------------------------------
+
+A timing session on T13's final database (``vpf_top_slow.spef`` of ``make top-views``, B15's routed slow view, derates off) and a flat session as ``make check-clock-insertion`` builds it (T13's final netlist and SPEF, B15's sign-off netlist and parasitics) traced the clock to the latest spine register and to bank 6's earliest:
+
+.. code-block:: text
+
+   clk (in) 6.7, clock_buffer_root/Y 30.4, clock_buffer_repeater/Y 95.6, clock_buffer_centre/Y 235.1,
+   clock_buffer_north/Y 392.3, clock_buffer_tap1/Y 441.7, 9 clock_delay_buffer 604.3, clock_buffer_spine1/Y 622.6, ...
+   clock_buffer_south/Y 375.0, clock_buffer_tap3/Y 414.8, u_bank6 tree ... u_bank6/check_half/CLK 649.5 (flat)
+   ... clkbuf_4_13_0_clock_spine0/Y 1629.7, wire 76.2 ps at 241.4 ps slew, clkbuf_leaf_120_clock_spine0/A 1705.9,
+   u_grant/pending_q[2]/CLK 1751.4 (= 842.4 after the edge at 909.0)
+
+Three causes show:
+
+- The spine's branches are padded to the bank pins' mean plus ``BANK_CLOCK_LATENCY`` (308 ps), which was B15's own tree at global route (260.0 to 345.4 ps, mean 307.7).
+  B15's routed tree is faster: from its clock pin to its 6,577 flip-flops 198.2 to 278.9 ps, mean 242.9, at the slow corner with no input slew (208.3 to 289.0, mean 253.8, at 69 ps), alike on the flow's and on sign-off's parasitics; in the flat session bank 6's flip-flops arrive 187 to 268 ps after its tap.
+  So the spine stands about 65 ps later than the banks' registers: 710.0 to 856.0 ps against 602.1 to 709.0 (flat, slow corner), and 501.2 to 632.3 against 438.5 to 526.2 at the fast corner.
+  This lateness is what fails the request routes' setup (spine to bank) and the return routes' hold (bank to spine) in the latency table.
+- The trunk reaches the bank pins at about 415 to 443 ps, against the plan's 270. Its runs from the repeater to the centre and from the centre to the halves take 91 and 101 ps of wire (slews 287 and 322 ps at their ends), while the run of the same length from the root to the repeater takes 30 ps: the routed ``clock_repeated`` holds 164.7 um of M7 and 136.2 um of M6, and ``clock_centre`` 334.2 um of M7 and 184.3 um of M6, where their runs need about 170 and 340 um of M7. Why the detailed router took M6 on these two nets was not read.
+- Inside the spine's branch ``clock_spine0`` one stage (``clkbuf_4_13_0_clock_spine0`` to ``clkbuf_leaf_120_clock_spine0``) takes 76 ps of wire at 241 ps slew; the branch spread 739.8 to 835.0 ps already at T13's tree stage.
+
+The first is a figure in the flow and is taken up in T14 below; the second and third are open.
+
+T14: the spine balanced to the routed bank's tree
+-------------------------------------------------
+
+``make bank-tree-latency`` (``scripts/bank_tree_latency.tcl``) on B15's routed database and the parasitics of its views:
+
+.. code-block:: text
+
+   bank tree slow, pin slew 0 ps: 6577 flip-flops, 198.2 to 278.9 ps, mean 242.9
+   bank tree slow, pin slew 69 ps: 6577 flip-flops, 208.3 to 289.0 ps, mean 253.8
+
+``BANK_CLOCK_LATENCY`` is now 243 ps in place of 308.
+T14 took T11's placement (as T12 and T13 did) through the tree stage on B15's routed views (``BANK_VIEWS`` at the variant b15r, 4 threads, 31 minutes, 3.0 GB), with the flows of this commit otherwise as T13's:
+
+.. code-block:: text
+
+   vpf_top clock: bank pins 435.2 to 449.8 ps, banks' registers about 685.1 ps, branches delayed to 685.1 ps
+   vpf_top clock: clock_buffer_spine0, 2017 registers, 677.5 to 772.7 ps (mean 691.3) after 6 delay buffers
+   vpf_top clock: clock_buffer_spine3, 147 registers, 736.4 to 742.5 ps (mean 739.6) after 12 delay buffers
+   [INFO RSZ-0094] Found 896 endpoints with setup violations.
+   [INFO RSZ-0046] Found 6050 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -108.114 | -97475.250 | g_row[0].u_row/row_entry[5]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 14888 hold buffers.
+   tns max -1624.02
+   wns max -134.03
+   worst slack min -72.19
+
+.. list-table:: Tree stage, T13 against T14 (estimates after the tree, slow corner for setup)
+   :header-rows: 1
+
+   * - Figure
+     - T13 (308 ps, global-route views)
+     - T14 (243 ps, routed views)
+   * - branches delayed to
+     - 750.9 ps
+     - 685.1 ps
+   * - setup endpoints before repair, WNS
+     - 1,005, -202.9 ps
+     - 896, -206.5 ps
+   * - hold endpoints, TNS before repair
+     - 6,383, -200.0 ns
+     - 6,050, -97.5 ns
+   * - hold buffers inserted
+     - 23,607
+     - 14,888
+   * - after repair: setup WNS, TNS; hold WNS
+     - -136.0 ps, -2,111 ps; -85.1 ps
+     - -134.0 ps, -1,624 ps; -72.2 ps
+
+The worst setup paths are inside the spine (``u_port0/ready_q``, the response gates' enables) and do not move with the balance; the hold TNS before repair halves and 8,719 fewer hold buffers are placed.
+The spine's branches still spread from 635.0 to 772.7 ps: ``clock_spine3`` takes 12 delay buffers and lands 55 ps past the target, and ``clock_spine0`` keeps its long leaf stage.
+The trunk is unchanged, so the insertion limit of 595 ps stays out of reach: the bank pins at about 440 ps plus the bank's tree put the banks' registers near 685 ps.
