@@ -442,10 +442,21 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - T14
      - ``vpf_top``
      - this commit's flow (``BANK_CLOCK_LATENCY`` 243 ps), T11's placement, B15's routed views
-     - tree stage; global route running when recorded
-     - -134.0 (tree stage)
-     - -1,624
-     - -72.2
+     - global route, no overflow
+     - -52.0 (global route)
+     - -628
+     - +10.0
+     -
+     -
+     -
+     - top-route.rst
+   * - T15
+     - ``vpf_top``
+     - T14's with the trunk's runs on columns of their own (double width), T11's placement, B15's routed views
+     - global route, no overflow
+     - -62.9 (global route)
+     - -917
+     - +9.4
      -
      -
      -

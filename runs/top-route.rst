@@ -538,3 +538,41 @@ T14 took T11's placement (as T12 and T13 did) through the tree stage on B15's ro
 The worst setup paths are inside the spine (``u_port0/ready_q``, the response gates' enables) and do not move with the balance; the hold TNS before repair halves and 8,719 fewer hold buffers are placed.
 The spine's branches still spread from 635.0 to 772.7 ps: ``clock_spine3`` takes 12 delay buffers and lands 55 ps past the target, and ``clock_spine0`` keeps its long leaf stage.
 The trunk is unchanged, so the insertion limit of 595 ps stays out of reach: the bank pins at about 440 ps plus the bank's tree put the banks' registers near 685 ps.
+
+T14's global-route stage (4 threads, 58 minutes, 5.9 GB; T13's took 1 hour 52 minutes) ended with no overflow, setup repaired to -52.0 ps on 21 endpoints (T13: -93.2 ps on 125) and hold met (+10.0 ps, 357 buffers; T13: -1.5 ps):
+
+.. code-block:: text
+
+   Total         14149961       3796597           26.83%             0 /  0 /  0
+       final |      13 |     378 |       39 |      5 |    76 |    +0.0% |  -51.985 |  -211266.7 |     -627.7 |     21 | u_response1/u_response_gate/u_icg/ENA
+       final |       0 |     357 |            0 |    +0.0% |  10.006 |   0.000 | u_bank1/ch_fill_data[439]
+
+T15: the trunk's runs on columns of their own
+---------------------------------------------
+
+The detours of T13's trunk were already in its global route: the guides of ``clock_repeated`` and ``clock_centre`` reach x = 143.6 and 141.4 um, 60 um west of the trunk at 201.3 um.
+The runs of the trunk overlap in height on that one column: root to centre (680 to 344 um), centre to the halves (174 to 514 um) and each half to its taps (429 to 599 and 88 to 292 um), each at double width and spacing.
+``scripts/top_clock.tcl`` now gives each kind of run its own column: the way down on the port's, the centre and the halves' buffers 6 um east of it (the centre lands at 213.2 um, east of the stride history macro), the taps and their branch buffers 6 um west.
+T15 took T11's placement through the tree and global routing with that change and T14's settings (4 threads, 31 and 47 minutes, 5.8 GB). Guide extent of the trunk's nets (x range; M6 and M7 guide lengths, um, summed over the router's guide boxes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - T13
+     - T14
+     - T15
+   * - ``clock_repeated``
+     - 143.6 to 213.8; M6 171, M7 181
+     - 198.9 to 218.3; M6 40, M7 173
+     - 201.8 to 215.5; M6 29, M7 173
+   * - ``clock_centre``
+     - 141.4 to 213.8; M6 254, M7 365
+     - 187.0 to 213.8; M6 64, M7 346
+     - 209.8 to 217.2; M6 22, M7 343
+
+T14's guides, on T13's trunk, already detoured less than T13's, so the detour depends on the rest of the route as well; T15's trunk nets keep to their columns.
+Timing at T15's tree stage: setup -136.0 ps (TNS -1,302 ps), hold -7.1 ps after 15,099 hold buffers (T14: -72.2 ps after 14,888); at global route no overflow, setup -62.9 ps on 29 endpoints (``u_engine/u_select/priority_mask[6]``) and hold +9.4 ps (226 buffers).
+The trunk's delay at global route was not measured: a session that read T15's guides back (``read_guides``) and estimated parasitics from them stopped with a segmentation fault, so the gain shows only after detailed routing, which T14 and T15 have not had.
+
+T13's sign-off DRC (below) also put 50 markers of M6.W.3 and 8 of M7.W.3 (a width that is an even multiple of the minimum) on the trunk's double-width wires; ``scripts/top_clock.tcl`` now gives the trunk three times the minimum width at twice the spacing, after T15's run, so that width has had no run yet.

@@ -105,11 +105,20 @@ set repeated [vpf_clock_net clock_repeated]
 set centre [vpf_clock_net clock_centre]
 set north [vpf_clock_net clock_north]
 set south [vpf_clock_net clock_south]
+# The trunk's runs overlap in height: the way down to the centre (root to centre), the way from the centre to the
+# halves, and each half's run to its taps. On one column they crowded each other off it: T13's global and detailed
+# routes took the repeater-to-centre and centre-to-halves runs 50 to 60 um west on M6 and back, 91 and 101 ps of
+# wire where the root-to-repeater run of the same length took 30 ps (runs/top-route.rst). Each kind of run gets its
+# own column: the way down on the port's, the centre and the halves' buffers 6 um east of it (or east of a macro
+# there), the taps and their branches 6 um west.
+set centre_x [expr {$trunk_x + 6.0}]
+set half_x [expr {$trunk_x - 6.0}]
 vpf_clock_buffer clock_buffer_root $trunk_master $trunk_x $root_y $source $trunk
 vpf_clock_buffer clock_buffer_repeater $trunk_master $trunk_x [expr {($root_y + $centre_y) / 2}] $trunk $repeated
-vpf_clock_buffer clock_buffer_centre $trunk_master $trunk_x $centre_y $repeated $centre
-vpf_clock_buffer clock_buffer_north $trunk_master $trunk_x $north_y $centre $north
-vpf_clock_buffer clock_buffer_south $trunk_master $trunk_x $south_y $centre $south
+set centre_inst [vpf_clock_buffer clock_buffer_centre $trunk_master $centre_x $centre_y $repeated $centre]
+set centre_x [vpf_microns [lindex [$centre_inst getLocation] 0]]
+vpf_clock_buffer clock_buffer_north $trunk_master $centre_x $north_y $centre $north
+vpf_clock_buffer clock_buffer_south $trunk_master $centre_x $south_y $centre $south
 set trunk_nets [list $trunk $repeated $centre $north $south]
 
 # taps, each with the branch of its row's registers, and the row's clock gates on a branch from the half
@@ -118,7 +127,7 @@ foreach row $rows {
     set y [dict get $row_y $row]
     set tap [vpf_clock_net clock_row$row]
     set half [expr {$row < 2 ? $north : $south}]
-    vpf_clock_buffer clock_buffer_tap$row $trunk_master $trunk_x $y $half $tap
+    vpf_clock_buffer clock_buffer_tap$row $trunk_master $half_x $y $half $tap
     lappend trunk_nets $tap
     foreach iterm [dict get $bank_pins $row] {
         $iterm disconnect
@@ -126,7 +135,7 @@ foreach row $rows {
     }
 
     set spine [vpf_clock_net clock_spine$row]
-    vpf_clock_buffer clock_buffer_spine$row $trunk_master [expr {$trunk_x - 4.0}] $y $tap $spine
+    vpf_clock_buffer clock_buffer_spine$row $trunk_master [expr {$half_x - 4.0}] $y $tap $spine
     lappend tree_nets [$spine getName]
     foreach iterm $register_pins {
         if {[vpf_nearest_row $row_y [lindex [vpf_centre [$iterm getBBox]] 1]] != $row} continue
@@ -140,7 +149,7 @@ foreach row $rows {
     }
     if {[llength $gates]} {
         set branch [vpf_clock_net clock_gates$row]
-        vpf_clock_buffer clock_buffer_gates$row $trunk_master [expr {$trunk_x + 4.0}] $y $half $branch
+        vpf_clock_buffer clock_buffer_gates$row $trunk_master [expr {$half_x + 4.0}] $y $half $branch
         lappend tree_nets [$branch getName]
         foreach iterm $gates {
             $iterm disconnect
@@ -160,9 +169,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_connect
 foreach inst $held { $inst setDoNotTouch 1 }
 
-# The trunk is routed on M7 at double width and spacing; the global router keeps nets that reach no register on
+# The trunk is routed on M7 at three times the minimum width and twice the spacing: the kit's rules M6.W.3 and M7.W.3
+# bar a width that is an even multiple of the minimum, so double width, as the plan has it, broke them (T13's
+# sign-off DRC: 50 markers of M6.W.3 and 8 of M7.W.3 on the trunk's wires). The global router keeps nets that reach no register on
 # the clock layers set before global routing.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
     set_dont_touch [get_nets [$net getName]]
