@@ -431,7 +431,7 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - T13
      - ``vpf_top``
      - bbf27ce and 78bfd1d, T11's placement, views of B15's global route, the tree built as the bank's; detailed route on B15's routed views after 8a22fd8's strips
-     - GDS after seven detailed passes; full ``signoff run`` not ended
+     - GDS after seven detailed passes; full ``signoff run`` ended SIGNOFF FAIL (373 DRC markers, 1 short)
      - -180.4 (extracted)
      - -32,340
      - -11.7
@@ -458,6 +458,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - -917
      - +9.4
      -
+     -
+     -
+     - top-route.rst
+   * - T16
+     - ``vpf_top``
+     - e959be7 (trunk at three times the minimum width), T11's placement, B15's routed views
+     - global route, no overflow
+     - -61.5 (global route)
+     -
+     - +10.1
+     - 0
      -
      -
      - top-route.rst

@@ -576,3 +576,38 @@ Timing at T15's tree stage: setup -136.0 ps (TNS -1,302 ps), hold -7.1 ps after 
 The trunk's delay at global route was not measured: a session that read T15's guides back (``read_guides``) and estimated parasitics from them stopped with a segmentation fault, so the gain shows only after detailed routing, which T14 and T15 have not had.
 
 T13's sign-off DRC (below) also put 50 markers of M6.W.3 and 8 of M7.W.3 (a width that is an even multiple of the minimum) on the trunk's double-width wires; ``scripts/top_clock.tcl`` now gives the trunk three times the minimum width at twice the spacing, after T15's run, so that width has had no run yet.
+
+T13's full sign-off
+-------------------
+
+T13's full ``signoff run signoff/vpf_top.toml --record`` ran again from its start (``-D build=`` a folder linking T13's final database and GDS and B15's routed views and GDS, 4 hours 12 minutes, the IR check alone 2,721 s) and ended SIGNOFF FAIL.
+Its output folder was lost with the machine before its lines were copied here; the figures below were taken from it in the session that ran it, and those with a number are also in signoff/pending and runs/signoff.csv (16 figures recorded).
+
+- Passed (17): lock, design, bench, placement, structure, coverage, equiv, grid, gatesim, rtl, mutants, parasitics, crossings, corners, power, ir, goals.
+- Failed only on pending rows that nothing failed under: routing (6 of 7), sdc (21 of 22), constrained (19 of 20) and exceptions (3 of 4); those rows (T9's, written when the timing audit had not ended) are removed.
+- Open: size (66,878 cells in the spine's netlist against 60,000), macros (below), drc (3 of 12 rule groups; 373 markers: M4.S.2 142, M5.S.2 64, V4.S.1-2-3 55, M6.W.3 50, M4.S.1 16, V5.S.1-2-3 16, M4.AUX.3 12, M6.S.2 10, M7.W.3 8), lvs (6 of 7; one short, VDD to VSS to ``ret_data[1258]`` and ``ret_data[1770]``, not traced), slack (setup -180.4 ps, output setup -48.3 ps, hold -11.7 ps at SS and -11.1 ps at FF), clocks (11 of 16; port register skew 92.0 ps at SS against 45.45 ps at ``u_distribute/target1_q[1]``, clock slew 209.4 ps at TT on 3 pins at ``u_distribute/target1_q[3]``), electrical (312 pins over the slew limit) and levels (the bank's run of record is open).
+
+The M6.W.3 and M7.W.3 markers lie on the trunk's double-width wires; three times the minimum width is in the flow from T16.
+
+The abstract swap on T13
+------------------------
+
+The full run's database still held the abstract of B15's global route, with the union of the old and new obstructions, since ``dbBox destroy`` leaves a master's obstructions in place.
+``make top-abstract-swap`` (``scripts/top_abstract_swap.tcl`` then ``scripts/top_abstract_rebuild.tcl``) wrote T13's final database as DEF, after checking that every strip the routed abstract adds was blocked during routing, and read it back on B15's routed LEF into ``6_final_abs.odb``, checking instance, net and obstruction counts.
+``signoff run signoff/vpf_top.toml --only macros`` on that database passed 11 of 12 items; the twelfth asked for the pending row ``vpf_top:macros`` to be removed, since nothing failed under it, and it is removed.
+``make top-final`` builds the top on the routed views from synthesis, so ``make signoff`` needs no swap.
+
+The top's views on T13
+----------------------
+
+``make top-views`` on T13 (``ABSTRACT_ODB=6_final_abs.odb``, one session a corner, about 7 minutes and at most 2.8 GB each) wrote the slow, fast and typical Liberty (6,169 pins, 4,466 setup arcs and 1,535 clock-to-output arcs each) and SPEF.
+Worst slack in each session: slow -180.4 ps setup and -11.7 ps hold, fast +61.2 and -11.1 ps, typical +5.6 and -11.4 ps.
+``make top-handoff`` has not run: it starts from ``top-final``, which rebuilds the top.
+
+T16: three times the minimum width
+----------------------------------
+
+T16 is T15 with the trunk at three times the minimum width and twice the spacing (the flow of e959be7), from T11's placement on B15's routed views (4 threads).
+Its tree stage gave T15's figures; global routing (36 minutes) ended with no overflow, setup -61.5 ps on 26 endpoints (``u_engine/u_select/priority_mask[5]``) and hold +10.1 ps (236 buffers).
+The trunk's guides keep their columns: ``clock_repeated`` 201.8 to 213.8 um, ``clock_centre`` 209.8 to 217.2 um.
+T16 was the candidate for detailed routing; its database and T11's placement were lost with their machine before that could start, so the next top run starts from synthesis on the committed flow.

@@ -8,10 +8,12 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
-Both levels have GDS, but neither is routed clean, and no full `signoff run` of the top has ended in any session.
+Both levels have GDS and a full `signoff run` result, and neither is routed clean.
+The figures below come from runs on the flows of commits up to e959be7: each names its run, and runs/README.rst gives each run's commit. The build results of B15, T13 and T14 to T16 were lost with their machine after the session that made them; the records keep their figures.
 The bank's run of record is B15 (flow of e3e4210 with the tree buffer spacing of c5b08fa): four detailed passes leave 3,844 violations, and its full `signoff run` ends SIGNOFF OPEN with every failing check on the pending list (runs/bank-floorplan.rst).
-The top's is T13 (flows of bbf27ce and 78bfd1d, T11's placement, the tree built on views of B15's global route), detail-routed on B15's routed views with the strips of scripts/top_grt_reuse.tcl (8a22fd8): seven passes end at 0 violations (runs/top-route.rst).
-T13's full `signoff run` (with `--record`) had passed 16 checks, with size, electrical and slack open and macros failing on the bank's older abstract in the top's database, when it was stopped, during its DRC, LVS, routing and timing audit checks, so that the landing run of CI had the machine; those checks keep T9's figures or none.
+The top's is T13 (flows of bbf27ce and 78bfd1d, T11's placement, the tree built on views of B15's global route), detail-routed on B15's routed views with the strips of scripts/top_grt_reuse.tcl (8a22fd8): seven passes end at 0 violations, and its full `signoff run` ends SIGNOFF FAIL: 17 checks pass, routing, sdc, constrained and exceptions failed only on pending rows that nothing failed under (now removed), and size, macros, drc, lvs, slack, clocks, electrical and levels are open (runs/top-route.rst, T13's full sign-off).
+Macros pass on T13's database once `make top-abstract-swap` has given it the routed bank's abstract (`signoff run --only macros`).
+T14 to T16 take the top's clock further (the spine balanced to the routed bank's tree, the trunk's runs on columns of their own, three times the minimum width) and stand at global route with no overflow, setup -61.5 ps and hold met (T16); they are not detail-routed.
 The project checks below that name T13 ran on T13's and B15's final netlists and parasitics with the scripts of cff4499; figures that name T9 and B9 come from the earlier pair (RTL frozen at 00fd85e, flows of 03022f1 and 497f8ea), whose build results were lost with that machine.
 The RTL is frozen at 00fd85e (the assertion gate changes f30051c and f3c7898 and the function rename ad1980c change no netlist); runs/README.rst holds the table of runs and their records.
 The picture is T13 after detailed routing, with the banks drawn as their abstracts and M7 left out.
@@ -24,7 +26,7 @@ The picture is T13 after detailed routing, with the banks drawn as their abstrac
 | clock period, `func`, slow corner, placed `vpf_top` | 909 ps, WNS no worse than -45 ps before routing | WNS +1.4 ps, TNS 0 | T5, c83eecd |
 | `vpf_bank` at global route, repaired | no overflow, timing nearly met | no overflow, setup +1.0 ps, hold +0.9 ps | B9 (rows floorplan), 03022f1 |
 | `vpf_bank` routed, extracted, every mode and corner | setup and hold met | setup -38.0 ps (SS, 94 endpoints), hold -2.6 ps (FF, 1 endpoint); 3,844 routing violations after four passes (B9: -56.7 ps, -6.5 ps, 12,462 after two) | `signoff run` on B15 and on B9 |
-| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -180.4 ps (SS, 1,065 endpoints), output setup -48.3 ps, hold -11.7 ps (SS) and -11.1 ps (FF); 0 routing violations after seven passes (T9: -138.1 ps, -43.9 ps, 4 violations) | `signoff run` on T13 (not ended) |
+| `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -180.4 ps (SS, 1,065 endpoints), output setup -48.3 ps, hold -11.7 ps (SS) and -11.1 ps (FF); 0 routing violations after seven passes (T9: -138.1 ps, -43.9 ps, 4 violations) | `signoff run` on T13 |
 | flat timing across both levels, extracted | every mode and corner met | setup -221.3 ps (func, SS), hold -103.3 ps (SS) and -84.3 ps (FF) (T9 and B9: -83.4, -46.2, -32.5 ps) | `make check-flat-timing` on T13 and B15 |
 | clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 602.1 to 856.0 ps at SS, spread 253.9 ps; 438.5 to 632.3 ps at FF (T9 and B9: 629.6 ps, spread 140.4 ps) | `make check-clock-insertion` on T13 and B15 |
 | hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on B9 and T9 |
@@ -36,7 +38,7 @@ The picture is T13 after detailed routing, with the banks drawn as their abstrac
 | gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24, top 24 of 24 | `signoff run` on B15 and T13 (B9 and T9 alike) |
 | SLVT share of cells | at most 25% | bank 16.8%, top 19.4%, design 17.5% | `make check-vt-share` on B15 and T13 |
 | static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% on VDD and 0.92% on VSS at a tree buffer (B15; B9: 1.78% at the tag macro); top 1.48% on VDD and 1.36% on VSS, within its 1.5% (T13; T9: 1.45% and 1.34%) | `signoff run` on B15 and T13 |
-| DRC and LVS | no class of error beyond a stock block's | bank 135 DRC markers in 7 rule groups and 150 shorts (B15; B9: 505 and 634); top 566 DRC windows with violations in 9 rule groups and 25 shorts, all on nets of the banks' ports | `signoff run` on B15 and T9 |
+| DRC and LVS | no class of error beyond a stock block's | bank 135 DRC markers in 7 rule groups and 150 shorts (B15; B9: 505 and 634); top 373 DRC markers in 9 rule groups, 58 of them (M6.W.3, M7.W.3) on the clock trunk's double-width wires, and 1 short, VDD to VSS to bit 234 of the return data of banks 2 and 3 (T9: 566 windows, 25 shorts) | `signoff run` on B15 and T13 |
 | bank starting utilization and outline | 53%, aspect 1.2 | 53.2%, 138.240 x 164.160 um (aspect 1.19) | `make check-bank-outline` on B7d's floorplan |
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
 | size | about 196,000 cells placed | about 470,900 placed (banks of 46,939 and a top level of 95,381); the spine's synthesized netlist has 66,708 against at most 60,000 | B9, T9 |
@@ -79,15 +81,17 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 
-- routing: the bank is not routed clean (B15: 3,844 violations after four detailed passes, 135 DRC markers and 150 shorts with VDD to VSS among them); the top's detailed router ends at 0 violations (T13), but sign-off's routing, DRC and LVS checks have not reported on T13; the ECO stage on the routed database (`make bank-eco`, `make top-eco`, scripts/eco_route.tcl) is written but not part of `make signoff`
+- routing: the bank is not routed clean (B15: 3,844 violations after four detailed passes, 135 DRC markers and 150 shorts with VDD to VSS among them); the top's detailed router ends at 0 violations and sign-off's routing check passes (T13), but its DRC finds 373 markers and its LVS one short; the ECO stage on the routed database (`make bank-eco`, `make top-eco`, scripts/eco_route.tcl) is written but not part of `make signoff`
 - timing after extraction: the bank misses setup by 38.0 ps and hold by 2.6 ps (B15), the top setup by 180.4 ps and hold by 11.7 ps (T13), and flat timing setup by 221.3 ps and hold by 103.3 ps (T13 with B15); the spine's registers are early against the banks' at the fast corner, and the clock reaches the latest register at 856.0 ps
-- no full `signoff run` of the top has ended: T13's reached its DRC, LVS, routing and timing audit checks when it was stopped so that the landing run of CI had the machine, and T9's was shut down with the machine during its routing check
+- the top's clock checks: port register skew 92.0 ps at SS against 45.45 ps, and clock slew 209.4 ps at TT on 3 pins of one long leaf stage of `clock_spine0` (T13)
+- the clock trunk reaches the bank pins at about 415 to 443 ps against the plan's 270 ps: in T13 two of its runs detoured about 60 um west on M6 because the trunk's runs overlapped on one column; from T15 each kind of run has its own column, and the guides keep to it, but no run with that change has been detail-routed (runs/top-route.rst)
+- the requirement's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3 (even multiples of the minimum width are barred); from T16 the trunk is three times the minimum width at twice the spacing, which the requirements do not name
 - clock insertion: 856.0 ps to the latest register against 595 ps, spread 253.9 ps against 100 ps (T13 with B15)
 - IR drop: the bank drops 1.31% on VDD and 0.92% on VSS against its 0.5% share (B15, at a tree buffer; B9: 1.78% at the tag macro)
 - the per-bank latency table fails on request setup in banks 3 to 7 and return hold in banks 1 to 6 (T13 with B15)
 - size: about 470,900 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
-- the top's hand-off views are written one corner a session by `make top-views` (2ebb1a7), which has not yet run
-- the top's database keeps the bank abstract of B15's global route, so sign-off's macros check fails on 12 obstruction boxes (T13)
+- the top's views: `make top-views` wrote Liberty and SPEF at three corners on T13's swapped database; `make top-handoff` has not run, since it rebuilds the top from synthesis
+- T13's database kept the bank abstract of B15's global route, so the full run's macros check failed on 12 obstruction boxes; `make top-abstract-swap` rebuilds it on the routed abstract, on which macros passes, but the full run has not been repeated on the rebuilt database
 - a rebuild from a clean build folder (B10) routed the bank to 1,883 violations after six detailed passes and was stopped in the seventh, so B9 and T9 stay the runs of record; padding the in-flight table's cells (B11) gave the detailed router no better start (12,077 violations after two passes against B10's 12,482), and a heavier global-route derating of M2 and M3 (B12) broke the repair at global route (setup -411.6 ps), so the flow keeps 10% on every layer
 - the bank's tree now takes a buffer every 30 um (B15: flip-flop insertion spread 85.4 ps at the slow corner against B13's 286.9 ps, mean 307.7 ps and latest 345.4 ps against the bank's 300 ps), which routes no better (B15: 37,297, 13,525, 12,119 and 3,844 violations after four detailed passes); guides from a second global route at heavier M2 and M3 derating (B14) gave the router a better start (25,982 after the first pass) but detoured clock and data nets, so they stay a trial (scripts/drt_guide_trial.tcl)
 - the top's tree stage on the bank's views: T10 and T11 stopped in hold repair because the bank's tree drove nets of 80 to 110 um with single buffers, whose wire delay does not scale with the corner; with a tree buffer every 30 um at both levels, SLVT padding of the top's branches and the spine's chains ordered by clock leaf, T13 passed its tree stage on B15's views (23,607 hold buffers, hold -85.1 ps left on scan inputs of one row, setup -136.0 ps), but the spine's registers are still about 64 ps early against the banks' at the fast corner only, and a balance at both corners is not written
