@@ -73,6 +73,9 @@ export BANK_SDC = $(PROJECT_ROOT)/flow/vpf_bank.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vpf_bank.grt.tcl
+# detailed routing stops after its fourth pass, as B15's did (3 hours 35 minutes on 11 threads; the stock 64 passes
+# would run for most of a day); runs/bank-floorplan.rst, B15
+export DETAILED_ROUTE_END_ITERATION ?= 3
 # Global routing hands any edge still over after ten congestion iterations to the detailed router instead of
 # stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
