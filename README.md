@@ -82,7 +82,7 @@ Closed:
 Open, each with its figure in signoff/pending:
 
 - routing: the bank is not routed clean (B15: 3,844 violations after four detailed passes, 135 DRC markers and 150 shorts with VDD to VSS among them); the top's detailed router ends at 0 violations and sign-off's routing check passes (T13), but its DRC finds 373 markers and its LVS one short; the ECO stage on the routed database (`make bank-eco`, `make top-eco`, scripts/eco_route.tcl) is written but not part of `make signoff`
-- timing after extraction: the bank misses setup by 38.0 ps and hold by 2.6 ps (B15), the top setup by 180.4 ps and hold by 11.7 ps (T13), and flat timing setup by 221.3 ps and hold by 103.3 ps (T13 with B15); the spine's registers are early against the banks' at the fast corner, and the clock reaches the latest register at 856.0 ps
+- timing after extraction: the bank misses setup by 38.0 ps and hold by 2.6 ps (B15), the top setup by 180.4 ps and hold by 11.7 ps (T13), and flat timing setup by 221.3 ps and hold by 103.3 ps (T13 with B15); the spine's registers stand about 65 ps later than the banks' at both corners, since T13's spine was balanced to the bank's tree at its global route (308 ps) and the routed tree takes 243 ps (T14 on balances to 243 ps), and the clock reaches the latest register at 856.0 ps
 - the top's clock checks: port register skew 92.0 ps at SS against 45.45 ps, and clock slew 209.4 ps at TT on 3 pins of one long leaf stage of `clock_spine0` (T13)
 - the clock trunk reaches the bank pins at about 415 to 443 ps against the plan's 270 ps: in T13 two of its runs detoured about 60 um west on M6 because the trunk's runs overlapped on one column; from T15 each kind of run has its own column, and the guides keep to it, but no run with that change has been detail-routed (runs/top-route.rst)
 - the requirement's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3 (even multiples of the minimum width are barred); from T16 the trunk is three times the minimum width at twice the spacing, which the requirements do not name
@@ -94,7 +94,7 @@ Open, each with its figure in signoff/pending:
 - T13's database kept the bank abstract of B15's global route, so the full run's macros check failed on 12 obstruction boxes; `make top-abstract-swap` rebuilds it on the routed abstract, on which macros passes, but the full run has not been repeated on the rebuilt database
 - a rebuild from a clean build folder (B10) routed the bank to 1,883 violations after six detailed passes and was stopped in the seventh, so B9 and T9 stay the runs of record; padding the in-flight table's cells (B11) gave the detailed router no better start (12,077 violations after two passes against B10's 12,482), and a heavier global-route derating of M2 and M3 (B12) broke the repair at global route (setup -411.6 ps), so the flow keeps 10% on every layer
 - the bank's tree now takes a buffer every 30 um (B15: flip-flop insertion spread 85.4 ps at the slow corner against B13's 286.9 ps, mean 307.7 ps and latest 345.4 ps against the bank's 300 ps), which routes no better (B15: 37,297, 13,525, 12,119 and 3,844 violations after four detailed passes); guides from a second global route at heavier M2 and M3 derating (B14) gave the router a better start (25,982 after the first pass) but detoured clock and data nets, so they stay a trial (scripts/drt_guide_trial.tcl)
-- the top's tree stage on the bank's views: T10 and T11 stopped in hold repair because the bank's tree drove nets of 80 to 110 um with single buffers, whose wire delay does not scale with the corner; with a tree buffer every 30 um at both levels, SLVT padding of the top's branches and the spine's chains ordered by clock leaf, T13 passed its tree stage on B15's views (23,607 hold buffers, hold -85.1 ps left on scan inputs of one row, setup -136.0 ps), but the spine's registers are still about 64 ps early against the banks' at the fast corner only, and a balance at both corners is not written
+- the top's tree stage on the bank's views: T10 and T11 stopped in hold repair because the bank's tree drove nets of 80 to 110 um with single buffers, whose wire delay does not scale with the corner; with a tree buffer every 30 um at both levels, SLVT padding of the top's branches and the spine's chains ordered by clock leaf, T13 passed its tree stage on B15's views (23,607 hold buffers, hold -85.1 ps left on scan inputs of one row, setup -136.0 ps), but after detailed routing the spine's registers stand about 65 ps late against the banks' (above)
 - the bank's grid gives the tag macro M5 straps of its own, which sign-off measured on B15: the worst drop moved from the tag macro (B9: 1.78%) to a tree buffer at 1.31%, still above 0.5%
 - the bank's scan chains are ordered by clock leaf after the tree (scripts/scan_restitch.tcl; tree-stage hold buffers 7,374 to 5,035 in B13), and the spine's too from T13; the scan shift simulation passes on B15's and T13's routed databases (64,841 flip-flops on 48 chains)
 
