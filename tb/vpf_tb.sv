@@ -2379,6 +2379,26 @@ module vpf_tb;
     check_counters("reset");
     if (m_stale != 2)
       fail($sformatf("%0d stale fills injected, expected 2", m_stale));
+
+    // rst_n falls just after a pclk edge and the write is set up two edges later, before STATUS can show the
+    // reset, so it crosses into a domain that is already in reset and no acknowledge comes back
+    @(posedge pclk);
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    fork
+      apb(1, REG_DIST_START, 32'h2B, 4'hF, 2, d, err, done);
+      tick(48);
+    join
+    if (!done || !err)
+      fail($sformatf("DIST_START write set up as rst_n fell completed with pslverr %0d", err));
+    rst_n = 1'b1;
+    tick(14);
+    for (int i = 0; i < 20; i++) begin
+      apb(0, REG_STATUS, 0, 0, 2, d, err, done);
+      if (d == 0)
+        break;
+    end
+    rd(REG_DIST_START, d);
   endtask
 
   // register map, limits and counters
