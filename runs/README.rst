@@ -417,6 +417,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 3,844
      - 6,160
      - bank-floorplan.rst
+   * - B16
+     - ``vpf_bank``
+     - 5a38fea from an empty build folder (B15's flow)
+     - GDS after four detailed passes; full ``signoff run``, B15's verdict and figures
+     - -38.0 (extracted)
+     - -1,083
+     - -2.6
+     - 0
+     - 3,844
+     - 6,160
+     - bank-floorplan.rst
    * - T12
      - ``vpf_top``
      - c5b08fa, T11's placement, views of B15's global route
@@ -468,6 +479,28 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - -61.5 (global route)
      -
      - +10.1
+     - 0
+     -
+     -
+     - top-route.rst
+   * - T17
+     - ``vpf_top``
+     - 5a38fea from synthesis on an empty build folder, views of B16's global route
+     - global route, no overflow
+     - -90.7 (global route)
+     - -1,530
+     - -23.0
+     - 0
+     -
+     -
+     - top-route.rst
+   * - T18
+     - ``vpf_top``
+     - 5a38fea, T17's placement, B16's routed views
+     - global route, no overflow; detailed route started
+     - -49.1 (global route)
+     - -235
+     - -8.6
      - 0
      -
      -

@@ -694,3 +694,28 @@ Both simulations ran on B15 after its detailed route, with the chains that ``scr
    FOUR-STATE PASS
 
 The top's routed netlist is not in this run.
+
+Rebuild from a clean build folder (B16)
+---------------------------------------
+
+The machine that held B15 was replaced, and with it every build result.
+B16 is the committed flow (5a38fea, with ``DETAILED_ROUTE_END_ITERATION = 3`` now in ``flow/vpf_bank.mk``) run from an empty build folder: ``make bank-views-grt NUM_CORES=4`` (synthesis to global routing and the views of the global route, 20 minutes), then ``make bank-views NUM_CORES=11`` (detailed routing, fill, the final report, the GDS and the routed views, 94 minutes).
+It repeats B15 step for step: the tree stage inserted 5,247 hold buffers and global routing 397, with nothing over and hold met (+10.0 ps), and the four detailed passes left the same counts:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37297.
+   [INFO DRT-0199]   Number of violations = 13525.
+   [INFO DRT-0199]   Number of violations = 12119.
+   [INFO DRT-0199]   Number of violations = 3844.
+   Elapsed time: 1:27:01[h:]min:sec. CPU time: user 38082.78 sys 733.69 (743%). Peak memory: 24293796KB.
+
+B15's detailed route had taken 3 hours 35 minutes on the same thread count on the earlier machine.
+A full ``signoff run signoff/vpf_bank.toml`` on B16 (11 minutes) gave B15's verdict and figures; its record check compares the 17 figures with runs/signoff.csv (B15's) and passes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN vpf_bank (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its mutant check left survivors 23, 91, 92 and 107, as B15's did.

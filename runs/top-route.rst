@@ -611,3 +611,57 @@ T16 is T15 with the trunk at three times the minimum width and twice the spacing
 Its tree stage gave T15's figures; global routing (36 minutes) ended with no overflow, setup -61.5 ps on 26 endpoints (``u_engine/u_select/priority_mask[5]``) and hold +10.1 ps (236 buffers).
 The trunk's guides keep their columns: ``clock_repeated`` 201.8 to 213.8 um, ``clock_centre`` 209.8 to 217.2 um.
 T16 was the candidate for detailed routing; its database and T11's placement were lost with their machine before that could start, so the next top run starts from synthesis on the committed flow.
+
+T17: the top from synthesis on a clean build folder
+---------------------------------------------------
+
+With T11's placement lost with its machine, T17 is the committed flow (5a38fea) from the top's synthesis to global routing, ``make vpf_top-grt NUM_CORES=4`` with ``BANK_VIEWS`` at the views of B16's global route (96 minutes, at most 6.0 GB).
+It is the first top since T11 whose placement comes from the current flow.
+At the tree stage:
+
+.. code-block:: text
+
+   vpf_top clock: bank pins 432.2 to 457.8 ps, banks' registers about 686.8 ps, branches delayed to 686.8 ps
+   [INFO RSZ-0094] Found 1044 endpoints with setup violations.
+   [INFO RSZ-0046] Found 6038 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 26909 hold buffers.
+   wns max -222.28
+   worst slack min -41.44
+
+Global routing (1 hour 2 minutes) left nothing over; repair ended at setup -90.7 ps on 27 endpoints (``u_engine/u_select/priority_mask[6]``) and hold -23.0 ps on ``u_bank1/ch_fill_valid`` (TNS -47.0 ps):
+
+.. code-block:: text
+
+   Total         14149977       3816554           26.97%             0 /  0 /  0
+       final |       8 |     239 |       28 |      0 |    47 |    +0.0% |  -90.664 |  -209580.5 |    -1529.8 |     27 | u_engine/u_select/priority_mask\[6\]$_SDFFE_PN0P_/D
+       final |       0 |       0 |            0 |    +0.1% | -23.024 | -46.969 | u_bank1/ch_fill_valid
+
+The hold misses at the banks' inputs follow from the views: ``BANK_CLOCK_LATENCY`` (243 ps) is the routed bank's tree, while the views of the global route carry the tree as the global route estimated it (B15: mean 307.7 ps), so each bank captures about 65 ps later than the spine's balance assumes.
+T17 is the flow's state on the wrong views, kept as a record; its placement is what T18 takes.
+
+T18: T17's placement on the routed bank's views
+-----------------------------------------------
+
+T18 takes T17's placement through the tree stage and global routing on B16's routed views (``FLOW_VARIANT=t18``, 8 threads), as ``make signoff`` would build the top.
+Its tree stage (11 minutes, 3.0 GB) inserted 15,083 hold buffers against T17's 26,909 and left hold at -6.7 ps, in line with T16's 15,099 and -7.1 ps on T11's placement:
+
+.. code-block:: text
+
+   vpf_top clock: bank pins 431.5 to 457.0 ps, banks' registers about 686.0 ps, branches delayed to 686.0 ps
+   [INFO RSZ-0094] Found 986 endpoints with setup violations.
+   [INFO RSZ-0046] Found 5853 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 15083 hold buffers.
+   tns max -571.38
+   wns max -163.79
+   worst slack min -6.70
+
+Global routing (8 threads, 23 minutes, 5.7 GB) left nothing over; repair ended at setup -49.1 ps on 18 endpoints (TNS -235 ps) and hold -8.6 ps at ``u_bank3/ch_req_ready`` (TNS -16.0 ps) after 415 hold buffers:
+
+.. code-block:: text
+
+   Total         14149977       3804685           26.89%             0 /  0 /  0
+       final |       5 |     449 |       37 |      1 |    58 |    +0.0% |  -49.057 |  -209681.0 |     -235.2 |     18 | u_engine/u_gather/u_capture_gate/u_icg/ENA
+       final |       0 |     415 |            0 |    +0.0% |  -8.602 | -16.030 | u_bank3/ch_req_ready
+
+The trunk's guides keep to their columns, as T15's and T16's did: ``clock_repeated`` from x = 199.5 to 213.8 um (M6 30 um, M7 172 um), ``clock_centre`` from 206.9 to 216.0 um (M6 25 um, M7 343 um).
+T18 is the first top with the balance to the routed bank's tree, the trunk's own columns and its triple width to go into detailed routing (``DETAILED_ROUTE_END_ITERATION = 7``, 12 threads).
