@@ -9,7 +9,8 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
 Both levels have GDS and a full `signoff run` result, and neither is routed clean.
-The figures below come from runs on the flows of commits up to e959be7: each names its run, and runs/README.rst gives each run's commit. The build results of B15, T13 and T14 to T16 were lost with their machine after the session that made them; the records keep their figures.
+The figures below come from runs on the flows of commits up to 5a38fea: each names its run, and runs/README.rst gives each run's commit. The build results of B15, T13 and T14 to T16 were lost with their machine after the session that made them; the records keep their figures.
+On the next machine the committed flow (5a38fea) rebuilt the bank from an empty build folder as B16, which repeats B15 exactly, down to its four detailed passes and its full `signoff run` (record 17 of 17 figures), and took the top from synthesis (T17) and on B16's routed views to global route (T18: no overflow, setup -49.1 ps, hold -8.6 ps), whose detailed route had started when this was written (runs/README.rst).
 The bank's run of record is B15 (flow of e3e4210 with the tree buffer spacing of c5b08fa): four detailed passes leave 3,844 violations, and its full `signoff run` ends SIGNOFF OPEN with every failing check on the pending list (runs/bank-floorplan.rst).
 The top's is T13 (flows of bbf27ce and 78bfd1d, T11's placement, the tree built on views of B15's global route), detail-routed on B15's routed views with the strips of scripts/top_grt_reuse.tcl (8a22fd8): seven passes end at 0 violations, and its full `signoff run` ends SIGNOFF FAIL: 17 checks pass, routing, sdc, constrained and exceptions failed only on pending rows that nothing failed under (now removed), and size, macros, drc, lvs, slack, clocks, electrical and levels are open (runs/top-route.rst, T13's full sign-off).
 Macros pass on T13's database once `make top-abstract-swap` has given it the routed bank's abstract (`signoff run --only macros`).
