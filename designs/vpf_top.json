@@ -84,7 +84,8 @@
       "tests/cases/unused_beside_dropped.txt",
       "tests/cases/used_once_per_prefetch.txt",
       "tests/cases/pending_entries_displaced.txt",
-      "tests/cases/responses_displaced.txt"
+      "tests/cases/responses_displaced.txt",
+      "tests/cases/fill_wait_bound.txt"
     ],
     "seconds": 40,
     "plusargs": [

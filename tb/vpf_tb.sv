@@ -158,6 +158,11 @@ module vpf_tb;
   logic [1:0] req_ready_q = '0;
   int case_miss_bound = 0;
   longint case_miss_worst = 0;
+  longint case_open_from = -1;
+  longint case_open_to = -2;
+  longint case_stop_from = -1;
+  longint case_stop_to = -2;
+  bit case_stop_seen = 0;
   longint trace_from = -1;
   longint trace_to = -2;
   longint wait_worst = 0;
@@ -860,6 +865,15 @@ module vpf_tb;
       rdy_sched[stall_port].push_back('{cyc + stall_delay + stall_length, 1'b1});
     end
     req_ready_q = ld_req_ready;
+
+    // case windows on both ports' req_ready
+    if (!grace && cyc >= case_open_from && cyc <= case_open_to && ld_req_ready != 2'b11)
+      fail($sformatf("req_ready %b at cycle %0d, where no cause in the interface stops a port", ld_req_ready, cyc));
+    if (!grace && cyc >= case_stop_from && cyc <= case_stop_to && ld_req_ready == 2'b00)
+      case_stop_seen = 1;
+    if (cyc == case_stop_to && !case_stop_seen)
+      fail($sformatf("both req_ready never 0 together in cycles %0d to %0d", case_stop_from, case_stop_to));
+
     if (!grace && ld_req_ready == 2'b00) begin
       both_low_run++;
     end else if (both_low_run > 0) begin
@@ -3360,6 +3374,15 @@ module vpf_tb;
           stall_length = int'(cmds[i].arg[2]);
         end
         "missbound": case_miss_bound = int'(cmds[i].arg[0]);
+        "open": begin
+          case_open_from = start + cmds[i].cycle;
+          case_open_to = start + cmds[i].cycle + cmds[i].arg[0] - 1;
+        end
+        "stop": begin
+          case_stop_from = start + cmds[i].cycle;
+          case_stop_to = start + cmds[i].cycle + cmds[i].arg[0] - 1;
+          case_stop_seen = 0;
+        end
         "expect": begin
           rd(12'(cmds[i].arg[0]), d);
           if (d != 32'(cmds[i].arg[1]))
@@ -3399,6 +3422,8 @@ module vpf_tb;
       $display("INFO case %s: worst miss response %0d cycles after its fill, bound %0d", name, case_miss_worst, case_miss_bound);
     case_miss_bound = 0;
     case_miss_worst = 0;
+    case_open_to = -2;
+    case_stop_to = -2;
     check_counters(name);
   endtask
 
