@@ -35,7 +35,7 @@ The picture is T13 after detailed routing, with the banks drawn as their abstrac
 | hits per cycle, sustained workload, arrays 64 KB apart | at least 1.9 | 2.00 | `signoff run` on B9 and T9 |
 | per-bank table of hit latency and slack | delivered, routes met | latency within 7 in every bank; request setup down to -221.3 ps (banks 3 to 7), return hold down to -84.3 ps (banks 1 to 6) | `make check-latency-table` on T13 and B15 |
 | coverage, lines and branches | 90% each | bank 98.7% and 97.6%; the top's passes | `signoff run` on B9 and T9 |
-| mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 90% (18 of 20) with the fill wait case (B16's full run: 85%, 17 of 20); top 96.7% (29 of 30) and 85% (17 of 20); every survivor is argued in tb/README.rst | `signoff run --only ...,mutants` on the RTL of 94cb517 with the case; B16; CI on 94cb517 |
+| mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% (29 of 30) and 90% (18 of 20) with the fill wait case (B16's full run: 85%, 17 of 20); top 96.7% (29 of 30) and 85% (17 of 20); every survivor is argued in tb/README.rst | bank: `signoff run --only lock,design,bench,coverage,mutants` on f3d3a3e's RTL and bench, and B16's full run; top: CI on f3d3a3e |
 | gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24, top 24 of 24 | `signoff run` on B15 and T13 (B9 and T9 alike) |
 | SLVT share of cells | at most 25% | bank 16.8%, top 19.4%, design 17.5% | `make check-vt-share` on B15 and T13 |
 | static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% on VDD and 0.92% on VSS at a tree buffer (B15; B9: 1.78% at the tag macro); top 1.48% on VDD and 1.36% on VSS, within its 1.5% (T13; T9: 1.45% and 1.34%) | `signoff run` on B15 and T13 |
