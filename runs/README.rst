@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, top_route_t13.png T13's, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, top_route_t13.png T13's, top_route_t18.png T18's, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -497,11 +497,11 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - T18
      - ``vpf_top``
      - 5a38fea, T17's placement, B16's routed views
-     - global route, no overflow; detailed route started
-     - -49.1 (global route)
-     - -235
-     - -8.6
+     - GDS after eight detailed passes (4 violations); flat timing with B16, no ``signoff run``
+     - -119.5 (flat, extracted)
+     - -26,569
+     - -14.7
      - 0
-     -
+     - 4
      -
      - top-route.rst

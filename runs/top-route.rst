@@ -665,3 +665,41 @@ Global routing (8 threads, 23 minutes, 5.7 GB) left nothing over; repair ended a
 
 The trunk's guides keep to their columns, as T15's and T16's did: ``clock_repeated`` from x = 199.5 to 213.8 um (M6 30 um, M7 172 um), ``clock_centre`` from 206.9 to 216.0 um (M6 25 um, M7 343 um).
 T18 is the first top with the balance to the routed bank's tree, the trunk's own columns and its triple width to go into detailed routing (``DETAILED_ROUTE_END_ITERATION = 7``, 12 threads).
+
+T18's detailed route ran its eight passes (12 threads, 1 hour 22 minutes, peak 41.7 GB; T13 took 3 hours 42 minutes on the earlier machine) and ended with 4 violations, all at one place on M2 between two nets of row 3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38459.
+   [INFO DRT-0199]   Number of violations = 7377.
+   [INFO DRT-0199]   Number of violations = 6231.
+   [INFO DRT-0199]   Number of violations = 412.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   violation type: Lef58SpacingEndOfLine
+           srcs: net:net40529 net:g_row\[3\].u_row/net42048
+           bbox = (233.2670, 314.6940) - (233.2930, 314.7120) on Layer M2
+
+(the other three are Lef58EolKeepOut at the same box). Fill, the final report and the GDS followed (``do-5_3_fillcell`` to ``do-gds``, 12 minutes, with B16's GDS): 104,130 standard cells besides fillers, taps and macros, of which 35,857 timing repair buffers (T13: 113,490 and 45,167).
+The picture top_route_t18.png shows T18's final database.
+No ``signoff run`` has read T18; the ECO stage that would clear the four violations has not run on it.
+
+Checks on T18 with B16
+----------------------
+
+``make check-clock-insertion`` and ``make check-flat-timing-func-SS`` and ``-func-FF`` ran on T18's final netlist and the SPEF of its final report (``TOP_NETLIST``, ``TOP_SPEF``) and on B16's sign-off netlist and parasitics, with the scripts of this commit:
+
+.. code-block:: text
+
+   clk at FF: 64833 sinks, insertion 324.4 to 417.4 ps, spread 93.0 ps
+   clk at SS: 64833 sinks, insertion 471.3 to 601.7 ps, spread 130.4 ps
+   CHECK FAIL: clk insertion 601.7 ps at g_row[1].u_row/g_port[0].data_q[253]$_DFF_P_/CLK exceeds 595 ps
+   CHECK FAIL: clk spread 130.4 ps exceeds 100 ps
+   flat func SS: setup WNS -119.5 ps TNS -26568.6 ps, hold WNS -14.7 ps TNS -338.6 ps
+   flat func FF: setup WNS 92.6 ps TNS 0.0 ps, hold WNS -36.4 ps TNS -2713.4 ps
+
+Against T13 with B15 (602.1 to 856.0 ps, spread 253.9 ps at SS; setup -221.3 ps, hold -103.3 ps at SS and -84.3 ps at FF), the balance to the routed bank's tree and the trunk's own columns take 254 ps off the latest register and half the spread; the latest register is 6.7 ps past the limit of 595 ps and the spread 30.4 ps past 100 ps.
+The worst setup paths are the request routes into bank 7 (``u_bank7/demand_key[4]``, -119.5 ps).
+The shift mode, the latency table, the scan checks and the trunk's own delay to the bank pins were not run on T18.

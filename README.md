@@ -10,7 +10,7 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own scripts pass.
 Both levels have GDS and a full `signoff run` result, and neither is routed clean.
 The figures below come from runs on the flows of commits up to 5a38fea: each names its run, and runs/README.rst gives each run's commit. The build results of B15, T13 and T14 to T16 were lost with their machine after the session that made them; the records keep their figures.
-On the next machine the committed flow (5a38fea) rebuilt the bank from an empty build folder as B16, which repeats B15 exactly, down to its four detailed passes and its full `signoff run` (record 17 of 17 figures), and took the top from synthesis (T17) and on B16's routed views to global route (T18: no overflow, setup -49.1 ps, hold -8.6 ps), whose detailed route had started when this was written (runs/README.rst).
+On the next machine the committed flow (5a38fea) rebuilt the bank from an empty build folder as B16, which repeats B15 exactly, down to its four detailed passes and its full `signoff run` (record 17 of 17 figures), and took the top from synthesis (T17) and on B16's routed views to global route (T18: no overflow, setup -49.1 ps, hold -8.6 ps) and through eight detailed passes to its GDS with 4 violations at one place on M2; no `signoff run` has read T18, but flat timing and clock insertion with B16 show the clock fixes of T14 to T16 at work (runs/top-route.rst, Checks on T18 with B16).
 The bank's run of record is B15 (flow of e3e4210 with the tree buffer spacing of c5b08fa): four detailed passes leave 3,844 violations, and its full `signoff run` ends SIGNOFF OPEN with every failing check on the pending list (runs/bank-floorplan.rst).
 The top's is T13 (flows of bbf27ce and 78bfd1d, T11's placement, the tree built on views of B15's global route), detail-routed on B15's routed views with the strips of scripts/top_grt_reuse.tcl (8a22fd8): seven passes end at 0 violations, and its full `signoff run` ends SIGNOFF FAIL: 17 checks pass, routing, sdc, constrained and exceptions failed only on pending rows that nothing failed under (now removed), and size, macros, drc, lvs, slack, clocks, electrical and levels are open (runs/top-route.rst, T13's full sign-off).
 Macros pass on T13's database once `make top-abstract-swap` has given it the routed bank's abstract (`signoff run --only macros`).
@@ -28,8 +28,8 @@ The picture is T13 after detailed routing, with the banks drawn as their abstrac
 | `vpf_bank` at global route, repaired | no overflow, timing nearly met | no overflow, setup +1.0 ps, hold +0.9 ps | B9 (rows floorplan), 03022f1 |
 | `vpf_bank` routed, extracted, every mode and corner | setup and hold met | setup -38.0 ps (SS, 94 endpoints), hold -2.6 ps (FF, 1 endpoint); 3,844 routing violations after four passes (B9: -56.7 ps, -6.5 ps, 12,462 after two) | `signoff run` on B15 and on B9 |
 | `vpf_top` routed, extracted, every mode and corner | setup and hold met | setup -180.4 ps (SS, 1,065 endpoints), output setup -48.3 ps, hold -11.7 ps (SS) and -11.1 ps (FF); 0 routing violations after seven passes (T9: -138.1 ps, -43.9 ps, 4 violations) | `signoff run` on T13 |
-| flat timing across both levels, extracted | every mode and corner met | setup -221.3 ps (func, SS), hold -103.3 ps (SS) and -84.3 ps (FF) (T9 and B9: -83.4, -46.2, -32.5 ps) | `make check-flat-timing` on T13 and B15 |
-| clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | 602.1 to 856.0 ps at SS, spread 253.9 ps; 438.5 to 632.3 ps at FF (T9 and B9: 629.6 ps, spread 140.4 ps) | `make check-clock-insertion` on T13 and B15 |
+| flat timing across both levels, extracted | every mode and corner met | T18 with B16: setup -119.5 ps (func, SS), hold -14.7 ps (SS) and -36.4 ps (FF), shift not run; T13 with B15: setup -221.3 ps, hold -103.3 ps and -84.3 ps (T9 and B9: -83.4, -46.2, -32.5 ps) | `make check-flat-timing` on T18 and B16, on T13 and B15 |
+| clock insertion to every flop and SRAM | at most 595 ps, spread 100 ps | T18 with B16: 471.3 to 601.7 ps at SS, spread 130.4 ps; 324.4 to 417.4 ps at FF, spread 93.0 ps; T13 with B15: 602.1 to 856.0 ps, spread 253.9 ps (T9 and B9: 629.6 ps, spread 140.4 ps) | `make check-clock-insertion` on T18 and B16, on T13 and B15 |
 | hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on B9 and T9 |
 | prefetch loop, testbench | at most 8 cycles | 6 | `signoff run` on B9 and T9 |
 | hits per cycle, sustained workload, arrays 64 KB apart | at least 1.9 | 2.00 | `signoff run` on B9 and T9 |
@@ -82,12 +82,13 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 
+- T18 (the top on B16, with the clock changes of T14 to T16) is routed to its GDS with 4 detailed-route violations at one place on M2, but no `signoff run` has read it, and it is not yet the top's run of record
 - routing: the bank is not routed clean (B15: 3,844 violations after four detailed passes, 135 DRC markers and 150 shorts with VDD to VSS among them); the top's detailed router ends at 0 violations and sign-off's routing check passes (T13), but its DRC finds 373 markers and its LVS one short; the ECO stage on the routed database (`make bank-eco`, `make top-eco`, scripts/eco_route.tcl) is written but not part of `make signoff`
 - timing after extraction: the bank misses setup by 38.0 ps and hold by 2.6 ps (B15), the top setup by 180.4 ps and hold by 11.7 ps (T13), and flat timing setup by 221.3 ps and hold by 103.3 ps (T13 with B15); the spine's registers stand about 65 ps later than the banks' at both corners, since T13's spine was balanced to the bank's tree at its global route (308 ps) and the routed tree takes 243 ps (T14 on balances to 243 ps), and the clock reaches the latest register at 856.0 ps
 - the top's clock checks: port register skew 92.0 ps at SS against 45.45 ps, and clock slew 209.4 ps at TT on 3 pins of one long leaf stage of `clock_spine0` (T13)
-- the clock trunk reaches the bank pins at about 415 to 443 ps against the plan's 270 ps: in T13 two of its runs detoured about 60 um west on M6 because the trunk's runs overlapped on one column; from T15 each kind of run has its own column, and the guides keep to it, but no run with that change has been detail-routed (runs/top-route.rst)
+- the clock trunk reached the bank pins at about 415 to 443 ps in T13 against the plan's 270 ps: two of its runs detoured about 60 um west on M6 because the trunk's runs overlapped on one column; from T15 each kind of run has its own column, and T18, the first routed top with it, brings the latest register from 856.0 to 601.7 ps, but its trunk delay to the bank pins was not measured (runs/top-route.rst)
 - the requirement's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3 (even multiples of the minimum width are barred); from T16 the trunk is three times the minimum width at twice the spacing, which the requirements do not name
-- clock insertion: 856.0 ps to the latest register against 595 ps, spread 253.9 ps against 100 ps (T13 with B15)
+- clock insertion: 601.7 ps to the latest register against 595 ps, spread 130.4 ps against 100 ps (T18 with B16; T13 with B15: 856.0 ps, spread 253.9 ps)
 - IR drop: the bank drops 1.31% on VDD and 0.92% on VSS against its 0.5% share (B15, at a tree buffer; B9: 1.78% at the tag macro)
 - the per-bank latency table fails on request setup in banks 3 to 7 and return hold in banks 1 to 6 (T13 with B15)
 - size: about 470,900 cells placed against the planned 196,000, and a spine of 66,708 synthesized cells above 1.5 times the top level's planned 40,000
