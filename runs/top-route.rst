@@ -703,3 +703,12 @@ Checks on T18 with B16
 Against T13 with B15 (602.1 to 856.0 ps, spread 253.9 ps at SS; setup -221.3 ps, hold -103.3 ps at SS and -84.3 ps at FF), the balance to the routed bank's tree and the trunk's own columns take 254 ps off the latest register and half the spread; the latest register is 6.7 ps past the limit of 595 ps and the spread 30.4 ps past 100 ps.
 The worst setup paths are the request routes into bank 7 (``u_bank7/demand_key[4]``, -119.5 ps).
 The shift mode, the latency table, the scan checks and the trunk's own delay to the bank pins were not run on T18.
+
+``signoff run signoff/vpf_top.toml --only lvs`` on T18 (``-D build=`` a folder linking T18's final database and GDS and B16's views and GDS, 12 minutes) found the same single short as on T13, although T18's placement and routing are new:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 746 s
+           fail shorts: 1 shorts: VDD to VSS to ret_data[1258] to ret_data[1770]
+
+``ret_data[1258]`` and ``ret_data[1770]`` are bit 234 of the return data of banks 2 and 3, and B16's own routing check lists ``Short/M3: VDD and ret_data[234] at 1.528 75.870 um``, at the bank's pin edge, among the bank's unfinished detailed-route violations; so the top's short comes from the bank's GDS, which the top's LVS traces to its pins.

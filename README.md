@@ -39,7 +39,7 @@ The picture is T13 after detailed routing, with the banks drawn as their abstrac
 | gate-level simulation, three random starts and all ones | every bench run | bank 24 of 24, top 24 of 24 | `signoff run` on B15 and T13 (B9 and T9 alike) |
 | SLVT share of cells | at most 25% | bank 16.8%, top 19.4%, design 17.5% | `make check-vt-share` on B15 and T13 |
 | static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% on VDD and 0.92% on VSS at a tree buffer (B15; B9: 1.78% at the tag macro); top 1.48% on VDD and 1.36% on VSS, within its 1.5% (T13; T9: 1.45% and 1.34%) | `signoff run` on B15 and T13 |
-| DRC and LVS | no class of error beyond a stock block's | bank 135 DRC markers in 7 rule groups and 150 shorts (B15; B9: 505 and 634); top 373 DRC markers in 9 rule groups, 58 of them (M6.W.3, M7.W.3) on the clock trunk's double-width wires, and 1 short, VDD to VSS to bit 234 of the return data of banks 2 and 3 (T9: 566 windows, 25 shorts) | `signoff run` on B15 and T13 |
+| DRC and LVS | no class of error beyond a stock block's | bank 135 DRC markers in 7 rule groups and 150 shorts (B15; B9: 505 and 634); top 373 DRC markers in 9 rule groups, 58 of them (M6.W.3, M7.W.3) on the clock trunk's double-width wires, and 1 short, VDD to VSS to bit 234 of the return data of banks 2 and 3, which T18 repeats and which B16's routing check places in the bank (M3 short of ret_data[234] to VDD at its pin edge) (T9: 566 windows, 25 shorts) | `signoff run` on B15 and T13 |
 | bank starting utilization and outline | 53%, aspect 1.2 | 53.2%, 138.240 x 164.160 um (aspect 1.19) | `make check-bank-outline` on B7d's floorplan |
 | top die outline | four rows of two banks around the spine, channels at most 10 um | 402.624 x 686.880 um | T7 |
 | size | about 196,000 cells placed | about 470,900 placed (banks of 46,939 and a top level of 95,381); the spine's synthesized netlist has 66,708 against at most 60,000 | B9, T9 |
