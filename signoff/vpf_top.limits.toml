@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 134000
 
 [limits]
 ir_drop_pct = 1.5
@@ -65,3 +65,7 @@ max = 7
 [[goal]]
 figure = "bench_max_prefetch_loop"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 276555
