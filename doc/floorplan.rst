@@ -1,11 +1,12 @@
 Floorplan
 =========
 
-Kirkcaldy-VPF is placed as a block of 358 um by 610 um.
+Kirkcaldy-VPF is placed as a block of 402.624 um by 686.880 um (run T7, and every top run since).
 Four rows of two ``vpf_bank`` partitions flank a spine of top-level logic that runs the full height of the block.
 Right-column banks (1, 3, 5, 7) are placed R0 with their inner edge to the west.
 Left-column banks (0, 2, 4, 6) are mirrored about the vertical axis (MY, DEF ``FN``), so one pin plan serves both columns and the two banks of a row present their spine-side pins at the same heights.
-The sizes below are first estimates from the kit's macro outlines and an average cell area, and are replaced by the figures of the first synthesis and placement.
+The sizes below follow the planned size in the Specification, section Size, of about 36,000 cells a bank and 67,000 in the spine at synthesis.
+A figure marked as the first estimate was made before the RTL, from the kit's macro outlines and an average cell area, and is kept where later derivations rest on it.
 
 ::
 
@@ -28,8 +29,8 @@ The return path has a row return register beside each row, and the port response
 Bank partition
 --------------
 
-A bank holds four ``fakeram7_64x256`` data macros, one ``fakeregfile_128x64`` tag macro and about 22,000 placed cells.
-Utilization is counted as cells and macros over the core area.
+A bank holds four ``fakeram7_64x256`` data macros, one ``fakeregfile_128x64`` tag macro and about 36,000 cells at synthesis, and up to about 47,000 once placed and repaired.
+Utilization is counted as cells and macros over the core area, with every flip-flop at the size of the scan flip-flop that replaces it after the floorplan (``flow/vpf_bank.outline.tcl``).
 
 .. list-table:: Bank area
    :header-rows: 1
@@ -43,25 +44,24 @@ Utilization is counted as cells and macros over the core area.
    * - tag macro
      - 8.36 x 33.6
      - 281
-   * - cells (estimate)
-     - 22,000 x 0.12
-     - 2,640
-   * - total placed
+   * - cells at synthesis, flip-flops at scan size (run B7d)
+     - 11,722 - 6,505
+     - 5,217
+   * - total at the floorplan
      -
-     - 9,145
+     - 11,722
    * - core at 53%
-     - 9,145 / 0.53
-     - 17,255
-   * - outline at aspect 1.2
-     - width sqrt(17,255 / 1.2) = 119.9, height 143.9
+     - 11,722 / 0.53
+     - 22,117
+   * - core at aspect 1.2
+     - width sqrt(22,117 / 1.2) = 135.8, height 162.9
      -
-   * - outline as placed
-     - 120 x 145
-     - 17,400 (52.6%)
+   * - die, core 1.08 um inside each edge, width on the 1.728 um grid and height on the 4.32 um grid
+     - 138.240 x 164.160, core 136.080 x 162.000
+     - 22,694 (53.2%, aspect 1.19)
 
-The bank as built is larger than this estimate.
-It holds 35,524 cells at synthesis, and the outline counts every flip-flop at the size of its scan twin, so the cells and macros take 11,722 um² at the floorplan.
-At 53% and aspect 1.2 that gives a die of 138.240 x 164.160 um (53.2%, aspect 1.19, run B7d), with the core 1.08 um inside each die edge.
+The outline of run B7d is the bank's goal on ``die_area_um2`` in its limits.
+The first estimate, 22,000 placed cells of about 0.12 um², gave an outline of 120 x 145 um.
 
 The data macros stand in two rows of two on the south edge of the core (``flow/vpf_bank.macros.tcl``).
 A datapath channel runs north between an inner column beside the inner edge and an outer column beside the outer edge.
@@ -98,7 +98,7 @@ Placed in the north band beside the in-flight table instead (run B8f), it left s
 The macros have a typical view only, with a 50 ps hold constraint on every input.
 With the 8 ps hold uncertainty, a local clock skew of about 20 ps and a fast-corner clock-to-output of about 40 ps, each input needs about 40 to 70 ps of added delay, which is three to five hold buffers of about 14 ps each.
 Up to five buffers for each of the 1,136 switching macro inputs (264 on each data macro, 80 on the tag macro with its write mask tied) make about 5,700 cells in all.
-They are counted within the 22,000 placed cells, which leaves about 16,000 for the logic.
+They come on top of the cells of synthesis, with the clock tree and the repair buffers (44,537 cells in B16's final netlist against 36,028 at synthesis).
 
 The channel width is derived from these buffers.
 Five buffers of the flow's hold buffer cell (BUFx2, 0.27 x 0.27 um) for each of the 264 data macro inputs, at the placement density of 0.45 and along the 46.8 um height of the macro, take a strip 4.57 um wide.
@@ -190,15 +190,15 @@ Pins
    * - block west and east
      - ``chN_*`` of the bank beside them, within that bank's span
      - 584 per bank
-     - M4, M6
+     - M4
    * - bank inner edge
      - ``dmd_``, ``slot_``, ``pf_``, ``ret_``, ``evt_``, ``cfg_``, clock, reset and scan
-     - 702
-     - M4, M6
+     - 731
+     - M4
    * - bank outer edge
      - ``ch_*``
      - 584
-     - M4, M6
+     - M4
 
 The bank's demand and return groups are placed in the upper half of its inner edge and its clock pin at the middle.
 This shortens the two crossings between the north edge and the bottom row (Specification, section Stage budgets) by about 35 um each.
@@ -208,11 +208,13 @@ A strip of 4 um (14 rows) between each bank's outer edge and the block edge hold
 Spine
 -----
 
-The spine is 110 um wide, set by its north-edge pins.
-With pins on every third track of M5 (0.144 um) and M7 (0.192 um) the edge takes 6.9 + 5.2 = 12.1 pins per micron, so 1,308 pins need 108 um.
+The spine is 115.776 um wide, set by the vertical trunk below.
+With pins on every third track of M5 (0.144 um) and M7 (0.192 um) the north edge takes 6.9 + 5.2 = 12.1 pins per micron, so its 1,308 pins need 108 um.
+The first estimate set the spine at 110 um from these pins.
 The top's power straps stop 5 um short of the north and south edges so that they take no pin tracks.
 
-The same width must carry the vertical trunk.
+The width must carry the vertical trunk.
+``flow/vpf_top.outline.tcl`` counts it from the bank's pins as both ports' returns (2 x 539) and demands (2 x 57) and each bank's prefetch, report and limit pins (8 x 114), 2,104 wires, and gives them half of the M5 and M7 tracks, which takes 2,104 / (0.5 x (1 / 0.048 + 1 / 0.064)) = 115.4 um, or 115.776 um on the 1.728 um grid.
 The table counts every bus at every height, which is an upper bound.
 At the busiest real height, between rows 0 and 1 or between rows 1 and 2, only the prefetch buses and reports of the rows on one side pass, and the count is about 1,750.
 
@@ -256,7 +258,7 @@ At the busiest real height, between rows 0 and 1 or between rows 1 and 2, only t
 The index sector of a gather stream is captured beside the port response registers and sent south four indices a cycle.
 Carrying both ports' responses to the stream engine instead would add 1,060 wires and fill the trunk.
 
-.. list-table:: Vertical tracks in 110 um
+.. list-table:: Vertical tracks in 115.776 um
    :header-rows: 1
 
    * - Layer
@@ -266,28 +268,31 @@ Carrying both ports' responses to the stream engine instead would add 1,060 wire
      - Free
    * - M5
      - 0.048
-     - 2,291
+     - 2,412
      - 7% (0.12 um straps at 5.4 um per rail)
-     - 2,128
+     - 2,243
    * - M7
      - 0.064
-     - 1,718
-     - 12% (0.544 um straps at 10 um per rail), 10 clock tracks
-     - 1,500
+     - 1,809
+     - 12% (0.544 um straps at 10.8 um per rail), 10 clock tracks
+     - 1,582
    * - total
      -
-     - 4,009
+     - 4,221
      -
-     - 3,628
+     - 3,825
 
-The upper bound uses 62% of the free tracks and the busiest real height 48%.
+The upper bound uses 59% of the free tracks and the busiest real height 46%.
 The top may also route on M7 over the banks, which route only up to M6.
 
-The spine's 30,000 cells (about 3,600 um²) and two stride history macros (2 x 16.72 x 21.6 = 722 um²) fill only 6% of its 67,100 um², and its size is set by wires alone.
+The spine's cells take about 9,800 um² at synthesis (T17, 78,545 cells counting buffers and ties), and with its two stride history macros (2 x 16.72 x 21.6 = 722 um²) they fill about 13% of its 79,300 um² (115.776 x 684.720 um of core).
+Its size is set by wires alone.
 Units are placed at the height of the buses they serve: port front ends, replay histories, request distribution, port response registers at the north edge, each row's return register and prefetch router register beside its row, the stream engine, stride history table and gather expander between rows 1 and 2, and the counters, APB registers and reset synchronizers in the south.
 
 Block outline and channels
 --------------------------
+
+``flow/vpf_top.outline.tcl`` derives the die from the bank's outline, the spine's width, a strip of 4 um for the port buffers outside each bank (``PORT_STRIP``) and channels of 6 um between the rows (``BANK_CHANNEL``), with the core 1.08 um inside each die edge.
 
 .. list-table::
    :header-rows: 1
@@ -296,32 +301,40 @@ Block outline and channels
      - Arithmetic
      - um
    * - width
-     - 4 + 120 + 110 + 120 + 4
-     - 358
+     - 2 x (1.08 + 4 + 138.240) + 115.776 = 402.416, up to the 1.728 um grid
+     - 402.624
    * - height
-     - 4 x 145 + 3 x 10
-     - 610
+     - 2 x (1.08 + 4) + 4 x 164.160 + 3 x 6 = 684.800, up to the 4.32 um grid
+     - 686.880
 
-.. list-table:: Placement
+That is 276,555 um², the top's goal on ``die_area_um2`` in its limits.
+``flow/vpf_top.macros.tcl`` places the banks 4 um inside the core, x on the 1.728 um grid and y on the 0.96 um grid.
+
+.. list-table:: Placement (run T18)
    :header-rows: 1
 
    * - Object
      - x (um)
      - y (um)
    * - left banks 0, 2, 4, 6
-     - 4 to 124
-     - 465 to 610, 310 to 455, 155 to 300, 0 to 145
+     - 5.184 to 143.424
+     - 517.440 to 681.600, 347.520 to 511.680, 177.600 to 341.760, 6.720 to 170.880
    * - spine
-     - 124 to 234
-     - 0 to 610
+     - 143.424 to 259.200
+     - 0 to 686.880
    * - right banks 1, 3, 5, 7
-     - 234 to 354
+     - 259.200 to 397.440
      - as the left bank of the row
+   * - stride history macros
+     - 193.536 to 210.256
+     - 319.680 to 341.280 and 345.600 to 367.200
 
 No signal crosses a channel between rows, because the top reaches every bank pin from the spine or from the block edge and routes over the banks on M7.
 The channels hold the top's rows with taps, fill and decap, and give the bank outlines room to sit on the top's 0.27 um row grid.
-They are 10 um, the most that the specification allows.
-Narrower channels would shorten the longest crossing by up to 30 um (about 15 ps) and can be taken if the first top-level timing needs it.
+On the grid they are 5.760, 5.760 and 6.720 um, within the 10 um that the specification allows.
+
+The first estimate placed banks of 120 x 145 um with 10 um channels and a spine of 110 um, a block of 358 x 610 um (4 + 120 + 110 + 120 + 4 by 4 x 145 + 3 x 10).
+The stage budgets of the Specification, section Stage budgets, are measured on that placement.
 
 Routing layers
 --------------
@@ -344,8 +357,10 @@ Power grid
 
 The static IR-drop limit of 2% of the supply is shared as 0.5% inside a bank and 1.5% at the top.
 Power and IR drop are judged at the typical corner (0.7 V), where the shares are 3.5 mV and 10.5 mV.
+The grid was sized on the first estimate below, made with 22,000 placed cells a bank and 30,000 in the spine on a block of 358 x 610 um, and the drop tables that follow it are kept as that estimate.
+The measured figures are given after them.
 
-.. list-table:: Power estimate
+.. list-table:: Power, first estimate
    :header-rows: 1
 
    * - Item
@@ -371,8 +386,7 @@ Power and IR drop are judged at the typical corner (0.7 V), where the shares are
      - 208, or 297 mA at 0.7 V
 
 The logic figure assumes about 0.8 fF switched per cell each cycle at 1.1 GHz and 0.7 V (0.8 fF x 0.49 V² x 1.1 GHz = 0.45 uW), which covers the flip-flop clock pins and data activity near 0.15.
-It is replaced by the power of the sustained workload once that run exists.
-A bank then draws 12 + 2 + 9.9 = 23.9 mW (34 mA) over 17,400 um², or 1.96 uA/um², against 1.36 uA/um² over the whole block.
+At the first estimate a bank draws 12 + 2 + 9.9 = 23.9 mW (34 mA) over 17,400 um², or 1.96 uA/um², against 1.36 uA/um² over the whole block.
 
 .. list-table:: Grid
    :header-rows: 1
@@ -400,7 +414,7 @@ A bank then draws 12 + 2 + 9.9 = 23.9 mW (34 mA) over 17,400 um², or 1.96 uA/um
    * - M7
      - vertical
      - 0.544
-     - 10
+     - 10.8
      - 0.40
    * - M8
      - horizontal
@@ -417,14 +431,15 @@ The technology LEF carries no resistance.
 The sheet resistances for M1 to M7 come from the kit's RC table at minimum width, and M8 and M9 are taken as 0.4 ohm/sq.
 All of them are estimates.
 Via resistances are 17.2 ohm a cut for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8.
-VDD and VSS bumps each stand on a 50 um square array, the finest that the specification allows, with VSS offset by 25 um in both directions.
-That is 7 x 12 = 84 bumps a rail, each placed on a crossing of M8 and M9 straps of its rail.
+VDD and VSS bumps each stand on a 50 um square array, the finest that the specification allows, each on a crossing of M8 and M9 straps of its rail.
+On the first estimate's block that was 7 x 12 = 84 bumps a rail with VSS offset by 25 um in both directions.
+On the block as built, VDD bumps start at (28.48, 28.48) um, 8 x 14 = 112 of them, and VSS bumps at (56.08, 56.08) um, 7 x 13 = 91, offset by 27.6 um, the nearest crossing of their own straps to 25 um (signoff/vpf_top.toml).
 
-The top's drop is worked for one bump cell at the bank's current density, which gives 1.96 x 2,500 = 4.9 mA a bump against 3.5 mA on average.
+The top's drop at the first estimate is worked for one bump cell at the bank's current density, which gives 1.96 x 2,500 = 4.9 mA a bump against 3.5 mA on average.
 Over distances longer than the strap pitch, the M8 and M9 straps act as a sheet of 0.4 x 10 / 1.6 = 2.5 ohm/sq in each direction.
 The bump cell is taken as a disc of radius 50 / sqrt(pi) = 28.2 um fed from a contact of 5 um radius, whose drop is I R / (2 pi) x (ln(28.2 / 5) - 0.5).
 
-.. list-table:: Static drop at the top (estimate)
+.. list-table:: Static drop at the top, first estimate
    :header-rows: 1
 
    * - Term
@@ -452,7 +467,7 @@ The bump cell is taken as a disc of radius 50 / sqrt(pi) = 28.2 um fed from a co
      -
      - 4.5 (0.64%)
 
-.. list-table:: Static drop in a bank, fed at its M6 pins (estimate)
+.. list-table:: Static drop in a bank, fed at its M6 pins, first estimate
    :header-rows: 1
 
    * - Term
@@ -474,8 +489,32 @@ The bump cell is taken as a disc of radius 50 / sqrt(pi) = 28.2 um fed from a co
      - 0.07 + 0.17 + 0.10 + 0.22
      - 0.56 (0.08%)
 
-A resistor network of the M8 and M9 straps of one bump cell gives 4.5 mV for the first three terms together, against 4.0 mV above, so the top's drop is taken as 5.0 mV (0.71%).
-Together the two levels drop about 5.9 mV (0.84%), within 2%.
-The bank uses a quarter of its share and the top less than half of its own, most of it in the spreading from each bump.
+A resistor network of the M8 and M9 straps of one bump cell gives 4.5 mV for the first three terms together, against 4.0 mV above, so the first estimate took the top's drop as 5.0 mV (0.71%) and the two levels together as about 5.9 mV (0.84%).
 The drop along a bank's M6 straps between the top's M7 straps falls in neither level's check, because the bank is checked as fed at its M6 pins and the top draws the bank's current at those pins.
 It is 0.2 mV, counted here in the top's column.
+
+.. list-table:: Power and static drop, measured
+   :header-rows: 1
+
+   * - Level
+     - Power (sustained workload)
+     - Worst drop, VDD
+     - Worst drop, VSS
+     - Share
+     - Run
+   * - ``vpf_bank``
+     - 44.6 mW
+     - 1.31%
+     - 0.92%
+     - 0.5%
+     - B15
+   * - ``vpf_top``, banks excluded
+     - 52.3 mW
+     - 1.48%
+     - 1.36%
+     - 1.5%
+     - T13
+
+The block draws about 8 x 44.6 + 52.3 = 409 mW, twice the first estimate.
+The top keeps within its share, but the bank exceeds its own, and the two worst drops add to 2.79% on VDD against the 2% limit.
+The bank's worst drop lies at a clock tree buffer (``clkbuf_1_0__f_clk``), not at the average current that the first estimate used, so the bank's grid and the placement of its large tree buffers must be designed for such hot spots.

@@ -205,7 +205,7 @@ A stage whose path delay is ``D`` after the clock-to-output of its launching fli
      - up to 5 x 25 ps at the slow corner
      - Floorplan, section Bank partition
 
-Distances are Manhattan lengths in the placement of the Floorplan, section Block outline and channels, to the farthest bank of each stage.
+Distances are Manhattan lengths in the first estimate's placement (Floorplan, section Block outline and channels), to the farthest bank of each stage.
 The estimates are replaced by the slack of the first placed and routed databases.
 
 .. list-table:: Hit pipeline
@@ -466,7 +466,7 @@ Threshold voltage mix
 ---------------------
 
 At most 25% of the cells of each level are SLVT, so the placed design meets the limit as a whole.
-At the estimates that is 5,500 cells in a bank and 7,500 in the spine.
+At the planned sizes (section Size) that is about 11,700 of a bank's 47,000 placed cells, and about 117,000 over the whole design.
 The stages above with the least margin (0 to 1 and 4 to 5 in the spine, 2 to 3 and 9 to 10 in the bank) are the first to receive them.
 
 Stream engine
@@ -695,13 +695,44 @@ The report queue's rule was worked out by hand: each edge can add a dropped repo
 The bank counts the queue's room for the reports that each started fill and lookup can still add, holds a fill or a lookup that could overflow it, and asserts that it never overflows.
 The room that a fill reads is registered a cycle ahead from the pushes that can still happen, so it is never more than the exact room.
 
-Size at synthesis
------------------
+Size
+----
 
-The cell counts below are from the flow's synthesis (runs B4 and T3 in runs/, RTL of commit c711f23), counted per module with every flip-flop, inverter and buffer that synthesis writes.
-The stream count was set to 8, the least that is accepted, after the first synthesis, because every larger count moves the whole design further from its planned 196,000 cells.
+The planned size was corrected after the first full pass (runs B4 and T3 at synthesis, B15 and T13 to the GDS).
+The figures below are the plan.
 
-.. list-table::
+.. list-table:: Planned size
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Cells placed
+     - Cell ceiling of the limits
+     - Outline at 53% starting utilization
+   * - ``vpf_bank``, each
+     - about 36,000
+     - about 47,000
+     - 72,000
+     - 138.240 x 164.160 um, 22,694 um² (run B7d)
+   * - ``vpf_top``, spine
+     - about 67,000
+     -
+     - 134,000
+     - die 402.624 x 686.880 um, 276,555 um² (run T7)
+   * - whole design
+     - about 350,000
+     - up to about 470,000
+     -
+     -
+
+The stream count is 8 (``STREAMS``), the least that is accepted.
+It was set after the first synthesis, because every larger count moved the design further from the first estimate of about 196,000 placed cells (22,000 in a partition and 20,000 in the spine).
+The cell ceilings in signoff/vpf_bank.limits.toml and signoff/vpf_top.limits.toml are twice the planned figures at synthesis, and each outline is a goal on ``die_area_um2`` there.
+The spine's figure leaves out buffers and ties, as the size check counts its synthesized netlist (66,878 cells in T13), and a bank's synthesized netlist holds 36,028 cells (B15).
+
+The table below counts the first synthesis per module (runs B4 and T3, RTL of commit c711f23), with every flip-flop, inverter and buffer that synthesis writes.
+
+.. list-table:: Cells per unit at the first synthesis
    :header-rows: 1
 
    * - Level and unit
@@ -737,11 +768,11 @@ The stream count was set to 8, the least that is accepted, after the first synth
    * - ``vpf_top`` in all, banks as macros
      - 78,633
 
-The whole design therefore holds about 362,800 cells at synthesis (8 x 35,524 + 78,633), against the planned 196,000, and more once placed.
-The planned sizes are corrected to these figures: about 35,500 cells a bank and 78,600 in the spine.
-The bank's in-flight table grew with the acknowledged miss returns, the waiter entries and the re-fetch of displaced sectors, and the spine's stream engine with the 24-bit sequence numbers and the gather expander.
-Both exceed the plan's estimates, and the spine exceeds 1.5 times the top level's planned 40,000 cells, which the size check allows.
-No logic was added to reach a size, and the reduction of the engine and the table is open.
+Most of the growth over the first estimate lies in the bank's in-flight table, which carries the waiter entries, the acknowledged miss returns and the re-fetch of displaced sectors, and in the spine's stream engine, with its 24-bit sequence numbers and the gather expander.
+Placed counts above synthesis are mostly clock tree, hold and repair buffers.
+The final netlists of the routed pair B16 and T18 hold 44,537 cells in each bank and 104,130 at the top level, about 460,400 in all, and 35,857 of the top level's cells are timing repair buffers (T18).
+Those buffers are a symptom of the clock balance between the levels, not part of the function, and fewer of them are welcome.
+No logic was added to reach a size, and the reduction of the engine and the table without loss of function is open.
 
 RTL freeze
 ----------
