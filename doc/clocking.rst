@@ -30,9 +30,10 @@ Timing applies 5% OCV derates to cells and nets, and 10% to the SRAMs, whose vie
 Clock tree
 ----------
 
-``clk`` enters at the middle of the north edge and runs down a trunk in the centre of the spine on M7, at double width and double spacing, driven by BUFx12f-class buffers.
-Each row has a tap that feeds the clock pins of both banks of the row and the spine's local trees at that height.
-A bank's clock pin is at the middle of its inner edge, 55 um from the trunk.
+``clk`` enters at the middle of the north edge and runs down the centre of the spine on M7, at three times the minimum width and twice the spacing, as a balanced tree of SLVT BUFx12f buffers.
+Each bank has a tap of its own beside its clock pin, which is at the middle of the bank's inner edge, 58 um from the port's column.
+Every bank pin lies the same five buffers and the same length of wire from the port.
+The spine's local trees and clock gates of each row take their clock from a small buffer beside that row's bank drivers, off the way to the banks.
 Inside a bank the tree is the bank's own, with clock gates of ICGx4 or larger.
 SRAM clock pins are sinks of the register tree, and the tag macro's read and write clocks are balanced with it.
 
@@ -47,43 +48,103 @@ The budget is split between the levels.
 
    * - Part
      - Budget
-     - Estimate
+     - Figure
    * - top, ``clk`` port to each bank clock pin
      - 270 ps, every bank pin within 20 ps of the others
-     - 250 ps to the bottom row
+     - 263.5 to 266.0 ps, spread 2.6 ps (T19c, global route)
    * - bank, clock pin to its farthest sink
      - 300 ps
-     - 260 ps
+     - 198.2 to 278.9 ps (B15, routed)
    * - total
      - 570 ps, 25 ps below 595 ps
-     - 510 ps
-
-.. list-table:: Top estimate, bottom row
-   :header-rows: 1
-
-   * - Segment
-     - Length
-     - Estimate
-   * - port buffer and trunk driver
-     -
-     - 30 ps
-   * - trunk, north edge to the row 3 tap
-     - 540 um of double-width M7 at about 33 ps per 100 um
-     - 180 ps
-   * - tap buffer and branch to the bank pin
-     - 55 um
-     - 40 ps
-   * - total
-     - 595 um
-     - 250 ps
-
-The trunk figure is for BUFx12f every 150 to 250 um on double-width M7 (6.3 ohm/um, about 0.16 fF/um), from the kit's slow-corner Liberty, where BUFx12f shows about 24 ps intrinsic delay and 0.56 kohm drive.
-The taps of rows 0 to 2 are nearer the port and are delayed to match the bottom row within the 20 ps window.
-The bank's farthest sink lies 120 + 72.5 = 192.5 um from its clock pin, and with a root buffer, an ICGx4 and three buffer levels on M5 and M6 it needs about 260 ps.
-These estimates are replaced by the insertion and skew script after the first clock tree of each level, before routing.
+     - 544.9 ps, T19c's latest bank pin and B15's latest sink
 
 Note that the 25 ps margin does not cover the 5% late derate, which adds 28.5 ps to 570 ps.
 If the 595 ps limit is read on derated arrivals, a bank's tree must stay within 296 ps.
+The trunk's budget is read on nominal delays as well.
+With the 5% late derate T19c's latest bank pin is at 271.2 ps at the tree stage and 279.3 ps at global route, just over 270 ps.
+
+Trunk
+-----
+
+.. list-table:: Trunk as built (T19c)
+   :header-rows: 1
+
+   * - Stage
+     - Buffers
+     - Place
+     - Drives
+   * - root
+     - 1
+     - 6 um below the port
+     - 172 um of M7 to the two repeaters
+   * - north and south repeaters
+     - 2
+     - halfway down to the row drivers, 3 um east of the port's column
+     - 172 um to the row drivers of their half
+   * - row drivers
+     - 4
+     - the balance height of the four rows (343.3 um), in the gap between the two stride history macros
+     - 175 to 178 um to the two bank drivers and the branch buffer of their row
+   * - bank drivers
+     - 8
+     - the middle height of each pair of rows, 3 um either side of the middle between the row's taps
+     - 137 um of M7 and M6 to their bank's tap
+   * - taps
+     - 8
+     - beside each bank's clock pin
+     - the bank's clock pin (16.8 fF at SS)
+
+Every buffer is BUFx12f_ASAP7_75t_SL, and each row's branch buffer is BUFx4f_ASAP7_75t_SL.
+The rows split where the wire from the port is the same to every bank, so the split stages sit at the balance heights and the pins stay within a few picoseconds of each other at both corners.
+Each stage drives about 170 um, near the length at which BUFx12f gives the least delay a micron on M7 at the slow corner, about 0.3 ps/um.
+A trial chain of BUFx16f took 6.8 ps more than one of BUFx12f, and BUFx24's tables give a larger delay a micron still, since their own delay grows more than their drive gains.
+Runs that overlap in height keep to columns 3 um apart, and no buffer of the way down stands on a macro, so no run jogs around one.
+
+The kit's extraction rules hold one width a layer.
+A wire of the trunk's rule is therefore extracted with the resistance of a minimum-width wire (12.5 ohm/um on M7 in T18's routed trunk), and the triple width buys no speed.
+The plan's first estimate, 33 ps per 100 um of double-width M7 at 6.3 ohm/um, does not hold for that reason.
+The global router's own estimate does take the rule's width, and reads T18's trunk about 30 to 45 ps early (269.0 to 301.9 ps against 315.3 to 333.3 ps routed).
+
+.. list-table:: Latest bank pin, slow corner, nominal delays (ps)
+   :header-rows: 1
+
+   * - Stage
+     - T18, routed (``u_bank2``)
+     - T19c, tree stage (``u_bank2``)
+     - T19c, global route (``u_bank4``)
+   * - port to the root's input
+     - 6.6
+     - 7.4
+     - 7.0
+   * - root, cell and wire
+     - 23.0 + 25.2
+     - 21.6 + 30.8
+     - 19.9 + 32.8
+   * - repeater
+     - 32.6 + 32.9
+     - 28.7 + 31.3
+     - 27.0 + 37.0
+   * - third stage (T18 centre, T19c row driver)
+     - 42.8 + 37.5
+     - 28.8 + 34.0
+     - 29.4 + 34.8
+   * - fourth stage (T18 half, T19c bank driver)
+     - 42.2 + 19.3
+     - 28.3 + 18.7
+     - 27.5 + 20.8
+   * - tap
+     - 37.1 + 34.2
+     - 26.2 + 2.6
+     - 26.7 + 3.1
+   * - bank pin
+     - 333.3
+     - 258.3
+     - 266.0
+
+T18's trunk spent 177.7 ps in five LVT buffers, at input slews of up to 132 ps, and 149.1 ps in wire.
+Its centre buffer drove both 170 um branches (54.4 fF), and each tap drove both bank pins of its row and the delay buffers of the spine's branch over a leaf net, which the router keeps on the signal layers (M2 to M4, 117 to 191 um).
+A single buffered chain from the port to one bank pin, the least that the geometry allows, was estimated at 243 to 249 ps on T18's placement, so the balanced tree costs about 10 to 15 ps over it.
 
 Trees as built
 --------------
@@ -92,10 +153,17 @@ The bank's tree (``flow/vpf_bank.cts.tcl``) uses SLVT BUFx24 buffers and ICGx4 g
 In run B7d it reaches its flip-flops in 212.2 to 311.8 ps (mean 275.6 ps) and its SRAM clock pins in 265.6 to 296.8 ps, slow corner with the 5% late derate, from clock wires estimated on M5.
 The slowest flip-flop is 11.8 ps over the bank's 300 ps with the derate and about 3 ps under it without.
 
-The top's trunk (``scripts/top_clock.tcl``) runs from the north port down the spine's centre to a centre buffer and then north and south to the four row taps, every tap at the same trunk length, on M6 and M7 at double width and spacing.
-``scripts/top_clock_balance.tcl`` pads every spine branch, and every clock gate's branch on its own, to the bank registers' arrival, taken as the bank pin's arrival plus 275 ps.
-In run T7 the estimate with clock wires on M5 gives 415.6 to 432.8 ps at the bank pins and 674.2 to 723.0 ps at the spine registers, and with single-width M7 for the trunk 324 to 329 ps at the bank pins.
-Both exceed the 270 ps at the bank pins that the split above allows, so clock insertion is open until the routed figures are taken.
+The top's trunk (``scripts/top_clock.tcl``) is described under Trunk above.
+``scripts/top_clock_balance.tcl`` pads every spine branch, and every clock gate's branch on its own, to the bank registers' arrival, taken as the bank pins' mean plus ``BANK_CLOCK_LATENCY`` (243 ps, B15's routed tree).
+The flow estimates every clock net as M5 at that point and includes the 5% late derate, so its own figures for the bank pins run later than the trunk's.
+In T19c it gives 354.8 to 358.6 ps at the bank pins and pads the branches to 599.8 ps, where T18 gave 431.5 to 457.0 ps and 686.0 ps.
+
+``make check-trunk`` (``scripts/trunk_report.tcl``) reports the trunk in one session a corner, SS and FF.
+For each net from the port to the bank pins it gives the driver, the number of loads on the way to the banks, the span of its pins, its routed or global-route length by layer, its capacitance, the driver's delay, the wire's delay and the slews, then each bank pin's arrival, the latest and the spread.
+It fails when a bank pin arrives later than 270 ps at SS or the pins spread over more than 20 ps at SS, and when the database, a bank pin or a length report is missing or cannot be read.
+``TRUNK_ODB`` names the database and ``TRUNK_PARASITICS`` its parasitics: ``spef`` (the final database with sign-off's SPEF by default, or ``TOP_SPEF``), ``placement`` or ``global_routing``.
+Estimates follow the extraction, so clock nets are estimated as minimum-width M7 after placement, and from the global route with the trunk's rule set aside.
+``make check-trunk-cases`` runs the cases ``tests/cases/trunk_*.tcl`` on a global-route database, each of which must fail with its expected faults.
 
 Skew window
 -----------
