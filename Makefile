@@ -53,6 +53,7 @@ signoff-runs:
 	signoff run signoff/vpf_bank.toml --out build/signoff/vpf_bank
 	signoff run signoff/vpf_top.toml --out build/signoff/vpf_top
 
+# the views of both levels from the final databases of the release run (FLOW_VARIANT), under build/handoff
 handoff: bank-handoff top-handoff
 
 clean:

@@ -120,3 +120,145 @@ check-scan-cases:
 	  echo "$$name: $$verdict"; grep '^CHECK FAIL' $$log; \
 	done; \
 	exit $$status
+
+.PHONY: check-liberty liberty-case budget-doc latency-doc check-budget budget-cases
+
+# A check run on a bad input passes only when it fails, every line of the case's expect file is part of one of its
+# CHECK FAIL lines, and every CHECK FAIL line holds a line of the expect file (command, log name, expect file).
+define expect_failure
+	mkdir -p $(CHECKS_DIR)
+	if $(1) > $(CHECKS_DIR)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi; \
+	grep '^CHECK FAIL' $(CHECKS_DIR)/$(2).log > $(CHECKS_DIR)/$(2).faults; verdict="failed as expected"; \
+	while read -r text; do grep -F -q -- "$$text" $(CHECKS_DIR)/$(2).faults || verdict="failed without '$$text'"; \
+	done < $(3); \
+	if grep -v -F -f $(3) $(CHECKS_DIR)/$(2).faults; then verdict="failed with the faults above besides the expected"; fi; \
+	echo "$(2): $$verdict"; [ "$$verdict" = "failed as expected" ]
+endef
+
+# Worst slack through each port group of every bank copy, flat or through the bank's timing model at the top, one
+# session a mode and corner; the flat session also gives each copy's clock pin arrival and insertion.
+BANK_LIBERTY_DIR ?= $(HANDOFF_DIR)/vpf_bank
+liberty_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+
+boundary-flat-%:
+	$(call check_run,$(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) LIBERTY_SIDE=flat sta -no_splash -exit $(FLOW_ROOT)/scripts/liberty_paths.tcl,boundary_flat_$(subst -,_,$*))
+
+boundary-model-%:
+	$(call check_run,$(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) LIBERTY_SIDE=model BANK_LIB=$(BANK_LIBERTY_DIR)/vpf_bank_$(call liberty_corner,$(word 2,$(subst -, ,$*))).lib sta -no_splash -exit $(FLOW_ROOT)/scripts/liberty_paths.tcl,boundary_model_$(subst -,_,$*))
+
+# Each Liberty view of the bank against flat timing in func, on named paths across the inner edge. A faithful view
+# still differs from flat timing by up to the 5% derate of the bank's own share of a path, since the top derates the
+# view's arcs, and its setup and hold arcs not at all, in place of the bank's cells. That share is 300 to 370 ps at
+# SS (B16: 235 ps of mean insertion from the clock pin, and about 80 to 135 ps of cells between a pin and its
+# register), so 15 to 19 ps, and 20 ps is allowed.
+LIBERTY_TOLERANCE_PS = 20
+LIBERTY_CORNERS = SS FF TT
+liberty_compare = LIBERTY_TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) LIBERTY_FLAT=$(1) LIBERTY_MODEL=$(2) \
+	tclsh $(FLOW_ROOT)/scripts/liberty_compare.tcl
+
+check-liberty: $(foreach corner,$(LIBERTY_CORNERS),check-liberty-$(corner))
+
+check-liberty-%: boundary-flat-func-% boundary-model-func-%
+	$(call check_run,$(call liberty_compare,$(CHECKS_DIR)/boundary_flat_func_$*.tsv,$(CHECKS_DIR)/boundary_model_func_$*.tsv),liberty_$*)
+
+# the comparison on a model session whose return hold is 35 ps off flat timing and which lacks the cfg_* paths
+liberty-case:
+	$(call expect_failure,$(call liberty_compare,tests/cases/liberty_shifted/boundary_flat_func_SS.tsv,tests/cases/liberty_shifted/boundary_model_func_SS.tsv),liberty_shifted,tests/cases/liberty_shifted/expect)
+
+# The hand-off's documents of the release run, which RELEASE_RUN and RELEASE_COMMIT name: the bank's port budgets,
+# from the hand-off's SDC of each mode and the flat port group slacks (make boundary-flat-MODE-CORNER, func and
+# shift at SS and FF, and the clock at both), and the per-bank latency table, from the bench logs of BENCH_OUT, which
+# RELEASE_BENCH names, and the route slacks of make check-flat-timing.
+RELEASE_RUN ?=
+RELEASE_COMMIT ?=
+RELEASE_BENCH ?= the testbench of make bench-latency
+BUDGET_CSV ?= doc/budget_vpf_bank.csv
+BUDGET_RST ?= doc/budget_vpf_bank.rst
+LATENCY_RST ?= doc/latency_table.rst
+budget_table = $(PYTHON) $(FLOW_ROOT)/scripts/budget_table.py
+
+budget-doc:
+	$(budget_table) write --sdc $(HANDOFF_DIR)/vpf_bank --checks $(CHECKS_DIR) --csv $(BUDGET_CSV) --rst $(BUDGET_RST) \
+	  --run "$(RELEASE_RUN)" --commit "$(RELEASE_COMMIT)"
+
+latency-doc:
+	LATENCY_LIMIT=$(LATENCY_LIMIT) BENCH_OUT=$(BENCH_OUT) ROUTES_DIR=$(CHECKS_DIR) LATENCY_MODES='$(FLAT_MODES)' \
+	  LATENCY_WORKLOAD=test=workload LATENCY_RUN="$(RELEASE_RUN)" LATENCY_COMMIT="$(RELEASE_COMMIT)" LATENCY_BENCH="$(RELEASE_BENCH)" \
+	  LATENCY_DOC=$(LATENCY_RST) tclsh $(FLOW_ROOT)/scripts/latency_table.tcl
+
+# the budgets signed off in signoff/vpf_bank.toml against the hand-off's SDC of each mode and the budget file
+check-budget:
+	$(call check_run,$(budget_table) check --sdc $(HANDOFF_DIR)/vpf_bank --csv $(BUDGET_CSV),budget)
+
+# the check on a configuration that gives the demand inputs 55% of the period against the constraints' 60%, and the
+# generator on a flat report with a short line
+budget-cases:
+	$(call expect_failure,$(budget_table) check --configuration tests/cases/budget_widened/vpf_bank.toml \
+	  --sdc tests/cases/budget_widened --csv tests/cases/budget_widened/budget_vpf_bank.csv,budget_widened,tests/cases/budget_widened/expect)
+	$(call expect_failure,$(budget_table) write --sdc $(HANDOFF_DIR)/vpf_bank --checks tests/cases/budget_unparsed \
+	  --csv $(CHECKS_DIR)/budget_unparsed.csv --rst $(CHECKS_DIR)/budget_unparsed.rst --run case --commit case,budget_unparsed,tests/cases/budget_unparsed/expect)
+
+# The clock trunk from the clk port to the eight bank clock pins, one session a corner: every segment's driver,
+# wire and delays, each bank pin's arrival, and the plan's bounds on the latest pin and the spread at SS. It reads a
+# level's database with parasitics from a SPEF (TRUNK_PARASITICS=spef, the final database and sign-off's SPEF by
+# default) or estimated from its placement or global route (placement, global_routing), and the bank's Liberty
+# views from TRUNK_BANK_VIEWS.
+TRUNK_LATENCY_LIMIT_PS = 270
+TRUNK_SPREAD_LIMIT_PS = 20
+TRUNK_ODB ?= $(TOP_ODB)
+TRUNK_PARASITICS ?= spef
+TRUNK_BANK_VIEWS ?= $(or $(BANK_VIEWS),$(call flow_results,vpf_bank))
+TRUNK_WIRE_LAYER ?= M7
+trunk_report = TRUNK_ODB=$(TRUNK_ODB) TRUNK_CORNER=$(1) TRUNK_PARASITICS=$(TRUNK_PARASITICS) \
+	TRUNK_SPEF=$(call top_spef,$(1)) TRUNK_BANK_VIEWS=$(TRUNK_BANK_VIEWS) TRUNK_WIRE_LAYER=$(TRUNK_WIRE_LAYER) \
+	TRUNK_LATENCY_LIMIT_PS=$(TRUNK_LATENCY_LIMIT_PS) TRUNK_SPREAD_LIMIT_PS=$(TRUNK_SPREAD_LIMIT_PS) \
+	TOP_SDC=$(FLOW_ROOT)/flow/vpf_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CASE=$(2) \
+	openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/trunk_report.tcl
+
+.PHONY: check-trunk check-trunk-cases
+
+# reported at the fast corner and judged at the slow
+check-trunk:
+	$(call check_run,$(call trunk_report,FF,$(CHECK_CASE)),trunk_FF)
+	$(call check_run,$(call trunk_report,SS,$(CHECK_CASE)),trunk_SS)
+
+# Each case must fail at SS with the faults of its expect lines and no others. They alter a global-route database
+# (TRUNK_ODB with TRUNK_PARASITICS=global_routing), and one of them needs its global route.
+TRUNK_CASES = tests/cases/trunk_no_database.tcl tests/cases/trunk_bank_unclocked.tcl tests/cases/trunk_slow_tap.tcl \
+	tests/cases/trunk_tight_limits.tcl tests/cases/trunk_unparsed_length.tcl
+
+check-trunk-cases:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for case in $(TRUNK_CASES); do \
+	  name=$$(basename $${case%.*}); log=$(CHECKS_DIR)/$$name.log; \
+	  if $(call trunk_report,SS,$$case) > $$log 2>&1; then echo "$$name: passed, but must fail"; status=1; continue; fi; \
+	  expected=$$(grep -c '^# expect CHECK FAIL' $$case); found=$$(grep -c '^CHECK FAIL' $$log); \
+	  verdict="failed as expected"; \
+	  [ $$expected -eq $$found ] || verdict="failed with $$found faults, not $$expected"; \
+	  while read -r text; do \
+	    grep -F -q -- "$$text" $$log || verdict="failed without '$$text'"; \
+	  done < <(sed -n 's;^# expect ;;p' $$case); \
+	  [ "$$verdict" = "failed as expected" ] || status=1; \
+	  echo "$$name: $$verdict"; grep '^CHECK FAIL' $$log; \
+	done; \
+	exit $$status
+
+# the top's DRC markers split between the banks' layouts and the top's own shapes, from the two full signoff runs
+TOP_DRC ?= $(SIGNOFF_OUT)/vpf_top/drc/violations.txt
+BANK_DRC ?= $(SIGNOFF_OUT)/vpf_bank/drc/violations.txt
+TOP_DEF ?= $(call flow_results,vpf_top)/6_final.def
+BANK_LEF ?= $(call flow_results,vpf_bank)/vpf_bank.lef
+DRC_CASES = tests/cases/drc_attribution
+
+check-drc-attribution:
+	$(call check_run,$(PYTHON) $(FLOW_ROOT)/scripts/drc_attribution.py $(TOP_DRC) $(TOP_DEF) $(BANK_LEF) $(BANK_DRC),drc_attribution)
+
+# a mirrored and a plain bank against known markers, then a truncated marker line that must fail
+check-drc-attribution-cases:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/drc_attribution.py $(DRC_CASES)/top_markers.txt $(DRC_CASES)/top.def $(DRC_CASES)/bank.lef \
+	  $(DRC_CASES)/bank_markers.txt > $(CHECKS_DIR)/drc_attribution_case.txt
+	diff $(DRC_CASES)/expected.txt $(CHECKS_DIR)/drc_attribution_case.txt
+	if $(PYTHON) scripts/drc_attribution.py $(DRC_CASES)/bad_markers.txt $(DRC_CASES)/top.def $(DRC_CASES)/bank.lef; then \
+	  echo "bad_markers: passed, but must fail"; exit 1; fi

@@ -23,7 +23,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
-.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff top-views top-abstract-swap bank-tree-latency top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
+.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff handoff-case top-views top-abstract-swap bank-tree-latency top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
 
 bank-synth:
 	$(call flow_orfs,vpf_bank,synth)
@@ -86,16 +86,6 @@ bank-eco:
 top-eco:
 	$(call flow_eco,vpf_top)
 
-# what the top takes from the bank: layout, abstract, timing views, netlist, parasitics and the bank's budget
-BANK_HANDOFF = $(FLOW_WORK)/handoff/vpf_bank
-bank-handoff: bank-views
-	mkdir -p $(BANK_HANDOFF)
-	cp $(call flow_results,vpf_bank)/6_final.gds $(BANK_HANDOFF)/vpf_bank.gds
-	cp $(call flow_results,vpf_bank)/6_final.v $(BANK_HANDOFF)/vpf_bank.v
-	cp $(call flow_results,vpf_bank)/vpf_bank.lef $(BANK_HANDOFF)/
-	cp $(foreach corner,slow fast typical,$(call flow_results,vpf_bank)/vpf_bank_$(corner).lib $(call flow_results,vpf_bank)/vpf_bank_$(corner).spef) $(BANK_HANDOFF)/
-	cp $(FLOW_ROOT)/flow/vpf_bank.sdc $(BANK_HANDOFF)/
-
 top-synth: bank-views-placed
 	$(call flow_orfs,vpf_top,synth)
 
@@ -109,9 +99,7 @@ top-place:
 top-final:
 	$(call flow_orfs,vpf_top,finish)
 
-# what the top hands on: layout, abstract, timing views and parasitics at each corner, netlist and constraints,
-# the views written one corner a session as the bank's are
-TOP_HANDOFF = $(FLOW_WORK)/handoff/vpf_top
+# the top's views in the flow's results, one corner a session as the bank's are
 top-views:
 	$(call flow_views,vpf_top)
 
@@ -127,13 +115,57 @@ top-abstract-swap:
 	$(call flow_run,vpf_top,top_abstract_swap.tcl,abstract_swap,SWAP_IN=$(call flow_results,vpf_top)/$(SWAP_IN) $(swap_files))
 	$(call flow_run,vpf_top,top_abstract_rebuild.tcl,abstract_rebuild,SWAP_OUT=$(call flow_results,vpf_top)/$(SWAP_OUT) $(swap_files))
 
-top-handoff: top-final top-views
-	mkdir -p $(TOP_HANDOFF)
-	cp $(call flow_results,vpf_top)/6_final.gds $(TOP_HANDOFF)/vpf_top.gds
-	cp $(call flow_results,vpf_top)/6_final.v $(TOP_HANDOFF)/vpf_top.v
-	cp $(call flow_results,vpf_top)/vpf_top.lef $(TOP_HANDOFF)/
-	cp $(foreach corner,slow fast typical,$(call flow_results,vpf_top)/vpf_top_$(corner).lib $(call flow_results,vpf_top)/vpf_top_$(corner).spef) $(TOP_HANDOFF)/
-	cp $(FLOW_ROOT)/flow/vpf_top.sdc $(TOP_HANDOFF)/
+# Hand-off: each level's views from the final database of its release run, the FLOW_VARIANT whose 6_final.odb
+# sign-off judged (BANK_VARIANT and TOP_VARIANT when the levels differ), never by running the flow again. Liberty
+# and SPEF are written one corner a session, the SDC of each mode in a session of its own, and the GDS and the
+# netlist are copied from the flow's final step, which wrote them from that database.
+FLOW_VARIANT ?= base
+BANK_VARIANT ?= $(FLOW_VARIANT)
+TOP_VARIANT ?= $(FLOW_VARIANT)
+HANDOFF_DIR ?= $(FLOW_WORK)/handoff
+HANDOFF_CORNERS = slow fast typical
+HANDOFF_MODES = func shift
+release_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(2)
+handoff_files = $(1).gds $(1).v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+
+# level, variant, script, log name, variables
+handoff_run = $(call flow_run,$(1),handoff_$(3).tcl,handoff_$(4),FLOW_VARIANT=$(2) \
+	HANDOFF_ODB=$(call release_results,$(1),$(2))/6_final.odb HANDOFF_SDC=$(FLOW_ROOT)/flow/$(1).sdc \
+	HANDOFF_OUT=$(HANDOFF_DIR)/$(1) $(5))
+
+# a file of the flow's final step, refused when it is older than the database
+handoff_copy = test -e $(call release_results,$(1),$(2))/$(3) && test ! $(call release_results,$(1),$(2))/$(3) -ot \
+	$(call release_results,$(1),$(2))/6_final.odb || { echo "$(3) of $(2) is missing or older than its 6_final.odb"; exit 1; }; \
+	cp $(call release_results,$(1),$(2))/$(3) $(HANDOFF_DIR)/$(1)/$(4)
+
+handoff_check = HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(2) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_MODES='$(HANDOFF_MODES)' \
+	tclsh $(FLOW_ROOT)/scripts/handoff_check.tcl
+
+# level, variant, variables
+define flow_handoff
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	rm -f $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_files,$(1)))
+	$(call handoff_run,$(1),$(2),views,slow,HANDOFF_CORNER=slow $(3))
+	$(call handoff_run,$(1),$(2),views,fast,HANDOFF_CORNER=fast $(3))
+	$(call handoff_run,$(1),$(2),views,typical,HANDOFF_CORNER=typical $(3))
+	$(call handoff_run,$(1),$(2),sdc,func,HANDOFF_MODE=func $(3))
+	$(call handoff_run,$(1),$(2),sdc,shift,HANDOFF_MODE=shift $(3))
+	$(call handoff_copy,$(1),$(2),6_final.gds,$(1).gds)
+	$(call handoff_copy,$(1),$(2),6_final.v,$(1).v)
+	$(call handoff_check,$(1),$(HANDOFF_DIR)/$(1))
+endef
+
+bank-handoff:
+	$(call flow_handoff,vpf_bank,$(BANK_VARIANT))
+
+# the top reads the bank's models from the bank's hand-off, so within make handoff it waits for it
+top-handoff: | $(if $(filter handoff,$(MAKECMDGOALS)),bank-handoff)
+	$(call flow_handoff,vpf_top,$(TOP_VARIANT),HANDOFF_BANK_DIR=$(HANDOFF_DIR)/vpf_bank)
+
+# the checker on a hand-off with a missing GDS, an empty SPEF and a fast Liberty that holds the slow library
+handoff-case:
+	$(call expect_failure,$(call handoff_check,vpf_bank,tests/cases/handoff_broken/vpf_bank),handoff_broken,tests/cases/handoff_broken/expect)
 
 # both levels through placement, the top on the placed bank's views, with their reports
 flow-place: bank-abstract

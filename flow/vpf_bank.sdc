@@ -67,7 +67,7 @@ if {$mode eq "flow" && ![info exists ::env(BANK_VIEWS)]} {
 
 # channel port on the outer edge, abutting the channel controller
 if {$mode eq "shift"} {
-    set channel_budget 3500
+    set channel_budget 3498
 } else {
     set channel_budget 318
 }

@@ -1,0 +1,3 @@
+module vpf_bank (clk);
+  input clk;
+endmodule

@@ -1,0 +1,2 @@
+library (vpf_bank_typical) {
+}
