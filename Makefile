@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all lint bench model ci ci-signoff early signoff signoff-runs handoff clean
+.PHONY: all lint bench model ci ci-signoff check-cases early signoff signoff-runs handoff clean
 
 all: bench
 
@@ -24,7 +24,7 @@ model:
 	$(MAKE) -C model model
 
 # what CI runs, as the README states
-ci: ci-signoff ci-place early
+ci: ci-signoff ci-place early check-cases
 
 ci-signoff:
 	signoff run signoff/vpf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/vpf_top.ci
@@ -33,6 +33,9 @@ ci-signoff:
 early: ci-place top-synth
 	signoff run signoff/vpf_bank.toml --early $(call flow_results,vpf_bank)/3_3_place_gp.odb --out build/signoff/vpf_bank.early
 	signoff run signoff/vpf_top.toml --early $(call flow_results,vpf_top)/1_2_yosys.v --out build/signoff/vpf_top.early
+
+# the project's checks on their bad inputs, each of which must fail as its case expects
+check-cases: handoff-case budget-cases liberty-case check-drc-attribution-cases
 
 # every level from a clean checkout to GDS, the full sign-off of each, then the project's own scripts; it takes
 # hours and runs outside CI

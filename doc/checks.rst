@@ -41,6 +41,26 @@ Logs and reports are written to ``build/checks``.
      - ``check_scan_enable.tcl``
      - ``scan_en`` reaches every ``pclk`` register within eleven ``clk`` cycles (9,999 ps), slow corner
      - the top's final netlist and SPEF, the bank's slow Liberty view
+   * - ``check-trunk``
+     - ``trunk_report.tcl``
+     - ``clk`` port to every bank clock pin at most 270 ps and within 20 ps of each other, slow corner, nominal; the fast corner is reported only
+     - the top's database (tree stage, global route or final with its SPEF), the bank's views
+   * - ``check-liberty``
+     - ``liberty_paths.tcl``, ``liberty_compare.tcl``
+     - slack of eight named paths through a bank's edge, read through the bank's Liberty view and in the flat session, within 20 ps, at each corner
+     - final netlists and SPEF of both levels, the bank's views
+   * - ``check-budget``
+     - ``budget_table.py``
+     - the bank's port budgets in ``signoff/vpf_bank.toml`` equal those of its constraints in each mode
+     - ``signoff/vpf_bank.toml``, the hand-off SDC of each mode
+   * - ``check-drc-attribution``
+     - ``drc_attribution.py``
+     - reports each DRC rule's markers in the banks' layouts, in the bank's own run, and in the top's own shapes; fails on an unparsed marker
+     - DRC markers of both full ``signoff run``, the top's DEF, the bank's LEF
+   * - ``handoff``
+     - ``handoff_views.tcl``, ``handoff_sdc.tcl``, ``handoff_check.tcl``
+     - every view of both levels present, not empty, and naming its design, corner or mode
+     - each level's ``6_final.odb`` of its release run
 
 ``make -k -j2 checks`` runs them all, two sessions at a time, and goes on past a failing check.
 Each target takes its inputs from make variables (``BANK_NETLIST``, ``TOP_NETLIST``, ``BANK_SPEF``, ``TOP_SPEF``, ``BANK_ODB``, ``TOP_ODB``, ``FLOORPLAN_ODB``, ``BENCH_OUT``), so that a check can be run on other files, and ``CHECK_CASE`` names a Tcl file that alters the input before it is judged.
@@ -50,7 +70,10 @@ Flat timing
 
 ``flat_timing.tcl`` times the whole design in one OpenSTA session for each mode and corner, because the bank's Liberty view leaves out the paths inside the bank and signoff times each level alone.
 The bank's final netlist is read as a module of the top's netlist, which instantiates it as ``u_bank0`` to ``u_bank7``.
-The bank's SPEF is read once for every copy with ``-path u_bankN``, then the top's SPEF, and OpenSTA joins each net that crosses a bank's edge from the two files.
+The bank's SPEF is read once for every copy with ``-path u_bankN``, then the top's SPEF.
+OpenSTA does not join the two sides of a net that crosses a bank's edge: the net keeps the top's parasitics and loses the bank's.
+On T18 with B16 the clock net from ``clock_buffer_tap3`` into banks 6 and 7 carries 18.9 fF in the top's SPEF and 12.1 fF a bank inside, and the flat session sees 19.3 fF, and bank 6's ``ret_valid`` driver sees 0.6 fF against 7.6 fF on the bank's side and 13.0 fF on the top's (``make check-liberty`` sessions).
+Flat slack on routes that cross a bank's edge, and the insertion to the banks' registers, are therefore optimistic by the delay of the missing wire, until the script joins the two sides.
 The constraints are ``flow/vpf_top.sdc`` with ``SIGNOFF_MODE`` set to the mode, and the bank's SRAMs get the 10% derate that the bank's own constraints give them.
 Clocks are propagated, and ``FLAT_CLOCKS=ideal`` keeps them ideal for a database without a tree.
 
