@@ -507,7 +507,7 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - top-route.rst
    * - T19c
      - ``vpf_top``
-     - snapshot after b06c790 (trunk of ``scripts/top_clock.tcl`` rebuilt), T18's placement, B16's routed views
+     - b7aa7cb (trunk rebuilt), T18's placement, B16's routed views
      - global route, no overflow; trunk 263.5 to 266.0 ps at SS
      - -33.7 (global route)
      - -97

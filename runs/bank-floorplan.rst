@@ -719,3 +719,97 @@ A full ``signoff run signoff/vpf_bank.toml`` on B16 (11 minutes) gave B15's verd
    SIGNOFF OPEN vpf_bank (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Its mutant check left survivors 23, 91, 92 and 107, as B15's did.
+
+Where B16's violations lie
+--------------------------
+
+B16's last pass left 3,844 violations, and 2,905 of them lie in a 20 by 40 um window at x 40 to 60 um and y 80 to 120 um, above the top left corner of the inner column's upper macro (``g_data[0]``, 48.4 to 81.6 um by 50.1 to 96.9 um).
+A further 143 lie in the channel between the macro columns at x 80 to 90 um and y 20 to 30 um, among the data macros' hold buffers.
+The window holds cells of ``u_table``, ``u_request`` and ``u_fill`` side by side: the 40 entries' keys (``entry_key``, 1,560 bits) and their stream and sequence fields run from the entries to the two one-hot selects of ``u_request`` (the entry to send) and ``u_fill`` (the entry that a fill names), and those selects sit at this corner, where the table's two arms meet.
+Of the nets named in the window's markers, ``entry_key`` bits are the most frequent (591), then the root nets of the entries' gated clocks (``clknet_0_u_table/g_entry[*].entry_clk``, 271), which carry the tree's double spacing.
+
+Cell utilization in 10 um bins is 45 to 62% in the window and 40 to 60% across the table, and pin density (12 to 15 pins a square micron) is no higher there than in bins that routed clean.
+The routed wires of B16 (``6_final.def``, length per 4 um bin against the tracks of each layer) fill 65 to 78% of M3's tracks over the whole table and M4 60 to 79%, while M5 holds 40 to 80% and M6 10 to 50%:
+
+.. list-table:: Share of track length used by B16's routed wires
+   :header-rows: 1
+
+   * - Layer
+     - Window at the macro corner
+     - Rest of the table
+     - Over the macros
+   * - M2
+     - 30 to 47%
+     - 25 to 40%
+     - 0
+   * - M3
+     - 68 to 78%
+     - 60 to 75%
+     - 0
+   * - M4
+     - 52 to 76%
+     - 50 to 79%
+     - 0
+   * - M5
+     - 46 to 81%
+     - 25 to 80%
+     - 0 to 10%
+   * - M6
+     - 40 to 71%
+     - 10 to 50%
+     - 25 to 50%
+
+A global route of B16's tree database at the platform's own 30% derating on every layer (a separate session) also ended with nothing over, but only after it took the double spacing off nine of the entries' clock nets (GRT-0273).
+Global routing therefore reports capacity that the detailed router cannot use over the table: the table's select buses and clock nets are close to the vertical capacity of M3 and M5 in the table's area, and the router converges last at the corner where both arms of the table meet the selects.
+
+Lower layers held back at global route (B17a)
+---------------------------------------------
+
+B17a took B16's tree database through global routing with M2 and M3 derated by 30%, M4 by 20% and M5 and M6 by 5% (``FLOW_VARIANT=b17a``, 10 threads, 18 minutes), to move the table's long nets up to M5 and M6.
+Demand moved up less than the derating allowed, and the router took the double spacing off nine of the entries' clock nets to leave nothing over:
+
+.. list-table:: Global route demand, B13 (10% on every layer) and B17a
+   :header-rows: 1
+
+   * - Layer
+     - B13
+     - B17a
+   * - M2
+     - 225,169
+     - 192,177
+   * - M3
+     - 342,696
+     - 297,452
+   * - M4
+     - 161,088
+     - 176,190
+   * - M5
+     - 115,449
+     - 160,825
+   * - M6
+     - 98,043
+     - 123,480
+
+The repair after it left setup at -384.2 ps, on a data net that the router sent round the table (``place6793`` to ``place6792``, 462.9 ps of wire at a slew of 1,381 ps), as B12 and B14 had.
+The run was stopped in its first detailed pass and the derating taken back out of ``flow/vpf_bank.grt.tcl``.
+With the placement unchanged, the global router can only detour the table's nets, so the wiring over the table has to be reduced or given more layers.
+
+More detailed passes on B16's guides (B17b)
+-------------------------------------------
+
+B17b ran the detailed router on B16's global route with the pass limit raised to 20 (``FLOW_VARIANT=b17b``, 11 threads), to see whether the bank converges when it is not stopped after four passes.
+The first four passes repeated B16's counts exactly, and the fifth and sixth went on slowly:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37297.
+   [INFO DRT-0199]   Number of violations = 13525.
+   [INFO DRT-0199]   Number of violations = 12119.
+   [INFO DRT-0199]   Number of violations = 3844.
+   [INFO DRT-0199]   Number of violations = 2815.
+       Completing 50% with 2193 violations.
+
+Each pass took 17 to 28 minutes.
+At about a quarter fewer violations a pass, the bank would still hold several hundred after ten passes, so it was stopped halfway through the sixth pass to free the machine for the top's detailed route (T19c).
+The violations left after the fifth pass are the same kinds as before (end-of-line keep-outs 1,114, shorts 796, metal spacing 458, cut spacing on V3 and V4 180), in the same window at the inner column's corner.
+The bank's detailed routing therefore stays stopped after four passes in ``flow/vpf_bank.mk`` until its floorplan or layers change: more routing layers over the table (M7, which the top now uses for its straps over the banks), or select logic that carries fewer of the table's bits to one place.
