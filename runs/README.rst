@@ -428,6 +428,28 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 3,844
      - 6,160
      - bank-floorplan.rst
+   * - B17a
+     - ``vpf_bank``
+     - snapshot after c624585 (M2 and M3 derated by 30%, M4 20%, M5 and M6 5%), B16's tree database
+     - global route, no overflow; stopped in the first detailed pass
+     - -384.2 (global route)
+     - -11,860
+     -
+     - 0
+     -
+     -
+     - bank-floorplan.rst
+   * - B17b
+     - ``vpf_bank``
+     - B16's global route, pass limit 20
+     - stopped in the sixth detailed pass (2,815 violations after the fifth)
+     -
+     -
+     -
+     - 0
+     - 2,815
+     -
+     - bank-floorplan.rst
    * - T12
      - ``vpf_top``
      - c5b08fa, T11's placement, views of B15's global route
