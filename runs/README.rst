@@ -538,3 +538,14 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      -
      - top-route.rst
+   * - T19d
+     - ``vpf_top``
+     - snapshot after f7cbf28 (spine balance with SLVT clock gates and loops of BUFx12f), T18's placement, B16's routed views
+     - global route stopped in hold repair (1,578 endpoints); tree stage 10,145 hold buffers
+     - -54.5 (global route, before hold repair)
+     - -513
+     - -88.3 before repair
+     - 0
+     -
+     -
+     - top-route.rst
