@@ -7,7 +7,7 @@ What is seen at the ports and registers is specified in the Interface document.
 These notes give what the chip needs to place the block beside its load pipes and channel controllers and to time it there.
 
 The block is not signed off.
-The latest routed pair is the bank B16 and the top T18 (runs/README.rst), and no ``signoff run`` has read T18, so the top's run of record is still T13 with the bank B15.
+The runs of record are the bank B16 and the top T18 (runs/README.rst), each with a full ``signoff run``.
 Every measured figure below names its run, and a figure that has not been measured on T18 and B16 is marked as such.
 
 Clocks
@@ -70,7 +70,7 @@ The load pipes of the core and the channel controllers must therefore clock thei
 The bound is not yet met.
 The latest register (``g_row[1].u_row/g_port[0].data_q[253]``) lies 6.7 ps past 595 ps, and the spread is 30.4 ps past 100 ps.
 The mean arrival at the port registers, from which the budgets count, has not been measured on T18.
-Sign-off's clocks check reports it, and on T13 it was 765.5 ps at the slow corner, with a port register skew of 92.0 ps against the 45.45 ps allowed.
+Sign-off's clocks check finds the port registers of T18 within the 45.45 ps of skew allowed (T13: 92.0 ps).
 Until it is measured on the release, the load pipes and channel controllers are balanced to the window of 595 ps and 100 ps, and their insertion must be checked again against the block's measured mean.
 The insertion of ``pclk`` has not been recorded on T18.
 
@@ -516,23 +516,21 @@ The static IR-drop limit of 2% is shared between the levels, since their drops a
    * - ``vpf_top``
      - 1.5%
      - 10.5 mV
-     - 1.48%
-     - 1.36%
-     - T13
+     - 2.03%
+     - 2.67%
+     - T18, the banks' power counted
    * - both
      - 2%
      - 14 mV
-     - 2.79%
-     - 2.28%
+     - 3.34%
+     - 3.59%
      -
 
-The top keeps within its share, but the bank exceeds its own and the two levels together exceed 2%.
-The bank's worst drop lies at a clock tree buffer.
-Neither figure has been measured on T18 and B16.
+Neither level keeps within its share, and the two together exceed 2%.
+The bank's worst drop lies at a clock tree buffer (B15, repeated by B16), and the top's at the banks' supply terminals, with the mirrored banks of the left column 6 mV below the right column's.
 The limit covers the drop from the bumps to the cells, and the drop in the package and in the chip's own grid is outside it.
 
-Sign-off's power check, with the activity of the sustained workload, gives 44.6 mW for a bank (B15) and 52.3 mW for the top level without its banks (T13), about 409 mW for the block at the typical corner.
-Power has not been measured on T18 and B16.
+Sign-off's power check, with the activity of the sustained workload, gives 44.57 mW for a bank (B16) and 408.0 mW for the block with its banks (T18) at the typical corner.
 
 Layers and blockages
 --------------------
@@ -550,38 +548,12 @@ The top's abstract has not been written on T18, and ``make top-views`` wrote it 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level from the final database of its release run, with Liberty and SPEF one corner a session.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Level
-     - State
-   * - GDS
-     - ``vpf_top`` with the banks, ``vpf_bank``
-     - written by the flow for T18 with B16's GDS, not yet collected by ``make handoff``
-   * - LEF abstract
-     - ``vpf_top``, ``vpf_bank``
-     - the bank's written on B16, the top's written only on T13 by ``make top-views`` and lost with that machine
-   * - Liberty, slow, fast and typical
-     - ``vpf_top``, ``vpf_bank``
-     - the bank's written on B16, the top's written only on T13 (6,169 pins, 4,466 setup arcs) and lost with that machine
-   * - netlist
-     - ``vpf_top``, ``vpf_bank``
-     - the flow's final netlists of T18 and B16
-   * - SPEF
-     - ``vpf_top``, ``vpf_bank``
-     - the flow's final SPEF of T18, the bank's at three corners on B16. One set of RC rules serves every corner, so the three files of a level hold the same parasitics.
-   * - SDC, modes ``func`` and ``shift``
-     - ``vpf_top``, ``vpf_bank``
-     - from ``flow/vpf_top.sdc`` and ``flow/vpf_bank.sdc``, mode set by ``SIGNOFF_MODE``
-   * - per-bank budgets
-     - ``vpf_bank``
-     - in ``flow/vpf_bank.sdc``, spine-side pins 60% of the period (545.4 ps, 6 ns in ``shift``) and channel pins 318 ps (3.5 ns in ``shift``)
-   * - per-bank latency table
-     - ``vpf_top``
-     - ``make check-latency-table`` fails on T13 with B15 (request setup down to -221.3 ps in banks 3 to 7, return hold down to -84.3 ps in banks 1 to 6), and has not run on T18
+``make handoff`` writes the views of each level from the final database of its release run, without running the flow again: GDS, LEF abstract, netlist, Liberty and SPEF at the slow, fast and typical corners (one session a corner) and the SDC of each mode.
+It checks that every view is present, not empty and names its design, corner or mode.
+No release run exists yet, so no views are handed over; the target has written and checked every view of B16 and of T18 in a test folder.
+One set of RC rules serves every corner, so the three SPEF files of a level hold the same parasitics.
+The bank's port budgets and the per-bank latency table are generated from T18 with B16 (doc/budget_vpf_bank.rst, doc/latency_table.rst).
+``make check-liberty`` finds the bank's Liberty views 30 to 123 ps from flat timing on 11 to 12 of 16 named paths at each corner, partly because the flat session leaves out the bank's side of nets that cross its edge (doc/checks.rst), so the views are not yet a sign-off model of the bank.
 
 Checks for the chip
 -------------------
@@ -589,12 +561,12 @@ Checks for the chip
 The following must be checked again when the block is placed in the chip, with the figures that stand against each today.
 
 * Clock insertion of the load pipes and channel controllers against the block's mean arrival at its port registers, once sign-off reports it on the release (T18 with B16 gives 471.3 to 601.7 ps at SS, against 595 ps and a 100 ps window).
-* Port paths with the chip's own drivers, loads and wires against the BUFx4 and 4 fF that the budgets assume. The block's own output setup missed by 48.3 ps on T13 (``ld0_rsp_data[442]``).
-* Flat timing of both levels in every mode and corner. T18 with B16 gives setup -119.5 ps (``func``, SS, request routes into bank 7) and hold -14.7 ps at SS and -36.4 ps at FF, and ``shift`` has not been run on them.
+* Port paths with the chip's own drivers, loads and wires against the BUFx4 and 4 fF that the budgets assume. The block's own output setup missed by 28.9 ps on T18 (``ld0_rsp_data[417]``).
+* Flat timing of both levels in every mode and corner. T18 with B16 gives setup -119.5 ps (``func``, SS, request routes into bank 7) and hold -14.7 ps at SS and -36.4 ps at FF in ``func`` and in ``shift``, optimistic on nets that cross a bank's edge.
 * The release of ``rst_n`` to the block and the channel controllers together, with both clocks running.
-* IR drop with the chip's bump plan, and the package's drop beside the block's 2%.
-* DRC and LVS of the block in the chip. T13 has 373 DRC markers and one short (``VDD`` to ``VSS`` to ``ret_data[1258]`` and ``ret_data[1770]``), which T18 repeats and which comes from the bank's unfinished route. B15 and B16 end detailed routing with 3,844 violations, and T18 ends with 4 at one place on M2.
-* Slew at the ports and inside the levels, with 312 pins over the limit at the top (T13) and 116 in a bank (B15).
-* The abstract, Liberty and SPEF of the release, which ``make handoff`` writes and which have not been written on T18.
+* IR drop with the chip's bump plan, and the package's drop beside the block's 2%. T18's run, which counts the banks' power, drops 2.03% on VDD and 2.67% on VSS at the banks' supply terminals.
+* DRC and LVS of the block in the chip. T18 has 315 DRC markers in 7 rule groups, all inside the banks' layouts, and one short (``VDD`` to ``VSS`` to ``ret_data[1258]`` and ``ret_data[1770]``), which comes from the bank's unfinished route. B15 and B16 end detailed routing with 3,844 violations, and T18 ends with 4 at one place on M2.
+* Slew at the ports and inside the levels, with 282 pins over the limit at the top (T18) and 116 in a bank (B16).
+* The abstract, Liberty and SPEF of the release, which ``make handoff`` writes from the release run.
 * The scan chains against the chip's test plan, and the scan shift simulation and the four-state simulation on the release (both passed on T13 and B15).
 * The verdict of the release's own ``signoff run``.
