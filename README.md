@@ -9,7 +9,7 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own checks pass.
 The runs of record are the bank's B16 and the top's T18, both from the flow of commit 5a38fea (RTL frozen at 00fd85e); their full `signoff run` results are in runs/bank-floorplan.rst and runs/top-route.rst, and runs/README.rst lists every run with its commit.
-B16 is routed with 3,844 detailed-route violations left after four passes and ends SIGNOFF OPEN; T18 is routed on B16's views with 4 violations left and ends SIGNOFF FAIL: setup -72.0 ps, every failing DRC marker and the one LVS short inside the banks' layouts, the static drop over its share now that the banks' power counts, and the macros check waiting on the bank's abstract.
+B16 is routed with 3,844 detailed-route violations left after four passes and ends SIGNOFF OPEN; T18 is routed on B16's views with 4 violations left and ends SIGNOFF FAIL: setup -72.0 ps, every failing DRC marker and the one LVS short inside the banks' layouts, the static drop over its share now that the banks' power counts, and the macros check, since T18's database holds the bank's global-route abstract that T17's placement carried.
 T18's full `signoff run` used the sign-off configuration of commit 0f89072 and B16's used that of 5a38fea; the project checks name their runs in the table.
 The rebuilt clock trunk (commit b7aa7cb, run T19c) is judged at global route only.
 
@@ -64,7 +64,7 @@ Open, each with its figure in signoff/pending:
 - Clock: insertion 601.7 ps against 595 ps and spread 130.4 ps against 100 ps (T18 with B16). The rebuilt trunk (T19c) meets 270 ps at global route and is being routed; the spine is balanced to the banks at the slow corner only, and padding cannot balance it at the fast corner too (T19d), so the top's tree stage still inserts about 13,000 hold buffers on the banks' fill inputs.
 - Electrical: 282 pins over the slew limit at the top (T18), 116 in a bank (B16); clock slew 78.6 ps on 2 top pins and 73.6 ps on 10 bank pins against 60 ps.
 - Static drop: bank 1.31% against 0.5%; top 2.03% against 1.5%, at the banks' supply terminals.
-- The top's macros check (abstract not swapped on T18), its 4 router violations (no ECO run on T18), and the levels check, which waits on the bank.
+- The top's macros check (T18 holds the bank's global-route abstract, and the swap refuses it because 96 edge strips were not blocked while routing), its 4 router violations (no ECO run on T18), and the levels check, which waits on the bank.
 - `make signoff` has not run end to end as one command, and no release is made: there is no release run, so `make handoff` has written its views only in a test on B16 and T18, the budgets and the per-bank table are generated from T18 with B16, and `make check-liberty` finds the bank's views 30 to 123 ps from flat timing.
 - The plan's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3; the trunk is three times the minimum width.
 - Weaknesses listed in runs/ and tb/README.rst: flat timing drops the bank's side of nets across a bank's edge; spine assertions are disabled under reset; surviving mutants are argued, not proved.
