@@ -158,6 +158,11 @@ The top's trunk (``scripts/top_clock.tcl``) is described under Trunk above.
 The flow estimates every clock net as M5 at that point and includes the 5% late derate, so its own figures for the bank pins run later than the trunk's.
 In T19c it gives 354.8 to 358.6 ps at the bank pins and pads the branches to 599.8 ps, where T18 gave 431.5 to 457.0 ps and 686.0 ps.
 
+The balance holds at the slow corner only.
+From the point where a spine branch leaves its row, the banks' side (tap, bank pin and the bank's own tree, whose stages carry 30 um of wire each) keeps 0.72 of its slow delay at the fast corner, and the spine's side, almost all cell delay, keeps 0.63.
+The spine's registers therefore arrive 22 to 35 ps before the banks' at FF (T19c at the tree stage and global route, T18 routed), and the channel inputs, whose budgets count from the spine's mean arrival, reach every ``ch_fill_data`` bit early: the top's tree stage inserts about 13,000 hold buffers there (T18 15,083, T19c 13,346).
+No delay cell of the kit keeps more than 0.66 of its slow delay, and padding with wire loops (T19d) cut the hold buffers to 10,145 but broke hold at global route, so the fast-corner balance needs the spine's own tree to scale as the bank's does and stays open.
+
 ``make check-trunk`` (``scripts/trunk_report.tcl``) reports the trunk in one session a corner, SS and FF.
 For each net from the port to the bank pins it gives the driver, the number of loads on the way to the banks, the span of its pins, its routed or global-route length by layer, its capacitance, the driver's delay, the wire's delay and the slews, then each bank pin's arrival, the latest and the spread.
 It fails when a bank pin arrives later than 270 ps at SS or the pins spread over more than 20 ps at SS, and when the database, a bank pin or a length report is missing or cannot be read.
