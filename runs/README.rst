@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, top_route_t13.png T13's, top_route_t18.png T18's, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -530,12 +530,12 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - T19c
      - ``vpf_top``
      - b7aa7cb (trunk rebuilt), T18's placement, B16's routed views
-     - global route, no overflow; trunk 263.5 to 266.0 ps at SS
-     - -33.7 (global route)
-     - -97
-     - +10.0
+     - GDS after eight detailed passes, 0 violations; trunk 254.5 to 268.0 ps at SS routed; flat timing with B16, no ``signoff run``
+     - -111.7 (flat, extracted)
+     - -17,463
+     - -16.3 (SS), -33.6 (FF)
      - 0
-     -
+     - 0
      -
      - top-route.rst
    * - T19d
