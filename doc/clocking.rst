@@ -163,6 +163,9 @@ From the point where a spine branch leaves its row, the banks' side (tap, bank p
 The spine's registers therefore arrive 22 to 35 ps before the banks' at FF (T19c at the tree stage and global route, T18 routed), and the channel inputs, whose budgets count from the spine's mean arrival, reach every ``ch_fill_data`` bit early: the top's tree stage inserts about 13,000 hold buffers there (T18 15,083, T19c 13,346).
 No delay cell of the kit keeps more than 0.66 of its slow delay, and padding with wire loops (T19d) cut the hold buffers to 10,145 but broke hold at global route, so the fast-corner balance needs the spine's own tree to scale as the bank's does and stays open.
 
+Routed and extracted, T19c's trunk reaches the bank pins at 254.5 to 268.0 ps at SS (spread 13.5 ps) and 200.9 to 214.3 ps at FF, and with B16 the clock reaches every register in 432.0 to 558.4 ps at SS (spread 126.5 ps) and 324.6 to 411.0 ps at FF (spread 86.4 ps).
+The spine's registers stand 30 to 40 ps after the banks' at SS, because the branches are padded to the flow's estimate of the banks' registers (599.8 ps), which runs later than the routed banks.
+
 ``make check-trunk`` (``scripts/trunk_report.tcl``) reports the trunk in one session a corner, SS and FF.
 For each net from the port to the bank pins it gives the driver, the number of loads on the way to the banks, the span of its pins, its routed or global-route length by layer, its capacitance, the driver's delay, the wire's delay and the slews, then each bank pin's arrival, the latest and the spread.
 It fails when a bank pin arrives later than 270 ps at SS or the pins spread over more than 20 ps at SS, and when the database, a bank pin or a length report is missing or cannot be read.

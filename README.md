@@ -11,7 +11,7 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at both lev
 The runs of record are the bank's B16 and the top's T18, both from the flow of commit 5a38fea (RTL frozen at 00fd85e); their full `signoff run` results are in runs/bank-floorplan.rst and runs/top-route.rst, and runs/README.rst lists every run with its commit.
 B16 is routed with 3,844 detailed-route violations left after four passes and ends SIGNOFF OPEN; T18 is routed on B16's views with 4 violations left and ends SIGNOFF FAIL: setup -72.0 ps, every failing DRC marker and the one LVS short inside the banks' layouts, the static drop over its share now that the banks' power counts, and the macros check, since T18's database holds the bank's global-route abstract that T17's placement carried.
 T18's full `signoff run` used the sign-off configuration of commit 0f89072 and B16's used that of 5a38fea; the project checks name their runs in the table.
-The rebuilt clock trunk (commit b7aa7cb, run T19c) is judged at global route only.
+The rebuilt clock trunk (commit b7aa7cb) is routed in T19c, T18's placement taken to GDS again with 0 detailed-route violations; no `signoff run` has read T19c, so its figures stand beside the runs of record.
 
 ## Targets and results
 
@@ -21,9 +21,9 @@ Figures name their run; the table holds the runs of record unless a later run is
 |---|---|---|---|
 | bank routed, extracted, every mode and corner | setup and hold met, routed clean | setup -38.0 ps, hold -2.6 ps; 3,844 detailed-route violations after four passes (2,815 after five, B17b) | `signoff run` on B16 |
 | top routed, extracted, every mode and corner | setup and hold met, routed clean | setup -72.0 ps (981 endpoints), output setup -28.9 ps, hold -3.9 ps (1 endpoint, FF); 4 violations at one place on M2 | `signoff run` on T18 |
-| flat timing across both levels, extracted | every mode and corner met | setup -119.5 ps, hold -14.7 ps (SS) and -36.4 ps (FF) in `func`, the same hold in `shift`; optimistic where a net crosses a bank's edge (doc/checks.rst) | `make check-flat-timing`, T18 with B16 |
-| clock insertion to every flip-flop and SRAM | at most 595 ps, spread 100 ps | 471.3 to 601.7 ps at SS, spread 130.4 ps | `make check-clock-insertion`, T18 with B16 |
-| clock trunk, `clk` port to every bank pin | at most 270 ps, within 20 ps, SS | T18 routed 315.3 to 333.3 ps; T19c at global route 263.5 to 266.0 ps | `make check-trunk` |
+| flat timing across both levels, extracted | every mode and corner met | T18: setup -119.5 ps, hold -14.7 ps (SS) and -36.4 ps (FF) in `func`, the same hold in `shift`; T19c: setup -111.7 ps, hold -16.3 ps and -33.6 ps in `func`; optimistic where a net crosses a bank's edge (doc/checks.rst) | `make check-flat-timing`, T18 and T19c with B16 |
+| clock insertion to every flip-flop and SRAM | at most 595 ps, spread 100 ps | T18: 471.3 to 601.7 ps at SS, spread 130.4 ps; T19c: 432.0 to 558.4 ps, spread 126.5 ps | `make check-clock-insertion`, T18 and T19c with B16 |
+| clock trunk, `clk` port to every bank pin | at most 270 ps, within 20 ps, SS | T18 315.3 to 333.3 ps; T19c 254.5 to 268.0 ps, spread 13.5 ps (routed, extracted, nominal) | `make check-trunk` |
 | hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on T18 |
 | prefetch loop, testbench | at most 8 cycles | 6 | `signoff run` on T18 |
 | hits per cycle, sustained workload | at least 1.9 | 2.00 | `signoff run` on T18 |
@@ -61,7 +61,7 @@ Open, each with its figure in signoff/pending:
 
 - Bank routing: B16 stops after four detailed passes with 3,844 violations at the corner where the in-flight table's select buses meet; more passes converge slowly (B17b: 2,815 after five) and heavier global-route derating detours nets (B17a), so the bank needs more routing layers over the table or less select wiring there (runs/bank-floorplan.rst). The bank's DRC markers, its shorts and the top's single LVS short come from this route.
 - Timing after extraction: bank setup -38.0 ps and hold -2.6 ps (B16); top setup -72.0 ps, output setup -28.9 ps, hold -3.9 ps (T18); flat setup -119.5 ps and hold -36.4 ps (T18 with B16), optimistic on nets across a bank's edge.
-- Clock: insertion 601.7 ps against 595 ps and spread 130.4 ps against 100 ps (T18 with B16). The rebuilt trunk (T19c) meets 270 ps at global route and is being routed; the spine is balanced to the banks at the slow corner only, and padding cannot balance it at the fast corner too (T19d), so the top's tree stage still inserts about 13,000 hold buffers on the banks' fill inputs.
+- Clock: insertion spread 126.5 ps against 100 ps with the rebuilt trunk (T19c with B16; T18: 130.4 ps and a latest register at 601.7 ps against 595 ps). The spine is balanced to the banks at the slow corner only, to an estimate that runs late, and padding cannot balance it at the fast corner too (T19d), so the top's tree stage still inserts about 13,000 hold buffers on the banks' fill inputs.
 - Electrical: 282 pins over the slew limit at the top (T18), 116 in a bank (B16); clock slew 78.6 ps on 2 top pins and 73.6 ps on 10 bank pins against 60 ps.
 - Static drop: bank 1.31% against 0.5%; top 2.03% against 1.5%, at the banks' supply terminals.
 - The top's macros check (T18 holds the bank's global-route abstract, and the swap refuses it because 96 edge strips were not blocked while routing), its 4 router violations (no ECO run on T18), and the levels check, which waits on the bank.
