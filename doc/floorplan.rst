@@ -419,12 +419,12 @@ At the first estimate a bank draws 12 + 2 + 9.9 = 23.9 mW (34 mA) over 17,400 um
    * - M8
      - horizontal
      - 1.6
-     - 10
+     - 5 (10 up to T18)
      - 0.40
    * - M9
      - vertical
      - 1.6
-     - 10
+     - 5 (10 up to T18)
      - 0.40
 
 The technology LEF carries no resistance.
@@ -514,7 +514,20 @@ It is 0.2 mV, counted here in the top's column.
      - 1.36%
      - 1.5%
      - T13
+   * - ``vpf_top``, each bank at its own run's power
+     - 408.0 mW
+     - 2.03%
+     - 2.67%
+     - 1.5%
+     - T18
 
 The block draws about 8 x 44.6 + 52.3 = 409 mW, twice the first estimate.
 The top keeps within its share, but the bank exceeds its own, and the two worst drops add to 2.79% on VDD against the 2% limit.
 The bank's worst drop lies at a clock tree buffer (``clkbuf_1_0__f_clk``), not at the average current that the first estimate used, so the bank's grid and the placement of its large tree buffers must be designed for such hot spots.
+
+Both grids were then changed at the causes that the measured runs showed (runs/bank-floorplan.rst, B20, and runs/top-route.rst, where the top's static drop arises):
+
+- In the bank, the rows resume beside each macro's halo several microns from the first regular strap pair, and the tree's largest buffers stood on those stubs and in pairs on one rail. ``flow/vpf_bank.pdn.tcl`` adds an M5 pair within the first micron of rows beside every macro edge that left a stub longer than 1.5 um, ``flow/vpf_bank.rails.tcl`` gives each large clock cell a rail span of its own, centred on a supply pair, and the tag macro's own M5 straps are 0.216 um wide. On B16's placement these take the bank's estimate from 1.31% and 0.92% to 0.42% and 0.43%.
+- At the top, the check feeds each bank at the middle of its M6 pins, a line down the bank's centre, which fell midway between two of the top's M7 pairs in the mirrored column, and the VSS bumps stand 18 to 32 um from those lines. ``flow/vpf_top.pdn.tcl`` adds an M7 strap of each net over each bank's centre where the regular ones miss it, and halves the pitch of M8 and M9, which carry no signals. On T18's database these take the top's estimate from 2.03% and 2.67% to 1.15% and 1.19%.
+
+The estimates are OpenROAD's ``analyze_power_grid`` run in a scratch session with the check's powers, feed points and resistances, which gave the checks' own 1.31% and 2.03% on the grids as built; the runs' own figures are in runs/.

@@ -43,9 +43,19 @@ define flow_views
 endef
 flow_bank_views = $(call flow_views,vpf_bank,$(1))
 
-# routed, filled and streamed
+# routed, repaired on its extracted parasitics by the ECO stage (scripts/eco_route.tcl, which writes 6_1_fill.odb in
+# place of the flow's fill step), then reported and streamed; after a stop the ECO runs again only if the route is
+# newer than its result
+define flow_final
+	$(call flow_orfs,$(1),route)
+	if [ ! -f $(call flow_results,$(1))/6_1_fill.odb ] || \
+	  [ $(call flow_results,$(1))/5_route.odb -nt $(call flow_results,$(1))/6_1_fill.odb ]; then \
+	  $(call flow_run,$(1),eco_route.tcl,6_1_eco); fi
+	$(call flow_orfs,$(1),finish)
+endef
+
 bank-final:
-	$(call flow_orfs,vpf_bank,finish)
+	$(call flow_final,vpf_bank)
 
 bank-views: bank-final
 	$(call flow_bank_views)
@@ -95,9 +105,9 @@ top-floorplan:
 top-place:
 	$(call flow_orfs,vpf_top,place)
 
-# the top from synthesis to its GDS, on the bank's routed views
+# the top from synthesis to its GDS, on the bank's routed views, with the same ECO stage
 top-final:
-	$(call flow_orfs,vpf_top,finish)
+	$(call flow_final,vpf_top)
 
 # the top's views in the flow's results, one corner a session as the bank's are
 top-views:

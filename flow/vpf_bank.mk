@@ -45,8 +45,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/vpf_bank.pdn.tcl
 # placement
 # At the shared density of 0.55 the placer packed the control strip west of the macros to 60 to 80% and left
 # the bands north and south of the macro columns empty, and global routing overflowed there. A lower target
-# spreads the logic over those bands.
-export PLACE_DENSITY = 0.45
+# spreads the logic over those bands. At 0.45 (B16) it still packed the in-flight table's west half to 45 to 55%
+# and left the rows east of x = 100 um at 9 to 17%, and the detailed router did not finish over the table; the
+# rows outside the macros hold 34.5% of standard cells at placement, and 0.38 spreads the table over all of them
+# (runs/bank-floorplan.rst, B18 and B20).
+export PLACE_DENSITY = 0.38
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
 # the in-flight table's cells padded in every detailed placement (placement, tree, repair at global route)
 export TABLE_PADDING_TCL = $(PROJECT_ROOT)/flow/vpf_bank.padding.tcl
@@ -73,9 +76,9 @@ export BANK_SDC = $(PROJECT_ROOT)/flow/vpf_bank.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vpf_bank.grt.tcl
-# detailed routing stops after its fourth pass, as B15's did (3 hours 35 minutes on 11 threads; the stock 64 passes
-# would run for most of a day); runs/bank-floorplan.rst, B15
-export DETAILED_ROUTE_END_ITERATION ?= 3
+# Detailed routing runs with no pass limit until its route is clean. With the table spread over the free rows (B20)
+# it ended clean after sixteen passes (35,726 violations after the first, 1,266 after the fourth, 232 after the
+# tenth), in 3 hours 29 minutes on 14 threads (runs/bank-floorplan.rst, B20).
 # Global routing hands any edge still over after ten congestion iterations to the detailed router instead of
 # stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -15,12 +15,68 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
+# Straps at the macros' edges
+# The rows stop at each macro's halo, and where the last regular strap pair falls inside the halo, the rail's end
+# was up to 5 um from its first via stack. The tree builder put its root and the macros' clock buffers there, in
+# the channel between the macro columns, and B16's worst static drop (1.31% on VDD, 0.92% on VSS) sat on such a
+# stub at the channel's west end. A pair here, within the first microns of rows beside the halo, ends every stub
+# at a stack (1.31% to 0.59% on VDD, estimated on B16's placement; runs/bank-floorplan.rst, B20). Regular pairs
+# lie at 0.24 um (VSS) and 0.432 um (VDD) from the core's edge, every 5.4 um, as pdngen draws them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::vpf_core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set macro_halo 1.0
+proc vpf_clear_of_straps {x} {
+    foreach phase {0.24 0.432} {
+        set k [expr {round(($x - $::vpf_core_left - $phase) / 5.4)}]
+        if {abs($x - ($::vpf_core_left + $phase + 5.4 * $k)) < 0.3} { return 0 }
+    }
+    return 1
+}
+# a regular pair lies wholly within lo to hi
+proc vpf_pair_within {lo hi} {
+    set k [expr {int(ceil(($lo - $::vpf_core_left - 0.24) / 5.4))}]
+    return [expr {$::vpf_core_left + 0.24 + 5.4 * $k + 0.312 <= $hi}]
+}
+set edge_pairs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set east [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    set west [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    foreach {edge dir} [list $east 1 $west -1] {
+        if {$edge <= $::vpf_core_left + 0.5 || $edge >= $core_right - 0.5} continue
+        if {$dir > 0 && [vpf_pair_within $edge [expr {$edge + 1.5}]]} continue
+        if {$dir < 0 && [vpf_pair_within [expr {$edge - 1.5}] $edge]} continue
+        foreach depth {0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0} {
+            set vdd [expr {$edge + $dir * $depth - ($dir < 0 ? 0.12 : 0)}]
+            set vss [expr {$vdd + $dir * 0.35}]
+            if {[vpf_clear_of_straps $vdd] && [vpf_clear_of_straps $vss] &&
+                [vpf_clear_of_straps [expr {$vdd + 0.12}]] && [vpf_clear_of_straps [expr {$vss + 0.12}]]} {
+                lappend edge_pairs [list $vdd $vss]
+                break
+            }
+        }
+    }
+}
+# pdngen draws a strap 0.06 um west of its offset
+foreach pair [lsort -unique $edge_pairs] {
+    lassign $pair vdd vss
+    puts [format "vpf_bank grid: edge straps, VDD at %.3f um, VSS at %.3f um" $vdd $vss]
+    add_pdn_stripe -grid bank -layer M5 -width 0.12 -pitch 5.4 -offset [format %.3f [expr {$vdd + 0.06 - $::vpf_core_left}]] \
+        -number_of_straps 1 -nets VDD
+    add_pdn_stripe -grid bank -layer M5 -width 0.12 -pitch 5.4 -offset [format %.3f [expr {$vss + 0.06 - $::vpf_core_left}]] \
+        -number_of_straps 1 -nets VSS
+}
+
 # tag macro
 # The tag macro is 8.36 um wide, so at the bank's 5.4 um pitch one M5 strap of each net crossed its rails and
 # carried all of its current (B9: 1.78% static drop at its supply pins). Straps of its own at 1.08 um put eight
-# of each net over it.
+# of each net over it. At the kit's second M5 width (0.216 um) they take its drop from 0.51% to 0.43% on VSS
+# (an estimate on B16's placement with the straps at the macro edges; runs/bank-floorplan.rst, B20).
 define_pdn_grid -name tag -voltage_domains CORE -macro -cells fakeregfile_128x64 -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid tag -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid tag -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid tag -layers {M4 M5}
 add_pdn_connect -grid tag -layers {M5 M6}
 

@@ -51,6 +51,9 @@ foreach iterm $::sram_clock_pins {
     puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
 }
 
+# large clock cells apart on the supply rails
+source $::env(PROJECT_ROOT)/flow/vpf_bank.rails.tcl
+
 # chains ordered by clock leaf
 # Stitched by location before the tree, neighbouring flip-flops sat on different leaves, and half of the hold
 # buffers (3,373 of 7,073 in B11) lay on shift paths. Ordered by leaf, only the hops between leaves see the skew.

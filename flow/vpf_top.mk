@@ -76,9 +76,8 @@ export BANK_CLOCK_LATENCY = 243
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/top_route.tcl
-# at most eight detailed passes, as T13 had (it ended clean after seven: 3 hours 42 minutes on 12 threads);
-# runs/top-route.rst, T13
-export DETAILED_ROUTE_END_ITERATION ?= 7
+# The detailed router runs until its route is clean, with no pass limit: T19c, with the rebuilt trunk, ended clean
+# after eight passes (runs/top-route.rst, T19c routed).
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/vpf_top.layer_rc.tcl

@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +448,39 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      - 0
      - 2,815
+     -
+     - bank-floorplan.rst
+   * - B18
+     - ``vpf_bank``
+     - snapshot after 03887a4 (``PLACE_DENSITY=0.38``), B16's netlist and floorplan
+     - stopped in the third detailed pass (9,263 violations after the second)
+     - +0.1 (global route)
+     - 0
+     - +3.9
+     - 0
+     - 9,263
+     -
+     - bank-floorplan.rst
+   * - B19
+     - ``vpf_bank``
+     - snapshot after 03887a4 (``PLACE_DENSITY=0.40``, routability mode), B16's netlist and floorplan
+     - stopped in the second detailed pass (33,312 after the first)
+     - +0.2 (global route)
+     - 0
+     - +8.5
+     - 0
+     - 33,312
+     -
+     - bank-floorplan.rst
+   * - B20
+     - ``vpf_bank``
+     - snapshot after 03887a4 (density 0.38, M5 pairs at the macro edges, tag straps 0.216 um, clock cells apart on the rails), B16's netlist and floorplan up to the tap cells
+     - detailed routing, clean after sixteen passes (pass limit 24 on the command line, not reached)
+     - +0.2 (global route)
+     - 0
+     - +2.6
+     - 0
+     - 0
      -
      - bank-floorplan.rst
    * - T12

@@ -813,3 +813,146 @@ Each pass took 17 to 28 minutes.
 At about a quarter fewer violations a pass, the bank would still hold several hundred after ten passes, so it was stopped halfway through the sixth pass to free the machine for the top's detailed route (T19c).
 The violations left after the fifth pass are the same kinds as before (end-of-line keep-outs 1,114, shorts 796, metal spacing 458, cut spacing on V3 and V4 180), in the same window at the inner column's corner.
 The bank's detailed routing therefore stays stopped after four passes in ``flow/vpf_bank.mk`` until its floorplan or layers change: more routing layers over the table (M7, which the top now uses for its straps over the banks), or select logic that carries fewer of the table's bits to one place.
+
+Spreading the table over the free rows (B18, B19)
+-------------------------------------------------
+
+B16's routed congestion map (``final_congestion``) is hot over the west half of the table, where the violations lie, and cool over the rows east of x = 100 um and north of the outer column, which the logic does not reach.
+The rows outside the macros and their halos hold 15,540 um2, of which B16's placement filled 34.5% (5,369 um2 of standard cells), yet ``PLACE_DENSITY`` 0.45 let the placer pack the table's west half to 45 to 55% in 20 um bins and leave the east column at 9 to 17% (``3_3_place_gp.odb``).
+A target nearer the average spreads the same logic over the free rows, and with it the table's select wiring.
+
+B18 ran B16's synthesized netlist and floorplan through placement, the tree and global routing with ``PLACE_DENSITY=0.38`` on the command line (``FLOW_VARIANT=b18``, 7 threads), and B19 the same with 0.40 and the placer's routability mode (``GPL_ROUTABILITY_DRIVEN=1``), which at 0.55 had inflated the cells at the macros' pin edges until the placer diverged and here finished with 2.7% of inflation.
+Both spread the table evenly (cell area in 20 um bins, global placement):
+
+.. code-block:: text
+
+   bins, y from 80 um       x 0   20   40   60   80  100  120 um
+   B16  y 140 to 160        30   44   43   42   43   25    1
+        y 120 to 140        43   44   45   38   42   36    9
+        y 100 to 120        43   45   41   36   41   42   17
+   B18  y 140 to 160        37   38   37   41   36   35   29
+        y 120 to 140        37   36   39   36   34   34   33
+        y 100 to 120        38   39   37   31   33   36   34
+
+Both met setup and hold at global routing with no overflow (worst setup slack +0.1 and +0.2 ps, hold +3.9 and +8.5 ps), and the tree stage's hold repair, which started from fewer misses (TNS -35.4 ns against B16's -50.7 ns), inserted 1,609 hold buffers in B18 against B16's 5,247.
+Their detailed routes ran side by side on 7 threads each:
+
+.. list-table:: Detailed routing violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - B16
+     - B18 (0.38)
+     - B19 (0.40, routability)
+   * - 1
+     - 37,297
+     - 32,430
+     - 33,312
+   * - 2
+     - 13,525
+     - 9,263
+     - stopped
+   * - 3
+     - 12,119
+     - stopped
+     -
+   * - 4
+     - 3,844
+     -
+     -
+
+B19 was stopped in its second pass and B18 in its third, to give B20 the machine; B18's second pass came 32% under B16's, and B19's first 11% under.
+
+The bank's static drop at its cause (B20)
+-----------------------------------------
+
+B16's ``ir`` check found 1.31% on VDD and 0.92% on VSS against the bank's 0.5% share, at ``clkbuf_1_0__f_clk`` (83.59, 89.91 um).
+Its voltage file (``ir/VDD.voltage.csv``) puts 133 cells over 0.5%, in six places, each where several of the tree's BUFx24 buffers stand together: at the west end of the channel between the macro columns (x 82.7 to 86), beside the tag macro's east edge, beside the inner column's west edge, and in pairs on one rail elsewhere.
+The clock cells draw 20 to 48 uW each in the check's power (the data macros about 8 mW, a logic cell about 1 uW), and a rail reaches the M5 straps through one via stack every 5.4 um.
+Where the rows resume beside a macro's halo, the last regular strap pair falls inside the halo, so the rail ran up to 5.1 um from its end to its first stack (x 82.634 to 87.78 um at the channel's west end), and the tree builder had put its root and the macros' clock buffers on that stub.
+
+Three changes were judged one at a time by running OpenROAD's ``analyze_power_grid`` in a scratch session on B16's final database with the grid drawn again, B16's instance powers from its sign-off run and the check's feed points and resistances; on B16's own grid the session gave the check's 1.31% exactly:
+
+.. list-table:: Static drop estimated on B16's database (% of 0.7 V)
+   :header-rows: 1
+
+   * - Change
+     - VDD
+     - VSS
+     - Worst point
+   * - none (B16's grid, drawn again)
+     - 1.31
+     - 0.92
+     - ``clkbuf_1_0__f_clk``, the channel's west end
+   * - an M5 pair inside the rows beside every macro edge that left a stub longer than 1.5 um (five edges)
+     - 0.59
+     - 0.55
+     - ``clkbuf_4_0_0_clk_regs`` and ``clkbuf_4_1_0_clk_regs``, two BUFx24 on one rail at 15.9, 36.5 um
+   * - and each large clock cell centred on a supply pair in a rail span of its own
+     - 0.49
+     - 0.51
+     - the tag macro's own pins (13.25, 81.79 um)
+   * - and the tag macro's own M5 straps at the kit's next width, 0.216 um
+     - 0.42
+     - 0.43
+     - the tag macro's pins
+
+The three are in the committed flow: the edge pairs in ``flow/vpf_bank.pdn.tcl``, which finds the edges from the placed macros, the rail spacing in ``flow/vpf_bank.rails.tcl``, sourced after the tree by ``flow/vpf_bank.post_cts.tcl`` (it moves each BUFx24, clock gate and clock inverter by pairs of rows or whole strap pitches, nearest first, so that no two share a rail span, and the detailed placement after it legalizes the rest), and the tag straps' width.
+The figures above are estimates on B16's placement; B20's own are from its sign-off run below.
+
+Routing the spread bank (B20)
+-----------------------------
+
+B20 is B18's density (``PLACE_DENSITY=0.38``, now in ``flow/vpf_bank.mk``) with the grid and rail changes above: B16's synthesized netlist and its floorplan up to the tap cells, then the grid, placement, the tree and global routing (``FLOW_VARIANT=b20``, 7 threads), and detailed routing on 14 threads with the pass limit raised to 24 on the command line.
+The rail step moved 487 of 844 large clock cells to a span of their own and left 29 sharing one.
+The tree stage inserted 4,111 hold buffers and global routing 615 more (B18: 1,609 and 418; B16: 5,247 and 397); by the cell each chain ends at, the global-route database holds 3,193 (B16 about 4,238): 1,485 ahead of flip-flop data pins, 863 ahead of scan inputs, 754 ahead of the macros' write data and 91 further on.
+Global routing ended with nothing over, setup +0.2 ps and hold +2.6 ps on its estimates.
+The estimate session of the grid study, run on B20's global-route database with B16's instance powers where the names agree (39,450 cells), gives 0.42% on VDD and 0.43% on VSS, both at the tag macro's pins.
+
+.. list-table:: Detailed routing violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - B16
+     - B20
+   * - 1
+     - 37,297
+     - 35,726
+   * - 2
+     - 13,525
+     - 11,086
+   * - 3
+     - 12,119
+     - 9,135
+   * - 4
+     - 3,844
+     - 1,266
+   * - 5
+     - 2,815 (B17b)
+     - 760
+   * - 6
+     -
+     - 574
+   * - 7
+     -
+     - 487
+   * - 8
+     -
+     - 340
+   * - 9
+     -
+     - 289
+   * - 10
+     -
+     - 232
+   * - 11 to 15
+     -
+     - 68, 37, 7, 7, 4
+   * - 16
+     -
+     - 0
+
+The route ended clean after sixteen passes, in 3 hours 29 minutes on 14 threads with a peak of 24.0 GB, where B16 was stopped after four; ``DETAILED_ROUTE_END_ITERATION`` is therefore taken out of ``flow/vpf_bank.mk``, and the bank's router runs until its route is clean.
+After the sixth pass, 511 of the 574 violations lay in one window just north of the inner column's upper macro (x 40 to 70 um, y 90 to 110 um) and 61 in the channel beside the lower row (x 80 to 100 um, y 20 to 30 um), the same places as B16's; the window's cells fill 41% of its area, 468 of them ``u_table``'s, 238 ``u_request``'s and 221 ``u_fill``'s, and the nets named most often are supply nets, ``entry_key`` bits and the entries' clock roots.
+The router converged there last.
+B20's fill, final report and GDS were started at the end of its route; it has no ECO stage, extraction or sign-off run yet, so its timing, DRC, LVS and static drop after routing are not known.

@@ -12,6 +12,7 @@ The runs of record are the bank's B16 and the top's T18, both from the flow of c
 B16 is routed with 3,844 detailed-route violations left after four passes and ends SIGNOFF OPEN; T18 is routed on B16's views with 4 violations left and ends SIGNOFF FAIL: setup -72.0 ps, every failing DRC marker and the one LVS short inside the banks' layouts, the static drop over its share now that the banks' power counts, and the macros check, since T18's database holds the bank's global-route abstract that T17's placement carried.
 T18's full `signoff run` used the sign-off configuration of commit 0f89072 and B16's used that of 5a38fea; the project checks name their runs in the table.
 The rebuilt clock trunk (commit b7aa7cb) is routed in T19c, T18's placement taken to GDS again with 0 detailed-route violations; no `signoff run` has read T19c, so its figures stand beside the runs of record.
+The bank's flow now spreads the in-flight table over the free rows and carries the grid and rail changes of B20, whose detailed route ended clean after sixteen passes (B16 was stopped after four with 3,844 violations) but has no sign-off run yet; the top's grid change is judged by an estimate on T18's database alone, and no top has been built with it.
 
 ## Targets and results
 
@@ -19,7 +20,7 @@ Figures name their run; the table holds the runs of record unless a later run is
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| bank routed, extracted, every mode and corner | setup and hold met, routed clean | setup -38.0 ps, hold -2.6 ps; 3,844 detailed-route violations after four passes (2,815 after five, B17b) | `signoff run` on B16 |
+| bank routed, extracted, every mode and corner | setup and hold met, routed clean | setup -38.0 ps, hold -2.6 ps; 3,844 detailed-route violations after four passes (B16); B20: clean after sixteen passes, not yet extracted | `signoff run` on B16; B20's router log |
 | top routed, extracted, every mode and corner | setup and hold met, routed clean | setup -72.0 ps (981 endpoints), output setup -28.9 ps, hold -3.9 ps (1 endpoint, FF); 4 violations at one place on M2 | `signoff run` on T18 |
 | flat timing across both levels, extracted | every mode and corner met | T18: setup -119.5 ps, hold -14.7 ps (SS) and -36.4 ps (FF) in `func`, the same hold in `shift`; T19c: setup -111.7 ps, hold -16.3 ps and -33.6 ps in `func`; optimistic where a net crosses a bank's edge (doc/checks.rst) | `make check-flat-timing`, T18 and T19c with B16 |
 | clock insertion to every flip-flop and SRAM | at most 595 ps, spread 100 ps | T18: 471.3 to 601.7 ps at SS, spread 130.4 ps; T19c: 432.0 to 558.4 ps, spread 126.5 ps | `make check-clock-insertion`, T18 and T19c with B16 |
@@ -31,7 +32,7 @@ Figures name their run; the table holds the runs of record unless a later run is
 | coverage, lines and branches | 90% each | bank 98.7% and 97.6%, top 98.8% and 97.2% | `signoff run` on B16, T18 |
 | mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% and 85% (90% with the fill wait case of f3d3a3e), top 96.7% and 85%; survivors argued in tb/README.rst | `signoff run` on B16, T18 |
 | SLVT share of cells | at most 25% | bank 16.8%, top 19.4%, design 17.5% | `make check-vt-share` on B15 and T13 |
-| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% VDD; top 2.03% VDD and 2.67% VSS inside the left column's banks | `signoff run` on B16, T18 |
+| static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.31% VDD; top 2.03% VDD and 2.67% VSS at the banks' terminals; with the committed grids, estimated: bank 0.42% and 0.43%, top 1.15% and 1.19% (runs/bank-floorplan.rst, B20; runs/top-route.rst) | `signoff run` on B16, T18; OpenROAD estimate |
 | DRC and LVS | no class of error beyond a stock block's | bank 135 DRC markers and 150 shorts; top 315 markers in 7 rule groups, all inside the banks' layouts (`make check-drc-attribution`), and 1 short from the bank's unfinished route | `signoff run` on B16, T18 |
 | size | bank at most 72,000 cells, spine 134,000 | bank 36,028 synthesized, 44,537 placed; spine 66,878 synthesized, top 104,130 placed | `signoff run` on B16, T18 |
 | die area goals | bank 22,694 um2, top 276,555 um2 | 22,693.5 um2, 276,554.4 um2 | `signoff run` |
@@ -48,7 +49,7 @@ Figures name their run; the table holds the runs of record unless a later run is
 | `make checks` | flat timing, clock insertion and spread, SLVT share, bank outline, latency table, scan proofs (doc/checks.rst) |
 | `make check-trunk`, `make check-liberty`, `make check-budget`, `make check-drc-attribution` | the trunk's arrival at the bank pins, the bank's views against flat timing, the budgets against the bank's sign-off entries, the top's DRC markers by level |
 | `make handoff` | every view of both levels from the judged databases, under build/handoff/ |
-| `make bank-eco`, `make top-eco` | timing repair and rerouting on a routed level |
+| `make bank-eco`, `make top-eco` | timing repair and rerouting on a routed level; `make bank-final` and `make top-final` (so `make signoff`) run the same stage after routing |
 | `make model`, `make lint` | the Murphi protocol models (needs `rumur`), Verilator lint |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenSTA, Verilator, Icarus Verilog and Python 3.
@@ -59,11 +60,11 @@ Closed: the specification with its floorplan, clocking, interface and integratio
 
 Open, each with its figure in signoff/pending:
 
-- Bank routing: B16 stops after four detailed passes with 3,844 violations at the corner where the in-flight table's select buses meet; more passes converge slowly (B17b: 2,815 after five) and heavier global-route derating detours nets (B17a), so the bank needs more routing layers over the table or less select wiring there (runs/bank-floorplan.rst). The bank's DRC markers, its shorts and the top's single LVS short come from this route.
+- Bank routing: spread over the free rows, the bank routes clean (B20, sixteen passes with no limit, against the plan's about ten; runs/bank-floorplan.rst), but B20 has no sign-off run yet, so B16's DRC markers, shorts and the top's single LVS short, which came from B16's unfinished route, are not yet shown gone.
 - Timing after extraction: bank setup -38.0 ps and hold -2.6 ps (B16); top setup -72.0 ps, output setup -28.9 ps, hold -3.9 ps (T18); flat setup -119.5 ps and hold -36.4 ps (T18 with B16), optimistic on nets across a bank's edge.
 - Clock: insertion spread 126.5 ps against 100 ps with the rebuilt trunk (T19c with B16; T18: 130.4 ps and a latest register at 601.7 ps against 595 ps). The spine is balanced to the banks at the slow corner only, to an estimate that runs late, and padding cannot balance it at the fast corner too (T19d), so the top's tree stage still inserts about 13,000 hold buffers on the banks' fill inputs.
 - Electrical: 282 pins over the slew limit at the top (T18), 116 in a bank (B16); clock slew 78.6 ps on 2 top pins and 73.6 ps on 10 bank pins against 60 ps.
-- Static drop: bank 1.31% against 0.5%; top 2.03% against 1.5%, at the banks' supply terminals.
+- Static drop: bank 1.31% against 0.5% (B16), top 2.03% and 2.67% against 1.5% (T18); the committed grids bring both within their shares in an estimate (bank 0.43%, top 1.19%), which only sign-off runs of levels built with them can confirm.
 - The top's macros check (T18 holds the bank's global-route abstract, and the swap refuses it because 96 edge strips were not blocked while routing), its 4 router violations (no ECO run on T18), and the levels check, which waits on the bank.
 - `make signoff` has not run end to end as one command, and no release is made: there is no release run, so `make handoff` has written its views only in a test on B16 and T18, the budgets and the per-bank table are generated from T18 with B16, and `make check-liberty` finds the bank's views 30 to 123 ps from flat timing.
 - The plan's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3; the trunk is three times the minimum width.
