@@ -153,6 +153,13 @@ The bank's tree (``flow/vpf_bank.cts.tcl``) uses SLVT BUFx24 buffers and ICGx4 g
 In run B7d it reaches its flip-flops in 212.2 to 311.8 ps (mean 275.6 ps) and its SRAM clock pins in 265.6 to 296.8 ps, slow corner with the 5% late derate, from clock wires estimated on M5.
 The slowest flip-flop is 11.8 ps over the bank's 300 ps with the derate and about 3 ps under it without.
 
+The tree builder's last H-tree level drives the leaf buffers of a quarter of the bank from one branch point, and where the macros pull the leaf clusters away from it, one BUFx24 drives 60 to 115 um of wire to 6 to 14 BUFx24 inputs.
+Routed and extracted, B20 held 86 clock pins over the specification's 60 ps slew at TT on 17 such nets (178.2 ps on ``clknet_4_5__leaf_clk_regs``), while the table entries' gated nets, as long but loaded by flip-flop clock pins, stayed at 10 to 15 ps.
+After the tree, ``flow/vpf_bank.clock_split.tcl`` therefore splits every clock net whose load slew the placement estimate (clock wires as M5) puts over 40 ps: the loads are halved along the longer side of their box until each group spans at most 40 um, and at least into two; the driver moves to the centre of the group nearest to it, and each other group gets a copy of the driver fed from the driver's own input net, so that every sink keeps its number of stages.
+The net from the ``clk`` port first gets a BUFx24 beside the port.
+New and moved cells take a free spot on a rail span of their own, as ``flow/vpf_bank.rails.tcl`` places the tree's large cells.
+On B20's tree this estimate put every net that the routed bank held over 55 ps at 51.8 ps or more and every net held under 50 ps at 50.1 ps or less; no routed bank has the split yet (runs/bank-floorplan.rst, B21).
+
 The top's trunk (``scripts/top_clock.tcl``) is described under Trunk above.
 ``scripts/top_clock_balance.tcl`` pads every spine branch, and every clock gate's branch on its own, to the bank registers' arrival, taken as the bank pins' mean plus ``BANK_CLOCK_LATENCY`` (243 ps, B15's routed tree).
 The flow estimates every clock net as M5 at that point and includes the 5% late derate, so its own figures for the bank pins run later than the trunk's.

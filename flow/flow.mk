@@ -43,14 +43,10 @@ define flow_views
 endef
 flow_bank_views = $(call flow_views,vpf_bank,$(1))
 
-# routed, repaired on its extracted parasitics by the ECO stage (scripts/eco_route.tcl, which writes 6_1_fill.odb in
-# place of the flow's fill step), then reported and streamed; after a stop the ECO runs again only if the route is
-# newer than its result
+# routed, reported and streamed; the ECO stage (make bank-eco, make top-eco) is not part of it, since its detailed
+# route crashed on B20 (runs/bank-floorplan.rst, B20e)
 define flow_final
 	$(call flow_orfs,$(1),route)
-	if [ ! -f $(call flow_results,$(1))/6_1_fill.odb ] || \
-	  [ $(call flow_results,$(1))/5_route.odb -nt $(call flow_results,$(1))/6_1_fill.odb ]; then \
-	  $(call flow_run,$(1),eco_route.tcl,6_1_eco); fi
 	$(call flow_orfs,$(1),finish)
 endef
 

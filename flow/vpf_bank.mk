@@ -71,6 +71,15 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/vpf_bank.cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/vpf_bank.post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC = $(PROJECT_ROOT)/flow/vpf_bank.sdc
+# After the tree, clock nets whose load slew the placement estimate puts over 40 ps are split by their loads
+# (vpf_bank.clock_split.tcl, sourced by vpf_bank.post_cts.tcl): B20's route held 86 clock pins over the
+# specification's 60 ps at TT, on 17 nets (runs/bank-floorplan.rst, B20's sign-off run).
+export CTS_SPLIT_SLEW_PS = 40
+# Repair keeps 40 ps on setup and 20% on the slew limit, from the tree on: B20's global route ended with setup
+# +0.2 ps and no slew over on the flow's estimates, and its sign-off run found setup -37.4 ps and data slews up
+# to 370.8 ps against 320 ps after extraction.
+export SETUP_SLACK_MARGIN = 40
+export SLEW_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -85,3 +94,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # ASAP7 has no antenna rules and no diode cell. The repair at global route found nothing and left no routes for
 # the parasitics that follow it (EST-0005); the antenna check after detailed routing stays.
 export SKIP_ANTENNA_REPAIR = 1
+
+# ECO stage (make bank-eco, scripts/eco_route.tcl) on the routed bank: clock nets over 50 ps on the extraction are
+# split (vpf_bank.clock_split.tcl) before the logic repair, which keeps 10% on the slew limit and 10 ps on setup.
+# On B20 its detailed route crashed (runs/bank-floorplan.rst, B20e), so make bank-final does not run it.
+export ECO_CLOCK_TCL = $(PROJECT_ROOT)/flow/vpf_bank.clock_split.tcl
+export ECO_CLOCK_SLEW_PS = 50
+export ECO_CLOCK_SPAN_UM = 40
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 10

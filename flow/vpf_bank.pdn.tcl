@@ -7,9 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The bank's grid stays on M1, M2, M5 and M6, and its M6 straps are the pins that the top's M7 straps land on.
 # M5 straps run over the macros and reach their M4 supply rails.
 define_pdn_grid -name bank -voltage_domains CORE -pins M6
+source $::env(PROJECT_ROOT)/flow/vpf_bank.straps.tcl
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid bank -layer M5 -width $::vpf_strap_width_um -spacing $::vpf_strap_spacing_um \
+    -pitch $::vpf_strap_pitch_um -offset $::vpf_strap_offset_um
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
@@ -21,23 +23,23 @@ add_pdn_connect -grid bank -layers {M5 M6}
 # the channel between the macro columns, and B16's worst static drop (1.31% on VDD, 0.92% on VSS) sat on such a
 # stub at the channel's west end. A pair here, within the first microns of rows beside the halo, ends every stub
 # at a stack (1.31% to 0.59% on VDD, estimated on B16's placement; runs/bank-floorplan.rst, B20). Regular pairs
-# lie at 0.24 um (VSS) and 0.432 um (VDD) from the core's edge, every 5.4 um, as pdngen draws them.
+# lie at 0.24 um (VSS) and 0.432 um (VDD) from the core's edge, every 5.4 um (vpf_bank.straps.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::vpf_core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set macro_halo 1.0
 proc vpf_clear_of_straps {x} {
-    foreach phase {0.24 0.432} {
-        set k [expr {round(($x - $::vpf_core_left - $phase) / 5.4)}]
-        if {abs($x - ($::vpf_core_left + $phase + 5.4 * $k)) < 0.3} { return 0 }
+    foreach phase [list $::vpf_vss_edge_um $::vpf_vdd_edge_um] {
+        set k [expr {round(($x - $::vpf_core_left - $phase) / $::vpf_strap_pitch_um)}]
+        if {abs($x - ($::vpf_core_left + $phase + $::vpf_strap_pitch_um * $k)) < 0.3} { return 0 }
     }
     return 1
 }
 # a regular pair lies wholly within lo to hi
 proc vpf_pair_within {lo hi} {
-    set k [expr {int(ceil(($lo - $::vpf_core_left - 0.24) / 5.4))}]
-    return [expr {$::vpf_core_left + 0.24 + 5.4 * $k + 0.312 <= $hi}]
+    set k [expr {int(ceil(($lo - $::vpf_core_left - $::vpf_vss_edge_um) / $::vpf_strap_pitch_um))}]
+    return [expr {$::vpf_core_left + $::vpf_vss_edge_um + $::vpf_strap_pitch_um * $k + $::vpf_pair_width_um <= $hi}]
 }
 set edge_pairs {}
 foreach inst [$block getInsts] {

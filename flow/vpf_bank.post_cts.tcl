@@ -54,6 +54,15 @@ foreach iterm $::sram_clock_pins {
 # large clock cells apart on the supply rails
 source $::env(PROJECT_ROOT)/flow/vpf_bank.rails.tcl
 
+# clock nets split by their loads, on the tree's placement estimate (clock wires as M5, vpf_bank.cts.tcl)
+# On B20's tree this estimate put every net that its route and extraction later held over 55 ps at TT at 51.8 ps
+# or more, so nets over 40 ps here are split; it overstates nets that feed flip-flops alone, which the split
+# leaves as they are (runs/bank-floorplan.rst, B21).
+estimate_parasitics -placement
+set ::vpf_split_slew $::env(CTS_SPLIT_SLEW_PS)
+source $::env(PROJECT_ROOT)/flow/vpf_bank.clock_split.tcl
+vpf_eco_clock_apply
+
 # chains ordered by clock leaf
 # Stitched by location before the tree, neighbouring flip-flops sat on different leaves, and half of the hold
 # buffers (3,373 of 7,073 in B11) lay on shift paths. Ordered by leaf, only the hops between leaves see the skew.

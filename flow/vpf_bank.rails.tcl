@@ -8,18 +8,13 @@
 # Each large clock cell is centred on the supply pair of its span and given a rail span to itself, by pairs of
 # rows (keeping its orientation) or whole strap pitches along its row, nearest first; the detailed placement that
 # follows legalizes the cells around it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set ::vpf_strap_pitch [expr {round(5.4 * $dbu)}]
-set ::vpf_strap_phase [expr {[$core xMin] + round(0.24 * $dbu)}]
-set pair_centre [expr {round(0.156 * $dbu)}]
+source $::env(PROJECT_ROOT)/flow/vpf_bank.straps.tcl
+set pair_centre $::vpf_pair_centre
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set site_left [[lindex [$block getRows] 0] getBBox]
 set site_left [$site_left xMin]
 
 proc vpf_rail_keys {x y width height} {
-    
     set span [expr {int(floor(($x + $width / 2.0 - $::vpf_strap_phase) / $::vpf_strap_pitch))}]
     return [list "$y,$span" "[expr {$y + $height}],$span"]
 }
@@ -31,7 +26,6 @@ foreach row [$block getRows] {
     dict lappend ::vpf_row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 proc vpf_on_row {x y width} {
-    
     if {![dict exists $::vpf_row_spans $y]} { return 0 }
     foreach span [dict get $::vpf_row_spans $y] {
         if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} { return 1 }

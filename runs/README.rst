@@ -475,12 +475,34 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - B20
      - ``vpf_bank``
      - snapshot after 03887a4 (density 0.38, M5 pairs at the macro edges, tag straps 0.216 um, clock cells apart on the rails), B16's netlist and floorplan up to the tap cells
-     - detailed routing, clean after sixteen passes (pass limit 24 on the command line, not reached)
-     - +0.2 (global route)
+     - GDS and full sign-off (``--record``): SIGNOFF FAIL, open on slack, clocks and electrical; detailed routing clean after sixteen passes (pass limit 24 on the command line, not reached)
+     - -37.4 (extracted, sign-off)
+     - -1,441
+     - +0.14 (FF, sign-off)
      - 0
-     - +2.6
      - 0
+     - 6,120 cells (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
+   * - B20e
+     - ``vpf_bank``
+     - B20's routed database and the ECO stage as it stood at each attempt (``FLOW_VARIANT=b20e``)
+     - four ECO attempts, none ran through: two stopped in global routing, the last ended in a segmentation fault in its first detailed pass (1,197,400 violations at 80%)
+     - -37.4 (before repair)
+     -
+     -
+     -
+     -
+     -
+     - bank-floorplan.rst
+   * - B21
+     - ``vpf_bank``
+     - this commit's bank flow (clock split after the tree, setup margin 40 ps, slew margin 20%) from B20's floorplan
+     - detailed routing, started at this commit
+     - +40.0 (tree stage)
      - 0
+     - +9.3
+     -
+     -
      -
      - bank-floorplan.rst
    * - T12

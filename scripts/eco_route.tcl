@@ -6,12 +6,20 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc eco_extract {tag} {
+    set raw $::env(RESULTS_DIR)/eco_$tag.raw.spef
     set spef $::env(RESULTS_DIR)/eco_$tag.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    write_spef $raw
+    # The flat netlist's names hold '/' (u_table/g_entry[37].entry_clk), which write_spef escapes under its divider
+    # '/'. Read back so, B20's extraction put 120 clock nets over 50 ps; the same file under the divider '|' with
+    # the names literal, as sign-off reads its own, puts 22 there. The file is rewritten so and read under '|'.
+    exec sed -e {1,20s/^\*DIVIDER \/$/*DIVIDER |/} -e {s/\\\//\//g} $raw > $spef
+    file delete $raw
+    sta::set_path_divider |
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
+    sta::set_path_divider /
 }
 
 proc eco_report {tag} {
@@ -57,9 +65,19 @@ foreach inst [$block getInsts] {
     dict set inst_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The level's own clock repair (ECO_CLOCK_TCL) chooses its nets here, on the extracted parasitics alone, and makes
+# its changes once the incremental global route has begun, so that the router sees them.
+set eco_clock [expr {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""}]
+if {$eco_clock} {
+    set ::vpf_split_slew $::env(ECO_CLOCK_SLEW_PS)
+    source $::env(ECO_CLOCK_TCL)
+}
 remove_fillers
 global_route -start_incremental
-repair_design
+if {$eco_clock} {
+    vpf_eco_clock_apply
+}
+repair_design -slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 # the level's own padding holds for the cells that repair moved or placed
@@ -127,7 +145,12 @@ dict for {name net} $touched {
     }
 }
 puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $destroyed of them lost their wires"
-global_route -end_incremental
+# The level's own global-route arguments hold here too: without them the router runs its default 50 congestion
+# passes and stops with an error if anything is left over; B20's first ECO attempts were still in its maze router
+# after 25 and 55 minutes and were stopped.
+set grt_args {}
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} { set grt_args $::env(GLOBAL_ROUTE_ARGS) }
+global_route -end_incremental {*}$grt_args
 
 # the router, then fillers back, in the flow's own order
 global_connect
