@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png B20's final database (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -498,10 +498,10 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - ``vpf_bank``
      - this commit's bank flow (clock split after the tree, setup margin 40 ps, slew margin 20%) from B20's floorplan
      - detailed routing, started at this commit
-     - +40.0 (tree stage)
+     - +34.8 (global route)
      - 0
-     - +9.3
-     -
+     - +9.3 (tree stage)
+     - 0
      -
      -
      - bank-floorplan.rst
@@ -600,6 +600,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - -54.5 (global route, before hold repair)
      - -513
      - -88.3 before repair
+     - 0
+     -
+     -
+     - top-route.rst
+   * - T21
+     - ``vpf_top``
+     - the top flow of 13fca12 (unchanged since) from synthesis, B20's routed views, ``BANK_CLOCK_LATENCY=256`` on the command line
+     - global route; tree stage 17,606 hold buffers
+     - -38.4 (global route)
+     - -85.8
+     - -4.4
      - 0
      -
      -

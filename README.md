@@ -13,7 +13,7 @@ B20 is routed clean and ends SIGNOFF OPEN with 25 checks passing (routing, DRC, 
 T18 ends SIGNOFF FAIL: setup -72.0 ps, every failing DRC marker and the one LVS short inside B16's layouts, whose route was unfinished, the static drop over its share, and the macros check, since T18's database holds the bank's global-route abstract that T17's placement carried.
 B20's full `signoff run` used the sign-off configuration of this commit, T18's that of commit 0f89072.
 The rebuilt clock trunk (commit b7aa7cb) is routed in T19c, T18's placement taken to GDS again with 0 detailed-route violations; no `signoff run` has read T19c, so its figures stand beside the runs of record.
-The bank's flow now splits the clock nets that drive tree buffers over long wires after the tree, and keeps 40 ps of setup and 20% of slew margin in repair, for B20's three open checks; no routed bank has them yet (B21 was in detailed routing at this commit). The ECO stage is not part of `make bank-final` or `make top-final`, since its detailed route crashed on B20. The top's grid change is judged by an estimate on T18's database alone, and no top has been routed with it or on B20's views.
+The bank's flow now splits the clock nets that drive tree buffers over long wires after the tree, and keeps 40 ps of setup and 20% of slew margin in repair, for B20's three open checks; no routed bank has them yet (B21 was in detailed routing at this commit). The ECO stage is not part of `make bank-final` or `make top-final`, since its detailed route crashed on B20. T21, the top from synthesis on B20's views with the committed top grid, reached global routing with setup -38.4 ps, hold -4.4 ps and 17,606 hold buffers from its tree stage, and is not routed; no top has been routed with the new grid or on B20's views.
 
 ## Targets and results
 
