@@ -153,12 +153,13 @@ The bank's tree (``flow/vpf_bank.cts.tcl``) uses SLVT BUFx24 buffers and ICGx4 g
 In run B7d it reaches its flip-flops in 212.2 to 311.8 ps (mean 275.6 ps) and its SRAM clock pins in 265.6 to 296.8 ps, slow corner with the 5% late derate, from clock wires estimated on M5.
 The slowest flip-flop is 11.8 ps over the bank's 300 ps with the derate and about 3 ps under it without.
 
-The tree builder's last H-tree level drives the leaf buffers of a quarter of the bank from one branch point, and where the macros pull the leaf clusters away from it, one BUFx24 drives 60 to 115 um of wire to 6 to 14 BUFx24 inputs.
-Routed and extracted, B20 held 86 clock pins over the specification's 60 ps slew at TT on 17 such nets (178.2 ps on ``clknet_4_5__leaf_clk_regs``), while the table entries' gated nets, as long but loaded by flip-flop clock pins, stayed at 10 to 15 ps.
-After the tree, ``flow/vpf_bank.clock_split.tcl`` therefore splits every clock net whose load slew the placement estimate (clock wires as M5) puts over 40 ps: the loads are halved along the longer side of their box until each group spans at most 40 um, and at least into two; the driver moves to the centre of the group nearest to it, and each other group gets a copy of the driver fed from the driver's own input net, so that every sink keeps its number of stages.
-The net from the ``clk`` port first gets a BUFx24 beside the port.
+Sign-off counts the slew at the clock pins of flip-flops, gates and macros.
+Read as sign-off reads its parasitics, B20's 86 pins over the specification's 60 ps at TT and B21's 83 lay on the table entries' gated trees, at the end of third-level nets that drive 9 to 14 flip-flops up to 60 um from their BUFx24, and on two register-tree nets that drive a flip-flop beside their leaf buffers (92.1 ps on ``check_table_match[29]`` in B20, 95.5 ps on ``g_entry[26].entry_key[18]`` in B21; runs/bank-floorplan.rst, "B21's clock pins read again").
+The tree builder's placement of leaf buffers sets those lengths: with obstruction avoidance it moves a branch point that falls on a macro to the macro's edge, so the last H-tree level drove leaf buffers up to 105 um away; without it (``CTS_ARGS`` in ``flow/vpf_bank.mk``, with a branch allowed up to 80% of its region's sinks) the branch buffers stand where the tree puts them and the detailed placement moves them off the macros.
+After the tree, ``flow/vpf_bank.clock_split.tcl`` mends every clock net that the placement estimate (clock wires as M5) puts over 45 ps: each leaf buffer of such a net of flip-flops moves to the centre of its flip-flops, and each such net that drives tree buffers, gates or macros is split, deepest first, in up to three passes: its driver moves to the centre of its loads where it stands off it, its loads are halved along the longer side of their box until each group spans at most 40 um, and every group of two loads or more beyond 40 um gets a BUFx24 repeater at its centre.
+The ``clk`` port, whose drive the constraints take as a BUFx4, hands its loads to a BUFx24 beside it.
 New and moved cells take a free spot on a rail span of their own, as ``flow/vpf_bank.rails.tcl`` places the tree's large cells.
-On B20's tree this estimate put every net that the routed bank held over 55 ps at 51.8 ps or more and every net held under 50 ps at 50.1 ps or less; no routed bank has the split yet (runs/bank-floorplan.rst, B21).
+On B21's placement this took the clock nets over 60 ps on the estimate from 23 to 1 (``clknet_1_1__leaf_clk``, 75.6 ps, seven BUFx24 inputs over 60 um) and over 45 ps from 69 to 12, with the latest flip-flop at 323.4 ps at SS (B22's tree stage); on B20's tree the estimate had read the BUFx24-driven nets over 40 ps in sign-off from 38% under their extraction to 15% over.
 
 The top's trunk (``scripts/top_clock.tcl``) is described under Trunk above.
 ``scripts/top_clock_balance.tcl`` pads every spine branch, and every clock gate's branch on its own, to the bank registers' arrival, taken as the bank pins' mean plus ``BANK_CLOCK_LATENCY`` (243 ps, B15's routed tree).

@@ -1,20 +1,28 @@
-# Clock nets split by their loads (sourced after the tree by vpf_bank.post_cts.tcl, on the tree's placement estimate
+# Clock nets mended after the tree (sourced after the tree by vpf_bank.post_cts.tcl, on the tree's placement estimate
 # with clock wires as M5, and by scripts/eco_route.tcl through ECO_CLOCK_TCL on a route's extracted parasitics; the
 # caller sets ::vpf_split_slew, the load slew in ps above which a net is split, sources this file, which chooses
 # the nets on the parasitics loaded, and calls vpf_eco_clock_apply, at its end, to make the changes)
-# The tree builder's last H-tree level drives the leaf buffers of a quarter of the bank from one branch point; where
-# the macros pull the leaf clusters away from that point, one BUFx24 drives 60 to 115 um of wire to 6 to 14 BUFx24
-# inputs (2.5 fF each), and the wire's resistance held B20's worst clock slew at 178.2 ps at TT against the
-# specification's 60 ps (clknet_4_5__leaf_clk_regs, 105 um from its driver to its farthest load). The table
-# entries' gated nets run as far to flip-flop clock pins of 0.6 fF and stay near 10 ps, so it is the load at the
-# end of the long wire that counts.
-# For each clock net that drives more than flip-flops and whose worst load slew is over ::vpf_split_slew, the loads are cut into groups by halving
-# along the longer side of their box until each group spans at most ECO_CLOCK_SPAN_UM (half perimeter, 40 um by
-# default), and at least into two. The driver moves to the centre of the group nearest to it; each other group gets
-# a copy of the driver, same cell, fed from the driver's own input net, so that every load keeps the number of
-# stages it had. A net driven by the clock port gets a BUFx24 beside the port first, which then is split like the
-# others. Moved and new cells take a rail span of their own on a supply pair, as the tree stage places them
-# (vpf_bank.rails.tcl).
+# Sign-off counts the slew at the clock pins of flip-flops, gates and macros; B20's and B21's pins over the
+# specification's 60 ps at TT stood at the end of leaf nets whose BUFx24 sat up to 60 um from some of its 9 to 14
+# flip-flops, and nets that carry a long wire to tree buffer inputs (2.5 fF each) slow the leaf buffers' inputs
+# (runs/bank-floorplan.rst, "B21's clock pins read again"). Nets over ::vpf_split_slew are mended in two steps.
+# - vpf_eco_centre_leaves: the leaf buffer of each net of flip-flops (with the tree builder's dummy loads) moves to
+#   the centre of its loads. Such a net is not split: a BUFx24 repeater's input weighs as much as four flip-flop
+#   clock pins.
+# - vpf_eco_clock_apply, for nets that drive tree buffers, clock gates or macro clock pins, deepest first: a driver
+#   whose farthest load is more than a quarter span farther than from the centre of its loads moves to that centre;
+#   the loads are cut into groups by halving along the longer side of their box until each group spans at most
+#   ECO_CLOCK_SPAN_UM (half perimeter, 40 um by default), and at least into two; the group nearest the driver stays
+#   on it when its centre lies within that span, and every other group of two loads or more is fed by a BUFx24
+#   repeater at its centre, so that the long wire carries one input where it carried the group's. A repeater is one
+#   stage more for its group, and each net is split once, so no chain of repeaters builds up; a moved driver's
+#   input is one far load of the net above, so the caller reads the nets again and calls it again, up to three
+#   times. B21 had moved every split net's driver to its nearest group and fed copies of the driver from the net
+#   above, without reading the nets above again, and its worst tree net moved one level up
+#   (clknet_3_3_0_clk_regs, 130.0 ps on the estimate). A net driven by the clock port, whose drive the constraints
+#   take as a BUFx4, hands all its loads to a BUFx24 beside the port.
+# New and moved cells take a free spot on a rail span of their own on a supply pair, as the tree stage places the
+# large clock cells (vpf_bank.rails.tcl).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,23 +34,8 @@ source $::env(PROJECT_ROOT)/flow/vpf_bank.straps.tcl
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set site_left [[[lindex [$block getRows] 0] getBBox] xMin]
 
-# rows by their y: x extents and orientation
-set ::vpf_eco_rows [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend ::vpf_eco_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::vpf_eco_rows [vpf_row_table $block]
 set row_ys [lsort -integer [dict keys $::vpf_eco_rows]]
-
-# rail spans held by the large clock cells
-proc vpf_eco_heavy {master} {
-    return [regexp {^(BUFx24|BUFx16f|BUFx12f|ICGx|CKINVDC)} $master]
-}
-proc vpf_eco_keys {x y width height} {
-    set span [expr {int(floor(($x + $width / 2.0 - $::vpf_strap_phase) / $::vpf_strap_pitch))}]
-    return [list "$y,$span" "[expr {$y + $height}],$span"]
-}
 
 # a clock net's driver: an output pin, or the port that drives it
 proc vpf_eco_driver {net} {
@@ -84,8 +77,9 @@ proc vpf_eco_centre {loads} {
 }
 
 # a spot near (x, y) for a large clock cell: on a row, on the supply pair of a free rail span (its centre within 8
-# sites of the pair's), outside the macros, within 40 rows and 3 strap pitches; a spot that no other cell covers is taken before one 10 um nearer that
-# needs the detailed placement to push cells aside, so that few cells move and few routes are done again
+# sites of the pair's), outside the macros, within 40 rows and 3 strap pitches, then 120 rows and 8 pitches where a
+# macro covers the spot; a spot that no other cell covers is taken before one 10 um nearer that needs the detailed
+# placement to push cells aside, so that few cells move
 proc vpf_eco_free {nx ny width} {
     if {![dict exists $::vpf_eco_occupied $ny]} { return 1 }
     foreach span [dict get $::vpf_eco_occupied $ny] {
@@ -97,19 +91,18 @@ proc vpf_eco_occupy {inst} {
     lassign [$inst getLocation] x y
     dict lappend ::vpf_eco_occupied $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
 }
-proc vpf_eco_place {inst tx ty} {
-    set master [$inst getMaster]
+proc vpf_eco_spots {master tx ty rows pitches} {
     set width [$master getWidth]
     set height [$master getHeight]
     set base_row [expr {int(round(($ty - [lindex $::vpf_eco_row_ys 0]) / double($height)))}]
     set base_span [expr {int(floor(($tx - $::vpf_strap_phase) / $::vpf_strap_pitch))}]
     set penalty [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set found {}
-    for {set dr -40} {$dr <= 40} {incr dr} {
+    for {set dr -$rows} {$dr <= $rows} {incr dr} {
         set r [expr {$base_row + $dr}]
         if {$r < 0 || $r >= [llength $::vpf_eco_row_ys]} continue
         set ny [lindex $::vpf_eco_row_ys $r]
-        for {set ds -3} {$ds <= 3} {incr ds} {
+        for {set ds -$pitches} {$ds <= $pitches} {incr ds} {
             set centre [expr {$::vpf_strap_phase + $::vpf_pair_centre + ($base_span + $ds) * $::vpf_strap_pitch}]
             set centred [expr {$::vpf_eco_site_left + $::vpf_eco_site * round(($centre - $width / 2.0 - $::vpf_eco_site_left) / double($::vpf_eco_site))}]
             # up to 8 sites (0.43 um) off the pair's centre, still within its span
@@ -121,22 +114,28 @@ proc vpf_eco_place {inst tx ty} {
                     if {$nx >= $sx0 && $nx + $width <= $sx1} { set orient $o }
                 }
                 if {$orient eq ""} continue
-                set keys [vpf_eco_keys $nx $ny $width $height]
+                set keys [vpf_rail_keys $nx $ny $width $height]
                 if {[dict exists $::vpf_eco_taken [lindex $keys 0]] || [dict exists $::vpf_eco_taken [lindex $keys 1]]} continue
                 set score [expr {abs($nx - $tx) + abs($ny - $ty) + ([vpf_eco_free $nx $ny $width] ? 0 : $penalty)}]
                 lappend found [list $score $nx $ny $orient]
             }
         }
     }
+    return $found
+}
+proc vpf_eco_place {inst tx ty} {
+    set master [$inst getMaster]
+    set found [vpf_eco_spots $master $tx $ty 40 3]
+    if {![llength $found]} { set found [vpf_eco_spots $master $tx $ty 120 8] }
     if {![llength $found]} {
         utl::error FLW 941 "no free rail span near [expr {$tx / 1000.0}], [expr {$ty / 1000.0}] for [$inst getName]"
     }
     lassign [lindex [lsort -integer -index 0 $found] 0] score nx ny orient
-    if {$score >= $penalty} { incr ::vpf_eco_pushed }
+    if {$score >= 10 * [[ord::get_db_block] getDbUnitsPerMicron]} { incr ::vpf_eco_pushed }
     $inst setOrient $orient
     $inst setLocation $nx $ny
     $inst setPlacementStatus PLACED
-    foreach key [vpf_eco_keys $nx $ny $width $height] { dict set ::vpf_eco_taken $key 1 }
+    foreach key [vpf_rail_keys $nx $ny [$master getWidth] [$master getHeight]] { dict set ::vpf_eco_taken $key 1 }
     vpf_eco_occupy $inst
 }
 set ::vpf_eco_row_ys $row_ys
@@ -168,70 +167,119 @@ foreach net [$block getNets] {
     }
     if {$port_driven || [regexp {^(clknet_|delaynet_)} [$net getName]]} { lappend clock_nets [list $net $port_driven] }
 }
-# A net whose loads are all flip-flop clock pins is left as it is: on B20 the placement estimate put 98 such nets
-# (the table entries' gated leaves) at 40 to 76 ps where the route's extraction read in sign-off gave 10 to 15 ps,
-# and no such net came within 8 ps of the 60 ps limit there; every net over it drove tree buffers or came from
-# the port.
-proc vpf_eco_registers_only {net} {
+# Only nets that drive tree buffers, clock gates or macro clock pins are split. A net of flip-flop clock pins (0.6 fF
+# each, with the tree builder's dummy load cells) is left as it is: a BUFx24 repeater's input (2.5 fF) weighs as
+# much as four of them, and on B21's placement, repeaters on such nets of a table entry raised their estimate from
+# 46.8 to 74.5 ps (runs/bank-floorplan.rst, B22).
+proc vpf_eco_drives_tree {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL" || [$inst findITerm CLK] eq "NULL"} {
-            return 0
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [vpf_heavy_clock_cell [$master getName]]} { return 1 }
+    }
+    return 0
+}
+# a clock net's depth: the stages between it and the clock port
+proc vpf_eco_depth {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[$net getBTermCount] > 0} { return $depth }
+        set driver [vpf_eco_driver $net]
+        if {$driver eq ""} { return $depth }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $depth }
+        set net [$input getNet]
+    }
+    return $depth
+}
+
+# the nets over the limit: ::vpf_eco_over, those that drive the tree, and ::vpf_eco_leaves, those of flip-flops
+proc vpf_eco_select {} {
+    set ::vpf_eco_over {}
+    set ::vpf_eco_leaves {}
+    foreach entry $::vpf_eco_clock_nets {
+        lassign $entry net port_driven
+        set worst [vpf_eco_worst $net]
+        if {$worst <= $::vpf_eco_clock_slew} continue
+        if {$port_driven || [vpf_eco_drives_tree $net]} {
+            lappend ::vpf_eco_over [list $net $port_driven $worst]
+        } elseif {[vpf_eco_driver $net] ne ""} {
+            lappend ::vpf_eco_leaves [list $net $worst]
         }
     }
-    return 1
+    puts "eco clock: [llength $::vpf_eco_clock_nets] clock nets, [llength $::vpf_eco_over] driving the tree and\
+        [llength $::vpf_eco_leaves] of flip-flops with a load slew over $::vpf_eco_clock_slew ps"
 }
-set over {}
-foreach entry $clock_nets {
-    lassign $entry net port_driven
-    if {!$port_driven && [vpf_eco_registers_only $net]} continue
-    set worst [vpf_eco_worst $net]
-    if {$worst > $::vpf_eco_clock_slew} { lappend over [list $net $port_driven $worst] }
+set ::vpf_eco_clock_nets $clock_nets
+set ::vpf_eco_done [dict create]
+set ::vpf_eco_serial 0
+vpf_eco_select
+
+# free spots: every placed cell but those about to move, and the rail spans of the large clock cells that stay
+proc vpf_eco_spots_init {moving} {
+    set ::vpf_eco_taken [dict create]
+    set ::vpf_eco_occupied [dict create]
+    set ::vpf_eco_pushed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [dict exists $moving [$inst getName]]} continue
+        vpf_eco_occupy $inst
+        if {![vpf_heavy_clock_cell [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach key [vpf_rail_keys $x $y [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]] {
+            dict set ::vpf_eco_taken $key 1
+        }
+    }
 }
-set ::vpf_eco_over $over
-puts "eco clock: [llength $clock_nets] clock nets, [llength $over] with a load slew over $::vpf_eco_clock_slew ps"
+
+# Leaf drivers to the centre of their flip-flops, called after the tree before the split: the tree builder puts a
+# leaf buffer at its cluster's centre, and where that falls on a macro, or the rail spans of the large clock cells
+# (vpf_bank.rails.tcl) move it, it ends up to 20 um to one side; on B21's placement, with the tree built without
+# obstruction avoidance, 46 such nets of flip-flops were over 45 ps on the estimate (runs/bank-floorplan.rst, B22).
+# The leaf buffer's input is one load of the net above, which the split that follows reads again.
+proc vpf_eco_centre_leaves {} {
+    set moving [dict create]
+    foreach entry $::vpf_eco_leaves {
+        dict set moving [[[vpf_eco_driver [lindex $entry 0]] getInst] getName] 1
+    }
+    vpf_eco_spots_init $moving
+    foreach entry $::vpf_eco_leaves {
+        lassign $entry net worst
+        set inst [[vpf_eco_driver $net] getInst]
+        lassign [vpf_eco_centre [vpf_eco_loads $net]] cx cy
+        set master [$inst getMaster]
+        vpf_eco_place $inst [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+        puts [format "eco clock: %s %.1f ps, driver moved to the centre of its loads" [$net getName] $worst]
+    }
+    puts "eco clock: [llength $::vpf_eco_leaves] leaf drivers moved; $::vpf_eco_pushed placed over other cells"
+}
 
 # The split itself, called by the ECO stage once its incremental global route has begun, so that the router
 # sees the new and changed nets; the nets were chosen above, on the extracted parasitics, before the router's own
 # estimates replace them.
 proc vpf_eco_clock_apply {} {
     set block [ord::get_db_block]
-    set over $::vpf_eco_over
-    # rail spans held now by the large clock cells that stay
-    set moving [dict create]
-    foreach entry $over {
-        set driver [vpf_eco_driver [lindex $entry 0]]
-        if {$driver ne ""} { dict set moving [[$driver getInst] getName] 1 }
-    }
-    set ::vpf_eco_taken [dict create]
-    set ::vpf_eco_occupied [dict create]
-    set ::vpf_eco_pushed 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [dict exists $moving [$inst getName]] || ![$inst isPlaced]} continue
-        vpf_eco_occupy $inst
-    }
-    foreach inst [$block getInsts] {
-        if {![vpf_eco_heavy [[$inst getMaster] getName]] || [dict exists $moving [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        foreach key [vpf_eco_keys $x $y [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]] {
-            dict set ::vpf_eco_taken $key 1
-        }
-    }
+    vpf_eco_spots_init [dict create]
 
-    set db [ord::get_db]
-    set buffer [$db findMaster $::vpf_eco_clock_buffer]
-    set copies 0
-    set serial 0
-    foreach entry $over {
+    set buffer [[ord::get_db] findMaster $::vpf_eco_clock_buffer]
+    set repeaters 0
+    set split 0
+    # deepest nets first, so that a net is split with its loads where the nets below it have put them
+    set ordered [lsort -integer -decreasing -index 0 [lmap entry $::vpf_eco_over {
+        list [vpf_eco_depth [lindex $entry 0]] $entry
+    }]]
+    foreach entry [lmap item $ordered { lindex $item 1 }] {
         lassign $entry net port_driven worst
         set name [$net getName]
+        if {[dict exists $::vpf_eco_done $name]} continue
+        dict set ::vpf_eco_done $name 1
+        incr split
         if {$port_driven} {
-            # a buffer beside the port takes over the net's loads
-            set bterm [lindex [$net getBTerms] 0]
-            lassign [$bterm getFirstPinLocation] ok px py
-            set root [odb::dbInst_create $block $buffer "eco_clkbuf_port_[incr serial]"]
-            set root_net [odb::dbNet_create $block "eco_clknet_port_$serial"]
+            # the port's own drive is weak: a BUFx24 beside it takes over all of the net's loads, whose single input
+            # is the one load the port drives
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] ok px py
+            set root [odb::dbInst_create $block $buffer "eco_clkbuf_port_[incr ::vpf_eco_serial]"]
+            set root_net [odb::dbNet_create $block "eco_clknet_port_$::vpf_eco_serial"]
             $root_net setSigType CLOCK
             foreach load [vpf_eco_loads $net] {
                 set iterm [lindex $load 0]
@@ -241,46 +289,58 @@ proc vpf_eco_clock_apply {} {
             [$root findITerm A] connect $net
             [$root findITerm Y] connect $root_net
             vpf_eco_place $root $px $py
-            set net $root_net
+            incr repeaters
+            puts [format "eco clock: %s %.1f ps, loads moved to a buffer beside the port" $name $worst]
+            continue
         }
         set driver [vpf_eco_driver $net]
-        set inst [$driver getInst]
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend input $iterm }
-        }
-        if {[llength $input] != 1} {
-            utl::error FLW 942 "clock driver [$inst getName] has [llength $input] connected inputs"
-        }
-        set input_net [[lindex $input 0] getNet]
-        set input_pin [[[lindex $input 0] getMTerm] getName]
-        set output_pin [[$driver getMTerm] getName]
+        lassign [$driver getAvgXY] ok dx dy
         set groups [vpf_eco_groups [vpf_eco_loads $net] 1]
-        lassign [$inst getLocation] dx dy
         set ranked [lsort -integer -index 0 [lmap group $groups {
             lassign [vpf_eco_centre $group] cx cy
             list [expr {abs($cx - $dx) + abs($cy - $dy)}] $group
         }]]
-        set own [lindex $ranked 0 1]
-        lassign [vpf_eco_centre $own] cx cy
-        vpf_eco_place $inst $cx $cy
-        foreach item [lrange $ranked 1 end] {
-            set group [lindex $item 1]
-            set copy [odb::dbInst_create $block [$inst getMaster] "eco_clkbuf_[incr serial]"]
-            set copy_net [odb::dbNet_create $block "eco_clknet_$serial"]
-            $copy_net setSigType CLOCK
-            [$copy findITerm $input_pin] connect $input_net
-            [$copy findITerm $output_pin] connect $copy_net
+        # A driver that stands off the centre of its loads, so that its farthest load is more than a quarter span
+        # farther than from the centre, moves to the centre; its input becomes one far load of the net above, which
+        # the next pass reads again.
+        set moved ""
+        set loads [vpf_eco_loads $net]
+        lassign [vpf_eco_centre $loads] cx cy
+        set from_driver [tcl::mathfunc::max {*}[lmap load $loads { expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)} }]]
+        set from_centre [tcl::mathfunc::max {*}[lmap load $loads { expr {abs([lindex $load 1] - $cx) + abs([lindex $load 2] - $cy)} }]]
+        if {$from_driver - $from_centre > $::vpf_eco_clock_span / 4} {
+            set inst [$driver getInst]
+            vpf_eco_place $inst [expr {$cx - [[$inst getMaster] getWidth] / 2}] [expr {$cy - [[$inst getMaster] getHeight] / 2}]
+            lassign [$driver getAvgXY] ok dx dy
+            set ranked [lsort -integer -index 0 [lmap group $groups {
+                lassign [vpf_eco_centre $group] gx gy
+                list [expr {abs($gx - $dx) + abs($gy - $dy)}] $group
+            }]]
+            set moved ", driver moved to the centre of its loads"
+        }
+        set fed 0
+        foreach item $ranked {
+            lassign $item distance group
+            if {$item eq [lindex $ranked 0] && $distance <= $::vpf_eco_clock_span} continue
+            # a repeater for one load would only add its own input and a stage
+            if {[llength $group] < 2} continue
+            lassign [vpf_eco_centre $group] gx gy
+            set rep [odb::dbInst_create $block $buffer "eco_clkbuf_[incr ::vpf_eco_serial]"]
+            set rep_net [odb::dbNet_create $block "eco_clknet_$::vpf_eco_serial"]
+            $rep_net setSigType CLOCK
+            [$rep findITerm A] connect $net
+            [$rep findITerm Y] connect $rep_net
+            vpf_eco_place $rep $gx $gy
+            incr repeaters
             foreach load $group {
                 set iterm [lindex $load 0]
                 $iterm disconnect
-                $iterm connect $copy_net
+                $iterm connect $rep_net
             }
-            lassign [vpf_eco_centre $group] gx gy
-            vpf_eco_place $copy $gx $gy
-            incr copies
+            incr fed
         }
-        puts [format "eco clock: %s %.1f ps, loads in %d groups" $name $worst [llength $groups]]
+        puts [format "eco clock: %s %.1f ps, loads in %d groups, %d fed by a repeater%s" $name $worst [llength $groups] $fed $moved]
     }
-    puts "eco clock: [llength $over] nets split, $copies driver copies, $serial new cells and nets; $::vpf_eco_pushed placed over other cells"
+    puts "eco clock: $split nets split, $repeaters repeaters; $::vpf_eco_pushed placed over other cells"
+    return $split
 }

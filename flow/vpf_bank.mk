@@ -67,19 +67,35 @@ export CTS_CLUSTER_DIAMETER = 20
 # every 30 um took the flip-flops' insertion spread at global route from 286.9 to 85.4 ps at the slow corner
 # and from 271.2 to 70.5 ps at the fast one (B13 against B15).
 export CTS_BUF_DISTANCE = 30
+# The tree builder moves branch points that fall on a macro to the macro's edge when it avoids obstructions, and
+# the branch's leaf buffers stay where their sinks are: B20's worst clock nets ran from branch points at the edge
+# x = 84 um to leaf buffers 85 to 105 um away (clknet_4_5__leaf_clk_regs, 178.2 ps at TT). Without it the branch
+# buffer is put at the branch point and the detailed placement moves it off the macro (at most 18.5 um); letting a
+# branch take up to 80% of its region's sinks (from an even split) keeps leaf buffers on the nearer branch. On
+# B21's placement, the placement estimate (clock wires as M5) of the worst net driving tree buffers fell from 168.5
+# to 85.5 ps and the nets over 60 ps from 20 to 9 (runs/bank-floorplan.rst, B22).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+	-buf_list $(CTS_BUF_LIST) -no_obstruction_aware -clustering_unbalance_ratio 0.8
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/vpf_bank.cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/vpf_bank.post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC = $(PROJECT_ROOT)/flow/vpf_bank.sdc
-# After the tree, clock nets whose load slew the placement estimate puts over 40 ps are split by their loads
-# (vpf_bank.clock_split.tcl, sourced by vpf_bank.post_cts.tcl): B20's route held 86 clock pins over the
-# specification's 60 ps at TT, on 17 nets (runs/bank-floorplan.rst, B20's sign-off run).
-export CTS_SPLIT_SLEW_PS = 40
+# After the tree, clock nets whose load slew the placement estimate puts over 45 ps are mended
+# (vpf_bank.clock_split.tcl, sourced by vpf_bank.post_cts.tcl): leaf buffers move to the centre of their
+# flip-flops, and nets that drive the tree are split by their loads, far groups fed by repeaters. B20's route held
+# 86 clock pins over the specification's 60 ps at TT, on 17 nets (runs/bank-floorplan.rst, B20's sign-off run).
+# On B21's placement, 45 ps left the same nets over 60 ps as 40 ps did (one) with 19 repeaters instead of 32 and
+# the latest flip-flop at 323.4 ps instead of 334.9 ps (runs/bank-floorplan.rst, B22).
+export CTS_SPLIT_SLEW_PS = 45
 # Repair keeps 40 ps on setup and 20% on the slew limit, from the tree on: B20's global route ended with setup
 # +0.2 ps and no slew over on the flow's estimates, and its sign-off run found setup -37.4 ps and data slews up
 # to 370.8 ps against 320 ps after extraction.
 export SETUP_SLACK_MARGIN = 40
 export SLEW_MARGIN = 20
+# Hold keeps 5 ps: B21's sign-off run found hold -1.2 ps at the fast corner on two SRAM data inputs (wd_in[26] of
+# g_data[0]), whose input hold is 50 ps, after repair had closed them on the flow's estimate.
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -54,14 +54,21 @@ foreach iterm $::sram_clock_pins {
 # large clock cells apart on the supply rails
 source $::env(PROJECT_ROOT)/flow/vpf_bank.rails.tcl
 
-# clock nets split by their loads, on the tree's placement estimate (clock wires as M5, vpf_bank.cts.tcl)
-# On B20's tree this estimate put every net that its route and extraction later held over 55 ps at TT at 51.8 ps
-# or more, so nets over 40 ps here are split; it overstates nets that feed flip-flops alone, which the split
-# leaves as they are (runs/bank-floorplan.rst, B21).
+# clock nets mended on the tree's placement estimate (clock wires as M5, vpf_bank.cts.tcl)
+# On B20's tree this estimate read the 25 BUFx24-driven nets over 40 ps at TT in sign-off from 38% under their
+# extraction (clknet_leaf_6_clk, 30.4 ps against 49.3 ps) to 15% over, 23 of them within 20%. Nets over 45 ps here
+# are mended: leaf buffers to the centre of their flip-flops first, then the nets that drive the tree, deepest
+# first, in up to three passes (runs/bank-floorplan.rst, B22).
 estimate_parasitics -placement
 set ::vpf_split_slew $::env(CTS_SPLIT_SLEW_PS)
 source $::env(PROJECT_ROOT)/flow/vpf_bank.clock_split.tcl
-vpf_eco_clock_apply
+vpf_eco_centre_leaves
+# a moved driver is one far load of the net above, so the nets are read again after each pass, each split once
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    vpf_eco_select
+    if {[vpf_eco_clock_apply] == 0} break
+}
 
 # chains ordered by clock leaf
 # Stitched by location before the tree, neighbouring flip-flops sat on different leaves, and half of the hold

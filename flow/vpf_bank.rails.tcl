@@ -14,17 +14,8 @@ set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set site_left [[lindex [$block getRows] 0] getBBox]
 set site_left [$site_left xMin]
 
-proc vpf_rail_keys {x y width height} {
-    set span [expr {int(floor(($x + $width / 2.0 - $::vpf_strap_phase) / $::vpf_strap_pitch))}]
-    return [list "$y,$span" "[expr {$y + $height}],$span"]
-}
-
 # rows by their y, with their x extents, to keep a moved cell on a row
-set ::vpf_row_spans [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend ::vpf_row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
+set ::vpf_row_spans [vpf_row_table $block]
 proc vpf_on_row {x y width} {
     if {![dict exists $::vpf_row_spans $y]} { return 0 }
     foreach span [dict get $::vpf_row_spans $y] {
@@ -35,7 +26,7 @@ proc vpf_on_row {x y width} {
 
 set heavy {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(BUFx24|BUFx16f|BUFx12f|ICGx|CKINVDC)} [[$inst getMaster] getName]]} {
+    if {[vpf_heavy_clock_cell [[$inst getMaster] getName]]} {
         lappend heavy [list [$inst getName] $inst]
     }
 }

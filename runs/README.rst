@@ -496,11 +496,22 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - bank-floorplan.rst
    * - B21
      - ``vpf_bank``
-     - this commit's bank flow (clock split after the tree, setup margin 40 ps, slew margin 20%) from B20's floorplan
-     - detailed routing, started at this commit
-     - +34.8 (global route)
+     - 016af4d's bank flow (clock split after the tree, setup margin 40 ps, slew margin 20%) from B20's floorplan
+     - GDS and full sign-off (without ``--record``): SIGNOFF FAIL, 24 checks passing; detailed routing clean after seventeen passes; failed the drop (0.64% on VSS at ``clkbuf_leaf_32_clk_regs``) and the record (cell area 6,277.9 against 6,120.2 um2); open on setup, hold, clock slew (95.5 ps at TT on 83 pins) and data slew (10 pins at SS, worst 345.7 ps)
+     - -27.9 (extracted, sign-off)
+     -
+     - -1.2 (FF, sign-off)
      - 0
-     - +9.3 (tree stage)
+     - 0
+     - 6,278 cells (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
+   * - B22
+     - ``vpf_bank``
+     - this commit's bank flow (tree without obstruction avoidance, leaf buffers centred, tree nets split with repeaters, hold margin 5 ps) from B21's placement
+     - detailed routing, started at this commit
+     - +40.5 (global route)
+     - 0
+     - +4.1 (tree stage)
      - 0
      -
      -
