@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png B20's final database (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png and bank_route_b22.png B20's and B22's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -507,14 +507,14 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - bank-floorplan.rst
    * - B22
      - ``vpf_bank``
-     - this commit's bank flow (tree without obstruction avoidance, leaf buffers centred, tree nets split with repeaters, hold margin 5 ps) from B21's placement
-     - detailed routing, started at this commit
-     - +40.5 (global route)
-     - 0
-     - +4.1 (tree stage)
-     - 0
+     - 14df76b's bank flow (tree without obstruction avoidance, leaf buffers centred, tree nets split with repeaters, hold margin 5 ps) from B21's placement
+     - GDS and full sign-off (``--record``, then again with the pending rows of this commit: SIGNOFF OPEN, 26 checks passing); detailed routing clean after seventeen passes; routing, DRC, LVS and electrical pass; over on the drop (0.63% on VSS at ``clkbuf_leaf_32_clk_regs``); open on setup, hold, clock slew (119.9 ps at TT on 61 pins) and port register skew (72.4 ps at SS)
+     - -1.0 (extracted, sign-off)
      -
-     -
+     - -7.3 (FF, sign-off)
+     - 0
+     - 0
+     - 6,108 cells (sign-off's cell area), core 22,045
      - bank-floorplan.rst
    * - T12
      - ``vpf_top``

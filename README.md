@@ -8,12 +8,12 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own checks pass.
-The runs of record are the bank's B20, from the bank flow of commit 13fca12, and the top's T18, from the flow of commit 5a38fea on the views of the earlier bank run B16 (RTL frozen at 00fd85e); their full `signoff run` results are in runs/bank-floorplan.rst and runs/top-route.rst, and runs/README.rst lists every run with its commit.
-B20 is routed clean and ends SIGNOFF OPEN with 25 checks passing (routing, DRC, LVS and static drop among them) and three open: setup -37.4 ps at SS, clock slew 92.1 ps against 60 ps on 86 clock pins, and data slew over 320 ps on 86 pins at SS.
+The runs of record are the bank's B22, from the bank flow of commit 14df76b, and the top's T18, from the flow of commit 5a38fea on the views of the earlier bank run B16 (RTL frozen at 00fd85e); their full `signoff run` results are in runs/bank-floorplan.rst and runs/top-route.rst, and runs/README.rst lists every run with its commit.
+B22 is routed clean after seventeen passes; its sign-off run with this commit's configuration ends SIGNOFF OPEN with 26 checks passing (routing, DRC, LVS and electrical among them) and three open: the static drop (0.63% on VSS at one leaf buffer against 0.5%), timing (setup -1.0 ps on 1 endpoint, hold -7.3 ps at FF on 32 channel data inputs) and clocks (slew 119.9 ps against 60 ps on 61 pins of 12 table-entry leaf nets, port register skew 72.4 ps against 45.45 ps). B20 (flow of 13fca12), the previous run of record, ended SIGNOFF OPEN with setup -37.4 ps, clock slew 92.1 ps on 86 pins and 86 data pins over the slew limit, and a drop of 0.43%.
 T18 ends SIGNOFF FAIL: setup -72.0 ps, every failing DRC marker and the one LVS short inside B16's layouts, whose route was unfinished, the static drop over its share, and the macros check, since T18's database holds the bank's global-route abstract that T17's placement carried.
-B20's full `signoff run` used the sign-off configuration of this commit, T18's that of commit 0f89072.
+T18's full `signoff run` used the sign-off configuration of commit 0f89072.
 The rebuilt clock trunk (commit b7aa7cb) is routed in T19c, T18's placement taken to GDS again with 0 detailed-route violations; no `signoff run` has read T19c, so its figures stand beside the runs of record.
-The bank's flow now splits the clock nets that drive tree buffers over long wires after the tree, and keeps 40 ps of setup and 20% of slew margin in repair, for B20's three open checks; no routed bank has them yet (B21 was in detailed routing at this commit). The ECO stage is not part of `make bank-final` or `make top-final`, since its detailed route crashed on B20. T21, the top from synthesis on B20's views with the committed top grid, reached global routing with setup -38.4 ps, hold -4.4 ps and 17,606 hold buffers from its tree stage, and is not routed; no top has been routed with the new grid or on B20's views.
+The ECO stage is not part of `make bank-final` or `make top-final`, since its detailed route crashed on B20. T21, the top from synthesis on B20's views with the committed top grid, reached global routing with setup -38.4 ps, hold -4.4 ps and 17,606 hold buffers from its tree stage, and is not routed; no top has been routed with the new grid or on B20's or B22's views.
 
 ## Targets and results
 
@@ -21,21 +21,21 @@ Figures name their run; the table holds the runs of record unless a later run is
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| bank routed, extracted, every mode and corner | setup and hold met, routed clean | setup -37.4 ps (111 endpoints, SS), hold +0.14 ps (FF); routed clean after sixteen passes, 0 shorts, 0 opens | `signoff run` on B20 |
+| bank routed, extracted, every mode and corner | setup and hold met, routed clean | setup -1.0 ps (1 endpoint, SS), hold -7.3 ps (32 endpoints, FF); routed clean after seventeen passes, 0 shorts, 0 opens | `signoff run` on B22 |
 | top routed, extracted, every mode and corner | setup and hold met, routed clean | setup -72.0 ps (981 endpoints), output setup -28.9 ps, hold -3.9 ps (1 endpoint, FF); 4 violations at one place on M2 | `signoff run` on T18 |
 | flat timing across both levels, extracted | every mode and corner met | T18: setup -119.5 ps, hold -14.7 ps (SS) and -36.4 ps (FF) in `func`, the same hold in `shift`; T19c: setup -111.7 ps, hold -16.3 ps and -33.6 ps in `func`; optimistic where a net crosses a bank's edge (doc/checks.rst) | `make check-flat-timing`, T18 and T19c with B16 |
 | clock insertion to every flip-flop and SRAM | at most 595 ps, spread 100 ps | T18: 471.3 to 601.7 ps at SS, spread 130.4 ps; T19c: 432.0 to 558.4 ps, spread 126.5 ps | `make check-clock-insertion`, T18 and T19c with B16 |
 | clock trunk, `clk` port to every bank pin | at most 270 ps, within 20 ps, SS | T18 315.3 to 333.3 ps; T19c 254.5 to 268.0 ps, spread 13.5 ps (routed, extracted, nominal) | `make check-trunk` |
-| hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on T18 and B20 |
+| hit latency, testbench | at most 7 cycles | 6 (worst 7) | `signoff run` on T18 and B22 |
 | prefetch loop, testbench | at most 8 cycles | 6 | `signoff run` on T18 |
 | hits per cycle, sustained workload | at least 1.9 | 2.00 | `signoff run` on T18 |
 | per-bank table of hit latency and route slack | delivered, routes met | latency within 7 in every bank; 24 route slacks negative (doc/latency_table.rst) | `make latency-doc`, T18 with B16 |
-| coverage, lines and branches | 90% each | bank 98.7% and 97.6%, top 98.8% and 97.2% | `signoff run` on B20, T18 |
+| coverage, lines and branches | 90% each | bank 98.7% and 97.6%, top 98.8% and 97.2% | `signoff run` on B22, T18 |
 | mutants caught | 85% of 30, 70% of 20 in control | bank 96.7% and 85% (90% with the fill wait case of f3d3a3e), top 96.7% and 85%; survivors argued in tb/README.rst | `signoff run` on B16, T18 |
 | SLVT share of cells | at most 25% | bank 16.8%, top 19.4%, design 17.5% | `make check-vt-share` on B15 and T13 |
-| static IR drop | 2% (0.5% bank, 1.5% top) | bank 0.42% VDD and 0.43% VSS (B20); top 2.03% VDD and 2.67% VSS at the banks' terminals (T18), estimated 1.15% and 1.19% with the committed top grid (runs/top-route.rst) | `signoff run` on B20, T18; OpenROAD estimate |
-| DRC and LVS | no class of error beyond a stock block's | bank 0 markers of 258 rules, 0 shorts, 0 opens (B20); top 315 markers in 7 rule groups, all inside B16's layouts (`make check-drc-attribution`), and 1 short from B16's unfinished route (T18) | `signoff run` on B20, T18 |
-| size | bank at most 72,000 cells, spine 134,000 | bank 36,028 synthesized, 33,177 routed (buffers and ties aside, B20); spine 66,878 synthesized, top 104,130 placed (T18) | `signoff run` on B20, T18 |
+| static IR drop | 2% (0.5% bank, 1.5% top) | bank 0.42% VDD and 0.63% VSS at one leaf buffer (B22; B20 0.42% and 0.43%); top 2.03% VDD and 2.67% VSS at the banks' terminals (T18), estimated 1.15% and 1.19% with the committed top grid (runs/top-route.rst) | `signoff run` on B22, T18; OpenROAD estimate |
+| DRC and LVS | no class of error beyond a stock block's | bank 0 markers of 258 rules, 0 shorts, 0 opens (B22); top 315 markers in 7 rule groups, all inside B16's layouts (`make check-drc-attribution`), and 1 short from B16's unfinished route (T18) | `signoff run` on B22, T18 |
+| size | bank at most 72,000 cells, spine 134,000 | bank 36,028 synthesized, 33,177 routed (buffers and ties aside, B22); spine 66,878 synthesized, top 104,130 placed (T18) | `signoff run` on B22, T18 |
 | die area goals | bank 22,694 um2, top 276,555 um2 | 22,693.5 um2, 276,554.4 um2 | `signoff run` |
 | scan chains | four per bank, spine chains of at most about 1,100, `pclk` alone | 48 chains, 64,841 flip-flops; the shift simulation passes through all of them | `make scan-shift` on T13 with B15 |
 | four-state simulation after reset | no control output unknown | passes | `make four-state` on T13 with B15 |
@@ -57,17 +57,17 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 ## Closed and open
 
-Closed: the specification with its floorplan, clocking, interface and integration notes (doc/); the protocol models; the RTL at full size, frozen at 00fd85e; the self-checking testbench and reference model; constraints by mode; synthesis, scan, floorplan, grid, placement, tree and routing scripts for both levels; both levels routed to GDS with full sign-off runs; the bank's routing, DRC, LVS and static drop (B20); the hand-off scripts (`make handoff`, budgets and the per-bank table, generated); the project's own checks, each seen failing on a bad input in CI.
+Closed: the specification with its floorplan, clocking, interface and integration notes (doc/); the protocol models; the RTL at full size, frozen at 00fd85e; the self-checking testbench and reference model; constraints by mode; synthesis, scan, floorplan, grid, placement, tree and routing scripts for both levels; both levels routed to GDS with full sign-off runs; the bank's routing, DRC, LVS and electrical limits (B22); the hand-off scripts (`make handoff`, budgets and the per-bank table, generated); the project's own checks, each seen failing on a bad input in CI.
 
 Open, each with its figure in signoff/pending:
 
-- Bank timing and electrical (B20, SIGNOFF OPEN): setup -37.4 ps at SS on 111 endpoints; clock slew 92.1 ps at TT against 60 ps on 86 pins of 17 nets whose BUFx24 drivers reach other BUFx24 inputs 50 to 114 um away; data slew over 320 ps on 86 pins at SS (worst 370.8 ps). The flow's clock split and repair margins that answer them are committed but not yet routed (runs/bank-floorplan.rst, B20's sign-off run and B21). The bank's route needs sixteen passes against the plan's about ten.
+- Bank (B22, SIGNOFF OPEN): static drop 0.63% on VSS at one leaf buffer against 0.5% (B21 the same; B20 0.43%); setup -1.0 ps at SS on 1 endpoint and hold -7.3 ps at FF on 32 `ch_fill_data` inputs; clock slew 119.9 ps at TT against 60 ps on 61 pins, all on 12 table-entry leaf nets of 10 to 16 flip-flops within about 50 um of their buffer; port register skew 72.4 ps at SS against 45.45 ps from one early register. The clock nets that the placement estimate put over 60 ps fell from 23 to 1 with the committed tree, and the clock pins over the limit from 83 to 61, but the leaf nets still miss after routing (runs/bank-floorplan.rst, B22). The bank's own tree reaches its flip-flops in 216.4 to 363.0 ps at SS (mean 291.5 ps, spread 146.6 ps) against 300 ps and 80 ps, later and wider than B20's 201.7 to 306.4 ps. The bank's route needs seventeen passes against the plan's about ten.
 - The ECO stage (`make bank-eco`, `make top-eco`): on B20 it chose its nets and repaired, but its detailed route of the 15,101 nets it had cleared crashed in the first pass, so neither level's final flow runs it (runs/bank-floorplan.rst, B20e).
 - Top timing after extraction: setup -72.0 ps, output setup -28.9 ps, hold -3.9 ps (T18); flat setup -119.5 ps and hold -36.4 ps (T18 with B16), optimistic on nets across a bank's edge.
 - Clock: insertion spread 126.5 ps against 100 ps with the rebuilt trunk (T19c with B16; T18: 130.4 ps and a latest register at 601.7 ps against 595 ps). The spine is balanced to the banks at the slow corner only, to an estimate that runs late, and padding cannot balance it at the fast corner too (T19d), so the top's tree stage still inserts about 13,000 hold buffers on the banks' fill inputs.
 - Top electrical: 282 pins over the slew limit (T18); clock slew 78.6 ps on 2 top pins against 60 ps.
 - Top static drop: 2.03% and 2.67% against 1.5% (T18); the committed top grid brings it to 1.19% in an estimate, which only a sign-off run of a top built with it can confirm.
-- The top's DRC markers and LVS short, which lie in B16's layouts, wait for a top built on B20's views; the top's macros check (T18 holds the bank's global-route abstract), its 4 router violations, and the levels check, which waits on the bank.
+- The top's DRC markers and LVS short, which lie in B16's layouts, wait for a top built on B22's views; the top's macros check (T18 holds the bank's global-route abstract), its 4 router violations, and the levels check, which waits on the bank.
 - `make signoff` has not run end to end as one command, and no release is made: there is no release run, so `make handoff` has written its views only in a test on B16 and T18, the budgets and the per-bank table are generated from T18 with B16, and `make check-liberty` finds the bank's views 30 to 123 ps from flat timing.
 - The plan's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3; the trunk is three times the minimum width.
 - Weaknesses listed in runs/ and tb/README.rst: flat timing drops the bank's side of nets across a bank's edge; spine assertions are disabled under reset; surviving mutants are argued, not proved.
