@@ -61,7 +61,7 @@ Closed: the specification with its floorplan, clocking, interface and integratio
 
 Open, each with its figure in signoff/pending:
 
-- Bank (B22, SIGNOFF OPEN): static drop 0.63% on VSS at one leaf buffer against 0.5% (B21 the same; B20 0.43%); setup -1.0 ps at SS on 1 endpoint and hold -7.3 ps at FF on 32 `ch_fill_data` inputs; clock slew 119.9 ps at TT against 60 ps on 61 pins, all on 12 table-entry leaf nets of 10 to 16 flip-flops within about 50 um of their buffer; port register skew 72.4 ps at SS against 45.45 ps from one early register. The clock nets that the placement estimate put over 60 ps fell from 23 to 1 with the committed tree, and the clock pins over the limit from 83 to 61, but the leaf nets still miss after routing: the worst holds 4,900 ohm of extracted wire for 16 flip-flops within 32.6 um, and its route is not yet read (runs/bank-floorplan.rst, B22). The bank's own tree reaches its flip-flops in 216.4 to 363.0 ps at SS (mean 291.5 ps, spread 146.6 ps) against 300 ps and 80 ps, later and wider than B20's 201.7 to 306.4 ps. The bank's route needs seventeen passes against the plan's about ten.
+- Bank (B22, SIGNOFF OPEN): static drop 0.63% on VSS at one leaf buffer against 0.5% (B21 the same; B20 0.43%); setup -1.0 ps at SS on 1 endpoint and hold -7.3 ps at FF on 32 `ch_fill_data` inputs; clock slew 119.9 ps at TT against 60 ps on 61 pins, all on 12 table-entry leaf nets of 10 to 16 flip-flops within about 50 um of their buffer; port register skew 72.4 ps at SS against 45.45 ps from one early register. The clock nets that the placement estimate put over 60 ps fell from 23 to 1 with the committed tree, and the clock pins over the limit from 83 to 61, but the leaf nets still miss after routing: the worst holds 4,900 ohm of extracted wire for 16 flip-flops within 32.6 um, with 87.5 of its 129.0 um routed on M2 and M3 below the clock layers (runs/bank-floorplan.rst, B22). The bank's own tree reaches its flip-flops in 216.4 to 363.0 ps at SS (mean 291.5 ps, spread 146.6 ps) against 300 ps and 80 ps, later and wider than B20's 201.7 to 306.4 ps. The bank's route needs seventeen passes against the plan's about ten.
 - The ECO stage (`make bank-eco`, `make top-eco`): on B20 it chose its nets and repaired, but its detailed route of the 15,101 nets it had cleared crashed in the first pass, so neither level's final flow runs it (runs/bank-floorplan.rst, B20e).
 - Top timing after extraction: setup -72.0 ps, output setup -28.9 ps, hold -3.9 ps (T18); flat setup -119.5 ps and hold -36.4 ps (T18 with B16), optimistic on nets across a bank's edge.
 - Clock: insertion spread 126.5 ps against 100 ps with the rebuilt trunk (T19c with B16; T18: 130.4 ps and a latest register at 601.7 ps against 595 ps). The spine is balanced to the banks at the slow corner only, to an estimate that runs late, and padding cannot balance it at the fast corner too (T19d), so the top's tree stage still inserts about 13,000 hold buffers on the banks' fill inputs.
