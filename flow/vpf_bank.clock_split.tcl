@@ -71,6 +71,13 @@ proc vpf_eco_groups {loads force} {
     return [concat [vpf_eco_groups [lrange $sorted 0 [expr {$half - 1}]] 0] \
         [vpf_eco_groups [lrange $sorted $half end] 0]]
 }
+# groups nearest first from (x, y), each with the distance to its centre
+proc vpf_eco_rank {groups x y} {
+    return [lsort -integer -index 0 [lmap group $groups {
+        lassign [vpf_eco_centre $group] cx cy
+        list [expr {abs($cx - $x) + abs($cy - $y)}] $group
+    }]]
+}
 proc vpf_eco_centre {loads} {
     lassign [vpf_eco_box $loads] x0 y0 x1 y1
     return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
@@ -96,7 +103,7 @@ proc vpf_eco_spots {master tx ty rows pitches} {
     set height [$master getHeight]
     set base_row [expr {int(round(($ty - [lindex $::vpf_eco_row_ys 0]) / double($height)))}]
     set base_span [expr {int(floor(($tx - $::vpf_strap_phase) / $::vpf_strap_pitch))}]
-    set penalty [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set penalty $::vpf_eco_penalty
     set found {}
     for {set dr -$rows} {$dr <= $rows} {incr dr} {
         set r [expr {$base_row + $dr}]
@@ -131,7 +138,7 @@ proc vpf_eco_place {inst tx ty} {
         utl::error FLW 941 "no free rail span near [expr {$tx / 1000.0}], [expr {$ty / 1000.0}] for [$inst getName]"
     }
     lassign [lindex [lsort -integer -index 0 $found] 0] score nx ny orient
-    if {$score >= 10 * [[ord::get_db_block] getDbUnitsPerMicron]} { incr ::vpf_eco_pushed }
+    if {$score >= $::vpf_eco_penalty} { incr ::vpf_eco_pushed }
     $inst setOrient $orient
     $inst setLocation $nx $ny
     $inst setPlacementStatus PLACED
@@ -139,6 +146,8 @@ proc vpf_eco_place {inst tx ty} {
     vpf_eco_occupy $inst
 }
 set ::vpf_eco_row_ys $row_ys
+# the distance in database units that a spot no other cell covers may lie farther than one that needs cells pushed
+set ::vpf_eco_penalty [expr {10 * $dbu}]
 set ::vpf_eco_site $site
 set ::vpf_eco_site_left $site_left
 
@@ -296,10 +305,7 @@ proc vpf_eco_clock_apply {} {
         set driver [vpf_eco_driver $net]
         lassign [$driver getAvgXY] ok dx dy
         set groups [vpf_eco_groups [vpf_eco_loads $net] 1]
-        set ranked [lsort -integer -index 0 [lmap group $groups {
-            lassign [vpf_eco_centre $group] cx cy
-            list [expr {abs($cx - $dx) + abs($cy - $dy)}] $group
-        }]]
+        set ranked [vpf_eco_rank $groups $dx $dy]
         # A driver that stands off the centre of its loads, so that its farthest load is more than a quarter span
         # farther than from the centre, moves to the centre; its input becomes one far load of the net above, which
         # the next pass reads again.
@@ -312,10 +318,7 @@ proc vpf_eco_clock_apply {} {
             set inst [$driver getInst]
             vpf_eco_place $inst [expr {$cx - [[$inst getMaster] getWidth] / 2}] [expr {$cy - [[$inst getMaster] getHeight] / 2}]
             lassign [$driver getAvgXY] ok dx dy
-            set ranked [lsort -integer -index 0 [lmap group $groups {
-                lassign [vpf_eco_centre $group] gx gy
-                list [expr {abs($gx - $dx) + abs($gy - $dy)}] $group
-            }]]
+            set ranked [vpf_eco_rank $groups $dx $dy]
             set moved ", driver moved to the centre of its loads"
         }
         set fed 0
