@@ -88,7 +88,7 @@ The covering runs are testbench runs (``+test=NAME``), the bank pipeline model r
    * - B4
      - The return crossbar alone is about 5,200 flip-flops and 5,000 select cells, so the spine lands near 30,000 cells, and the range of ``STREAMS`` moves it by about 2,000.
      - moderate
-     - The crossbar is budgeted on its own line and the spine's size is corrected at synthesis. ``STREAMS`` is 8, the least accepted, because every larger count moved the design further from the first estimate of 196,000 placed cells. After the first full pass the planned size is about 36,000 cells a bank and 67,000 in the spine at synthesis, about 350,000 for the whole design and up to about 470,000 placed, with the cell ceilings of the limits at twice the figures at synthesis (72,000 a bank, 134,000 for the spine).
+     - The crossbar is budgeted on its own line and the spine's size is corrected at synthesis. ``STREAMS`` is 8, the least accepted, because every larger count moved the design further from the first estimate of 196,000 placed cells. The design measures about 36,000 cells a bank and 67,000 in the spine at synthesis and about 460,000 placed, against the requirements' 196,000, and the limits keep the requirements' figures, so the size stays open (Specification, section Size).
      - cell count per unit at synthesis (B4, T3), the size check of ``signoff run`` (66,878 cells in the spine, T13)
 
 The first review did not recompute the IR-drop split.

@@ -5,7 +5,7 @@ Kirkcaldy-VPF is placed as a block of 402.624 um by 686.880 um (run T7, and ever
 Four rows of two ``vpf_bank`` partitions flank a spine of top-level logic that runs the full height of the block.
 Right-column banks (1, 3, 5, 7) are placed R0 with their inner edge to the west.
 Left-column banks (0, 2, 4, 6) are mirrored about the vertical axis (MY, DEF ``FN``), so one pin plan serves both columns and the two banks of a row present their spine-side pins at the same heights.
-The sizes below follow the planned size in the Specification, section Size, of about 36,000 cells a bank and 67,000 in the spine at synthesis.
+The sizes below follow the measured size in the Specification, section Size, of about 36,000 cells a bank and 67,000 in the spine at synthesis.
 A figure marked as the first estimate was made before the RTL, from the kit's macro outlines and an average cell area, and is kept where later derivations rest on it.
 
 ::

@@ -466,7 +466,7 @@ Threshold voltage mix
 ---------------------
 
 At most 25% of the cells of each level are SLVT, so the placed design meets the limit as a whole.
-At the planned sizes (section Size) that is about 11,700 of a bank's 47,000 placed cells, and about 117,000 over the whole design.
+At the measured sizes (section Size) that is about 11,100 of a bank's 44,500 placed cells, and about 115,000 over the whole design.
 The stages above with the least margin (0 to 1 and 4 to 5 in the spine, 2 to 3 and 9 to 10 in the bank) are the first to receive them.
 
 Stream engine
@@ -698,37 +698,37 @@ The room that a fill reads is registered a cycle ahead from the pushes that can 
 Size
 ----
 
-The planned size was corrected after the first full pass (runs B4 and T3 at synthesis, B15 and T13 to the GDS).
-The figures below are the plan.
+The requirements give about 196,000 placed cells for the whole design, about 22,000 in each bank partition and 20,000 in the spine, and the design misses them.
+The limits hold the requirements' figures (``cells`` in signoff/vpf_bank.limits.toml and signoff/vpf_top.limits.toml), and the size check allows 1.5 times that at synthesis.
 
-.. list-table:: Planned size
+.. list-table:: Size against the requirements
    :header-rows: 1
 
    * - Level
-     - Cells at synthesis
-     - Cells placed
-     - Cell ceiling of the limits
-     - Outline at 53% starting utilization
+     - Required, placed
+     - Size check, at synthesis
+     - Measured at synthesis
+     - Measured placed
    * - ``vpf_bank``, each
-     - about 36,000
-     - about 47,000
-     - 72,000
-     - 138.240 x 164.160 um, 22,694 um² (run B7d)
+     - about 22,000
+     - at most 33,000
+     - 36,028 (B22)
+     - 44,537 (B16)
    * - ``vpf_top``, spine
-     - about 67,000
-     -
-     - 134,000
-     - die 402.624 x 686.880 um, 276,555 um² (run T7)
+     - about 20,000
+     - at most 30,000
+     - 66,878 (T13)
+     - 104,130 (T18)
    * - whole design
-     - about 350,000
-     - up to about 470,000
+     - about 196,000
      -
-     -
+     - 355,102
+     - about 460,400 (T18 with B16)
 
-The stream count is 8 (``STREAMS``), the least that is accepted.
-It was set after the first synthesis, because every larger count moved the design further from the first estimate of about 196,000 placed cells (22,000 in a partition and 20,000 in the spine).
-The cell ceilings in signoff/vpf_bank.limits.toml and signoff/vpf_top.limits.toml are twice the planned figures at synthesis, and each outline is a goal on ``die_area_um2`` there.
-The spine's figure leaves out buffers and ties, as the size check counts its synthesized netlist (66,878 cells in T13), and a bank's synthesized netlist holds 36,028 cells (B15).
+The spine's figure at synthesis leaves out buffers and ties, as the size check counts them.
+The whole design placed is 2.3 times the requirement, and each level misses its own figure, so the size of both levels is an open item of sign-off.
+The stream count is 8 (``STREAMS``), the least that is accepted, since every larger count adds to the miss.
+The outlines were sized on the measured figures at 53% starting utilization, 138.240 x 164.160 um (22,694 um², run B7d) for a bank and a die of 402.624 x 686.880 um (276,555 um², run T7) for the top, and each is a goal on ``die_area_um2`` in the limits.
 
 The table below counts the first synthesis per module (runs B4 and T3, RTL of commit c711f23), with every flip-flop, inverter and buffer that synthesis writes.
 

@@ -35,7 +35,7 @@ Figures name their run; the table holds the runs of record unless a later run is
 | SLVT share of cells | at most 25% | bank 16.8%, top 19.4%, design 17.5% | `make check-vt-share` on B15 and T13 |
 | static IR drop | 2% (0.5% bank, 1.5% top) | bank 0.42% VDD and 0.63% VSS at one leaf buffer (B22; B20 0.42% and 0.43%); top 2.03% VDD and 2.67% VSS at the banks' terminals (T18), estimated 1.15% and 1.19% with the committed top grid (runs/top-route.rst) | `signoff run` on B22, T18; OpenROAD estimate |
 | DRC and LVS | no class of error beyond a stock block's | bank 0 markers of 258 rules, 0 shorts, 0 opens (B22); top 315 markers in 7 rule groups, all inside B16's layouts (`make check-drc-attribution`), and 1 short from B16's unfinished route (T18) | `signoff run` on B22, T18 |
-| size | bank at most 72,000 cells, spine 134,000 | bank 36,028 synthesized, 33,177 routed (buffers and ties aside, B22); spine 66,878 synthesized, top 104,130 placed (T18) | `signoff run` on B22, T18 |
+| size | about 196,000 cells placed: about 22,000 a partition, 20,000 in the spine | missed: bank 36,028 synthesized (B22), 44,537 in the final netlist (B16); spine 66,878 synthesized (T13), top 104,130 placed (T18); whole design about 460,400 placed (T18 with eight of B16), 2.3 times the requirement | `signoff run` on B22, T13, T18 |
 | die area goals | bank 22,694 um2, top 276,555 um2 | 22,693.5 um2, 276,554.4 um2 | `signoff run` |
 | scan chains | four per bank, spine chains of at most about 1,100, `pclk` alone | 48 chains, 64,841 flip-flops; the shift simulation passes through all of them | `make scan-shift` on T13 with B15 |
 | four-state simulation after reset | no control output unknown | passes | `make four-state` on T13 with B15 |
@@ -67,6 +67,7 @@ Open, each with its figure in signoff/pending:
 - Clock: insertion spread 126.5 ps against 100 ps with the rebuilt trunk (T19c with B16; T18: 130.4 ps and a latest register at 601.7 ps against 595 ps). The spine is balanced to the banks at the slow corner only, to an estimate that runs late, and padding cannot balance it at the fast corner too (T19d), so the top's tree stage still inserts about 13,000 hold buffers on the banks' fill inputs.
 - Top electrical: 282 pins over the slew limit (T18); clock slew 78.6 ps on 2 top pins against 60 ps.
 - Top static drop: 2.03% and 2.67% against 1.5% (T18); the committed top grid brings it to 1.19% in an estimate, which only a sign-off run of a top built with it can confirm.
+- Size: about 460,400 cells placed (T18 with eight of B16) against the requirements' about 196,000; a bank holds 36,028 cells at synthesis against the size check's 33,000 and the spine 66,878 against 30,000.
 - The top's DRC markers and LVS short, which lie in B16's layouts, wait for a top built on B22's views; the top's macros check (T18 holds the bank's global-route abstract), its 4 router violations, and the levels check, which waits on the bank.
 - `make signoff` has not run end to end as one command, and no release is made: there is no release run, so `make handoff` has written its views only in a test on B16 and T18, the budgets and the per-bank table are generated from T18 with B16, and `make check-liberty` finds the bank's views 30 to 123 ps from flat timing.
 - The plan's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3; the trunk is three times the minimum width.
