@@ -161,10 +161,11 @@ The ``clk`` port, whose drive the constraints take as a BUFx4, hands its loads t
 New and moved cells take a free spot on a rail span of their own, as ``flow/vpf_bank.rails.tcl`` places the tree's large cells.
 On B21's placement this took the clock nets over 60 ps on the estimate from 23 to 1 (``clknet_1_1__leaf_clk``, 75.6 ps, seven BUFx24 inputs over 60 um) and over 45 ps from 69 to 12, with the latest flip-flop at 323.4 ps at SS (B22's tree stage); on B20's tree the estimate had read the BUFx24-driven nets over 40 ps in sign-off from 38% under their extraction to 15% over.
 Routed and extracted, B22 still held 61 clock pins over 60 ps at TT (B21 83), all on 12 of the table entries' leaf nets of 10 to 16 flip-flops, the worst 119.9 ps on a net of 16 flip-flops within 32.6 um of its buffer, which the estimate had put under 45 ps; the route of those nets has not been read yet (runs/bank-floorplan.rst, B22's route and sign-off run).
-B22's own tree reaches its flip-flops in 216.4 to 363.0 ps at the slow corner, nominal (mean 291.5 ps), against B20's 201.7 to 306.4 ps (mean 255.8 ps), so the mending costs about 36 ps of insertion and 42 ps of spread, and ``BANK_CLOCK_LATENCY`` in ``flow/vpf_top.mk`` (243 ps) is not yet brought to it.
+B22's own tree reaches its flip-flops in 216.4 to 363.0 ps at the slow corner, nominal (mean 291.5 ps), against B20's 201.7 to 306.4 ps (mean 255.8 ps), so the mending costs about 36 ps of insertion and 42 ps of spread.
 
 The top's trunk (``scripts/top_clock.tcl``) is described under Trunk above.
-``scripts/top_clock_balance.tcl`` pads every spine branch, and every clock gate's branch on its own, to the bank registers' arrival, taken as the bank pins' mean plus ``BANK_CLOCK_LATENCY`` (243 ps, B15's routed tree).
+``scripts/top_clock_balance.tcl`` pads every spine branch, and every clock gate's branch on its own, to the bank registers' arrival, taken as the bank pins' mean plus the bank's own mean insertion at the slow corner.
+``make bank-views`` measures that insertion on the database that the bank's views are written from, nominal and with no slew at the pin (``scripts/bank_tree_latency.tcl``), and writes it beside the views as ``vpf_bank_tree_latency.txt``, which the balance reads, so the figure always belongs to the bank that the top is built on.
 The flow estimates every clock net as M5 at that point and includes the 5% late derate, so its own figures for the bank pins run later than the trunk's.
 In T19c it gives 354.8 to 358.6 ps at the bank pins and pads the branches to 599.8 ps, where T18 gave 431.5 to 457.0 ps and 686.0 ps.
 

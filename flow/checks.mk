@@ -179,7 +179,7 @@ budget_table = $(PYTHON) $(FLOW_ROOT)/scripts/budget_table.py
 
 budget-doc:
 	$(budget_table) write --sdc $(HANDOFF_DIR)/vpf_bank --checks $(CHECKS_DIR) --csv $(BUDGET_CSV) --rst $(BUDGET_RST) \
-	  --run "$(RELEASE_RUN)" --commit "$(RELEASE_COMMIT)"
+	  --tree-latency $(call flow_results,vpf_bank)/vpf_bank_tree_latency.txt --run "$(RELEASE_RUN)" --commit "$(RELEASE_COMMIT)"
 
 latency-doc:
 	LATENCY_LIMIT=$(LATENCY_LIMIT) BENCH_OUT=$(BENCH_OUT) ROUTES_DIR=$(CHECKS_DIR) LATENCY_MODES='$(FLAT_MODES)' \

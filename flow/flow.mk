@@ -41,7 +41,13 @@ define flow_views
 	$(call flow_run,$(1),write_abstract.tcl,abstract_fast,ABSTRACT_CORNER=fast $(2))
 	$(call flow_run,$(1),write_abstract.tcl,abstract_typical,ABSTRACT_CORNER=typical $(2))
 endef
-flow_bank_views = $(call flow_views,vpf_bank,$(1))
+
+# the bank's views come with its tree latency from the same database, for the top's clock balance; views of the
+# placement have no tree, so they remove it
+define flow_bank_views
+	$(call flow_views,vpf_bank,$(1))
+	$(call flow_run,vpf_bank,bank_tree_latency.tcl,tree_latency_slow,ABSTRACT_CORNER=slow $(1))
+endef
 
 # routed, reported and streamed; the ECO stage (make bank-eco, make top-eco) is not part of it, since its detailed
 # route crashed on B20 (runs/bank-floorplan.rst, B20e)
@@ -60,7 +66,8 @@ bank-abstract: bank-views
 
 bank-views-placed:
 	$(call flow_orfs,vpf_bank,$(call flow_results,vpf_bank)/3_3_place_gp.odb)
-	$(call flow_bank_views,ABSTRACT_ODB=3_3_place_gp.odb)
+	$(call flow_views,vpf_bank,ABSTRACT_ODB=3_3_place_gp.odb)
+	rm -f $(call flow_results,vpf_bank)/vpf_bank_tree_latency.txt
 
 # views from the bank's database after its tree, with the tree's latency in their arcs, so that the top can be
 # placed and its tree built while the bank routes; the top's first run on them (T10) stopped in hold repair at
@@ -74,8 +81,8 @@ bank-views-grt:
 	$(call flow_orfs,vpf_bank,$(call flow_results,vpf_bank)/5_1_grt.odb)
 	$(call flow_bank_views,ABSTRACT_ODB=5_1_grt.odb)
 
-# the routed bank's own tree from its clock pin, nominal, at the slow corner (scripts/bank_tree_latency.tcl): the
-# mean is the top's BANK_CLOCK_LATENCY
+# the routed bank's own tree from its clock pin, nominal, at the slow corner (scripts/bank_tree_latency.tcl), as
+# make bank-views writes it
 bank-tree-latency:
 	$(call flow_run,vpf_bank,bank_tree_latency.tcl,tree_latency_slow,ABSTRACT_CORNER=slow)
 

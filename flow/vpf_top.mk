@@ -67,10 +67,9 @@ export TOP_SDC = $(PROJECT_ROOT)/flow/vpf_top.sdc
 # down from -200.0 to -2.9 ns; 4,113 of its 6,383 endpoints were bank inputs from the top's ports, 64 ps short at
 # the fast corner only (runs/top-route.rst)
 export TOP_HOLD_BUFFER_PERCENT = 30
-# mean insertion of the bank's own tree, clock pin to its registers, at the slow corner: B15 routed and extracted,
-# 198.2 to 278.9 ps, mean 242.9 (its global route had estimated 260.0 to 345.4, mean 307.7, which set T13's spine
-# about 65 ps late against the banks' registers; runs/top-route.rst, T14)
-export BANK_CLOCK_LATENCY = 243
+# mean insertion of the bank's own tree at the slow corner, which make bank-views measures on the database that
+# the views come from
+export BANK_TREE_LATENCY = $(BANK_VIEWS)/vpf_bank_tree_latency.txt
 
 # routing
 export MIN_ROUTING_LAYER = M2

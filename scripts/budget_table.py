@@ -229,11 +229,13 @@ def clock_rows(checks):
     return rows
 
 
-def flow_setting(path, name):
-    match = re.search(rf"^export {name} = (\S+)$", read_text(path), re.M)
-    if not match:
-        raise InputError(f"{path} does not set {name}")
-    return match[1]
+def tree_latency(path):
+    text = read_text(path)
+    mean = re.search(r"^mean_ps ([0-9.]+)$", text, re.M)
+    database = re.search(r"^database (\S+)$", text, re.M)
+    if not mean or not database:
+        raise InputError(f"{path} lacks mean_ps or database")
+    return mean[1], database[1]
 
 
 def list_table(header, rows, widths=None):
@@ -255,7 +257,7 @@ def write(arguments):
     rows, references = budget_rows(configuration, arguments.sdc, groups)
     faults = compare(configuration, rows, None)
     clocks = clock_rows(arguments.checks)
-    latency = flow_setting(arguments.top_settings, "BANK_CLOCK_LATENCY")
+    latency, database = tree_latency(arguments.tree_latency)
     for mode in modes:
         if list(slacks[mode]) != groups:
             raise InputError(f"the flat timing of {mode} has other port groups than that of {modes[0]}")
@@ -284,9 +286,9 @@ def write(arguments):
             "Every port budget counts from the mean clock arrival at the bank's registers, which the constraints take at "
             "the register nearest that mean: "
             + ", ".join(f"``{' '.join(references[mode])}`` in ``{mode}``" for mode in modes) + ".",
-            f"The top's clock balance assumes the bank's own insertion, from its clock pin to its registers, to be {latency} ps "
-            f"at the slow corner (``BANK_CLOCK_LATENCY`` in ``{arguments.top_settings}``), and the levels' shares of the insertion "
-            "limit are given in Clocking, section Insertion delay.",
+            f"The top's clock balance takes the bank's own insertion, from its clock pin to its registers, as {latency} ps "
+            f"at the slow corner, its mean measured on the bank's {database} (``make bank-views``), and the levels' shares of "
+            "the insertion limit are given in Clocking, section Insertion delay.",
             "The table gives the arrival at each copy's clock pin in the flat timing, and the bank's "
             "own insertion from there to its flip-flop and SRAM clock pins, nominal, in ``func``.", ""]
     header = ["Bank", "Pin arrival SS (ps)", "Insertion SS (ps), first / mean / last", "Pin arrival FF (ps)",
@@ -378,7 +380,7 @@ def main():
     parser.add_argument("--configuration", default="signoff/vpf_bank.toml")
     parser.add_argument("--sdc", required=True, help="folder of vpf_bank_MODE.sdc")
     parser.add_argument("--checks", help="folder of the flat timing reports")
-    parser.add_argument("--top-settings", default="flow/vpf_top.mk")
+    parser.add_argument("--tree-latency", default="build/vpf_bank/results/asap7/vpf_bank/base/vpf_bank_tree_latency.txt")
     parser.add_argument("--csv", default="doc/budget_vpf_bank.csv")
     parser.add_argument("--rst", default="doc/budget_vpf_bank.rst")
     parser.add_argument("--run", default="")

@@ -69,7 +69,17 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "vpf_bank"} { lappend bank_pins "[$inst getName]/clk" }
 }
 lassign [vpf_spread $bank_pins] bank_first bank_mean bank_last
-set bank_target [expr {$bank_mean + $::env(BANK_CLOCK_LATENCY)}]
+set tree_latency ""
+set tree_database ""
+set source [open $::env(BANK_TREE_LATENCY)]
+foreach line [split [read $source] "\n"] {
+    if {[regexp {^mean_ps ([0-9.]+)$} $line -> value]} { set tree_latency $value }
+    if {[regexp {^database (\S+)$} $line -> value]} { set tree_database $value }
+}
+close $source
+if {$tree_latency eq "" || $tree_database eq ""} { error "$::env(BANK_TREE_LATENCY) lacks mean_ps or database" }
+puts "vpf_top clock: the banks' own tree $tree_latency ps at the slow corner, measured on their $tree_database"
+set bank_target [expr {$bank_mean + $tree_latency}]
 
 # Branches are the spine buffers of the ungated registers and the clock gates, whose trees the tree builder
 # does not balance against each other. Every branch is delayed to the latest of them, or to the banks' registers
