@@ -54,6 +54,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
 # the in-flight table's cells padded in every detailed placement (placement, tree, repair at global route)
 export TABLE_PADDING_TCL = $(PROJECT_ROOT)/flow/vpf_bank.padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(TABLE_PADDING_TCL)
+# The placement improver after legalization does not keep the table's padding: from a clean build it left one
+# padding and one edge spacing violation in u_table (DPL-0033), where the legalizer alone had none, so the bank
+# keeps the legalized placement.
+export ENABLE_DPO = 0
 
 # clock tree, then timing repair against the port budgets that follow it
 # SLVT tree buffers and clock gates, and leaf clusters of at most 16 sinks within 20 um, keep the slowest sink
