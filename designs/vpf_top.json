@@ -85,7 +85,8 @@
       "tests/cases/used_once_per_prefetch.txt",
       "tests/cases/pending_entries_displaced.txt",
       "tests/cases/responses_displaced.txt",
-      "tests/cases/fill_wait_bound.txt"
+      "tests/cases/fill_wait_bound.txt",
+      "tests/cases/gather_beside_ordinary_index.txt"
     ],
     "seconds": 40,
     "plusargs": [

@@ -16,6 +16,8 @@ module vpf_engine_gather
   input  logic [STREAMS-1:0]                  active,
   input  logic [STREAMS-1:0]                  gather,
   input  logic [STREAMS-1:0]                  kill,
+  input  logic [STREAMS-1:0]                  start,
+  input  logic                                start_gather,
   input  logic [STREAMS-1:0][15:0]            remaining,
   input  logic [STREAMS-1:0][23:0]            addr_low,
   input  logic [STREAMS-1:0][ADDR_W-25:0]     addr_high,
@@ -41,8 +43,10 @@ module vpf_engine_gather
 
   logic                                       gather_enable;
   logic [(1<<STREAM_W)-1:0]                   usable;
+  logic [(1<<STREAM_W)-1:0]                   usable_next;
   logic [(1<<STREAM_W)-1:0]                   killed;
   logic [(1<<STREAM_W)-1:0][15:0]             left;
+  logic [PORTS-1:0]                           index_transfer;
   logic [PORTS-1:0]                           take;
   logic [PORTS-1:0]                           captured;
   logic                                       capture_enable;
@@ -106,22 +110,30 @@ module vpf_engine_gather
 
   always_comb begin
     usable = '0;
+    usable_next = '0;
     killed = '0;
     left = '0;
     for (int s = 0; s < STREAMS; s++) begin
       usable[s] = active[s] && gather[s] && !kill[s] && gather_enable;
+      usable_next[s] = (start[s] ? start_gather : active[s] && gather[s] && !kill[s]) && gather_enable;
       killed[s] = kill[s];
       left[s] = remaining[s];
     end
   end
 
   // capture: the snoop only enables the clock and selects the port, port 0 first
+  // only sectors of streams that are usable now, or start at this edge, are taken, so that an ordinary
+  // index load never keeps a gather sector on the other port out. The stream lookup stays off the clock
+  // gate's enable, the latest path from rsp_ready, since an open register may load an ordinary sector.
+  // A stream that ends at this edge is still taken, because its end is not yet in a register.
   always_comb begin
-    for (int p = 0; p < PORTS; p++)
-      take[p] = snoop_valid[p] && snoop_index[p];
+    for (int p = 0; p < PORTS; p++) begin
+      index_transfer[p] = snoop_valid[p] && snoop_index[p];
+      take[p] = index_transfer[p] && usable_next[snoop_stream[p]];
+    end
     captured[0] = open && take[0];
     captured[1] = open && take[1] && !take[0];
-    capture_enable = open && take != '0;
+    capture_enable = open && index_transfer != '0;
   end
 
   vpf_clock_gate u_capture_gate (

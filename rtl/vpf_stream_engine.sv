@@ -248,6 +248,8 @@ module vpf_stream_engine
     .active            (active),
     .gather            (gather),
     .kill              (kill),
+    .start             (start),
+    .start_gather      (start_gather),
     .remaining         (remaining),
     .addr_low          (addr_low),
     .addr_high         (addr_high),
