@@ -174,7 +174,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Each is asynchronous at its pin, passes a two-stage synchronizer in its own domain and then acts as a synchronous reset, so both clocks must run while either reset is low.
-``rst_n`` must be held low for at least 40 ``clk`` cycles, which is more than 3 ``pclk`` cycles, so that the APB side sees it, and ``presetn`` for at least 4 ``pclk`` cycles.
+``presetn`` also reaches ``apb_pready`` asynchronously, through one AND gate with no flip-flop between, so that ``apb_pready`` is 0 while ``presetn`` is low.
+The clocks may have any ratio, and ``rst_n`` must be held low for at least 40 ``clk`` cycles and for more than 3 ``pclk`` cycles, so that the APB side sees it, and ``presetn`` for at least 4 ``pclk`` cycles.
 The channel controllers must be reset by the same ``rst_n`` as the block and released with it, so that no fill crosses a reset.
 Each reset can be applied alone, and the ports then behave as below (Interface, section Resets).
 
@@ -265,7 +266,8 @@ Registers
 
 APB4 is 32 bits wide, with a 12-bit byte address of which bits 1:0 are ignored.
 ``ID`` and ``STATUS`` are held in the ``pclk`` domain and answer at once.
-The others are held in the ``clk`` domain, and an access to one of them takes wait states while it crosses, about 2 ``pclk`` cycles and 6 ``clk`` cycles.
+The others are held in the ``clk`` domain, and an access to one of them takes wait states while it crosses.
+At any clock ratio, and also when the access follows another at once, its wait states last at most 4 ``pclk`` cycles plus 6 ``clk`` cycles.
 An access to an address that is not in the table, a write to a read-only register and an access to a ``clk``-domain register during a ``clk`` reset complete with ``apb_pslverr`` 1 and no effect.
 Field rules and the timing of new limits are given in the Interface, section Registers.
 

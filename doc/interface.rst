@@ -11,7 +11,7 @@ While ``valid`` is 1 and ``ready`` is 0 the sender holds ``valid`` and its data.
 Addresses and banks
 -------------------
 
-Addresses are 48-bit byte addresses.
+Addresses are 48-bit byte addresses, and the addresses of stream and gather elements wrap modulo 2\ :sup:`48`.
 A sector is 64 aligned bytes, and its sector address is ``addr[47:6]``.
 Bank ``b`` owns every sector with ``addr[8:6] == b`` and fetches it on channel ``b``.
 Within a bank each sector has one place, its slot ``addr[15:9] ^ {addr[16], addr[22:17]}``, so two sectors of one bank with the same slot replace each other.
@@ -178,7 +178,8 @@ A request whose sector is buffered is a hit.
 A hit is answered 6 cycles after its request's transfer when ``ldN_rsp_ready`` is 1, or 7 cycles after it when it was held for a bank collision (below).
 A request whose sector is not buffered is a miss, and is answered after its sector's fill, at least 6 cycles after the fill's transfer.
 
-For verification, a request counts as a hit when its sector's fill transfer took place at least 16 cycles before the request's transfer, no fill into the same bank and slot has taken place since then, and no ``rst_n`` reset lies between.
+For verification, each fill is given a settling edge, 32 cycles after its transfer or 32 cycles after the settling edge of the previous fill for the same bank, whichever is later, because a bank writes one fill at a time and demand can hold each one until the ports stop for it.
+A request counts as a hit when its sector's fill has settled by the request's transfer, no later fill for the same bank and slot has been transferred by then (a fill transferred at the request's own edge counts), and no ``rst_n`` reset lies between.
 The hit latency is then at most 7 cycles while ``ldN_rsp_ready`` stays 1 from the request until the response.
 
 ``ldN_req_ready`` is 0, and no request is accepted, in these cases:
@@ -208,7 +209,7 @@ The hit latency is then at most 7 cycles while ``ldN_rsp_ready`` stays 1 from th
      - both
      - see Resets
 
-When both ports' requests accepted at one edge are for one bank, port 0's request is served and port 1's is held for one cycle, unless one of them was itself held, in which case the held request is served.
+When both ports' requests accepted or replayed at one edge are for one bank, port 0's request is served and port 1's is held for one cycle, unless one of them was itself held, in which case the held request is served.
 A request is held at most once, so the hit latency is 6 or 7 cycles.
 
 A hit response that would meet a full response register (``ldN_rsp_valid`` 1 and ``ldN_rsp_ready`` 0) is not lost.
@@ -254,17 +255,20 @@ A descriptor with a stream number of 8 or more is accepted and ignored.
 ``desc_ready`` is 0 while a descriptor is being set up, for at most 4 cycles after each accepted descriptor, and during reset.
 
 A strided stream covers the elements ``base + i * stride`` for ``i`` from 0 to ``length - 1``.
+It uses only the address of each element, and ``size`` serves gathers.
 When ``|stride|`` is 64 or more it prefetches the sector of each element in turn.
 When ``|stride|`` is less than 64 it prefetches every sector from the first element's to the last element's, in the direction of the stride.
 The stream ends once it has issued its last prefetch.
 Each prefetch goes to the bank that owns its sector.
 A bank drops a prefetch whose sector is buffered or already requested, so a prefetch reaches the channel at most once while its sector stays in the unit.
+A bank sends its waiting prefetch requests lowest in-flight entry first, not in the order issued, and a waiting prefetch has no bound on its wait.
 
 A stream keeps at most ``distance`` prefetches outstanding.
 A prefetch stops being outstanding when the bank reports what became of it: used (the first demand hit on its sector), late (a demand for it arrived before its fill), unused (its sector was replaced before any demand) or dropped.
 An unused report shortens the stream's distance by one sector and a late report lengthens it by one, within ``DIST_MIN`` and ``DIST_MAX``.
 A new stream starts at ``DIST_START`` unless the stride history table holds a distance learnt by an earlier stream with the same stream number and stride, whose last address the new base continues.
-Reports that belong to an ended stream are ignored, even after its number has been given to a new stream, as long as fewer than 256 descriptors have used that number since.
+A learnt distance is limited to ``DIST_MIN`` and ``DIST_MAX``, while ``DIST_START`` is used as written, and those limits apply to a stream started at it from its first distance change.
+Reports that belong to an ended stream change no stream's credit or distance, even after its number has been given to a new stream, as long as fewer than 256 descriptors have used that number since.
 
 A gather stream (``gather`` 1) takes its indices from index loads: load requests with ``index`` 1 and ``stream`` equal to the gather stream's number.
 When the response of such a load is transferred while the gather stream is active, its sector is read as sixteen 32-bit unsigned indices, index ``j`` in bits ``32j+31:32j``.
@@ -274,7 +278,10 @@ It sends at most one gather prefetch a cycle to each bank, so a group whose sect
 When index sectors arrive faster than they can be expanded, an index sector that finds the expander's buffer full is dropped and counted once in ``GATHER_DROPPED``, and the stream still takes its indices.
 A gather prefetch that finds its bank's 2-entry gather queue full is dropped and counted in ``GATHER_DROPPED``.
 A gather stream ends when it has taken ``length`` indices.
+A stream is active from 5 cycles after its descriptor's transfer until it ends.
 Index loads for a stream number that is not an active gather stream are ordinary loads.
+An ordinary index sector never takes the expander's buffer, except on port 0 at the edge at which its stream number's gather stream ends, either by a descriptor on that number or because the index sector transferred at the edge before gave the stream its last indices.
+Such a sector can still take the buffer, so an index sector of another gather stream that port 1 transfers at the same edge can be dropped and counted.
 An index load is answered like any other load.
 
 Channels
@@ -308,7 +315,8 @@ A fill whose tag belongs to no outstanding request is accepted and discarded, an
 ``chN_fill_ready`` is 0 while the bank's fill intake is full, which can last while demand keeps the arrays busy, and during reset.
 
 Demand requests go to the channel ahead of prefetch requests.
-While ``chN_qlevel`` is above ``QLEVEL_LIMIT`` the bank sends no prefetch requests on that channel, and demand requests still go.
+No prefetch request is newly presented on a channel from the second cycle after ``chN_qlevel`` is sampled above ``QLEVEL_LIMIT``, and one already presented is held until its transfer.
+Demand requests are sent whatever the queue level.
 A bank keeps at most 28 prefetches in flight, and 40 requests of both kinds.
 
 Registers
@@ -316,7 +324,8 @@ Registers
 
 The registers are 32 bits wide at word addresses.
 ``ID`` and ``STATUS`` are held in the ``pclk`` domain and answer at once.
-The others are held in the ``clk`` domain, and an access to one of them takes wait states (``apb_pready`` 0) while it crosses, about 2 ``pclk`` cycles and 6 ``clk`` cycles.
+The others are held in the ``clk`` domain, and an access to one of them takes wait states (``apb_pready`` 0) while it crosses.
+At any clock ratio, and also when the access follows another at once, its wait states last at most 4 ``pclk`` cycles plus 6 ``clk`` cycles.
 An access to a ``clk``-domain register while that domain is in reset completes with ``apb_pslverr`` 1 and no effect.
 An access to an address that is not in the table, and a write to a read-only register, complete with ``apb_pslverr`` 1 and no effect.
 Writes take ``apb_pstrb`` into account byte by byte, and bits that a register does not have read as 0.
@@ -388,22 +397,22 @@ Writes take ``apb_pstrb`` into account byte by byte, and bits that a register do
      - ``USED``
      - R
      - 0
-     - used reports
+     - used reports of every bank, ended and gather streams included
    * - 0x054
      - ``LATE``
      - R
      - 0
-     - late reports
+     - late reports of every bank, ended and gather streams included
    * - 0x058
      - ``UNUSED``
      - R
      - 0
-     - unused reports
+     - unused reports of every bank, ended and gather streams included
    * - 0x05C
      - ``DROPPED``
      - R
      - 0
-     - dropped reports
+     - dropped reports of every bank, ended and gather streams included
    * - 0x060
      - ``GATHER_DROPPED``
      - R
@@ -428,8 +437,11 @@ Writes take ``apb_pstrb`` into account byte by byte, and bits that a register do
 The counters are 32 bits and wrap.
 A read returns the count at a moment during the access.
 A distance register written with 0 holds 1.
-A new limit applies from a few cycles after the write completes: ``DIST_START`` to streams started later, ``DIST_MIN`` and ``DIST_MAX`` at each stream's next distance change, ``QLEVEL_LIMIT`` and ``CTRL`` to the next prefetch considered.
-With ``CTRL`` bit 0 at 0 no new strided prefetch is issued, and with bit 1 at 0 no gather prefetch; prefetches already issued still complete.
+``DIST_MIN`` must not be written above ``DIST_MAX``.
+A new limit can apply as soon as the ``clk`` domain performs the write, during the access's wait states, and applies from 2 cycles after the access completes: ``DIST_START`` to descriptors transferred from then on, ``DIST_MIN`` and ``DIST_MAX`` at each stream's next distance change, ``QLEVEL_LIMIT`` and ``CTRL`` to the next prefetch considered.
+With ``CTRL`` bit 0 at 0 no new strided prefetch is issued.
+With bit 1 at 0 no gather prefetch is issued, and gather streams take no indices from index sectors.
+Prefetches already issued still complete.
 
 Where requests meet
 -------------------
@@ -458,13 +470,14 @@ Where requests meet
    * - limits changed while streams run
      - as under Registers; no stream stops
    * - a descriptor for an active stream number
-     - the old stream ends, its later reports are ignored
+     - the old stream ends, and its later reports change no stream's credit or distance
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized in its own domain, so both clocks must run while a reset is asserted.
-``presetn`` must be held low for at least 4 ``pclk`` cycles, and ``rst_n`` for at least 40 ``clk`` cycles, which is more than 3 ``pclk`` cycles, so that the APB side sees the ``clk`` reset.
+``presetn`` must be held low for at least 4 ``pclk`` cycles.
+The clocks may have any ratio, and ``rst_n`` must be held low for at least 40 ``clk`` cycles and for more than 3 ``pclk`` cycles, so that the APB side sees the ``clk`` reset.
 
 A reset of ``rst_n`` alone clears the ``clk`` domain: every buffered sector, every outstanding request and pending response, every stream, the counters and the limits, which return to their reset values.
 Requests accepted before it get no response.
@@ -475,7 +488,8 @@ During a ``clk`` reset the APB port keeps working, ``STATUS`` bit 0 reads 1, and
 
 A reset of ``presetn`` alone clears the APB interface and its crossing logic.
 An access in progress is abandoned, and ``apb_pready`` is 0 while ``presetn`` is low and for up to 4 ``pclk`` cycles after it rises.
-The ``clk`` domain, its limits and counters are not affected.
+A write that ``presetn`` cuts short may or may not take effect.
+The ``clk`` domain, its limits and counters are not otherwise affected.
 
 Figures
 -------

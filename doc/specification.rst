@@ -533,8 +533,10 @@ At edge 7 each bank's router register takes the strided prefetch for its bank, o
 Gather expansion
 ^^^^^^^^^^^^^^^^
 
-An index sector is loaded into one 512-bit capture register, port 0 first, at the edge of its response transfer.
-The transfer enables only the register's clock gate and selects the port; the stream number and valid bits are registered, and in the next cycle the stream's state gives the number of indices taken, ``min(16, remaining)``.
+An index sector of an active gather stream is loaded into one 512-bit capture register, port 0 first, at the edge of its response transfer, and an ordinary index sector does not compete for it.
+Whether the stream is an active gather stream is read from the streams' registers, so a stream that starts at that edge competes, and so does one that ends at it, although its lookup then takes no indices.
+The transfer enables only the register's clock gate and selects the port, and the gate opens for any index sector while the register is free, which keeps the stream lookup off its enable.
+The stream number and valid bits are registered, and in the next cycle the stream's state gives the number of indices taken, ``min(16, remaining)``.
 The remaining count left is formed directly as ``max(remaining - 16, 0)``, or ``max(remaining - 32, 0)`` for a second index sector of one stream in one cycle.
 An index sector for an active gather stream that finds the capture register busy, and the second of two in one cycle, is dropped and counted once, and its stream still takes its indices.
 Its count pulse is registered, so it reaches the counters one cycle after the lookup.
@@ -579,7 +581,7 @@ After ``rst_n`` the table is cleared one entry a cycle while no descriptor needs
      - 41:34
      - distance
 
-A descriptor continues a record when the key matches and its base lies in the recorded stream's direction within one element of the recorded address (``|stride|`` of 64 or more), or in the recorded sector or the sector before it (smaller strides).
+A descriptor continues a record when the key matches and its base lies at the recorded address or less than one element before it, in the stream's direction (``|stride|`` of 64 or more), or in the recorded sector or the sector before it (smaller strides).
 It then starts at the recorded distance, limited to ``DIST_MIN`` and ``DIST_MAX``.
 
 Limits

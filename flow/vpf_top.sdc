@@ -161,7 +161,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 # no hold check on an asynchronous reset
 set_false_path -hold -from [get_ports rst_n]
-# presetn is asynchronous and enters only the pclk reset synchronizer: bound it to one pclk period
+# presetn is asynchronous, enters the pclk reset synchronizer and gates apb_pready with no flop between: bound both to one pclk period
 set_max_delay -ignore_clock_latency -from [get_ports presetn] $apb_period
 # no hold check on an asynchronous reset
 set_false_path -hold -from [get_ports presetn]

@@ -103,7 +103,7 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_reset.u_sync_pclk.stage1"]
 modes = ["func"]
-reason = "asynchronous reset input, taken only by the two flops of vpf_reset_sync on pclk and then registered as the APB interface's synchronous reset"
+reason = "asynchronous reset input, taken by the two flops of vpf_reset_sync on pclk and then registered as the APB interface's synchronous reset. It also reaches the output apb_pready through one AND gate with no flop between (apb_pready = pready_q && presetn), which holds ready at 0 while presetn is low."
 
 [[crossing]]
 scheme = "synchroniser"
