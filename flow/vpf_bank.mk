@@ -111,6 +111,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vpf_bank.grt.tcl
 # Global routing hands any edge still over after ten congestion iterations to the detailed router instead of
 # stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Routed as clock nets, the table entries' leaf nets went mostly to M2 and M3 below the clock layers (37,384 of
+# 69,204 um of clock guides on B23's database); the resistance-aware router keeps 11,648 um there, with nothing
+# over and the same repair (runs/bank-floorplan.rst, B23).
+export ENABLE_RESISTANCE_AWARE = 1
 # ASAP7 has no antenna rules and no diode cell. The repair at global route found nothing and left no routes for
 # the parasitics that follow it (EST-0005); the antenna check after detailed routing stays.
 export SKIP_ANTENNA_REPAIR = 1
