@@ -86,7 +86,8 @@
       "tests/cases/pending_entries_displaced.txt",
       "tests/cases/responses_displaced.txt",
       "tests/cases/fill_wait_bound.txt",
-      "tests/cases/gather_beside_ordinary_index.txt"
+      "tests/cases/gather_beside_ordinary_index.txt",
+      "tests/cases/misses_displace_each_other.txt"
     ],
     "seconds": 40,
     "plusargs": [

@@ -198,7 +198,7 @@ The hit latency is then at most 7 cycles while ``ldN_rsp_ready`` stays 1 from th
      - three cycles
    * - a miss response has waited 16 cycles for a return cycle
      - its port, then both
-     - its port until every earlier response for that port has left its response register, then both for two cycles; the port stays stopped until that bank has no more miss responses waiting for it
+     - its port until every earlier response for that port has left its response register, then both for two cycles; the port stays stopped until it has taken a miss response from that bank and that bank has no other miss response for it waiting for a return cycle
    * - some bank has 8 or fewer free in-flight entries
      - both
      - until every bank has more
@@ -216,6 +216,7 @@ A hit response that would meet a full response register (``ldN_rsp_valid`` 1 and
 The unit replays its request, looking it up again, and answers it later, as a hit or a miss.
 Replayed responses are left out of the hit latency.
 A miss response that would meet a full response register is kept in its bank and sent again later, so it is never lost.
+When a fill replaces the sector of a miss response that has not been sent, its wait for a return cycle resumes where it stopped once the sector is fetched again, and a port stopped for that bank stays stopped.
 Miss responses can be answered at one a cycle on each port.
 
 Descriptors

@@ -56,10 +56,16 @@ module vpf_top_grant
   logic [PORTS-1:0][3:0]            flight_q;
   logic [PORTS-1:0]                 stop_q;
   logic [PORTS-1:0]                 armed_q;
+  logic [PORTS-1:0]                 answered_q;
+  logic [PORTS-1:0][2:0]            answered_bank_q;
+  logic [PORTS-1:0]                 answered_taken_q;
+  logic [BANKS-1:0][PORTS-1:0][3:0] returning_q;
 
   logic [BANKS-1:0][PORTS-1:0]      sent;
   logic [PORTS-1:0][BANKS-1:0]      sent_to;
   logic [PORTS-1:0][BANKS-1:0]      granted_to;
+  logic [BANKS-1:0][PORTS-1:0]      answered;
+  logic [BANKS-1:0][PORTS-1:0]      on_way;
   logic [PORTS-1:0][BANKS-1:0]      forceable;
   logic [PORTS-1:0]                 served;
   logic [PORTS-1:0]                 drained;
@@ -102,6 +108,16 @@ module vpf_top_grant
     end
   end
 
+  // miss responses at the port response registers, registered
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      answered_q <= '0;
+    else
+      answered_q <= ack_valid;
+    answered_bank_q <= ack_bank;
+    answered_taken_q <= ack_taken;
+  end
+
   // a grant is dropped when its cycle carries a demand from its port or to its bank, or its port is stalled
   for (genvar b = 0; b < BANKS; b++) begin : g_slot
     assign slot_port[b] = grant_port_q[b];
@@ -118,12 +134,25 @@ module vpf_top_grant
       assign candidate[n][b] = pending_q[b][n] && !stalled[n] && !hush[n] && !force_cycle;
       assign forceable[n][b] = overdue[n][b] && !fill_bank_q[b];
 
-      // cycles since the bank last sent to the port while the port could take it. An overdue pair stays
-      // overdue until the bank has nothing left for the port, so its queue drains in one stop.
+      // grants of the last four cycles. The response of a grant reaches the port response register four
+      // cycles later, and none comes when a fill displaced it first.
+      assign answered[b][n] = answered_q[n] && (answered_bank_q[n] == 3'(b));
+      assign on_way[b][n] = sent[b][n] || (returning_q[b][n] != '0);
+
       always_ff @(posedge clk) begin
-        if (!rst_n || !pending_q[b][n] || (sent[b][n] && !wait_q[b][n][4]))
+        if (!rst_n)
+          returning_q[b][n] <= '0;
+        else
+          returning_q[b][n] <= {returning_q[b][n][2:0], sent[b][n]};
+      end
+
+      // cycles in which a response waits while the port could take it and no grant is on its way, until a
+      // response from the bank reaches the port. A displaced sector keeps its count and its stop, and the
+      // stop ends only once the port has taken a response and the bank has nothing left for it.
+      always_ff @(posedge clk) begin
+        if (!rst_n || (answered[b][n] && (!wait_q[b][n][4] || (answered_taken_q[n] && !pending_q[b][n]))))
           wait_q[b][n] <= 5'd0;
-        else if (!stalled[n] && !wait_q[b][n][4])
+        else if (pending_q[b][n] && !stalled[n] && !on_way[b][n] && !wait_q[b][n][4])
           wait_q[b][n] <= wait_q[b][n] + 5'd1;
       end
     end
