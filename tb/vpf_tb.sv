@@ -158,6 +158,8 @@ module vpf_tb;
   logic [1:0] req_ready_q = '0;
   int case_miss_bound = 0;
   longint case_miss_worst = 0;
+  int case_answer_bound = 0;
+  longint case_answer_worst = 0;
   longint case_open_from = -1;
   longint case_open_to = -2;
   longint case_stop_from = -1;
@@ -223,6 +225,7 @@ module vpf_tb;
   bit sl_valid [8][128];
   logic [41:0] sl_sec [8][128];
   longint sl_time [8][128];
+  longint bank_settle [8];
   typedef struct {
     longint sector;
     longint at;
@@ -348,6 +351,7 @@ module vpf_tb;
       ql_high_since[b] = -1;
       for (int s = 0; s < 128; s++)
         sl_valid[b][s] = 0;
+      bank_settle[b] = -64;
     end
     out_sector.delete();
     dmd_out.delete();
@@ -395,7 +399,7 @@ module vpf_tb;
     sl = slot_of(s);
     if (sb_busy[p][tag])
       fail($sformatf("port %0d tag %0d accepted twice (bench)", p, tag));
-    pred = sl_valid[b][sl] && sl_sec[b][sl] == s && cyc - sl_time[b][sl] >= 16;
+    pred = sl_valid[b][sl] && sl_sec[b][sl] == s && cyc >= sl_time[b][sl] && !fill_into_slot(b, sl);
     defmiss = !fill_time.exists(longint'(s));
     sb_miss[p][tag] = defmiss && !out_sector.exists(longint'(s)) && !(dmd_out.exists(longint'(s)) && dmd_out[longint'(s)] > 0);
     if (pred)
@@ -499,6 +503,13 @@ module vpf_tb;
       if (cyc - fill_time[longint'(s)] > case_miss_bound)
         fail($sformatf("port %0d tag %0d address %s: miss response %0d cycles after its fill at %0d, case bound %0d", p, tag,
                        hex48({s, 6'd0}), cyc - fill_time[longint'(s)], fill_time[longint'(s)], case_miss_bound));
+    end
+    if (case_answer_bound > 0) begin
+      if (lat > case_answer_worst)
+        case_answer_worst = lat;
+      if (lat > case_answer_bound)
+        fail($sformatf("port %0d tag %0d address %s: answered %0d cycles after its transfer at %0d, case bound %0d", p, tag,
+                       hex48({s, 6'd0}), lat, sb_time[p][tag], case_answer_bound));
     end
     if (sb_index[p][tag])
       snoop_index(sb_stream[p][tag], ld_rsp_data[p]);
@@ -653,11 +664,19 @@ module vpf_tb;
     end
   endfunction
 
+  // a fill transferred at this edge into bank b's slot sl, which counts as a later fill for a request at this edge
+  function automatic bit fill_into_slot(int b, int sl);
+    return ch_fill_valid[b] && ch_fill_ready[b] && rst_n && !fp_stale[b] && slot_of(ch_sec[b][int'(ch_fill_tag[b])]) == sl;
+  endfunction
+
   function automatic void ch_fill(int b);
     int tag;
     logic [41:0] s;
     int sl;
+    longint settle;
     tag = int'(ch_fill_tag[b]);
+    settle = cyc + 32 > bank_settle[b] + 32 ? cyc + 32 : bank_settle[b] + 32;
+    bank_settle[b] = settle;
     if (fp_stale[b]) begin
       m_stale++;
     end else begin
@@ -678,7 +697,7 @@ module vpf_tb;
         repl_time[longint'(sl_sec[b][sl])] = cyc;
       sl_valid[b][sl] = 1;
       sl_sec[b][sl] = s;
-      sl_time[b][sl] = cyc;
+      sl_time[b][sl] = settle;
       fill_time[longint'(s)] = cyc;
     end
     fp_valid[b] = 0;
@@ -3374,6 +3393,7 @@ module vpf_tb;
           stall_length = int'(cmds[i].arg[2]);
         end
         "missbound": case_miss_bound = int'(cmds[i].arg[0]);
+        "answerbound": case_answer_bound = int'(cmds[i].arg[0]);
         "open": begin
           case_open_from = start + cmds[i].cycle;
           case_open_to = start + cmds[i].cycle + cmds[i].arg[0] - 1;
@@ -3422,6 +3442,10 @@ module vpf_tb;
       $display("INFO case %s: worst miss response %0d cycles after its fill, bound %0d", name, case_miss_worst, case_miss_bound);
     case_miss_bound = 0;
     case_miss_worst = 0;
+    if (case_answer_bound > 0)
+      $display("INFO case %s: slowest response %0d cycles after its transfer, bound %0d", name, case_answer_worst, case_answer_bound);
+    case_answer_bound = 0;
+    case_answer_worst = 0;
     case_open_to = -2;
     case_stop_to = -2;
     check_counters(name);
@@ -3488,6 +3512,7 @@ module vpf_tb;
         ch_busy[b][t] = 0;
       for (int s = 0; s < 128; s++)
         sl_valid[b][s] = 0;
+      bank_settle[b] = -64;
     end
     for (int p = 0; p < 2; p++)
       for (int t = 0; t < 256; t++) begin
