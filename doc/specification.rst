@@ -779,7 +779,7 @@ No logic was added to reach a size, and the reduction of the engine and the tabl
 RTL freeze
 ----------
 
-The RTL is frozen at commit 00fd85e, the RTL of placement run T5.
+The RTL was frozen at commit 00fd85e, the RTL of placement run T5.
 From that commit on, a change to rtl/ needs a reason from a report, a review or a failing test, and the table below gives each one with the line that called for it.
 Line and branch coverage of the testbench (at least 90% each, on both levels) is part of CI from the freeze on.
 
@@ -795,3 +795,9 @@ Line and branch coverage of the testbench (at least 90% each, on both levels) is
    * - ad1980c
      - The assertion helper function of the in-flight table is renamed from ``at_most_one`` to ``single_or_none``, since the bank's function of that name is visible to the table by upward name resolution. Only assertions call it, so the netlists are not affected.
      - ``make lint``: ``%Warning-VARHIDDEN: rtl/vpf_bank_table.sv:434:28: Declaration of signal hides declaration in upper scope: 'at_most_one'``. The lint's other two warnings (``PINCONNECTEMPTY``, output pins left open by name in rtl/vpf_bank_table.sv) are now waived in the lint command, because an output left open by name is intended there.
+   * - ae14c09
+     - The gather capture register is taken only by an index sector whose stream is a gather stream usable at the next edge (active, or starting at this edge), read from the streams' registers (rtl/vpf_engine_gather.sv, rtl/vpf_stream_engine.sv).
+     - The case ``gather_beside_ordinary_index``: an ordinary index sector on port 0 took the register from a gather stream's sector that port 1 transferred at the same edge, which was dropped (``GATHER_DROPPED`` 1 to 4, ``PF_SENT`` 32 against 80 and 96).
+   * - 8c80a71
+     - The wait count of a bank and port runs only while a response is pending, the port could take it and no grant is on its way, and clears when a response of that bank reaches the port, so a displaced sector keeps its count and an overdue pair its stop (rtl/vpf_top_grant.sv, 74 flip-flops).
+     - The case ``misses_displace_each_other``: two sectors of one slot, fetched on a channel of 2 cycles while both ports hit other banks every cycle, displaced each other until neither load was answered (476 cycles against a bound of 128).
