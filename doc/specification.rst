@@ -714,7 +714,7 @@ The limits hold the requirements' figures (``cells`` in signoff/vpf_bank.limits.
    * - ``vpf_bank``, each
      - about 22,000
      - at most 33,000
-     - 36,028 (B22)
+     - 33,177 (B23)
      - 44,537 (B16)
    * - ``vpf_top``, spine
      - about 20,000
@@ -724,10 +724,10 @@ The limits hold the requirements' figures (``cells`` in signoff/vpf_bank.limits.
    * - whole design
      - about 196,000
      -
-     - 355,102
+     - 332,294
      - about 460,400 (T18 with B16)
 
-The spine's figure at synthesis leaves out buffers and ties, as the size check counts them.
+The figures at synthesis leave out buffers and ties, as the size check counts them (a bank's netlist holds 36,028 cells with them).
 The whole design placed is 2.3 times the requirement, and each level misses its own figure, so the size of both levels is an open item of sign-off.
 The stream count is 8 (``STREAMS``), the least that is accepted, since every larger count adds to the miss.
 The outlines were sized on the measured figures at 53% starting utilization, 138.240 x 164.160 um (22,694 um², run B7d) for a bank and a die of 402.624 x 686.880 um (276,555 um², run T7) for the top, and each is a goal on ``die_area_um2`` in the limits.

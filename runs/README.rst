@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png and bank_route_b22.png B20's and B22's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png, bank_route_b22.png and bank_route_b23.png B20's, B22's and B23's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +515,28 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 0
      - 0
      - 6,108 cells (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
+   * - B23
+     - ``vpf_bank``
+     - 7c277d8's bank flow (the legalized placement kept, ``ENABLE_DPO = 0``), from an empty build folder
+     - GDS and full sign-off (without ``--record``): SIGNOFF FAIL, 22 checks passing; detailed routing left 1 M2 spacing violation after 64 iterations; failed routing, electrical (21 pins over the slew limit at SS) and the stale drop row (0.43%, met); open on setup, hold, clock slew (229.4 ps at TT on 125 pins) and size
+     - -25.6 (extracted, sign-off)
+     -
+     - -12.5 (FF, sign-off)
+     - 0
+     - 1
+     - 6,158 cells (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
+   * - B23ra
+     - ``vpf_bank``
+     - B23's tree database, global route in the resistance-aware mode (d35ee68)
+     - global routing and its repair
+     - +40.4
+     -
+     - +5.0
+     - 0
+     -
+     -
      - bank-floorplan.rst
    * - T12
      - ``vpf_top``
