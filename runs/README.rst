@@ -648,3 +648,14 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      -
      - top-route.rst
+   * - T22
+     - ``vpf_top``
+     - bfa75ec from synthesis (spine RTL after ae14c09 and 8c80a71), B23's routed views and tree latency (284.9 ps)
+     - global route; tree stage 16,664 hold buffers
+     - -25.4 (global route)
+     -
+     - +10.0
+     - 0
+     -
+     -
+     - top-route.rst
