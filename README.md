@@ -9,7 +9,7 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own checks pass.
 The runs of record are the bank's B22, from the bank flow of commit 14df76b, and the top's T18, from the flow of commit 5a38fea on the views of the earlier bank run B16 and the RTL of 00fd85e; their full `signoff run` results are in runs/bank-floorplan.rst and runs/top-route.rst, and runs/README.rst lists every run with its commit.
-B22 is routed clean after seventeen passes; its sign-off run with this commit's configuration ends SIGNOFF OPEN with 26 checks passing (routing, DRC, LVS and electrical among them) and three open: the static drop (0.63% on VSS at one leaf buffer against 0.5%), timing (setup -1.0 ps on 1 endpoint, hold -7.3 ps at FF on 32 channel data inputs) and clocks (slew 119.9 ps against 60 ps on 61 pins of 12 table-entry leaf nets, port register skew 72.4 ps against 45.45 ps). B20 (flow of 13fca12), the previous run of record, ended SIGNOFF OPEN with setup -37.4 ps, clock slew 92.1 ps on 86 pins and 86 data pins over the slew limit, and a drop of 0.43%.
+B22 is routed clean after seventeen passes; its sign-off run with the configuration of commit 1349f95 ended SIGNOFF OPEN with 26 checks passing (routing, DRC, LVS and electrical among them) and three open: the static drop (0.63% on VSS at one leaf buffer against 0.5%), timing (setup -1.0 ps on 1 endpoint, hold -7.3 ps at FF on 32 channel data inputs) and clocks (slew 119.9 ps against 60 ps on 61 pins of 12 table-entry leaf nets, port register skew 72.4 ps against 45.45 ps); with the requirements' cell estimates, now in the limits, its size check is open too (33,177 cells against 33,000, as B23's run counts the same netlist). B20 (flow of 13fca12), the previous run of record, ended SIGNOFF OPEN with setup -37.4 ps, clock slew 92.1 ps on 86 pins and 86 data pins over the slew limit, and a drop of 0.43%.
 B23, the bank flow of commit 7c277d8 run from an empty build folder on a new machine (B22's databases were lost with its machine), ended SIGNOFF FAIL with 22 checks passing: one M2 spacing violation left by the router, clock slew 229.4 ps on 125 pins, setup -25.6 ps, hold -12.5 ps and 21 data pins over the slew limit, with the drop (0.43%) and the port register skew met; B22 therefore stays of record. The bank flow now routes globally in the resistance-aware mode (commit d35ee68), which on B23's tree database kept the clock leaf nets on the clock layers; no detailed route has read it.
 The spine's RTL has changed since T18 (the gather capture, commit ae14c09, and the grant's wait count, 8c80a71), and the top's clock balance now takes the bank's tree latency from the views it is built on (f98c0d7); T22, the top on the current RTL and B23's views, reached global routing with setup -25.4 ps on 5 endpoints and hold +10.0 ps on the flow's estimates, after 16,664 hold buffers in its tree stage, and its balance, now 284.9 ps for the banks' own tree, pads the spine to 634.4 ps against the specification's 595 ps on its estimate (runs/top-route.rst); no top has been laid out on the current RTL to GDS.
 T18 ends SIGNOFF FAIL: setup -72.0 ps, every failing DRC marker and the one LVS short inside B16's layouts, whose route was unfinished, the static drop over its share, and the macros check, since T18's database holds the bank's global-route abstract that T17's placement carried.
