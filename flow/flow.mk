@@ -23,7 +23,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
-.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff handoff-case top-views top-abstract-swap bank-tree-latency top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
+.PHONY: pictures bank-picture top-picture flow-place bank-synth bank-floorplan bank-place bank-final bank-views bank-views-placed bank-views-cts bank-views-grt bank-eco top-eco bank-abstract bank-handoff handoff-case top-views top-abstract-swap top-synth top-floorplan top-place top-final top-handoff place-report ci-place check-floorplan
 
 bank-synth:
 	$(call flow_orfs,vpf_bank,synth)
@@ -80,11 +80,6 @@ bank-views-cts:
 bank-views-grt:
 	$(call flow_orfs,vpf_bank,$(call flow_results,vpf_bank)/5_1_grt.odb)
 	$(call flow_bank_views,ABSTRACT_ODB=5_1_grt.odb)
-
-# the routed bank's own tree from its clock pin, nominal, at the slow corner (scripts/bank_tree_latency.tcl), as
-# make bank-views writes it
-bank-tree-latency:
-	$(call flow_run,vpf_bank,bank_tree_latency.tcl,tree_latency_slow,ABSTRACT_CORNER=slow)
 
 # ECO on a routed level: scripts/eco_route.tcl repairs timing on extracted parasitics and routes what it changed,
 # from 5_route.odb to 6_1_fill.odb in place of the flow's fill step; the flow's final report and GDS follow
