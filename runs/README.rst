@@ -527,6 +527,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 1
      - 6,158 cells (sign-off's cell area), core 22,045
      - bank-floorplan.rst
+   * - B23b
+     - ``vpf_bank``
+     - B23's tree database, a fresh global route after the stage's repair (``POST_GLOBAL_ROUTE_TCL``, not committed)
+     - global routing; stopped in its detailed route
+     - +5.3
+     -
+     - -21.9
+     - 0
+     -
+     -
+     - bank-floorplan.rst
    * - B23ra
      - ``vpf_bank``
      - B23's tree database, global route in the resistance-aware mode (d35ee68)
