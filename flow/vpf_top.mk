@@ -75,6 +75,10 @@ export BANK_TREE_LATENCY = $(BANK_VIEWS)/vpf_bank_tree_latency.txt
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/top_route.tcl
+# In the flow's session the router takes the spine's leaf clock nets as clock nets and puts most of them on M2 and
+# M3 (39,221 of 63,367 um of clock guides on T22's database). The resistance-aware mode, as in the bank, left
+# setup -14.8 ps on 1 endpoint against -25.4 ps on 5 after the same repair (runs/top-route.rst, T22ra).
+export ENABLE_RESISTANCE_AWARE = 1
 # The detailed router runs until its route is clean, with no pass limit: T19c, with the rebuilt trunk, ended clean
 # after eight passes (runs/top-route.rst, T19c routed).
 
