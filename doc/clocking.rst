@@ -160,8 +160,10 @@ After the tree, ``flow/vpf_bank.clock_split.tcl`` mends every clock net that the
 The ``clk`` port, whose drive the constraints take as a BUFx4, hands its loads to a BUFx24 beside it.
 New and moved cells take a free spot on a rail span of their own, as ``flow/vpf_bank.rails.tcl`` places the tree's large cells.
 On B21's placement this took the clock nets over 60 ps on the estimate from 23 to 1 (``clknet_1_1__leaf_clk``, 75.6 ps, seven BUFx24 inputs over 60 um) and over 45 ps from 69 to 12, with the latest flip-flop at 323.4 ps at SS (B22's tree stage); on B20's tree the estimate had read the BUFx24-driven nets over 40 ps in sign-off from 38% under their extraction to 15% over.
-Routed and extracted, B22 still held 61 clock pins over 60 ps at TT (B21 83), all on 12 of the table entries' leaf nets of 10 to 16 flip-flops, the worst 119.9 ps on a net of 16 flip-flops within 32.6 um of its buffer, which the estimate had put under 45 ps; the route of those nets has not been read yet (runs/bank-floorplan.rst, B22's route and sign-off run).
-B22's own tree reaches its flip-flops in 216.4 to 363.0 ps at the slow corner, nominal (mean 291.5 ps), against B20's 201.7 to 306.4 ps (mean 255.8 ps), so the mending costs about 36 ps of insertion and 42 ps of spread.
+Routed and extracted, B22 still held 61 clock pins over 60 ps at TT (B21 83), all on 12 of the table entries' leaf nets of 10 to 16 flip-flops, which the global router had put mostly on M2 and M3 below the clock layers.
+The bank's global route therefore runs in the router's resistance-aware mode (``ENABLE_RESISTANCE_AWARE`` in ``flow/vpf_bank.mk``), which keeps those nets on the upper layers, and B24, routed so, has no clock pin over 60 ps (57.9 ps at TT; runs/bank-floorplan.rst, B24).
+The top's global route runs in the same mode (``flow/vpf_top.mk``), where it had put 39,221 of 63,367 um of clock guides on M2 and M3 without it (runs/top-route.rst, T22ra).
+B24's own tree reaches its flip-flops in 222.1 to 340.4 ps at the slow corner, nominal (mean 276.9 ps), against B20's 201.7 to 306.4 ps (mean 255.8 ps) and the bank's 300 ps and 80 ps.
 
 The top's trunk (``scripts/top_clock.tcl``) is described under Trunk above.
 ``scripts/top_clock_balance.tcl`` pads every spine branch, and every clock gate's branch on its own, to the bank registers' arrival, taken as the bank pins' mean plus the bank's own mean insertion at the slow corner.

@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png, bank_route_b22.png and bank_route_b23.png B20's, B22's and B23's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png, bank_route_b22.png, bank_route_b23.png and bank_route_b24.png B20's, B22's, B23's and B24's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -549,6 +549,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      -
      - bank-floorplan.rst
+   * - B24
+     - ``vpf_bank``
+     - B23ra's global route (the bank flow of d35ee68) through detailed routing, fill and GDS
+     - GDS and full sign-off (``--record``): SIGNOFF OPEN, 25 checks passing; detailed routing clean after twenty passes; clocks and the drop met; open on setup, hold, data slew (2 pins at SS) and size
+     - -17.8 (extracted, sign-off)
+     -
+     - -3.0 (FF, sign-off)
+     - 0
+     - 0
+     - 6,136.5 (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
    * - T12
      - ``vpf_top``
      - c5b08fa, T11's placement, views of B15's global route
@@ -664,6 +675,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - bfa75ec from synthesis (spine RTL after ae14c09 and 8c80a71), B23's routed views and tree latency (284.9 ps)
      - global route; tree stage 16,664 hold buffers
      - -25.4 (global route)
+     -
+     - +10.0
+     - 0
+     -
+     -
+     - top-route.rst
+   * - T22ra
+     - ``vpf_top``
+     - T22's tree database, global route in the resistance-aware mode (21a652d)
+     - global routing and its repair
+     - -14.8 (global route)
      -
      - +10.0
      - 0
