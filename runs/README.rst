@@ -692,3 +692,14 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      -
      - top-route.rst
+   * - T24
+     - ``vpf_top``
+     - 21a652d from synthesis (current RTL), B24's routed views and tree latency (276.9 ps)
+     - global route; tree stage 17,497 hold buffers; NDR of ``clock_spine0`` dropped by the router
+     - -2.8 (global route)
+     -
+     - +10.0
+     - 0
+     -
+     -
+     - top-route.rst
