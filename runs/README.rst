@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png, bank_route_b22.png, bank_route_b23.png and bank_route_b24.png B20's, B22's, B23's and B24's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png, bank_route_b22.png, bank_route_b23.png and bank_route_b24.png B20's, B22's, B23's and B24's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, top_route_t24.png T24's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -695,11 +695,11 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - T24
      - ``vpf_top``
      - 21a652d from synthesis (current RTL), B24's routed views and tree latency (276.9 ps)
-     - global route; tree stage 17,497 hold buffers; NDR of ``clock_spine0`` dropped by the router
+     - GDS; detailed routing clean after eight passes; tree stage 17,497 hold buffers; NDR of ``clock_spine0`` dropped by the global router; no sign-off run
      - -2.8 (global route)
      -
      - +10.0
      - 0
-     -
+     - 0
      -
      - top-route.rst
