@@ -11,7 +11,7 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at both lev
 The runs of record are the bank's B24, from the bank flow of commit d35ee68, and the top's T18, from the flow of commit 5a38fea on the views of the earlier bank run B16 and the RTL of 00fd85e; their full `signoff run` results are in runs/bank-floorplan.rst and runs/top-route.rst, and runs/README.rst lists every run with its commit.
 B24 is routed clean after twenty passes; its sign-off run (`--record`) ended SIGNOFF OPEN with 25 checks passing, routing, DRC, LVS, clocks and the static drop (0.43%) among them, and three open: timing (setup -17.8 ps at SS on 8 endpoints of the fill unit's tag compare, hold -3.0 ps at FF on 11 scan inputs in the table), 2 data pins over the slew limit at SS (328.4 ps against 320 ps) and the size check (33,177 cells against 33,000).
 It is B23's placement and tree, the bank flow from an empty build folder, routed after a global route in the router's resistance-aware mode (commit d35ee68), which keeps the table entries' clock leaf nets on the clock layers; B23 itself, routed without that mode, had ended SIGNOFF FAIL with one router violation and clock slew 229.4 ps on 125 pins, and B22, the previous run of record, SIGNOFF OPEN with clock slew 119.9 ps, port register skew 72.4 ps and a drop of 0.63% (runs/bank-floorplan.rst).
-The spine's RTL has changed since T18 (the gather capture, commit ae14c09, and the grant's wait count, 8c80a71), and the top's clock balance takes the bank's tree latency from the views it is built on (f98c0d7). T24, the top flow of commit 21a652d (global route in the resistance-aware mode) on the current RTL and B24's views, is routed clean in eight passes and streamed to GDS; on the flow's estimates it ended global routing with setup -2.8 ps on 4 endpoints and hold +10.0 ps, after 17,497 hold buffers in its tree stage, and its balance, 276.9 ps for the banks' own tree, pads the spine to 626.3 ps against the specification's 595 ps (runs/top-route.rst). No `signoff run` has read T24, so T18 stays the top's run of record and the current spine has no sign-off figure.
+The spine's RTL has changed since T18 (the gather capture, commit ae14c09, and the grant's wait count, 8c80a71), and the top's clock balance takes the bank's tree latency from the views it is built on (f98c0d7). T24, the top flow of commit 21a652d (global route in the resistance-aware mode) on the current RTL and B24's views, is routed clean in eight passes and streamed to GDS; on the flow's estimates it ended global routing with setup -2.8 ps on 4 endpoints and hold +10.0 ps, after 17,497 hold buffers in its tree stage, and its balance, 276.9 ps for the banks' own tree, pads the spine to 626.3 ps against the specification's 595 ps (runs/top-route.rst). On the flow's own extraction an OpenSTA session reads setup -96.8 ps (TNS -4.1 ns) on a request route to the farthest bank and hold -21.5 ps at FF. No `signoff run` has read T24, so T18 stays the top's run of record and the current spine has no sign-off figure.
 T18 ends SIGNOFF FAIL: setup -72.0 ps, every failing DRC marker and the one LVS short inside B16's layouts, whose route was unfinished, the static drop over its share, and the macros check, since T18's database holds the bank's global-route abstract that T17's placement carried.
 T18's full `signoff run` used the sign-off configuration of commit 0f89072.
 The rebuilt clock trunk (commit b7aa7cb) is routed in T19c, T18's placement taken to GDS again with 0 detailed-route violations; no `signoff run` has read T19c, so its figures stand beside the runs of record.
