@@ -75,7 +75,8 @@
       "tests/cases/responses_displaced.txt",
       "tests/cases/fill_wait_bound.txt",
       "tests/cases/gather_beside_ordinary_index.txt",
-      "tests/cases/misses_displace_each_other.txt"
+      "tests/cases/misses_displace_each_other.txt",
+      "tests/cases/gather_after_stream_end.txt"
     ],
     "seconds": 40,
     "plusargs": [

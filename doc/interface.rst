@@ -281,7 +281,7 @@ A gather prefetch that finds its bank's 2-entry gather queue full is dropped and
 A gather stream ends when it has taken ``length`` indices.
 A stream is active from 5 cycles after its descriptor's transfer until it ends.
 Index loads for a stream number that is not an active gather stream are ordinary loads.
-An ordinary index sector never takes the expander's buffer, except on port 0 at the edge at which its stream number's gather stream ends, either by a descriptor on that number or because the index sector transferred at the edge before gave the stream its last indices.
+An ordinary index sector never takes the expander's buffer, except on port 0 at the edge at which a descriptor on its stream number ends that number's gather stream.
 Such a sector can still take the buffer, so an index sector of another gather stream that port 1 transfers at the same edge can be dropped and counted.
 An index load is answered like any other load.
 

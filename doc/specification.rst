@@ -534,7 +534,8 @@ Gather expansion
 ^^^^^^^^^^^^^^^^
 
 An index sector of an active gather stream is loaded into one 512-bit capture register, port 0 first, at the edge of its response transfer, and an ordinary index sector does not compete for it.
-Whether the stream is an active gather stream is read from the streams' registers, so a stream that starts at that edge competes, and so does one that ends at it, although its lookup then takes no indices.
+Whether the stream is an active gather stream at the next edge is read from the streams' registers and from the lookup of the cycle, so a stream that starts at that edge competes, and one whose last indices that lookup takes does not.
+A stream that a descriptor ends at that edge still competes, and its sector is discarded with the stream.
 The transfer enables only the register's clock gate and selects the port, and the gate opens for any index sector while the register is free, which keeps the stream lookup off its enable.
 The stream number and valid bits are registered, and in the next cycle the stream's state gives the number of indices taken, ``min(16, remaining)``.
 The remaining count left is formed directly as ``max(remaining - 16, 0)``, or ``max(remaining - 32, 0)`` for a second index sector of one stream in one cycle.

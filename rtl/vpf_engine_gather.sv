@@ -48,6 +48,7 @@ module vpf_engine_gather
   logic [(1<<STREAM_W)-1:0][15:0]             left;
   logic [PORTS-1:0]                           index_transfer;
   logic [PORTS-1:0]                           take;
+  logic [PORTS-1:0]                           ending;
   logic [PORTS-1:0]                           captured;
   logic                                       capture_enable;
   logic                                       capture_clk;
@@ -122,14 +123,18 @@ module vpf_engine_gather
   end
 
   // capture: the snoop only enables the clock and selects the port, port 0 first
-  // only sectors of streams that are usable now, or start at this edge, are taken, so that an ordinary
-  // index load never keeps a gather sector on the other port out. The stream lookup stays off the clock
-  // gate's enable, the latest path from rsp_ready, since an open register may load an ordinary sector.
-  // A stream that ends at this edge is still taken, because its end is not yet in a register.
+  // only sectors of streams that are usable after this edge are taken, so that an ordinary index load never
+  // keeps a gather sector on the other port out: streams that start at this edge count, and a stream whose
+  // last indices the lookup takes at this edge does not. The stream lookup stays off the clock gate's
+  // enable, the latest path from rsp_ready, since an open register may load an ordinary sector.
   always_comb begin
+    for (int p = 0; p < PORTS; p++)
+      ending[p] = take_valid[p] && take_left[p] == '0;
     for (int p = 0; p < PORTS; p++) begin
       index_transfer[p] = snoop_valid[p] && snoop_index[p];
-      take[p] = index_transfer[p] && usable_next[snoop_stream[p]];
+      take[p] = index_transfer[p] && usable_next[snoop_stream[p]]
+                && !(ending[0] && snoop_stream[p] == take_stream[0])
+                && !(ending[1] && snoop_stream[p] == take_stream[1]);
     end
     captured[0] = open && take[0];
     captured[1] = open && take[1] && !take[0];
