@@ -88,6 +88,8 @@
       "tests/cases/fill_wait_bound.txt",
       "tests/cases/gather_beside_ordinary_index.txt",
       "tests/cases/misses_displace_each_other.txt",
+      "tests/cases/slot_sectors_displace.txt",
+      "tests/cases/slot_sectors_busy_ports.txt",
       "tests/cases/gather_after_stream_end.txt"
     ],
     "seconds": 40,

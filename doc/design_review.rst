@@ -150,7 +150,7 @@ Its cases are below, followed by a fault that the testbench found.
    * - T2
      - A fill waits for a slot whose sector still has a response pending for a port that the core holds not ready, and the channel's later fills queue behind it. If the core waits for one of those, nothing moves.
      - serious
-     - A fill never waits for pending responses. It replaces the sector, and the pending requests for that sector are fetched again, one of them as the requester and the rest as its waiters.
+     - A fill never waits for pending responses. It replaces the sector, and the pending requests for that sector are fetched again, one of them as the requester and the rest as its waiters. (The fill now first waits up to 48 cycles for them, so that sectors of one slot cannot displace each other for ever, and replaces the sector after that wait, so a core holding ``ldN_rsp_ready`` low still cannot stop the channel's fills.)
      - bank pipeline model, ``+test=backpressure``
    * - T3
      - A demand merges with a prefetch that ``qlevel`` keeps from being sent, and waits as long as the channel queue stays full.

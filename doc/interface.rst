@@ -216,7 +216,8 @@ A hit response that would meet a full response register (``ldN_rsp_valid`` 1 and
 The unit replays its request, looking it up again, and answers it later, as a hit or a miss.
 Replayed responses are left out of the hit latency.
 A miss response that would meet a full response register is kept in its bank and sent again later, so it is never lost.
-When a fill replaces the sector of a miss response that has not been sent, its wait for a return cycle resumes where it stopped once the sector is fetched again, and a port stopped for that bank stays stopped.
+A fill waits up to 48 cycles for the miss responses of the sector that it replaces, then replaces it.
+A miss response still to send then waits for its sector to be fetched again, its wait for a return cycle resumes where it stopped, and a port stopped for that bank stays stopped.
 Miss responses can be answered at one a cycle on each port.
 
 Descriptors
@@ -308,12 +309,12 @@ Channels
      - request tag, below 40
 
 A bank sends at most one request at a time for each sector that it does not hold.
-A sector can be requested again after its fill: when a fill replaces a sector whose miss responses have not all been sent, the bank requests that sector again as a demand and answers those requests after the new fill.
+A sector can be requested again after its fill: when a fill replaces a sector whose miss responses have not all been sent within the 48 cycles that the fill waits for them, the bank requests that sector again as a demand and answers those requests after the new fill.
 The channel must answer every request with exactly one fill, carrying the request's ``rtag`` on ``chN_fill_tag``.
 Fills may come in any order and at any time after their request.
 A request tag is not reused until its fill has been transferred.
 A fill whose tag belongs to no outstanding request is accepted and discarded, and counted in ``STALE_FILLS``.
-``chN_fill_ready`` is 0 while the bank's fill intake is full, which can last while demand keeps the arrays busy, and during reset.
+``chN_fill_ready`` is 0 while the bank's fill intake is full, which can last while demand keeps the arrays busy or a fill waits for miss responses, and during reset.
 
 Demand requests go to the channel ahead of prefetch requests.
 No prefetch request is newly presented on a channel from the second cycle after ``chN_qlevel`` is sampled above ``QLEVEL_LIMIT``, and one already presented is held until its transfer.
@@ -461,7 +462,7 @@ Where requests meet
    * - a demand and a prefetch for one sector
      - one channel request in all; the prefetch is reported late if the demand reached the bank while it was in flight, used if the demand hit, dropped if the demand's own request was already in flight
    * - a demand and a fill on one slot
-     - the demand is answered with its own sector; a fill may replace a sector whose miss responses are still to send, and that sector is then fetched again for them
+     - the demand is answered with its own sector; a fill waits up to 48 cycles for the miss responses of the sector that it replaces, and a sector replaced before they are sent is fetched again for them
    * - a fill for a tag that is not outstanding
      - accepted and discarded
    * - ``ldN_rsp_ready`` 0 with responses on their way

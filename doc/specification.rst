@@ -139,6 +139,7 @@ Between edges 4 and 5 the four rows merge onto one bus per port.
 A miss-return grant takes the place of a demand in this pipeline: it is sent with edge 1, the bank reads the waiting sector's slot at edge 2, and the response follows the same registers.
 The cycle after the tag read only decides hit or miss and loads the return, report and channel request registers.
 The in-flight table's state, its free count, the report queue's pointers and the used bit that a hit sets are updated at edge 4, with bypasses for the lookup one edge behind, so dropped and unused reports leave the bank one cycle after the lookup or fill that makes them.
+A fill is written in a cycle without demand or grant, once the sector that it replaces has no miss response waiting for a return cycle or on its way to a port, or after it has waited 48 cycles for them (``RESPONSE_WAIT`` in rtl/vpf_bank_fill.sv); those cycles do not count toward an overdue fill.
 
 Prefetch loop
 -------------
@@ -656,12 +657,12 @@ Left out of the models:
 * a second fill waiting behind a held one (the RTL starts a fill's old-tag read only after the fill ahead has been written, which an assertion checks)
 * the RTL's second lookup for a refused response whose sector was displaced (the model rechecks the slot at the acknowledge)
 * overflow of a report queue longer than one entry, and whether ``DEMAND_STOP_FREE`` = 8 is enough with entries held until their acknowledge
-* two sectors of one slot displacing each other's pending entries repeatedly
+* two sectors of one slot displacing each other's pending entries repeatedly, and the RTL's wait of up to 48 cycles with which a fill lets the pending entries of the sector it replaces be answered first (the model's fill never waits for them)
 
 Decisions taken for the models, which the RTL follows:
 
 * On the tag port a demand comes first, then a fill's old-tag read, then a prefetch lookup.
-* A fill writes in a cycle whose bank request register holds no demand and no grant, only while the report queue has room, and never waits for pending entries.
+* A fill writes in a cycle whose bank request register holds no demand and no grant, and only while the report queue has room.
 * A grant serves any response-pending entry, which is held until its acknowledge.
 * A used-bit set and a fill write on one slot at one edge give the fill's value, and a slot filled by a demand has its used bit set.
 * The fill's unused test takes the old tag word's prefetch flag and sequence number with the used bit's value at the write, including a hit at the same edge.

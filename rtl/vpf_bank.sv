@@ -215,6 +215,7 @@ module vpf_bank
     .fill_slot       (fill_slot),
     .fill_slot_next  (fill_slot_next),
     .response_grant  (response_grant),
+    .slot_busy       (fill_slot_busy),
     .response_valid  (response_valid),
     .response_onehot (response_onehot),
     .response_index  (response_index),
@@ -253,6 +254,7 @@ module vpf_bank
   logic                   fill_read;
   logic [6:0]             fill_read_slot;
   logic                   fill_holding;
+  logic                   fill_slot_busy;
   logic                   free_room;
   logic [2:0]             report_count;
   logic                   fill_report_room;
@@ -497,6 +499,7 @@ module vpf_bank
     .request_entry (ch_req_data[53:48]),
     .tag_port_busy (demand_valid || rejoin_issue),
     .array_busy    (demand_valid || grant),
+    .slot_busy     (fill_slot_busy),
     .report_room   (fill_report_room),
     .old_word      (tag_word[60:32]),
     .old_valid     (replace_valid),

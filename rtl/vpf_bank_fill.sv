@@ -25,6 +25,7 @@ module vpf_bank_fill
   // array use by demand and grants
   input  logic                                 tag_port_busy,
   input  logic                                 array_busy,
+  input  logic                                 slot_busy,
   input  logic                                 report_room,
 
   // old tag word and bits of the slot being replaced
@@ -133,8 +134,24 @@ module vpf_bank_fill
   logic [28:0]            old_fields;
   logic                   hold_clk;
 
+  // a fill waits up to RESPONSE_WAIT cycles for the miss responses of the sector that it replaces, so that
+  // sectors of one slot never displace each other for ever; after that it replaces the sector, whose
+  // waiting loads fetch it again
+  localparam logic [5:0] RESPONSE_WAIT = 6'd48;
+  logic       response_hold;
+  logic [5:0] response_count;
+
+  assign response_hold = hold_valid && slot_busy && response_count != RESPONSE_WAIT;
+
+  always_ff @(posedge clk) begin
+    if (reset || !hold_valid)
+      response_count <= '0;
+    else if (response_hold)
+      response_count <= response_count + 6'd1;
+  end
+
   // the tag read waits until the write ahead of it is done, so it never returns a word being replaced
-  assign write = hold_valid && !array_busy && report_room;
+  assign write = hold_valid && !array_busy && report_room && !response_hold;
   assign read = intake_valid && intake_live && !tag_port_busy && !hold_valid;
   assign read_slot = intake_key[6:0];
 
@@ -204,7 +221,8 @@ module vpf_bank_fill
   logic       waiting;
   logic [3:0] wait_next;
 
-  assign blocked = (intake_valid && intake_live && !read && tag_port_busy) || (hold_valid && !write && array_busy);
+  // cycles in which the write waits for responses are not lost to demand, and count for neither fill
+  assign blocked = !response_hold && ((intake_valid && intake_live && !read && tag_port_busy) || (hold_valid && !write && array_busy));
   assign waiting = hold_valid || (intake_valid && intake_live);
 
   always_comb begin

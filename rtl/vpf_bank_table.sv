@@ -32,6 +32,7 @@ module vpf_bank_table
   input  logic [6:0]                           fill_slot,
   input  logic [6:0]                           fill_slot_next,
   input  logic [ENTRIES-1:0]                   response_grant,
+  output logic                                 slot_busy,
 
   // response choice per port
   output logic [PORTS-1:0]                     response_valid,
@@ -155,6 +156,9 @@ module vpf_bank_table
   logic [ENTRY_W-1:0] requeue_index;
 
   assign requeue = (pending | settling_pend) & on_fill_slot;
+
+  // the sector on the fill's slot still has miss responses to send or on their way to a port
+  assign slot_busy = |((pending | settling_pend | acking) & on_fill_slot);
   assign replaced = fill_write ? on_fill_slot : '0;
 
   vpf_bank_first u_requeue_first (
