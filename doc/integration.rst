@@ -267,7 +267,7 @@ Registers
 APB4 is 32 bits wide, with a 12-bit byte address of which bits 1:0 are ignored.
 ``ID`` and ``STATUS`` are held in the ``pclk`` domain and answer at once.
 The others are held in the ``clk`` domain, and an access to one of them takes wait states while it crosses.
-At any clock ratio, and also when the access follows another at once, its wait states last at most 4 ``pclk`` cycles plus 6 ``clk`` cycles.
+At any clock ratio, and also when the access follows another at once, its wait states last at most 4 ``pclk`` cycles plus 6 ``clk`` cycles, and up to 4 ``pclk`` cycles more when it starts within 4 ``pclk`` cycles after ``presetn`` rises.
 An access to an address that is not in the table, a write to a read-only register and an access to a ``clk``-domain register during a ``clk`` reset complete with ``apb_pslverr`` 1 and no effect.
 Field rules and the timing of new limits are given in the Interface, section Registers.
 

@@ -327,7 +327,7 @@ Registers
 The registers are 32 bits wide at word addresses.
 ``ID`` and ``STATUS`` are held in the ``pclk`` domain and answer at once.
 The others are held in the ``clk`` domain, and an access to one of them takes wait states (``apb_pready`` 0) while it crosses.
-At any clock ratio, and also when the access follows another at once, its wait states last at most 4 ``pclk`` cycles plus 6 ``clk`` cycles.
+At any clock ratio, and also when the access follows another at once, its wait states last at most 4 ``pclk`` cycles plus 6 ``clk`` cycles, and up to 4 ``pclk`` cycles more when it starts within 4 ``pclk`` cycles after ``presetn`` rises.
 An access to a ``clk``-domain register while that domain is in reset completes with ``apb_pslverr`` 1 and no effect.
 An access to an address that is not in the table, and a write to a read-only register, complete with ``apb_pslverr`` 1 and no effect.
 Writes take ``apb_pstrb`` into account byte by byte, and bits that a register does not have read as 0.
