@@ -803,3 +803,9 @@ Line and branch coverage of the testbench (at least 90% each, on both levels) is
    * - 8c80a71
      - The wait count of a bank and port runs only while a response is pending, the port could take it and no grant is on its way, and clears when a response of that bank reaches the port, so a displaced sector keeps its count and an overdue pair its stop (rtl/vpf_top_grant.sv, 74 flip-flops).
      - The case ``misses_displace_each_other``: two sectors of one slot, fetched on a channel of 2 cycles while both ports hit other banks every cycle, displaced each other until neither load was answered (476 cycles against a bound of 128).
+   * - e7cf4ce
+     - The gather capture register is not taken by an index sector whose stream the lookup of the same cycle ends by taking its last indices (rtl/vpf_engine_gather.sv).
+     - The case ``gather_after_stream_end``: an ordinary index sector on port 0, for a stream that had taken its last indices at the edge before, took the register, and a gather stream's sector that port 1 transferred at the same edge was dropped (``GATHER_DROPPED`` 2 against 1, ``PF_SENT`` 16 against 32).
+   * - e990cfc
+     - A fill waits up to 48 cycles for the miss responses of the sector that it replaces before it writes, and those cycles do not count toward an overdue fill (rtl/vpf_bank_fill.sv, rtl/vpf_bank_table.sv, rtl/vpf_bank.sv, 6 flip-flops per bank).
+     - The cases ``slot_sectors_displace`` and ``slot_sectors_busy_ports``: six or more sectors of one slot whose fills came every 2 cycles replaced each other before any miss response was sent, and no load was answered in 6,000 cycles.
