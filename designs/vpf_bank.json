@@ -78,7 +78,8 @@
       "tests/cases/misses_displace_each_other.txt",
       "tests/cases/slot_sectors_displace.txt",
       "tests/cases/slot_sectors_busy_ports.txt",
-      "tests/cases/gather_after_stream_end.txt"
+      "tests/cases/gather_after_stream_end.txt",
+      "tests/cases/fill_waits_for_responses.txt"
     ],
     "seconds": 40,
     "plusargs": [

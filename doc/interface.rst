@@ -178,7 +178,7 @@ A request whose sector is buffered is a hit.
 A hit is answered 6 cycles after its request's transfer when ``ldN_rsp_ready`` is 1, or 7 cycles after it when it was held for a bank collision (below).
 A request whose sector is not buffered is a miss, and is answered after its sector's fill, at least 6 cycles after the fill's transfer.
 
-For verification, each fill is given a settling edge, 32 cycles after its transfer or 32 cycles after the settling edge of the previous fill for the same bank, whichever is later, because a bank writes one fill at a time and demand can hold each one until the ports stop for it.
+For verification, each fill settles 32 cycles after its transfer, or 128 cycles after it when a load for another sector of its slot, or of the slot of the bank's fill before it, waits for its response at some time from the transfer on: a fill waits behind at most one other, each waits at most 8 cycles for the arrays before the ports stop for it (below), and each waits at most 48 cycles for the miss responses of the sector that it replaces.
 A request counts as a hit when its sector's fill has settled by the request's transfer, no later fill for the same bank and slot has been transferred by then (a fill transferred at the request's own edge counts), and no ``rst_n`` reset lies between.
 The hit latency is then at most 7 cycles while ``ldN_rsp_ready`` stays 1 from the request until the response.
 

@@ -225,7 +225,10 @@ module vpf_tb;
   bit sl_valid [8][128];
   logic [41:0] sl_sec [8][128];
   longint sl_time [8][128];
-  longint bank_settle [8];
+  int sl_prev [8][128];
+  int bank_last_slot [8];
+  int slot_out [8][128];
+  longint slot_last_other [8][128];
   typedef struct {
     longint sector;
     longint at;
@@ -349,9 +352,12 @@ module vpf_tb;
       fp_valid[b] = 0;
       fp_stale[b] = 0;
       ql_high_since[b] = -1;
-      for (int s = 0; s < 128; s++)
+      for (int s = 0; s < 128; s++) begin
         sl_valid[b][s] = 0;
-      bank_settle[b] = -64;
+        slot_out[b][s] = 0;
+        slot_last_other[b][s] = -1000;
+      end
+      bank_last_slot[b] = -1;
     end
     out_sector.delete();
     dmd_out.delete();
@@ -383,6 +389,25 @@ module vpf_tb;
     loop_e = -1;
   endfunction
 
+  // no load of bank b's slot sl for a sector other than the slot's last fill has waited for its response from
+  // cycle t on (the load being accepted excluded); only such loads can hold that fill
+  function automatic bit slot_quiet(int b, int sl, longint t);
+    int own;
+    if (sl < 0)
+      return 1;
+    own = dmd_out.exists(longint'(sl_sec[b][sl])) ? dmd_out[longint'(sl_sec[b][sl])] : 0;
+    return slot_out[b][sl] == own && slot_last_other[b][sl] < t;
+  endfunction
+
+  // the fill in bank b's slot sl has settled: 32 cycles after its transfer, or 128 when a load of its slot or of
+  // the slot of the bank's fill before it, for another sector, has waited for its response since the transfer
+  // (Interface, Load ports)
+  function automatic bit settled(int b, int sl);
+    longint t;
+    t = sl_time[b][sl];
+    return cyc >= t + 128 || (cyc >= t + 32 && slot_quiet(b, sl, t) && slot_quiet(b, sl_prev[b][sl], t));
+  endfunction
+
   // load request accepted
   function automatic void accept(int p);
     logic [63:0] d;
@@ -399,7 +424,8 @@ module vpf_tb;
     sl = slot_of(s);
     if (sb_busy[p][tag])
       fail($sformatf("port %0d tag %0d accepted twice (bench)", p, tag));
-    pred = sl_valid[b][sl] && sl_sec[b][sl] == s && cyc >= sl_time[b][sl] && !fill_into_slot(b, sl);
+    pred = sl_valid[b][sl] && sl_sec[b][sl] == s && settled(b, sl) && !fill_into_slot(b, sl);
+    slot_out[b][sl]++;
     defmiss = !fill_time.exists(longint'(s));
     sb_miss[p][tag] = defmiss && !out_sector.exists(longint'(s)) && !(dmd_out.exists(longint'(s)) && dmd_out[longint'(s)] > 0);
     if (pred)
@@ -514,6 +540,9 @@ module vpf_tb;
     if (sb_index[p][tag])
       snoop_index(sb_stream[p][tag], ld_rsp_data[p]);
     dmd_out[longint'(s)] = dmd_out[longint'(s)] - 1;
+    slot_out[int'(s[2:0])][slot_of(s)]--;
+    if (!sl_valid[int'(s[2:0])][slot_of(s)] || sl_sec[int'(s[2:0])][slot_of(s)] != s)
+      slot_last_other[int'(s[2:0])][slot_of(s)] = cyc;
     sb_busy[p][tag] = 0;
     tag_used[p][tag] = 0;
     busy_count[p]--;
@@ -673,10 +702,7 @@ module vpf_tb;
     int tag;
     logic [41:0] s;
     int sl;
-    longint settle;
     tag = int'(ch_fill_tag[b]);
-    settle = cyc + 32 > bank_settle[b] + 32 ? cyc + 32 : bank_settle[b] + 32;
-    bank_settle[b] = settle;
     if (fp_stale[b]) begin
       m_stale++;
     end else begin
@@ -697,7 +723,9 @@ module vpf_tb;
         repl_time[longint'(sl_sec[b][sl])] = cyc;
       sl_valid[b][sl] = 1;
       sl_sec[b][sl] = s;
-      sl_time[b][sl] = settle;
+      sl_time[b][sl] = cyc;
+      sl_prev[b][sl] = bank_last_slot[b];
+      bank_last_slot[b] = sl;
       fill_time[longint'(s)] = cyc;
     end
     fp_valid[b] = 0;
@@ -3510,9 +3538,12 @@ module vpf_tb;
       ch_ql_hold[b] = 0;
       for (int t = 0; t < 256; t++)
         ch_busy[b][t] = 0;
-      for (int s = 0; s < 128; s++)
+      for (int s = 0; s < 128; s++) begin
         sl_valid[b][s] = 0;
-      bank_settle[b] = -64;
+        slot_out[b][s] = 0;
+        slot_last_other[b][s] = -1000;
+      end
+      bank_last_slot[b] = -1;
     end
     for (int p = 0; p < 2; p++)
       for (int t = 0; t < 256; t++) begin
