@@ -62,6 +62,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Repair works on the worst quarter of the failing endpoints: a full pass over every one took most of an hour a
 # stage at this size.
 export TNS_END_PERCENT = 25
+# Repair keeps 40 ps on setup from the tree on, as the bank's flow does: T24's worst path after global routing,
+# u_port1/port_data[31] to u_bank7/dmd_addr[18], had +11.7 ps on the flow's estimate and -96.8 ps on the routed
+# extraction, its chain of placement buffers driving 20% to 37% more wire capacitance than estimated.
+export SETUP_SLACK_MARGIN = 40
 export TOP_SDC = $(PROJECT_ROOT)/flow/vpf_top.sdc
 # T13's hold repair at the tree stopped at the resizer's 20% (RSZ-0060 after 21,739 buffers) with the hold TNS
 # down from -200.0 to -2.9 ns; 4,113 of its 6,383 endpoints were bank inputs from the top's ports, 64 ps short at
