@@ -66,6 +66,10 @@ export TNS_END_PERCENT = 25
 # u_port1/port_data[31] to u_bank7/dmd_addr[18], had +11.7 ps on the flow's estimate and -96.8 ps on the routed
 # extraction, its chain of placement buffers driving 20% to 37% more wire capacitance than estimated.
 export SETUP_SLACK_MARGIN = 40
+# and 20% on the slew limit, as the bank's flow does: T24's global route repaired the 87 slew violations that its
+# estimate showed, and its sign-off run found 289 pins over the limit at SS after extraction (worst 478.5 ps
+# against 320 ps, u_engine/u_router/_07256_/Y).
+export SLEW_MARGIN = 20
 export TOP_SDC = $(PROJECT_ROOT)/flow/vpf_top.sdc
 # T13's hold repair at the tree stopped at the resizer's 20% (RSZ-0060 after 21,739 buffers) with the hold TNS
 # down from -200.0 to -2.9 ns; 4,113 of its 6,383 endpoints were bank inputs from the top's ports, 64 ps short at
