@@ -694,11 +694,11 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - top-route.rst
    * - T24
      - ``vpf_top``
-     - 21a652d from synthesis (current RTL), B24's routed views and tree latency (276.9 ps)
-     - GDS; detailed routing clean after eight passes; tree stage 17,497 hold buffers; NDR of ``clock_spine0`` dropped by the global router; no sign-off run
-     - -2.8 (global route)
-     -
-     - +10.0
+     - 21a652d from synthesis (the RTL of f045c85), B24's routed views and tree latency (276.9 ps)
+     - GDS and full sign-off: SIGNOFF FAIL, 19 checks passing, open on size, DRC (129 M4.W.3 markers inside ``u_bank6``), slack, clocks, electrical and levels; power and slack figures then recorded (``--only power,slack --record``); detailed routing clean after eight passes; tree stage 17,497 hold buffers
+     - -96.8 (extracted, sign-off)
+     - -3,655
+     - -21.9 (FF, sign-off)
      - 0
      - 0
      -
