@@ -77,11 +77,21 @@ foreach pair [lsort -unique $edge_pairs] {
 # carried all of its current (B9: 1.78% static drop at its supply pins). Straps of its own at 1.08 um put eight
 # of each net over it. At the kit's second M5 width (0.216 um) they take its drop from 0.51% to 0.43% on VSS
 # (an estimate on B16's placement with the straps at the macro edges; runs/bank-floorplan.rst, B20).
+# The macros' M4 rails are 0.096 um high, four times M4's minimum width, which the kit's rule M4.W.3 forbids for
+# drawn M4: an M5 strap joined to a rail directly leaves a pad of that height (T24's sign-off run: 129 markers at
+# bank 6's tag macro). Each rail is therefore covered by an M4 strap 0.12 um high from its lower edge (rails every
+# 0.768 um per net, VSS from 0 and VDD from 0.384 um), and the M5 straps land on those.
 define_pdn_grid -name tag -voltage_domains CORE -macro -cells fakeregfile_128x64 -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid tag -layer M4 -width 0.12 -spacing 0.264 -pitch 0.768 -offset 0.06
 add_pdn_stripe -grid tag -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid tag -layers {M4 M5}
 add_pdn_connect -grid tag -layers {M5 M6}
 
-# data macros: their M4 rails to the M5 straps above them
+# data macros: M4 straps over their rails, as for the tag macro, and M5 straps of their own down to them, up to the
+# bank's M6 straps; the core grid's M5 straps stop at the macros' halos, so without straps of its own this grid
+# made no via at all (B24 and B25: no M4 to M5 via over the data macros)
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid macros -layer M4 -width 0.12 -spacing 0.264 -pitch 0.768 -offset 0.06
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

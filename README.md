@@ -71,7 +71,7 @@ Open, each with its figure in signoff/pending:
 - Clock: insertion spread 126.5 ps against 100 ps with the rebuilt trunk (T19c with B16; T18: 130.4 ps and a latest register at 601.7 ps against 595 ps). The spine is balanced to the banks at the slow corner only, to an estimate that runs late, and padding cannot balance it at the fast corner too (T19d), so the top's tree stage still inserts about 13,000 hold buffers on the banks' fill inputs.
 - Top electrical and clocks: 289 pins over the slew limit at SS, clock slew 110.1 ps at TT on 2 pins against 60 ps, port register skew 47.2 ps against 45.45 ps (T24).
 - Size: about 460,400 cells placed (T18 with eight of B16) against the requirements' about 196,000; a bank holds 33,177 cells at synthesis, buffers and ties aside, against the size check's 33,000, and the spine 67,369 against 30,000 (T24).
-- The bank's four data macros have no via from their M4 supply rails to the bank's grid (B24's GDS holds M4 to M5 vias only over the tag macro): the data macros' grid in flow/vpf_bank.pdn.tcl has no M5 straps of its own, and neither the LVS nor the static drop check reported it. The grid is unchanged; a change needs a new bank layout.
+- The bank's four data macros have no via from their M4 supply rails to the bank's grid (B24's GDS holds M4 to M5 vias only over the tag macro): the data macros' grid in flow/vpf_bank.pdn.tcl has no M5 straps of its own, and neither the LVS nor the static drop check reported it. The grid now gives them straps of their own and covers every macro rail with a 0.12 um M4 strap, which also removes the 0.096 um pads of the DRC markers below; no bank has been laid out with it.
 - DRC: 129 markers of M4.W.3 inside bank 6 at its tag macro's M4 to M5 connections under 0.216 um straps (T24's run; B24's own run drew no window there, so every bank built with that grid, B25 included, carries them); the levels check, which asks for a bank run that has judged the GDS the top carries.
 - `make signoff` has not run end to end as one command, and no release is made: there is no release run, so `make handoff` has written its views only in a test on B16 and T18, the budgets and the per-bank table are generated from T18 with B16, and `make check-liberty` finds the bank's views 30 to 123 ps from flat timing.
 - The plan's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3; the trunk is three times the minimum width.
