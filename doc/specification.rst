@@ -809,3 +809,6 @@ Line and branch coverage of the testbench (at least 90% each, on both levels) is
    * - e990cfc
      - A fill waits up to 48 cycles for the miss responses of the sector that it replaces before it writes, and those cycles do not count toward an overdue fill (rtl/vpf_bank_fill.sv, rtl/vpf_bank_table.sv, rtl/vpf_bank.sv, 6 flip-flops per bank).
      - The cases ``slot_sectors_displace`` and ``slot_sectors_busy_ports``: six or more sectors of one slot whose fills came every 2 cycles replaced each other before any miss response was sent, and no load was answered in 6,000 cycles.
+   * - c687f2b
+     - The gather capture's take is the transfer AND a term of the streams' state, so that ``ldN_rsp_ready`` passes one gate before the capture register's select, as before e7cf4ce (rtl/vpf_engine_gather.sv); the logic is unchanged.
+     - T25's tree stage on the RTL of e990cfc: setup -206.2 ps on the flow's estimate at ``u_engine/u_gather/capture_data[131]``, from ``ld0_rsp_ready`` through three gates of the take, since the synthesis maps without ABC in the order the RTL writes.
