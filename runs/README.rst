@@ -560,6 +560,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 0
      - 6,136.5 (sign-off's cell area), core 22,045
      - bank-floorplan.rst
+   * - B25
+     - ``vpf_bank``
+     - e990cfc from synthesis (the bank RTL of the current tree; the bank grid before b9c4cf4)
+     - GDS and full sign-off: SIGNOFF FAIL, 23 checks passing; detailed routing 64 passes, 1 violation left at a data macro's edge; open on setup, hold, data slew (41 pins at SS), clock slew and port skew, size; failed routing, clocks, record
+     - -16.4 (extracted, sign-off)
+     -
+     - -4.5 (FF, sign-off)
+     - 0
+     - 1
+     - 6,212.7 (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
    * - T12
      - ``vpf_top``
      - c5b08fa, T11's placement, views of B15's global route
@@ -701,5 +712,16 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - -21.9 (FF, sign-off)
      - 0
      - 0
+     -
+     - top-route.rst
+   * - T25
+     - ``vpf_top``
+     - c4131e9 from synthesis (the RTL of e990cfc, before c687f2b), placement on B24's views, the tree and global routing on B24's views
+     - global routing, stopped in its repair when the session's runs ended; tree stage 16,628 hold buffers; NDR of ``pclk`` dropped by the global router
+     - -166.0 (tree stage), -91.0 at the start of the global route's repair
+     -
+     - -17.8 (tree stage)
+     - 0
+     -
      -
      - top-route.rst

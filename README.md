@@ -9,7 +9,7 @@ The banks stand in two columns around a spine of top-level logic (`vpf_top`) tha
 **The design is not signed off.**
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at both levels and the project's own checks pass.
 The figures below come from runs of the flows at commits d35ee68 (bank) and 21a652d (top) on the RTL of commit f045c85, judged with the sign-off configuration of f045c85; runs/README.rst lists every run with its commit.
-The RTL has changed since, in e7cf4ce (the gather capture register is not taken by an index sector of a stream that the same cycle's lookup ends) and e990cfc (a fill waits up to 48 cycles for the miss responses of the sector that it replaces, so sectors of one slot cannot displace each other for ever); no layout or sign-off run holds those changes yet.
+The RTL has changed since, in e7cf4ce and c687f2b (the gather capture register is not taken by an index sector of a stream that the same cycle's lookup ends, with `ldN_rsp_ready` the last term of the take) and e990cfc (a fill waits up to 48 cycles for the miss responses of the sector that it replaces, so sectors of one slot cannot displace each other for ever), and the bank's grid in b9c4cf4 (below). B25, the bank on the current bank RTL with the old grid, is routed with one violation left and its sign-off run ended SIGNOFF FAIL (23 checks passing; setup -16.4 ps, 41 data pins and 7 clock pins over their slew limits); T25, the top with the new repair margins on the RTL of e990cfc, reached global routing and was stopped in its repair (runs/bank-floorplan.rst, runs/top-route.rst). Neither is a run of record, and no layout holds the grid of b9c4cf4 or the take of c687f2b.
 
 The runs of record are the bank's B24 and the top's T24, built on B24's views.
 B24 is routed clean after twenty passes; its sign-off run (`--record`) ended SIGNOFF OPEN with 25 checks passing, routing, DRC, LVS, clocks and the static drop (0.43%) among them, and three open: timing (setup -17.8 ps at SS on 8 endpoints of the fill unit's tag compare, hold -3.0 ps at FF on 11 scan inputs in the table), 2 data pins over the slew limit at SS (328.4 ps against 320 ps) and the size check (33,177 cells against 33,000) (runs/bank-floorplan.rst).
@@ -63,7 +63,7 @@ Closed: the specification with its floorplan, clocking, interface and integratio
 
 Open, each with its figure in signoff/pending:
 
-- A new layout of both levels on the current RTL (e7cf4ce, e990cfc) and its full sign-off; until then the runs of record judge the RTL of f045c85.
+- A new layout of both levels on the current RTL and the bank grid of b9c4cf4, and its full sign-off; until then the runs of record judge the RTL of f045c85 and the old grid.
 
 - Bank (B24, SIGNOFF OPEN, in runs/bank-floorplan.rst): setup -17.8 ps at SS on 8 endpoints (`u_fill/intake_tag[0]` to `u_fill/hold_key[26]`) and hold -3.0 ps at FF on 11 scan inputs of table entries, met on the flow's estimates after repair and missed on the extraction; 2 data pins over the slew limit at SS (`ret_data[47]` at 328.4 ps against 320 ps). The bank's own tree reaches its flip-flops in 222.1 to 340.4 ps at SS (mean 276.9 ps, spread 118.3 ps) against 300 ps and 80 ps. The bank's route needs twenty passes against the plan's about ten (B24; B22 seventeen).
 - The ECO stage (`make bank-eco`, `make top-eco`): on B20 it chose its nets and repaired, but its detailed route of the 15,101 nets it had cleared crashed in the first pass, so neither level's final flow runs it (runs/bank-floorplan.rst, B20e).
