@@ -19,6 +19,7 @@
     "rtl/vpf_engine_router.sv",
     "rtl/vpf_engine_select.sv",
     "rtl/vpf_engine_streams.sv",
+    "rtl/vpf_engine_take.sv",
     "rtl/vpf_regfile_128x64.sv",
     "rtl/vpf_reset_sync.sv",
     "rtl/vpf_sram_128x64.sv",

@@ -128,18 +128,26 @@ module vpf_engine_gather
   // keeps a gather sector on the other port out: streams that start at this edge count, and a stream whose
   // last indices the lookup takes at this edge does not. The stream lookup stays off the clock gate's
   // enable, the latest path from rsp_ready, since an open register may load an ordinary sector.
-  // The stream terms come from registers and are formed first; the transfer, which carries rsp_ready, is the last
-  // input of the take, ahead of the capture register's 512-bit select.
+  // The transfer carries rsp_ready, which arrives late, so it meets the rest of the take in a module of its own
+  // that synthesis keeps, one gate ahead of the capture register's 512-bit select.
   always_comb begin
     for (int p = 0; p < PORTS; p++)
       ending[p] = take_valid[p] && take_left[p] == '0;
     for (int p = 0; p < PORTS; p++) begin
-      eligible[p] = usable_next[snoop_stream[p]]
+      eligible[p] = snoop_index[p] && usable_next[snoop_stream[p]]
                     && !(ending[0] && snoop_stream[p] == take_stream[0])
                     && !(ending[1] && snoop_stream[p] == take_stream[1]);
       index_transfer[p] = snoop_valid[p] && snoop_index[p];
-      take[p] = index_transfer[p] && eligible[p];
     end
+  end
+
+  vpf_engine_take u_take (
+    .transfer (snoop_valid),
+    .eligible (eligible),
+    .take     (take)
+  );
+
+  always_comb begin
     captured[0] = open && take[0];
     captured[1] = open && take[1] && !take[0];
     capture_enable = open && index_transfer != '0;
