@@ -812,3 +812,6 @@ Line and branch coverage of the testbench (at least 90% each, on both levels) is
    * - c687f2b
      - The gather capture's take is the transfer AND a term of the streams' state, so that ``ldN_rsp_ready`` passes one gate before the capture register's select, as before e7cf4ce (rtl/vpf_engine_gather.sv); the logic is unchanged.
      - T25's tree stage on the RTL of e990cfc: setup -206.2 ps on the flow's estimate at ``u_engine/u_gather/capture_data[131]``, from ``ld0_rsp_ready`` through three gates of the take, since the synthesis maps without ABC in the order the RTL writes.
+   * - f06a690
+     - The transfer meets the rest of the gather capture's take in a module of its own (rtl/vpf_engine_take.sv), which synthesis keeps as a level of hierarchy, so that ``ldN_rsp_ready`` reaches the capture register's select through one AND2; the logic is unchanged.
+     - T26's tree stage on the RTL of c687f2b: setup -242.0 ps on the flow's estimate at ``u_engine/u_gather/capture_data[152]``, from ``ld0_rsp_ready`` through a NAND2, OR3, AO21 and AO31, since the mapping had merged the transfer into the take's other terms.
