@@ -56,8 +56,12 @@ define flow_final
 	$(call flow_orfs,$(1),finish)
 endef
 
+# the macros' M4 rails get covers where the grid's trimmed straps leave their ends bare (scripts/macro_rail_cover.tcl),
+# and the GDS is streamed again from the covered database
 bank-final:
 	$(call flow_final,vpf_bank)
+	$(call flow_run,vpf_bank,macro_rail_cover.tcl,rail_cover)
+	$(call flow_orfs,vpf_bank,do-gds)
 
 bank-views: bank-final
 	$(call flow_bank_views)
