@@ -2,18 +2,18 @@ name,figure,value
 vpf_bank,bench_hit_latency,6
 vpf_bank,bench_hits_per_cycle,2
 vpf_bank,bench_prefetch_loop,6
-vpf_bank,cell_area_um2,6136.5
+vpf_bank,cell_area_um2,6214.26
 vpf_bank,core_area_um2,22045
 vpf_bank,die_area_um2,22693.5
 vpf_bank,excepted_endpoints,0
 vpf_bank,exceptions,2
-vpf_bank,hold_slack_ns,-0.003015
+vpf_bank,hold_slack_ns,-0.007063
 vpf_bank,period_ns,0.909
-vpf_bank,power_mw,44.4959
-vpf_bank,setup_slack_ns,-0.01779
-vpf_bank,synth_cells,36028
-vpf_bank,timed_endpoints,29906
-vpf_bank,wire_length_um,591715
+vpf_bank,power_mw,44.4693
+vpf_bank,setup_slack_ns,-0.018456
+vpf_bank,synth_cells,36095
+vpf_bank,timed_endpoints,29930
+vpf_bank,wire_length_um,606320
 vpf_top,bench_hit_latency,6
 vpf_top,bench_hits_per_cycle,2
 vpf_top,bench_prefetch_loop,6
