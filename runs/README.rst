@@ -5,7 +5,7 @@ Each row is one run of the flow at 909 ps, read at the slow corner in ``func`` w
 WNS, TNS and hold are in ps.
 Overflow and DRC count stay empty until a run reaches global and detailed routing.
 A run whose RTL is named as a snapshot was made from the working files at that time, between the commits given.
-The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png, bank_route_b22.png, bank_route_b23.png and bank_route_b24.png B20's, B22's, B23's and B24's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, top_route_t24.png T24's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
+The pictures bank_route.png and top_route.png show B9 and T9 after detailed routing, bank_route_b15.png shows B15's GDS database, bank_route_b20.png, bank_route_b22.png, bank_route_b23.png, bank_route_b24.png and bank_route_b26.png B20's, B22's, B23's, B24's and B26's final databases (``make bank-picture``, reduced to 64 colours), top_route_t13.png T13's, top_route_t18.png T18's, top_route_t19c.png T19c's, top_route_t24.png T24's, top_route_t26.png T26's, bank_drop_b16.png and top_drop_t18.png the static drop maps of B16 (VDD) and T18 (VSS) drawn from their sign-off runs' voltage files by scripts/drop_map.py, bank_place.png and top_place.png the placements of B6 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -571,6 +571,28 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 1
      - 6,212.7 (sign-off's cell area), core 22,045
      - bank-floorplan.rst
+   * - B26
+     - ``vpf_bank``
+     - bccf9e9 from synthesis (the bank RTL of e990cfc, the grid of b9c4cf4)
+     - GDS and full sign-off: SIGNOFF FAIL, 23 checks passing; detailed routing clean after 36 passes; failed drc (M4.AUX.3 at a tag macro rail's end) and clocks, open on setup, hold, capacitance, size
+     - -18.5 (extracted, sign-off)
+     -
+     - -7.1 (FF, sign-off)
+     - 0
+     - 0
+     - 6,214.3 (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
+   * - B26m
+     - ``vpf_bank``
+     - B26's final database with the macro rail covers of 4a55146
+     - GDS and full sign-off (``--record``): SIGNOFF FAIL, 23 checks passing; DRC passes, routing fails on 5 M4 spacing violations at the covers; clocks and the open items as B26
+     - -18.5 (extracted, sign-off)
+     -
+     - -7.1 (FF, sign-off)
+     - 0
+     - 5
+     - 6,214.3 (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
    * - T12
      - ``vpf_top``
      - c5b08fa, T11's placement, views of B15's global route
@@ -723,5 +745,38 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - -17.8 (tree stage)
      - 0
      -
+     -
+     - top-route.rst
+   * - T26a
+     - ``vpf_top``
+     - c4131e9 from synthesis (the RTL of bccf9e9), on B26's views from its global-route database
+     - tree stage, then stopped: 27,879 hold buffers, since those views put the bank's outputs about 67 ps late
+     - -208.5 (tree stage, with the 40 ps margin)
+     -
+     - -46.9 (tree stage)
+     -
+     -
+     -
+     - top-route.rst
+   * - T26b
+     - ``vpf_top``
+     - c4131e9 from synthesis (the RTL of c687f2b), on B25's views
+     - tree stage, then stopped for f06a690: ``ld0_rsp_ready`` to the gather capture register through four gates of the take
+     - -204.1 (tree stage, with the margin), -242.0 on the placement estimate
+     -
+     - -22.8 (tree stage)
+     -
+     -
+     -
+     - top-route.rst
+   * - T26
+     - ``vpf_top``
+     - c4131e9 from synthesis (the RTL of f06a690), on B25's views through global routing, B26m's views and GDS from the fill on
+     - GDS, with B26m's GDS from the fill on; detailed routing clean after nine passes; tree stage 17,307 hold buffers; NDR of ``clknet_0_pclk`` and ``clock_spine0`` dropped by the global router; no sign-off run
+     - -103.5 (tree stage, with the margin), +26.5 at global routing on the estimate
+     -
+     - -57.6 (tree stage), +6.1 at global routing
+     - 0
+     - 0
      -
      - top-route.rst
