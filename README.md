@@ -74,7 +74,7 @@ Open, each with its figure in signoff/pending:
 - Top electrical and clocks: 289 pins over the slew limit at SS, clock slew 110.1 ps at TT on 2 pins against 60 ps, port register skew 47.2 ps against 45.45 ps (T24).
 - Size: about 460,400 cells placed (T18 with eight of B16) against the requirements' about 196,000; a bank holds 33,231 cells at synthesis, buffers and ties aside, against the size check's 33,000, and the spine 67,369 against 30,000 (T24).
 - The bank carried by T24 (B24) has no via from its four data macros' M4 supply rails to its grid, which neither the LVS nor the static drop check reported. B26 and B26m have the grid of b9c4cf4, with 854 M4 to M5 via arrays over each data macro, but no top run carrying them is signed off.
-- DRC: 129 markers of M4.W.3 inside bank 6 at its tag macro's M4 to M5 connections under 0.216 um straps (T24's run, on B24's grid); B26m's grid and rail covers leave no 0.096 um pad and no bend, but no top run carrying B26m has run its DRC; the levels check, which asks for a bank run that has judged the GDS the top carries.
+- DRC: 129 markers of M4.W.3 inside bank 6 at its tag macro's M4 to M5 connections under 0.216 um straps (T24's run, on B24's grid); B26m's rail covers extend every strap to its rail's ends, so by construction no 0.096 um pad or bend is left, and its own DRC passed in its 48 sampled windows, the tag macro's among them, but no top run carrying B26m has run its DRC; the levels check, which asks for a bank run that has judged the GDS the top carries.
 - `make signoff` has not run end to end as one command, and no release is made: there is no release run, so `make handoff` has written its views only in a test on B16 and T18, the budgets and the per-bank table are generated from T18 with B16, and `make check-liberty` finds the bank's views 30 to 123 ps from flat timing.
 - The plan's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3; the trunk is three times the minimum width.
 - Weaknesses listed in runs/ and tb/README.rst: flat timing drops the bank's side of nets across a bank's edge; spine assertions are disabled under reset; surviving mutants are argued, not proved; `+test=random` fails with seed 100 on a replay that the reference model leaves out of the collision rule (tb/README.rst, Known misses); the grant's bounded wait rests on sweeps of its case, not on a proof.
