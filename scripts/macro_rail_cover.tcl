@@ -1,9 +1,9 @@
 # The macros' M4 supply rails are 0.096 um high, and the grid lays a 0.12 um M4 strap on each from its lower edge,
 # but pdngen trims every strap back to its outermost M5 via. Both ends of each rail then stand out of the strap,
 # which leaves a bend in M4 (rule M4.AUX.3) and a 0.096 um pad (M4.W.3). Each uncovered end gets the strap's own
-# height out to the rail's end, inside the macro, where no signal is routed on M4.
-set stage [expr {[info exists ::env(COVER_ODB)] ? $::env(COVER_ODB) : "6_final.odb"}]
-read_db $::env(RESULTS_DIR)/$stage
+# height out to the rail's end, inside the macro. Pin access wires at the macro's edge can then come within the
+# wide metal spacing of a cover (B26m: 5 violations), so their nets must be routed again.
+read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
 
