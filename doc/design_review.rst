@@ -230,5 +230,5 @@ Its cases are below, followed by a fault that the testbench found.
    * - W1
      - Two arrays exactly 64 KB apart, streamed in step, share slots, because ``addr[15:9] ^ addr[22:16]`` moves the second array by one slot only. The workload then missed on almost every load.
      - serious
-     - The slot is ``addr[15:9] ^ {addr[16], addr[22:17]}``, which puts the second array half the buffer away.
+     - The slot is ``addr[15:9] ^ {addr[16], addr[22:17]}``, which puts the second array half the buffer away except where adding 64 KB carries into ``addr[22:17]``; across a 4 MB boundary the slot order is mirrored and the two arrays replace each other's sectors (Specification, section Bank organisation).
      - ``+test=workload`` with the arrays 64 KB apart

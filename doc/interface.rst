@@ -15,7 +15,8 @@ Addresses are 48-bit byte addresses, and the addresses of stream and gather elem
 A sector is 64 aligned bytes, and its sector address is ``addr[47:6]``.
 Bank ``b`` owns every sector with ``addr[8:6] == b`` and fetches it on channel ``b``.
 Within a bank each sector has one place, its slot ``addr[15:9] ^ {addr[16], addr[22:17]}``, so two sectors of one bank with the same slot replace each other.
-Two arrays 64 KB apart therefore use slots half the buffer apart, and can stream together without replacing each other's sectors.
+Two arrays 64 KB apart therefore use slots half the buffer apart, except where adding 64 KB carries into ``addr[22:17]``.
+Across a 4 MB boundary the slot order is mirrored: the 512-byte block at ``addr[15:9] == x`` in the 64 KB below it and the one at ``127 - x`` in the 64 KB above it share a slot, so a stream whose window crosses the boundary replaces its own sectors, and two arrays 64 KB apart on either side of it replace each other's.
 The buffer holds read-only copies of memory: nothing in the unit writes memory, and the content of a sector is whatever its channel delivers.
 
 Ports

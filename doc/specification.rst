@@ -29,7 +29,9 @@ Bank organisation
 
 A bank holds 128 sector slots.
 The slot of a sector is ``addr[15:9] ^ {addr[16], addr[22:17]}`` and its tag is ``addr[47:16]``.
-Address bit 16 flips the top slot bit, so two arrays 64 KB apart, streamed together, use slots half the buffer apart, and each can hold a window of up to 63 blocks of 512 bytes without replacing the other's sectors.
+Address bit 16 flips the top slot bit, so two arrays 64 KB apart, streamed together, use slots half the buffer apart while the lower one lies in the lower 64 KB of an aligned 128 KB region, and each can hold a window of up to 63 blocks of 512 bytes without replacing the other's sectors.
+Where the lower one lies in the 64 KB below a boundary of 128 KB, 256 KB, 512 KB, 1 MB or 2 MB and of no larger power of two, adding 64 KB carries into ``addr[22:17]``, and the window that fits is 63, 61, 57, 49 or 33 blocks.
+Across a 4 MB boundary the slot order is mirrored (the block at ``addr[15:9] == x`` below it and the one at ``127 - x`` above it share a slot), so a stream whose window crosses it replaces its own sectors, and two arrays 64 KB apart on either side of it replace each other's.
 With ``addr[15:9] ^ addr[22:16]`` such an array moves by one slot only, and two streams in step replace each other's sectors.
 Each data macro holds one 256-bit half of 64 slots: slot bit 6 selects the macro pair and slot bits 5:0 the word, so a hit or a fill uses the two macros of one half.
 The tag macro holds one word per slot, and the valid and used bits are flip-flops beside it.
