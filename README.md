@@ -77,4 +77,4 @@ Open, each with its figure in signoff/pending:
 - DRC: 129 markers of M4.W.3 inside bank 6 at its tag macro's M4 to M5 connections under 0.216 um straps (T24's run, on B24's grid); B26m's rail covers extend every strap to its rail's ends, so by construction no 0.096 um pad or bend is left, and its own DRC passed in its 48 sampled windows, the tag macro's among them, but no top run carrying B26m has run its DRC; the levels check, which asks for a bank run that has judged the GDS the top carries.
 - `make signoff` has not run end to end as one command, and no release is made: there is no release run, so `make handoff` has written its views only in a test on B16 and T18, the budgets and the per-bank table are generated from T18 with B16, and `make check-liberty` finds the bank's views 30 to 123 ps from flat timing.
 - The plan's double-width trunk breaks the kit's rules M6.W.3 and M7.W.3; the trunk is three times the minimum width.
-- Weaknesses listed in runs/ and tb/README.rst: flat timing drops the bank's side of nets across a bank's edge; spine assertions are disabled under reset; surviving mutants are argued, not proved; `+test=random` fails with seed 100 on a replay that the reference model leaves out of the collision rule (tb/README.rst, Known misses); the grant's bounded wait rests on sweeps of its case, not on a proof.
+- Weaknesses listed in runs/ and tb/README.rst: flat timing drops the bank's side of nets across a bank's edge; spine assertions are disabled under reset; surviving mutants are argued, not proved; `+test=random` fails with seed 100 on a replay that the reference model leaves out of the collision rule (tb/README.rst, Known misses); the grant's bounded wait rests on sweeps of its case, not on a proof; the slot function mirrors the slot order across a 4 MB boundary, so a stream whose window crosses one replaces its own sectors and two arrays 64 KB apart on either side of one replace each other's (Interface, section Addresses and banks), and no testbench case is written for it.
