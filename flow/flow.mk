@@ -56,8 +56,9 @@ define flow_final
 	$(call flow_orfs,$(1),finish)
 endef
 
-# the macros' M4 rails get covers where the grid's trimmed straps leave their ends bare (scripts/macro_rail_cover.tcl),
-# and the GDS is streamed again from the covered database
+# the grid stage covers the macros' M4 rail ends that its trimmed straps leave bare (scripts/macro_rail_cover.tcl as
+# POST_PDN_TCL); the script runs again on the final database, where it finds every rail covered unless the grid
+# stage predates it, and the GDS is streamed again from that database
 bank-final:
 	$(call flow_final,vpf_bank)
 	$(call flow_run,vpf_bank,macro_rail_cover.tcl,rail_cover)

@@ -41,6 +41,8 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT_ROOT)/flow/vpf_bank.pdn.tcl
+# covers over the macros' rail ends that pdngen leaves bare, laid before placement (scripts/macro_rail_cover.tcl)
+export POST_PDN_TCL = $(PROJECT_ROOT)/scripts/macro_rail_cover.tcl
 
 # placement
 # At the shared density of 0.55 the placer packed the control strip west of the macros to 60 to 80% and left

@@ -1,9 +1,15 @@
 # The macros' M4 supply rails are 0.096 um high, and the grid lays a 0.12 um M4 strap on each from its lower edge,
 # but pdngen trims every strap back to its outermost M5 via. Both ends of each rail then stand out of the strap,
 # which leaves a bend in M4 (rule M4.AUX.3) and a 0.096 um pad (M4.W.3). Each uncovered end gets the strap's own
-# height out to the rail's end, inside the macro. Pin access wires at the macro's edge can then come within the
-# wide metal spacing of a cover (B26m: 5 violations), so their nets must be routed again.
-read_db $::env(RESULTS_DIR)/6_final.odb
+# height out to the rail's end, inside the macro.
+# The grid stage runs this script on its database after pdngen (POST_PDN_TCL), so that the router keeps clear of
+# the covers. Laid after the route instead (B26m), they came within M4's wide metal spacing (0.072 um) of 5 pin
+# access vias and wires at the tag macro's edges. Run alone, it reads 6_final.odb and writes it back with its DEF;
+# on a bank whose grid stage ran it, it then finds every rail covered.
+set standalone [expr {[[ord::get_db] getChip] eq "NULL"}]
+if {$standalone} {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+}
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
 
@@ -87,5 +93,7 @@ foreach inst [$block getInsts] {
 puts "macro rail cover: $rails M4 rails, $added covers added"
 if {!$rails} { error "no macro M4 supply rail found" }
 
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
+if {$standalone} {
+    write_db $::env(RESULTS_DIR)/6_final.odb
+    write_def $::env(RESULTS_DIR)/6_final.def
+}
