@@ -57,11 +57,13 @@ define flow_final
 endef
 
 # the grid stage covers the macros' M4 rail ends that its trimmed straps leave bare (scripts/macro_rail_cover.tcl as
-# POST_PDN_TCL); the script runs again on the final database, where it finds every rail covered unless the grid
-# stage predates it, and the GDS is streamed again from that database
+# POST_PDN_TCL); the script runs again on the final database, where it covers what the grid stage left bare and
+# takes out any cover that a routed wire stands too close to, then checks that in a session of its own, and the
+# GDS is streamed again from that database
 bank-final:
 	$(call flow_final,vpf_bank)
 	$(call flow_run,vpf_bank,macro_rail_cover.tcl,rail_cover)
+	$(call flow_run,vpf_bank,macro_rail_cover.tcl,rail_cover_check,RAIL_COVER_CHECK=1)
 	$(call flow_orfs,vpf_bank,do-gds)
 
 bank-views: bank-final
