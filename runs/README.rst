@@ -593,6 +593,39 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - 5
      - 6,214.3 (sign-off's cell area), core 22,045
      - bank-floorplan.rst
+   * - B26e
+     - ``vpf_bank``
+     - B26m's final database, the nets beside its covers routed again by the detailed router
+     - stopped in the router's first or second pass: it routed the whole die again (368 violations after the first pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     - bank-floorplan.rst
+   * - B26w
+     - ``vpf_bank``
+     - B26's final database with the covers of 1a17df2 (none beside the macros' signal pins or routed wires)
+     - GDS and full sign-off: 23 checks passing, routing and DRC among them; SIGNOFF FAIL only on the routing row still listed; open on setup, hold, capacitance, clocks, size as B26m
+     - -18.5 (extracted, sign-off)
+     -
+     - -7.1 (FF, sign-off)
+     - 0
+     - 0
+     - 6,214.3 (sign-off's cell area), core 22,045
+     - bank-floorplan.rst
+   * - B27
+     - ``vpf_bank``
+     - a009fed from synthesis (covers at the grid stage, also beside the macros' pins)
+     - stopped in detailed routing once T26's DRC showed that covers beside the pins break M4.S.2
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - bank-floorplan.rst
    * - T12
      - ``vpf_top``
      - c5b08fa, T11's placement, views of B15's global route
@@ -772,11 +805,11 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - T26
      - ``vpf_top``
      - c4131e9 from synthesis (the RTL of f06a690), on B25's views through global routing, B26m's views and GDS from the fill on
-     - GDS, with B26m's GDS from the fill on; detailed routing clean after nine passes; tree stage 17,307 hold buffers; NDR of ``clknet_0_pclk`` and ``clock_spine0`` dropped by the global router; no sign-off run
-     - -103.5 (tree stage, with the margin), +26.5 at global routing on the estimate
-     -
-     - -57.6 (tree stage), +6.1 at global routing
+     - GDS, with B26m's GDS from the fill on; detailed routing clean after nine passes; tree stage 17,307 hold buffers; NDR of ``clknet_0_pclk`` and ``clock_spine0`` dropped by the global router; full sign-off (``--record``): SIGNOFF OPEN, 23 checks passing; open on setup, output setup, hold, data and clock slew, DRC (20 markers of M4.S.2 at B26m's covers), size, levels
+     - -68.1 (extracted, sign-off)
+     - -20,330
+     - -4.3 (FF, sign-off)
      - 0
      - 0
-     -
+     - 13,801.6 (sign-off's cell area)
      - top-route.rst
