@@ -80,7 +80,8 @@ foreach pair [lsort -unique $edge_pairs] {
 # The macros' M4 rails are 0.096 um high, four times M4's minimum width, which the kit's rule M4.W.3 forbids for
 # drawn M4: an M5 strap joined to a rail directly leaves a pad of that height (T24's sign-off run: 129 markers at
 # bank 6's tag macro). Each rail is therefore covered by an M4 strap 0.12 um high from its lower edge (rails every
-# 0.768 um per net, VSS from 0 and VDD from 0.384 um), and the M5 straps land on those.
+# 0.768 um per net, VSS from 0 and VDD from 0.384 um), and the M5 straps land on those. pdngen trims each strap
+# back to its last M5 via; scripts/macro_rail_cover.tcl (POST_PDN_TCL) covers the rail ends that this leaves bare.
 define_pdn_grid -name tag -voltage_domains CORE -macro -cells fakeregfile_128x64 -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid tag -layer M4 -width 0.12 -spacing 0.264 -pitch 0.768 -offset 0.06
 add_pdn_stripe -grid tag -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
