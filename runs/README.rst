@@ -626,6 +626,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      -
      -
      - bank-floorplan.rst
+   * - B28
+     - ``vpf_bank``
+     - 1a17df2 from synthesis (covers at the grid stage, none beside the macros' pins)
+     - detailed routing, not finished
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - bank-floorplan.rst
    * - T12
      - ``vpf_top``
      - c5b08fa, T11's placement, views of B15's global route
@@ -806,6 +817,17 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
      - ``vpf_top``
      - c4131e9 from synthesis (the RTL of f06a690), on B25's views through global routing, B26m's views and GDS from the fill on
      - GDS, with B26m's GDS from the fill on; detailed routing clean after nine passes; tree stage 17,307 hold buffers; NDR of ``clknet_0_pclk`` and ``clock_spine0`` dropped by the global router; full sign-off (``--record``): SIGNOFF OPEN, 23 checks passing; open on setup, output setup, hold, data and clock slew, DRC (20 markers of M4.S.2 at B26m's covers), size, levels
+     - -68.1 (extracted, sign-off)
+     - -20,330
+     - -4.3 (FF, sign-off)
+     - 0
+     - 0
+     - 13,801.6 (sign-off's cell area)
+     - top-route.rst
+   * - T26w
+     - ``vpf_top``
+     - T26's final database, its GDS streamed again with B26w's
+     - full sign-off (``--record``): SIGNOFF OPEN, 24 checks passing, DRC among them; open on setup, output setup, hold, data and clock slew, size, levels; the top's run of record
      - -68.1 (extracted, sign-off)
      - -20,330
      - -4.3 (FF, sign-off)

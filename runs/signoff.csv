@@ -17,16 +17,16 @@ vpf_bank,wire_length_um,606320
 vpf_top,bench_hit_latency,6
 vpf_top,bench_hits_per_cycle,2
 vpf_top,bench_prefetch_loop,6
-vpf_top,cell_area_um2,13438
+vpf_top,cell_area_um2,13801.6
 vpf_top,core_area_um2,274206
 vpf_top,die_area_um2,276554
 vpf_top,excepted_endpoints,468
 vpf_top,exceptions,12
-vpf_top,hold_slack_ns,-0.021942
+vpf_top,hold_slack_ns,-0.004279
 vpf_top,max_delays_ns,10.909
 vpf_top,period_ns,0.909
-vpf_top,power_mw,51.6027
-vpf_top,setup_slack_ns,-0.096751
-vpf_top,synth_cells,78535
-vpf_top,timed_endpoints,63034
-vpf_top,wire_length_um,2.18443e+06
+vpf_top,power_mw,51.7616
+vpf_top,setup_slack_ns,-0.068079
+vpf_top,synth_cells,78942
+vpf_top,timed_endpoints,63330
+vpf_top,wire_length_um,2.15803e+06
