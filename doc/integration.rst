@@ -7,8 +7,8 @@ What is seen at the ports and registers is specified in the Interface document.
 These notes give what the chip needs to place the block beside its load pipes and channel controllers and to time it there.
 
 The block is not signed off.
-The runs of record are the bank B16 and the top T18 (runs/README.rst), each with a full ``signoff run``.
-Every measured figure below names its run, and a figure that has not been measured on T18 and B16 is marked as such.
+The runs of record are the bank B26w and the top T26w (runs/README.rst), each with a full ``signoff run``.
+The measured figures below come from the earlier runs T18 and B16 and name them, and a figure that has not been measured on T18 and B16 is marked as such.
 
 Clocks
 ------
