@@ -8,7 +8,7 @@ These notes give what the chip needs to place the block beside its load pipes an
 
 The block is not signed off.
 The runs of record are the bank B26w and the top T26w (runs/README.rst), each with a full ``signoff run``.
-The measured figures below come from the earlier runs T18 and B16 and name them, and a figure that has not been measured on T18 and B16 is marked as such.
+Every measured figure below names its run, most of them the earlier runs T18 and B16, and a figure that has not been measured on T18 and B16 is marked as such.
 
 Clocks
 ------
