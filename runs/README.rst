@@ -629,7 +629,7 @@ The pictures bank_route.png and top_route.png show B9 and T9 after detailed rout
    * - B28
      - ``vpf_bank``
      - 1a17df2 from synthesis (covers at the grid stage, none beside the macros' pins)
-     - detailed routing, not finished
+     - detailed routing, stopped in the ninth pass (199 violations after the eighth; B26 174)
      -
      -
      -

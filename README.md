@@ -11,7 +11,7 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at both lev
 The figures below come from the bank's B26w and the top's T26w unless another run is named, both on the current RTL; runs/README.rst lists every run with its commit.
 B26w is B26 (the bank flow of commit bccf9e9 from synthesis, with the grid of b9c4cf4) with the rail covers of 1a17df2 laid on its final database, judged with the sign-off configuration of 6123b13.
 T26w is T26 (the top flow of commit c4131e9 from synthesis on the RTL of f06a690, placed, given its tree and routed on B25's views, whose LEF is B26's, and filled and reported with B26m's views) with its GDS streamed again with B26w's, judged with the configuration of b413851.
-The bank flow committed since (a009fed, 1a17df2) lays the covers at the grid stage, before placement, so that the router keeps clear of them; no run of it has finished yet (B28 was in its detailed route at the commit of this text; runs/bank-floorplan.rst).
+The bank flow committed since (a009fed, 1a17df2) lays the covers at the grid stage, before placement, so that the router keeps clear of them; no run of it has finished yet (B28 was stopped in its detailed route, after eight passes with 199 violations left; runs/bank-floorplan.rst).
 
 B26 is routed clean after 36 passes; its grid connects the data macros' rails (854 M4 to M5 via arrays over each, where B24 had none).
 pdngen trims each macro rail's 0.12 um M4 strap back to its last M5 via, and the bare rail end drew M4.AUX.3 in B26's sign-off DRC; scripts/macro_rail_cover.tcl covers such ends, except where a signal pin of the macro stands in line within 0.072 um (the tag macro's pins sit 0.024 um beyond its rails' ends, and covers there drew 20 markers of M4.S.2 in T26's run on B26m) or a routed wire stands too close (3 of B26w's 806 covers were taken out again).
