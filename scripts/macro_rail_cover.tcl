@@ -43,8 +43,9 @@ foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} { error "no net $net_name" }
     set straps($net_name) {}
+    # covers join the net's last special wire
     foreach swire [$net getSWires] {
-        set first_wire($net_name) $swire
+        set supply_wire($net_name) $swire
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m4} { continue }
             lappend straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -120,7 +121,7 @@ if {!$check_only} {
                         }
                         if {!$clear} { incr skipped; continue }
                         lassign $end cxlo cylo cxhi cyhi
-                        lappend covers [odb::dbSBox_create $first_wire($net_name) $m4 $cxlo $cylo $cxhi $cyhi STRIPE] $end
+                        lappend covers [odb::dbSBox_create $supply_wire($net_name) $m4 $cxlo $cylo $cxhi $cyhi STRIPE] $end
                         incr added
                     }
                 }
